@@ -20,7 +20,7 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=loop", "+test=fill", "+test=detect", "+test=fir"]
   },
   "spec": "doc/tad_part.rst",
   "model": "model/tad_model.py",

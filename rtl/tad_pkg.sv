@@ -19,7 +19,7 @@ package tad_pkg;
   parameter int unsigned PosW           = 14;
 
   // Baseline restoration filter
-  parameter int unsigned NumFirTaps     = 6;
+  parameter int unsigned NumFirTaps     = 8;
   parameter int unsigned MaxFirTaps     = 8;
   parameter int unsigned CoefW          = 10;
   parameter int unsigned CoefFracBits   = 8;
@@ -104,6 +104,16 @@ package tad_pkg;
   } evt_t;
 
   parameter int unsigned EvtW = $bits(evt_t);
+
+  // One retired interval in the event log
+  typedef struct packed {
+    logic [1:0]      reader;
+    logic            evt_type;
+    logic            erase;
+    logic [SevW-1:0] sev;
+    logic [PosW-1:0] start;
+    logic [PosW-1:0] length;
+  } log_entry_t;
 
   // Static configuration of one partition, from the top's core-domain registers
   typedef struct packed {

@@ -1,0 +1,752 @@
+// ----------------------------------------------------------------------------------------------
+// tad_top_tb.sv: self-checking bench of the Turin-TAD top
+// ----------------------------------------------------------------------------------------------
+
+module tad_top_tb;
+  import tad_pkg::*;
+
+  // ---------------------------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------------------------
+
+  localparam int unsigned MaxCycles  = 12288;
+  localparam int unsigned MaxSteps   = 64;
+  localparam int unsigned MaxRingOps = 512;
+  localparam int unsigned SmpBusW    = NumReaders * BeatW;
+  localparam int unsigned LlrInW     = NumActuators * LlrBeatW;
+  localparam int unsigned LlrOutBusW = NumActuators * LlrOutW;
+  localparam int unsigned StimW      = NumActuators + LlrInW + NumReaders + SmpBusW;
+  localparam int unsigned ExpW       = NumActuators + 1 + NumActuators + LlrOutBusW + NumReaders
+                                       + SmpBusW;
+  localparam int unsigned RingLineW  = 112;
+  localparam int unsigned LoopBound  = 11;
+  localparam real         RingPeriod = 5.0;
+  localparam real         RingPhase  = 1.3;
+
+  // Steps of a case
+  localparam logic [7:0] StepReset       = 8'd1;
+  localparam logic [7:0] StepRing        = 8'd2;
+  localparam logic [7:0] StepTraffic     = 8'd3;
+  localparam logic [7:0] StepWaitTraffic = 8'd4;
+  localparam logic [7:0] StepStopCore    = 8'd5;
+  localparam logic [7:0] StepStartCore   = 8'd6;
+  localparam logic [7:0] StepStopRing    = 8'd7;
+  localparam logic [7:0] StepStartRing   = 8'd8;
+  localparam logic [7:0] StepWaitCore    = 8'd9;
+  localparam logic [7:0] StepQuietRing   = 8'd11;
+  localparam logic [7:0] StepEnd         = 8'd12;
+  localparam logic [7:0] StepPulseFrame  = 8'd13;
+
+  // Flags of a traffic phase and of a ring line
+  localparam int unsigned TrafficLoop       = 1;
+  localparam int unsigned TrafficFigure     = 2;
+  localparam int unsigned TrafficInside     = 4;
+  localparam int unsigned TrafficValidDelay = 8;
+  localparam int unsigned RingReadData      = 1;
+  localparam int unsigned RingCut           = 2;
+  localparam int unsigned RingStatus        = 4;
+
+  logic [63:0]          step_mem [MaxSteps];
+  logic [StimW-1:0]     stim_mem [MaxCycles];
+  logic [ExpW-1:0]      exp_mem  [MaxCycles];
+  logic [31:0]          par_mem  [20];
+  logic [31:0]          ons_mem  [256];
+  logic [RingLineW-1:0] ring_mem [MaxRingOps];
+
+  string test_name;
+  string folder;
+  real   period_ns;
+  int    errors;
+
+  // ---------------------------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------------------------
+
+  logic                    clk_i;
+  logic                    clk_ring_i;
+  logic                    rst_ni;
+  logic [SmpBusW-1:0]      smp_i;
+  logic [NumReaders-1:0]   smp_valid_i;
+  logic [SmpBusW-1:0]      rsmp_o;
+  logic [NumReaders-1:0]   rsmp_valid_o;
+  logic [LlrInW-1:0]       llr_in_i;
+  logic [NumActuators-1:0] llr_in_valid_i;
+  logic [LlrOutBusW-1:0]   llr_out_o;
+  logic [NumActuators-1:0] llr_out_valid_o;
+  logic [RingByteW-1:0]    ring_data_i;
+  logic                    ring_frame_i;
+  logic [RingByteW-1:0]    ring_data_o;
+  logic                    ring_frame_o;
+  logic [NumChains-1:0]    scan_out_o;
+
+  tad_top dut (
+    .clk_i,
+    .clk_ring_i,
+    .rst_ni,
+    .smp_i,
+    .smp_valid_i,
+    .rsmp_o,
+    .rsmp_valid_o,
+    .llr_in_i,
+    .llr_in_valid_i,
+    .llr_out_o,
+    .llr_out_valid_o,
+    .ring_data_i,
+    .ring_frame_i,
+    .ring_data_o,
+    .ring_frame_o,
+    .scan_en_i       (1'b0),
+    .scan_in_i       ('0),
+    .scan_out_o
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------------------------
+
+  logic core_run;
+  logic ring_run;
+  real  half_high;
+  real  half_low;
+  int   cc;
+  int   rc;
+  real  ring_edge_time;
+
+  initial begin
+    clk_i = 1'b0;
+    core_run = 1'b1;
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high = $floor(period_ns * 500.0) / 1000.0;
+    half_low = period_ns - half_high;
+    forever begin
+      #(half_low);
+      if (core_run) begin
+        clk_i = 1'b1;
+      end
+      #(half_high);
+      clk_i = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_ring_i = 1'b0;
+    #(RingPhase);
+    forever begin
+      #(RingPeriod / 2.0);
+      if (ring_run) begin
+        clk_ring_i = 1'b1;
+      end
+      #(RingPeriod / 2.0);
+      clk_ring_i = 1'b0;
+    end
+  end
+
+  always @(posedge clk_i) begin
+    cc <= cc + 1;
+  end
+
+  always @(posedge clk_ring_i) begin
+    rc <= rc + 1;
+    ring_edge_time = $realtime;
+  end
+
+  initial begin
+    #300000.0;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Reset and time base
+  // ---------------------------------------------------------------------------------------------
+
+  // N is zero in the cycle that starts on the third core edge after rst_ni rises
+  int seg_id;
+  int core_rise;
+  int ring_rise;
+  int ring_dead_from;
+  int ring_live_from;
+
+  function automatic int position_now();
+    return cc - core_rise - 3;
+  endfunction
+
+  function automatic logic near_ring_edge();
+    real since;
+    since = $realtime - ring_edge_time;
+    return ring_run && (since < 0.1 || since > RingPeriod - 0.1);
+  endfunction
+
+  task automatic reset_pulse(input real low_ns, input int low_cycles);
+    if (core_run) begin
+      @(negedge clk_i);
+    end
+    rst_ni = 1'b0;
+    seg_id++;
+    ring_dead_from = rc + 3;
+    ring_live_from = 32'h7fff_ffff;
+    if (low_cycles > 0) begin
+      repeat (low_cycles) @(negedge clk_i);
+    end else begin
+      #(low_ns);
+      if (core_run) begin
+        @(negedge clk_i);
+      end
+    end
+    while (core_run && near_ring_edge()) begin
+      @(negedge clk_i);
+    end
+    rst_ni = 1'b1;
+    core_rise = cc;
+    ring_rise = rc;
+    ring_live_from = rc + 4;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        frame;
+    logic [7:0]  data;
+    logic        exp_frame;
+    logic [7:0]  exp_data;
+    logic [15:0] addr;
+    logic [2:0]  index;
+  } ring_byte_t;
+
+  ring_byte_t ring_tx [$];
+  ring_byte_t ring_hist [64];
+  int         ring_frames;
+  logic       ring_quiet;
+
+  // One byte per ring cycle: compare what left, then drive the next
+  always @(negedge clk_ring_i) begin
+    ring_byte_t sent;
+    ring_byte_t next;
+    int source;
+    source = rc - RingNodeLat;
+    if (source >= ring_live_from && source >= 0) begin
+      sent = ring_hist[source % 64];
+      if (ring_frame_o !== sent.exp_frame || ring_data_o !== sent.exp_data) begin
+        errors++;
+        $display("MISMATCH ring cycle %0d: frame to %04h byte %0d expected %0b/%02h seen %0b/%02h",
+                 rc, sent.addr, sent.index, sent.exp_frame, sent.exp_data, ring_frame_o,
+                 ring_data_o);
+      end
+    end else if (rc >= ring_dead_from && ring_frame_o !== 1'b0) begin
+      errors++;
+      $display("MISMATCH ring cycle %0d: ring_frame_o high while the ring domain is in reset",
+               rc);
+    end
+
+    if (ring_tx.size() != 0) begin
+      next = ring_tx.pop_front();
+    end else begin
+      next.frame = 1'b0;
+      next.data = 8'($urandom);
+      next.exp_frame = 1'b0;
+      next.exp_data = next.data;
+      next.addr = '0;
+      next.index = '0;
+    end
+    ring_frame_i = next.frame;
+    ring_data_i = next.data;
+    ring_hist[rc % 64] = next;
+  end
+
+  always @(negedge clk_i) begin
+    if (ring_quiet && ring_frame_o !== 1'b0) begin
+      errors++;
+      $display("MISMATCH core cycle %0d: ring_frame_o high while the ring domain is in reset",
+               cc);
+    end
+  end
+
+  function automatic ring_byte_t frame_byte(input logic [7:0] data, input logic [7:0] expected,
+                                            input logic [15:0] addr, input int index);
+    ring_byte_t item;
+    item.addr = addr;
+    item.index = 3'(index);
+    item.frame = 1'b1;
+    item.data = data;
+    item.exp_frame = 1'b1;
+    item.exp_data = expected;
+    return item;
+  endfunction
+
+  // One frame; the reply is checked by the monitor as it passes
+  task automatic queue_frame(input logic [RingLineW-1:0] line, input int bytes);
+    logic [7:0]  flags;
+    logic [7:0]  byte0;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [7:0]  status_in;
+    logic [7:0]  status;
+    logic [31:0] reply;
+    logic [7:0]  out_bytes [8];
+    logic [7:0]  in_bytes [8];
+    {flags, byte0, addr, data, status_in, status, reply} = line;
+    in_bytes = '{byte0, addr[15:8], addr[7:0], data[31:24], data[23:16], data[15:8], data[7:0],
+                 status_in};
+    out_bytes = in_bytes;
+    if ((flags & RingReadData) != 0) begin
+      out_bytes[3] = reply[31:24];
+      out_bytes[4] = reply[23:16];
+      out_bytes[5] = reply[15:8];
+      out_bytes[6] = reply[7:0];
+    end
+    if ((flags & RingStatus) != 0) begin
+      out_bytes[7] = status;
+    end
+    for (int i = 0; i < bytes; i++) begin
+      ring_tx.push_back(frame_byte(in_bytes[i], out_bytes[i], addr, i));
+    end
+  endtask
+
+  task automatic ring_wait_ready();
+    wait (rc >= ring_live_from);
+  endtask
+
+  task automatic run_ring(input int index, input int count);
+    logic [RingLineW-1:0] line;
+    $readmemh($sformatf("%s/r%0d.hex", folder, index), ring_mem);
+    ring_wait_ready();
+    for (int i = 0; i < count; i++) begin
+      line = ring_mem[i];
+      queue_frame(line, ((line[RingLineW-1 -: 8] & RingCut) != 0) ? 5 : RingFrameBytes);
+      wait (ring_tx.size() == 0);
+      repeat (RingNodeLat + 2) @(negedge clk_ring_i);
+      ring_frames++;
+    end
+  endtask
+
+  // A frame cut by a short rst_ni pulse after its fifth byte
+  task automatic pulse_frame(input int index, input int low_cycles);
+    $readmemh($sformatf("%s/r%0d.hex", folder, index), ring_mem);
+    ring_wait_ready();
+    queue_frame(ring_mem[0], 5);
+    wait (ring_tx.size() == 0);
+    reset_pulse(0.0, low_cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Traffic
+  // ---------------------------------------------------------------------------------------------
+
+  int  traffic_running;
+  int  phase_start;
+  int  phase_stim;
+  int  phase_exp;
+  int  phase_flags;
+  int  delay_of [NumReaders];
+  int  hold_of [NumActuators];
+  real figure_least;
+
+  function automatic logic [BeatW-1:0] stim_beat(input int j, input int r);
+    logic [StimW-1:0] line;
+    line = stim_mem[j];
+    return line[BeatW * r +: BeatW];
+  endfunction
+
+  function automatic logic stim_smp_valid(input int j, input int r);
+    logic [StimW-1:0] line;
+    line = stim_mem[j];
+    return line[SmpBusW + r];
+  endfunction
+
+  function automatic logic [LlrBeatW-1:0] stim_llr(input int j, input int a);
+    logic [StimW-1:0] line;
+    line = stim_mem[j];
+    return line[SmpBusW + NumReaders + LlrBeatW * a +: LlrBeatW];
+  endfunction
+
+  function automatic logic stim_llr_valid(input int j, input int a);
+    logic [StimW-1:0] line;
+    line = stim_mem[j];
+    return line[StimW - NumActuators + a];
+  endfunction
+
+  task automatic report(input int n, input string port, input logic [255:0] expected,
+                        input logic [255:0] seen);
+    errors++;
+    if (errors <= 20) begin
+      $display("MISMATCH N %0d %s expected %0h seen %0h", n, port, expected, seen);
+    end
+  endtask
+
+  task automatic compare(input int n, input int j);
+    logic [ExpW-1:0] line;
+    logic [NumActuators-1:0] in_event;
+    logic care;
+    logic [NumActuators-1:0] llr_valid;
+    logic [LlrOutBusW-1:0] llr;
+    logic [NumReaders-1:0] valid;
+    logic [SmpBusW-1:0] data;
+    line = exp_mem[j];
+    {in_event, care, llr_valid, llr, valid, data} = line;
+    if (!care) begin
+      return;
+    end
+    if (rsmp_valid_o !== valid) begin
+      report(n, "rsmp_valid_o", 256'(valid), 256'(rsmp_valid_o));
+    end
+    if (rsmp_o !== data) begin
+      report(n, "rsmp_o", 256'(data), 256'(rsmp_o));
+    end
+    if (llr_out_valid_o !== llr_valid) begin
+      report(n, "llr_out_valid_o", 256'(llr_valid), 256'(llr_out_valid_o));
+    end
+    if (llr_out_o !== llr) begin
+      report(n, "llr_out_o", 256'(llr), 256'(llr_out_o));
+    end
+  endtask
+
+  // An LLR inside a detected event leaves erased or rescaled
+  task automatic check_inside(input int n, input int j);
+    logic [ExpW-1:0] line;
+    logic [LlrBeatW-1:0] llr_in;
+    logic marked;
+    int source;
+    line = exp_mem[j];
+    for (int a = 0; a < NumActuators; a++) begin
+      if (line[ExpW - NumActuators + a] && llr_out_valid_o[a]) begin
+        source = j - hold_of[a] - LlrLat;
+        if (source < 0) begin
+          continue;
+        end
+        llr_in = stim_llr(source, a);
+        marked = 1'b0;
+        for (int i = 0; i < SamplesPerBeat; i++) begin
+          logic [LlrW:0] out;
+          out = llr_out_o[LlrOutW * a + (LlrW + 1) * i +: LlrW + 1];
+          if (out[LlrW] || (out[LlrW-1:0] != llr_in[LlrW * i +: LlrW])) begin
+            marked = 1'b1;
+          end
+        end
+        if (!marked) begin
+          report(n, "llr_out_o left unmarked inside an event", 256'(llr_in), 256'(llr_out_o));
+        end
+      end
+    end
+  endtask
+
+  // rsmp_valid_o follows smp_valid_i by 1 + D + PartLat cycles
+  task automatic check_valid_delay(input int j);
+    int source;
+    for (int r = 0; r < NumReaders; r++) begin
+      source = j - TopSmpLat - delay_of[r] - PartLat;
+      if (source >= 0 && source < phase_stim && rsmp_valid_o[r] !== stim_smp_valid(source, r)) begin
+        report(position_now(), $sformatf("rsmp_valid_o[%0d] against delayed smp_valid_i", r),
+               256'(stim_smp_valid(source, r)), 256'(rsmp_valid_o[r]));
+      end
+    end
+  endtask
+
+  // Fast-recovery loop of each TA onset, from the restored samples
+  int loop_onset [NumReaders][$];
+  int loops_seen;
+  int loop_worst;
+
+  task automatic check_loop(input int j);
+    int beat;
+    int loop;
+    for (int r = 0; r < NumReaders; r++) begin
+      beat = j - TopSmpLat - delay_of[r] - PartLat;
+      if (loop_onset[r].size() == 0 || !rsmp_valid_o[r] || beat < loop_onset[r][0]) begin
+        continue;
+      end
+      loop = beat - loop_onset[r][0];
+      if (rsmp_o[BeatW * r +: BeatW] != stim_beat(beat, r)) begin
+        $display("LOOP reader %0d onset beat %0d first bank-B beat %0d loop %0d cycles", r,
+                 loop_onset[r][0] + phase_start, beat + phase_start, loop);
+        loops_seen++;
+        loop_worst = (loop > loop_worst) ? loop : loop_worst;
+        void'(loop_onset[r].pop_front());
+      end else if (loop > LoopBound) begin
+        $display("LOOP reader %0d onset beat %0d: no bank-B beat within %0d cycles", r,
+                 loop_onset[r][0] + phase_start, LoopBound);
+        errors++;
+        void'(loop_onset[r].pop_front());
+      end
+    end
+  endtask
+
+  task automatic drive_idle();
+    smp_i = '0;
+    smp_valid_i = '0;
+    llr_in_i = '0;
+    llr_in_valid_i = '0;
+  endtask
+
+  task automatic traffic(input int index);
+    int my_seg;
+    int length;
+    int n;
+    int fig_from;
+    int fig_to;
+    int count_rsmp [NumReaders];
+    int count_llr [NumActuators];
+    int fig_rsmp [NumReaders];
+    int fig_llr [NumActuators];
+    int in_rsmp [NumReaders];
+    int in_llr [NumActuators];
+    string name;
+    my_seg = seg_id;
+    name = $sformatf("%s/t%0d", folder, index);
+    $readmemh({name, "_par.hex"}, par_mem);
+    $readmemh({name, "_stim.hex"}, stim_mem);
+    $readmemh({name, "_exp.hex"}, exp_mem);
+    $readmemh({name, "_ons.hex"}, ons_mem);
+    phase_start = int'(par_mem[0]);
+    phase_stim = int'(par_mem[1]);
+    phase_exp = int'(par_mem[2]);
+    phase_flags = int'(par_mem[3]);
+    for (int r = 0; r < NumReaders; r++) begin
+      delay_of[r] = int'(par_mem[4 + r]);
+      count_rsmp[r] = 0;
+      fig_rsmp[r] = 0;
+      in_rsmp[r] = 0;
+      loop_onset[r].delete();
+    end
+    fig_from = int'(par_mem[8]);
+    fig_to = int'(par_mem[9]);
+    for (int a = 0; a < NumActuators; a++) begin
+      hold_of[a] = int'(par_mem[11 + a]);
+      count_llr[a] = 0;
+      fig_llr[a] = 0;
+      in_llr[a] = 0;
+    end
+    for (int i = 0; i < int'(par_mem[10]); i++) begin
+      loop_onset[ons_mem[i][31:24]].push_back(int'(ons_mem[i][23:0]) - phase_start);
+    end
+    length = (phase_stim > phase_exp) ? phase_stim : phase_exp;
+    if (phase_exp > MaxCycles || phase_stim > MaxCycles) begin
+      $display("BENCH FAIL phase %0d longer than the bench's memories", index);
+      $finish;
+    end
+    $display("traffic phase %0d: N %0d to %0d", index, phase_start, phase_start + length);
+
+    @(negedge clk_i);
+    if (position_now() > phase_start) begin
+      errors++;
+      $display("MISMATCH phase %0d: ring programming ran past its start N %0d (now %0d)", index,
+               phase_start, position_now());
+    end
+    while (position_now() < phase_start) begin
+      @(negedge clk_i);
+    end
+
+    for (int j = 0; j < length; j++) begin
+      if (seg_id != my_seg) begin
+        break;
+      end
+      n = position_now();
+      if (j < phase_exp) begin
+        compare(n, j);
+        if ((phase_flags & TrafficInside) != 0) begin
+          check_inside(n, j);
+        end
+        if ((phase_flags & TrafficValidDelay) != 0) begin
+          check_valid_delay(j);
+        end
+        if ((phase_flags & TrafficLoop) != 0) begin
+          check_loop(j);
+        end
+        for (int r = 0; r < NumReaders; r++) begin
+          count_rsmp[r] += int'(rsmp_valid_o[r] === 1'b1);
+          if (n >= fig_from && n < fig_to) begin
+            fig_rsmp[r] += int'(rsmp_valid_o[r] === 1'b1);
+          end
+        end
+        for (int a = 0; a < NumActuators; a++) begin
+          count_llr[a] += int'(llr_out_valid_o[a] === 1'b1);
+          if (n >= fig_from && n < fig_to) begin
+            fig_llr[a] += int'(llr_out_valid_o[a] === 1'b1);
+          end
+        end
+      end
+      if (j < phase_stim) begin
+        {llr_in_valid_i, llr_in_i, smp_valid_i, smp_i} = stim_mem[j];
+        for (int r = 0; r < NumReaders; r++) begin
+          in_rsmp[r] += int'(smp_valid_i[r]);
+        end
+        for (int a = 0; a < NumActuators; a++) begin
+          in_llr[a] += int'(llr_in_valid_i[a]);
+        end
+      end else begin
+        drive_idle();
+      end
+      @(negedge clk_i);
+    end
+    drive_idle();
+    if (seg_id != my_seg) begin
+      traffic_running--;
+      return;
+    end
+
+    // Beats in and out
+    for (int r = 0; r < NumReaders; r++) begin
+      $display("BEATS reader %0d in %0d out %0d expected %0d", r, in_rsmp[r], count_rsmp[r],
+               par_mem[15 + r]);
+      if (count_rsmp[r] != int'(par_mem[15 + r])) begin
+        errors++;
+      end
+    end
+    for (int a = 0; a < NumActuators; a++) begin
+      $display("BEATS actuator %0d in %0d out %0d expected %0d", a, in_llr[a], count_llr[a],
+               par_mem[13 + a]);
+      if (count_llr[a] != int'(par_mem[13 + a])) begin
+        errors++;
+      end
+      if ((phase_flags & TrafficValidDelay) != 0 && count_llr[a] != in_llr[a]) begin
+        errors++;
+      end
+    end
+    if ((phase_flags & TrafficLoop) != 0) begin
+      $display("LOOP %0d onsets measured, worst %0d cycles, bound %0d", loops_seen, loop_worst,
+               LoopBound);
+      for (int r = 0; r < NumReaders; r++) begin
+        if (loop_onset[r].size() != 0) begin
+          errors++;
+        end
+      end
+      if (loops_seen == 0) begin
+        errors++;
+      end
+    end
+    if ((phase_flags & TrafficFigure) != 0 && fig_to > fig_from) begin
+      figure_least = 4.0;
+      for (int r = 0; r < NumReaders; r++) begin
+        if (4.0 * real'(fig_rsmp[r]) / real'(fig_to - fig_from) < figure_least) begin
+          figure_least = 4.0 * real'(fig_rsmp[r]) / real'(fig_to - fig_from);
+        end
+      end
+      for (int a = 0; a < NumActuators; a++) begin
+        if (4.0 * real'(fig_llr[a]) / real'(fig_to - fig_from) < figure_least) begin
+          figure_least = 4.0 * real'(fig_llr[a]) / real'(fig_to - fig_from);
+        end
+      end
+      $display("FIGURE samples_per_cycle %0.3f", figure_least);
+    end
+    traffic_running--;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Steps
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic wait_position(input int target);
+    @(negedge clk_i);
+    while (position_now() < target) begin
+      @(negedge clk_i);
+    end
+  endtask
+
+  initial begin
+    logic [7:0]  op;
+    logic [23:0] arg_a;
+    logic [31:0] arg_b;
+    logic        done;
+    rst_ni = 1'b0;
+    ring_run = 1'b1;
+    ring_quiet = 1'b0;
+    ring_data_i = '0;
+    ring_frame_i = 1'b0;
+    drive_idle();
+    cc = 0;
+    rc = 0;
+    seg_id = 0;
+    core_rise = 0;
+    ring_rise = 0;
+    ring_dead_from = 2;
+    ring_live_from = 32'h7fff_ffff;
+    ring_edge_time = 0.0;
+    errors = 0;
+    ring_frames = 0;
+    traffic_running = 0;
+    loops_seen = 0;
+    loop_worst = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    folder = {"tests/cases/top_", test_name};
+    for (int i = 0; i < MaxSteps; i++) begin
+      step_mem[i] = '0;
+    end
+    $readmemh({folder, "/steps.hex"}, step_mem);
+    if (step_mem[0][63:56] == 8'd0) begin
+      $display("BENCH FAIL case %s not readable", test_name);
+      $finish;
+    end
+    $display("case %s, core period %0.3f ns", test_name, period_ns);
+
+    done = 1'b0;
+    for (int i = 0; i < MaxSteps && !done; i++) begin
+      {op, arg_a, arg_b} = step_mem[i];
+      case (op)
+        StepReset: begin
+          reset_pulse(real'(arg_a) / 1000.0, 0);
+        end
+        StepRing: begin
+          run_ring(int'(arg_a), int'(arg_b));
+        end
+        StepPulseFrame: begin
+          pulse_frame(int'(arg_a), int'(arg_b));
+        end
+        StepTraffic: begin
+          traffic_running++;
+          fork
+            traffic(int'(arg_a));
+          join_none
+          #0;
+        end
+        StepWaitTraffic: begin
+          wait (traffic_running == 0);
+        end
+        StepStopCore: begin
+          @(negedge clk_i);
+          core_run = 1'b0;
+        end
+        StepStartCore: begin
+          core_run = 1'b1;
+        end
+        StepStopRing: begin
+          // Argument 1 stops the ring clock before its first edge
+          if (arg_a == 0) begin
+            wait (ring_tx.size() == 0);
+            repeat (RingNodeLat + 2) @(negedge clk_ring_i);
+          end
+          ring_run = 1'b0;
+        end
+        StepStartRing: begin
+          ring_run = 1'b1;
+        end
+        StepWaitCore: begin
+          wait_position(int'(arg_a));
+        end
+        StepQuietRing: begin
+          ring_quiet = arg_a[0];
+        end
+        StepEnd: begin
+          done = 1'b1;
+        end
+        default: begin
+          $display("BENCH FAIL unknown step %0d", op);
+          $finish;
+        end
+      endcase
+    end
+
+    repeat (4) @(negedge clk_i);
+    $display("ring frames %0d, errors %0d", ring_frames, errors);
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,116 @@
+# --------------------------------------------------------------------------------------------------
+# tad_part.sdc: reader partition constraints, modes func and shift
+# --------------------------------------------------------------------------------------------------
+
+# Units are ps and fF. SIGNOFF_MODE selects the mode; the flow's own sessions leave it unset, which
+# is func with scan_en_i free, so that shift paths through the clock gates are timed and repaired.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "tad_part.sdc: unknown mode $mode"
+}
+
+# --------------------------------------------------------------------------------------------------
+# Port budgets (Turin-TAD partition budgets, doc/budgets.rst), from the mean clock arrival
+# --------------------------------------------------------------------------------------------------
+
+set smp_in_max     350
+set band_in_max    270
+set evt_out_max    160
+set scan_func_max  220
+set rsmp_out_max   550
+set shift_scan_max 3300
+
+# --------------------------------------------------------------------------------------------------
+# Clock core_clk
+# --------------------------------------------------------------------------------------------------
+
+set period 889
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name core_clk -period $period [get_ports clk_i]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks core_clk]
+}
+
+# --------------------------------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------------------------------
+
+# Functional mode: scan shift is off.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en_i]
+}
+# Shift mode: every scan flop takes its scan input, and every clock gate is open.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en_i]
+}
+
+# --------------------------------------------------------------------------------------------------
+# On-chip variation
+# --------------------------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The regfiles' Liberty is typical-only, so their cells take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# --------------------------------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------------------------------
+
+# Every port faces a register or a repeater of the top: inputs are driven as by a BUFx2 (about the
+# output stage of a DFFHQNx1), outputs see one repeater input and a few microns of wire. The clock
+# comes from the last buffer of the top's H-tree.
+set data_inputs [get_ports {smp_i[*] smp_valid_i fr_i cfg_i[*] rst_ni scan_en_i scan_in_i[*]}]
+set data_outputs [get_ports {rsmp_o[*] rsmp_valid_o evt_o[*] scan_out_o[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_i]
+set_load 3 $data_outputs
+
+# --------------------------------------------------------------------------------------------------
+# Port delays
+# --------------------------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Samples in, from the top's staging register at the west edge of the die
+set smp_ports [get_ports {smp_i[*] smp_valid_i}]
+set_input_delay {*}$outside -max $smp_in_max $smp_ports
+set_input_delay {*}$outside -min 0 $smp_ports
+
+# Control and configuration in, from registers in the top's centre band
+set band_ports [get_ports {cfg_i[*] fr_i rst_ni scan_en_i}]
+set_input_delay {*}$outside -max $band_in_max $band_ports
+set_input_delay {*}$outside -min 0 $band_ports
+
+# Events out, to the pair decision in the centre band
+set_output_delay {*}$outside -max $evt_out_max [get_ports {evt_o[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {evt_o[*]}]
+
+# Restored samples out, straight to the top's north ports
+set rsmp_ports [get_ports {rsmp_o[*] rsmp_valid_o}]
+set_output_delay {*}$outside -max $rsmp_out_max $rsmp_ports
+set_output_delay {*}$outside -min 0 $rsmp_ports
+
+# Scan chains, to and from the top's scan pins
+set scan_in_max  $band_in_max
+set scan_out_max $scan_func_max
+if {$mode eq "shift"} {
+  set scan_in_max  $shift_scan_max
+  set scan_out_max $shift_scan_max
+}
+set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in_i[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in_i[*]}]
+set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out_o[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out_o[*]}]

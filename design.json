@@ -22,24 +22,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_i", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "clk_ring_i", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_i",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_ring_i",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_ni", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_ni",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tad_top_tb",
-    "files": ["tb/tad_top_tb.sv"],
+    "files": [
+      "tb/tad_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dr01",
+      "+test=dr02",
+      "+test=dr03",
+      "+test=dr05",
+      "+test=dr06",
+      "+test=dr07",
+      "+test=resets",
+      "+test=review"
+    ]
   },
   "spec": "doc/tad_top.rst",
   "model": "model/tad_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "tad_part",
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tad_top/config.tcl", "sdc": ["constraints/tad_top.sdc"]},
-  "goal": {"figure": "throughput_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tad_top/config.tcl",
+    "sdc": [
+      "constraints/tad_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,131 @@
+// ------------------------------------------------------------------------------------------------
+// tad_bridge.sv: register access crossing from ring to core
+// ------------------------------------------------------------------------------------------------
+
+// Two-phase handshake: the ring side toggles the request and holds address, data and direction
+// until the acknowledge toggle returns. The core side performs the access in the cycle after its
+// synchronized request differs from its acknowledge, and returns read data and error in flops
+// that stay stable until the next request. Both sides reset together from rst_ni, so the request
+// and acknowledge levels agree after any reset.
+
+module tad_bridge (
+  input  logic        clk_ring_i,
+  input  logic        rst_ring_ni,
+  input  logic        launch_i,
+  input  logic        write_i,
+  input  logic [15:0] addr_i,
+  input  logic [31:0] wdata_i,
+  output logic        pending_o,
+  output logic        core_ready_o,
+  output logic [31:0] rdata_o,
+  output logic        err_o,
+  input  logic        clk_core_i,
+  input  logic        rst_core_ni,
+  input  logic        core_live_i,
+  input  logic        scan_en_i,
+  output logic        reg_req_o,
+  output logic        reg_write_o,
+  output logic [15:0] reg_addr_o,
+  output logic [31:0] reg_wdata_o,
+  input  logic [31:0] reg_rdata_i,
+  input  logic        reg_err_i
+);
+
+  // ----------------------------------------------------------------------------------------------
+  // Ring side
+  // ----------------------------------------------------------------------------------------------
+
+  logic        req_q;
+  logic        write_q;
+  logic [15:0] addr_q;
+  logic [31:0] wdata_q;
+  logic        ack_ring;
+  logic        ack_q;
+
+  always_ff @(posedge clk_ring_i) begin
+    if (!rst_ring_ni) begin
+      req_q   <= 1'b0;
+      write_q <= 1'b0;
+      addr_q  <= '0;
+      wdata_q <= '0;
+    end else if (launch_i) begin
+      req_q   <= ~req_q;
+      write_q <= write_i;
+      addr_q  <= addr_i;
+      wdata_q <= wdata_i;
+    end
+  end
+
+  prim_flop_2sync #(
+    .Width (2)
+  ) u_sync_ack (
+    .clk_i  (clk_ring_i),
+    .rst_ni (rst_ring_ni),
+    .d_i    ({core_live_i, ack_q}),
+    .q_o    ({core_ready_o, ack_ring})
+  );
+
+  assign pending_o = req_q ^ ack_ring;
+
+  // ----------------------------------------------------------------------------------------------
+  // Core side
+  // ----------------------------------------------------------------------------------------------
+
+  logic req_core;
+
+  prim_flop_2sync #(
+    .Width (1)
+  ) u_sync_req (
+    .clk_i  (clk_core_i),
+    .rst_ni (rst_core_ni),
+    .d_i    (req_q),
+    .q_o    (req_core)
+  );
+
+  always_ff @(posedge clk_core_i) begin
+    if (!rst_core_ni) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= req_core;
+    end
+  end
+
+  // Address, data and direction are ring flops held while the request is up
+  assign reg_req_o   = req_core ^ ack_q;
+  assign reg_write_o = write_q;
+  assign reg_addr_o  = addr_q;
+  assign reg_wdata_o = wdata_q;
+
+  logic        clk_resp;
+  logic [31:0] rdata_q;
+  logic        err_q;
+
+  prim_clock_gating u_cg_resp (
+    .clk_i     (clk_core_i),
+    .en_i      (reg_req_o | ~rst_core_ni),
+    .test_en_i (scan_en_i),
+    .clk_o     (clk_resp)
+  );
+
+  always_ff @(posedge clk_resp) begin
+    if (!rst_core_ni) begin
+      rdata_q <= '0;
+      err_q   <= 1'b0;
+    end else begin
+      rdata_q <= reg_rdata_i;
+      err_q   <= reg_err_i;
+    end
+  end
+
+  assign rdata_o = rdata_q;
+  assign err_o   = err_q;
+
+  // ----------------------------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------------------------
+
+  // The held flops load only on a launch, so they are stable while a request is up
+  HeldWhileRequest_A: assert property (@(posedge clk_ring_i) disable iff (!rst_ring_ni)
+    !(launch_i && pending_o));
+
+endmodule

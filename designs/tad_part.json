@@ -20,7 +20,8 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=loop", "+test=fill", "+test=detect", "+test=fir"]
+    "plusargs": ["+test=workload", "+test=loop", "+test=fill", "+test=detect", "+test=fir",
+                 "+test=reset", "+test=settings"]
   },
   "spec": "doc/tad_part.rst",
   "model": "model/tad_model.py",

@@ -65,8 +65,27 @@ Port              Dir    Width       Description
 ================  =====  ==========  ==================================================
 
 While the partition is in reset, ``rsmp_valid_o`` and every field of ``evt_o`` are 0, and
-``smp_i`` and ``fr_i`` are ignored. ``cfg_i`` is captured every cycle and takes effect one cycle
-after it is presented.
+``smp_i`` and ``fr_i`` are ignored. When ``rst_ni`` is first high in cycle *P*, the first beat and
+the first ``fr_i`` pulse that are accepted are those presented in cycle *P + 1*.
+
+``cfg_i`` is captured every cycle, in reset too. Each field applies from a fixed beat, so that a
+change in mid-traffic has an exact outcome. A field presented on ``cfg_i`` in cycle *t* first
+applies to the beat presented on ``smp_i`` in cycle *t - k*, with *k* as listed in the following
+table.
+
+======================================  =====  ===================================================
+Fields                                  *k*    Stage that uses them
+======================================  =====  ===================================================
+``coef_a``, ``coef_b``                  0      bank select, with the input register
+``ta_en``, ``ta_win``                   0      TA beat sum
+``ta_on``, ``ta_off``                   2      TA threshold and hysteresis
+``ta_sev_shift``                        3      TA severity
+``do_en``, ``do_win``                   4      DO beat sum
+``do_on``, ``do_off``                   6      DO threshold and hysteresis
+``do_sev_shift``                        7      DO severity
+``fr_len``                              -      loaded by the next ``fr_i`` pulse
+``delay``                               -      section 2.4
+======================================  =====  ===================================================
 
 2.2 Baseline restoration filter
 -------------------------------
@@ -88,8 +107,8 @@ is, one cycle after the beat is presented on ``smp_i``.
 
 Fast recovery: a pulse on ``fr_i`` in cycle *t* loads the count with ``fr_len`` at the end of cycle
 *t + 1*; the bank-select register shows bank B from cycle *t + 2* on. The count decrements once per
-cycle (valid or not) and the bank returns to A when it reaches zero, so exactly ``fr_len`` beats use
-bank B. A new pulse reloads the count. ``fr_len`` = 0 disables fast recovery.
+cycle, valid or not, and the bank returns to A when it reaches zero, so bank B is selected for
+exactly ``fr_len`` cycles. A new pulse reloads the count. ``fr_len`` = 0 disables fast recovery.
 
 2.3 Detectors
 -------------
@@ -101,7 +120,8 @@ unsigned, 16 bits).
 
 A window is *full* when its last *W*/4 beats were all valid. An invalid beat, reset, the detector's
 enable being low, or a change of its window code empties the window and ends any open event. No
-event can start until the window is full.
+event can start until the window is full. After a change of the window code the window is empty
+before the first beat that uses the new code, so that beat starts the new window.
 
 ========  ============================================  ============================================
 Event     Starts (window full)                          Ends
@@ -109,6 +129,9 @@ Event     Starts (window full)                          Ends
 TA        ``S >= ta_on`` (signed compare)               ``S < ta_off``, or the window empties
 DO        ``E < do_on`` (unsigned compare)              ``E >= do_off``, or the window empties
 ========  ============================================  ============================================
+
+The end test applies from the beat after the start, so an event lasts at least one cycle, and an
+event that ends on a beat does not start again on that beat.
 
 Severity is a 3-bit figure that is 0 outside an event. Within an event it follows the running peak
 from the start of the event, the start cycle included::
@@ -129,8 +152,11 @@ The restored beat of the beat presented on ``smp_i`` in cycle *t* appears on ``r
 ``DelayMin`` (4) act as 4. ``rsmp_valid_o`` in that cycle equals ``smp_valid_i`` in cycle *t*; while
 it is 0, ``rsmp_o`` is 0.
 
-``rsmp_valid_o`` is held at 0 until the line has filled: for *D* + ``PartLat`` cycles after the
-partition leaves reset, and for *D* + ``PartLat`` cycles after a change of *D* takes effect.
+``rsmp_valid_o`` is held at 0 until the line has filled. When ``rst_ni`` is first high in cycle
+*P*, it is 0 up to cycle *P + D + 7*. When a new value of ``cfg_i.delay`` is presented in cycle *C*,
+the output of cycle *C + 1* still comes from the old line, and the output is held at 0 from cycle
+*C + 2* to cycle *C + D + 8*, where *D* is the new delay taken as at least 4. Any change of the stored value restarts the fill, even between two
+values below 4.
 
 3. Top ``tad_top``
 ==================
@@ -191,19 +217,23 @@ actuator's ``LLR_LAT`` register (the 2D detector's latency from ``rsmp_o`` to ``
 ------------------------
 
 The top captures ``evt_o`` of each partition every cycle. A rising TA or DO flag is an *onset*, a
-falling one an *end*. An onset seen in top cycle *n* has the position of the beat that caused it::
+falling one an *end*. An edge is *seen* in top cycle *n* when the top's capture register holds the
+new value of the flag in cycle *n* and the old one in cycle *n - 1* (the partition presented it on
+``evt_o`` in cycle *n - 1*). An onset seen in top cycle *n* has the position of the beat that caused
+it::
 
     TA: p_on = N(n) + D_r + 1        DO: p_on = N(n) + D_r - 3
 
 and an end likewise gives ``p_off``. The *interval* of an event covers positions
-``[p_on - G, p_off + G)``, where *G* is the actuator's ``GUARD``; while the event is open its end is
-unbounded. Each actuator keeps the intervals in a queue with ``QueuePerReader`` (4) entries for
-each of its two readers. TA and DO events of a reader are separate intervals.
+``[p_on - G, p_off + G)``, where *G* is the actuator's ``GUARD``. While the event is open, the
+interval covers every position from its start on. Each actuator keeps the intervals in a queue with
+``QueuePerReader`` (4) entries for each of its two readers. TA and DO events of a reader are
+separate intervals.
 
 *Pairing.* An interval is *paired* when the other reader of the actuator has an onset whose
 ``p_on`` lies within *T* (``PAIR_TOL``) of its own: ``|p_on - p_on'| <= T`` as a signed difference.
-Both intervals are then paired. Pairing is decided on onsets only; an event stays single however
-long it lasts.
+Both intervals are then paired. Onsets of either type count. Pairing is decided on onsets only, and
+an event stays single however long it lasts.
 
 *Severity.* The interval's severity is the event's severity (``ta_sev`` or ``do_sev``) as it stands
 *P* (``SEV_WIN``) cycles after the onset is seen, or at the event's end if that comes first. Later
@@ -214,13 +244,18 @@ when ``H + L >= max(T, P) + G + DetLag`` (``DetLag`` = 8). Outside this rule the
 not specified.
 
 *Overflow.* When an onset arrives and all four entries of its reader are in use, the interval is
-merged into that reader's newest entry: the entry is marked *forced erase*, becomes open again, and
-stays open until neither event of that reader is active; its end is then the end position of the
-last event plus *G*. The sticky overflow bit of ``PAIR_STATUS`` is set. No LLR inside a detected
-event leaves unmarked.
+merged into that reader's newest entry. The entry is marked *forced erase*, becomes open again, and
+stays open until neither event of that reader is active. Its end is then the latest end position
+among its events, plus *G*. Its start moves to the merged interval's start when that is earlier
+and no LLR of the entry has reached the marker yet. When a TA and a DO onset of one reader are seen
+in the same cycle and only one entry is free, the DO interval takes it as forced erase and the TA
+onset is merged into it. A merged onset is compared with the other reader's intervals present when
+it arrives, and with no later onset. Each merge sets the sticky overflow bit of ``PAIR_STATUS``.
+No LLR inside a detected event leaves unmarked.
 
 *Retirement.* An interval is retired, and logged, once it is closed and every LLR position that
-it covers has passed the marker.
+it covers has passed the marker. It stays counted in ``PAIR_STATUS`` until its log entry is
+written.
 
 *Fast recovery.* A TA onset on reader *r*, seen in top cycle *n*, sends a one-cycle pulse to the
 partition's ``fr_i`` in cycle *n + 2*. Measured from the cycle in which the beat that started the
@@ -249,7 +284,8 @@ otherwise one or more single intervals of one reader           ``{0, mark(x, s)}
 =============================================================  ==========================================
 
 The scale *s* of a single interval is ``SCALE[{type, severity}]`` of its actuator (type 0 is TA,
-1 is DO), 8 bits with 4 fraction bits. The rescale is symmetric in sign::
+1 is DO), 8 bits with 4 fraction bits. A write of ``SCALE`` applies to the LLRs that leave from the
+sixth cycle after the write. The rescale is symmetric in sign::
 
     mark(x, s) = sign(x) * min(31, (|x| * s + 8) >> 4),      with |-32| = 32
 
@@ -258,7 +294,10 @@ The scale *s* of a single interval is ``SCALE[{type, severity}]`` of its actuato
 
 Each retired interval is written to a 32-entry circular log. ``LOG_HEAD`` gives the next slot to
 be written and ``LOG_COUNT`` the number of entries written since the last clear (saturating at
-65535). A clear and a new entry in the same cycle leave the new entry in slot 0 with a count of 1.
+65535). Actuator *a* writes at most one entry in a cycle with *N* mod 2 = *a*, its lowest-numbered
+retired entry first. A clear sets ``LOG_HEAD`` and ``LOG_COUNT`` to 0 and the valid bit of every
+entry to 0; the other fields keep their values. A clear and a new entry in the same cycle leave the
+new entry in slot 0 with a count of 1.
 
 3.7 Register ring
 -----------------
@@ -278,8 +317,8 @@ Byte   Content
 7      status
 =====  ==================================================================
 
-A frame is addressed to this node when ``node`` equals ``RingNodeId`` (1) and op is read or write.
-The node replaces the status byte with ``RingStatOk`` (01) when the access was performed,
+A frame is addressed to this node when ``node`` equals ``RingNodeId`` (1) and op is not 00. The
+node performs the access only after byte 7 has arrived with its frame bit, and replaces the status byte with ``RingStatOk`` (01) when the access was performed,
 ``RingStatError`` (02) for the reserved op, an unmapped address or a core domain in reset, and
 ``RingStatBusy`` (04) when the previous access has not finished; an access with error or busy status
 is not performed. For a read, the node replaces bytes 3 to 6 with the register value (0 on error or
@@ -290,7 +329,8 @@ Each access crosses into the core domain through one bridge (a request and an ac
 two-stage synchronizers, with address and data held), where all registers live. The ring domain is
 reset alone while ``clk_ring_i`` has not yet run three edges after ``rst_ni`` rises; it then
 forwards nothing (``ring_frame_o`` = 0). The core domain is in reset alone while ``clk_i`` has not;
-accesses then return ``RingStatError``.
+accesses then return ``RingStatError``, and they go on doing so until the core domain's exit from
+reset has crossed into the ring domain, which takes up to three ``ring_clk`` cycles.
 
 3.8 Registers
 -------------
@@ -316,7 +356,7 @@ DELAY[r]             0x0117 + 0x20r        RW    [7:0] delay *D*; writes below 4
 PAIR_TOL[a]          0x0200 + 0x20a        RW    [7:0] tolerance *T*                          8
 SEV_WIN[a]           0x0201 + 0x20a        RW    [7:0] severity window *P*                    16
 GUARD[a]             0x0202 + 0x20a        RW    [7:0] guard *G*                              0
-LLR_HOLD[a]          0x0203 + 0x20a        RW    [8:0] hold *H*; bit 0 reads 0, minimum 4     64
+LLR_HOLD[a]          0x0203 + 0x20a        RW    [8:0] hold *H*, even, minimum 4              64
 LLR_LAT[a]           0x0204 + 0x20a        RW    [9:0] 2D detector latency *L*                16
 PAIR_STATUS[a]       0x0205 + 0x20a        RW    [0] overflow, sticky, write 1 to clear;      0
                                                  [10:8] entries of reader 2a in use (RO);
@@ -330,7 +370,9 @@ LOG_ENTRY[i] word 0  0x0340 + 2i           RO    [31] valid, [30:29] reader, [28
 LOG_ENTRY[i] word 1  0x0341 + 2i           RO    [13:0] length ``(end - start) mod 2^14``     0
 ===================  ====================  ====  ===========================================  ===========
 
-COEF addresses with *k* >= ``NumFirTaps`` are mapped, read 0 and ignore writes. The erase class of
+COEF addresses with *k* >= ``NumFirTaps`` are mapped, read 0 and ignore writes. A write to a
+read-only register or field changes nothing and returns ``RingStatOk``. ``LLR_HOLD`` stores the
+written value with bit 0 cleared, and at least 4. The erase class of
 a log entry is 1 for a paired or forced-erase interval. When the overflow bit is set by hardware
 in the cycle in which it is written with 1, it stays set. A register write takes effect in the
 cycle after the bridge performs it, and reaches a partition's ``cfg_i`` one cycle later.

@@ -294,7 +294,7 @@ def part_fill():
 
 
 def part_detect():
-    case = PartCase("detect", 9000)
+    case = PartCase("detect", 10440)
     case.reset(0, 8)
     case.set_cfg(0, part_cfg())
     identity = taps([256])
@@ -335,6 +335,101 @@ def part_detect():
         valid[215 + 20 * scale] = 0
         valid[1020 + 5 * scale] = 0
         case.traffic(start, beats, valid)
+    detector_changes(case, 9010)
+    threshold_edges(case, 10340)
+    return case
+
+
+def detector_changes(case, start):
+    """TA window codes and enable changed inside open events, with no gap in the traffic."""
+    identity = taps([256])
+    settings = dict(coef_a=identity, coef_b=identity, ta_en=1, ta_win=2, ta_on=2000,
+                    ta_off=1000, ta_sev_shift=8, delay=12)
+    case.set_cfg(start - 3, part_cfg(**settings))
+    channel = Channel(45, amplitude=90, noise=6)
+    for beat in (100, 400, 700, 1000):
+        channel.add_ta(beat, 300, length=80)
+
+    # Shrinking and growing windows, the enable low for one beat and for three
+    changes = [
+        (140, "ta_win", 0),
+        (440, "ta_win", 3),
+        (730, "ta_en", 0),
+        (731, "ta_en", 1),
+        (1030, "ta_en", 0),
+        (1033, "ta_en", 1),
+    ]
+    for change, name, value in changes:
+        settings[name] = value
+        case.set_cfg(start + change, part_cfg(**settings))
+    case.traffic(start, channel.beats(1300))
+
+
+def beat_with_sum(total):
+    """Four samples that add up to total."""
+    low, extra = divmod(total, 4)
+    return [low + 1] * extra + [low] * (4 - extra)
+
+
+def threshold_edges(case, start):
+    """Window sums exactly at each threshold and one below it, for a window of two beats."""
+    identity = taps([256])
+    quiet = dict(coef_a=identity, coef_b=identity, ta_win=0, do_win=0, delay=4)
+
+    # Beat sums of each group. TA starts on S >= on and ends on S < off; DO starts on E < on and
+    # ends on E >= off. The settings change in the middle of a gap of twelve invalid beats, well
+    # clear of the last beat before it in every detector stage.
+    groups = [
+        (dict(ta_en=1, ta_on=800, ta_off=400, ta_sev_shift=2),
+         [0, 400, 399, 400, 400, 200, 200, 199, 0]),
+        (dict(ta_en=1, ta_on=0xFF9C, ta_off=0xFED4, ta_sev_shift=3),
+         [-200, -200, -50, -51, -50, -50, -150, -150, -151, -200]),
+        (dict(do_en=1, do_on=800, do_off=1000, do_sev_shift=1),
+         [600, 600, 400, 400, 399, 400, 300, 300, 599, 400, 500, 500, 600]),
+    ]
+    cycle = start
+    for settings, sums in groups:
+        case.set_cfg(cycle - 4, part_cfg(**quiet, **settings))
+        beats = [beat_with_sum(total) for total in sums]
+        case.traffic(cycle, beats)
+        cycle += len(beats) + 12
+
+
+def part_settings():
+    """Coefficients and detector settings changed in mid-traffic, inside open events."""
+    case = PartCase("settings", 2600)
+    case.reset(0, 8)
+    settings = dict(coef_a=taps([256]), coef_b=taps([256, -256]), fr_len=6, ta_en=1, ta_win=1,
+                    ta_on=2000, ta_off=1000, ta_sev_shift=8, do_en=1, do_win=0, do_on=400,
+                    do_off=600, do_sev_shift=5, delay=12)
+    case.set_cfg(0, part_cfg(**settings))
+    channel = Channel(46, amplitude=90, noise=6)
+    for beat in (100, 400, 700, 1000, 1300):
+        channel.add_ta(beat, 300, length=80)
+    for beat in (1600, 1900, 2200):
+        channel.add_do(beat, 80, 0.05)
+    case.traffic(8, channel.beats(case.cycles - 8))
+    for c in range(150, case.cycles, 37):
+        case.fr[c] = 1
+
+    # Coefficients, TA thresholds and severity shift, DO window, enable, thresholds and shift
+    changes = [
+        (90, "coef_a", taps([200, 40, -20, 10])),
+        (95, "coef_b", taps([-256, 128])),
+        (140, "ta_on", 2400),
+        (440, "ta_off", 5000),
+        (740, "ta_sev_shift", 5),
+        (1040, "ta_on", 4800),
+        (1640, "do_win", 1),
+        (1660, "do_on", 250),
+        (1940, "do_en", 0),
+        (1941, "do_en", 1),
+        (2230, "do_off", 200),
+        (2240, "do_sev_shift", 2),
+    ]
+    for change, name, value in changes:
+        settings[name] = value
+        case.set_cfg(8 + change, part_cfg(**settings))
     return case
 
 
@@ -371,7 +466,48 @@ def part_fir():
     return case
 
 
-PART_CASES = [part_workload, part_loop, part_fill, part_detect, part_fir]
+def part_reset():
+    case = PartCase("reset", 3000)
+    case.reset(0, 8)
+    cfg = part_cfg(coef_a=taps([180, 90, -60, 40, -30, 20, -10, 6]), coef_b=taps([256, -128, 64]),
+                   fr_len=9, ta_en=1, ta_win=1, ta_on=2000, ta_off=1000, ta_sev_shift=6,
+                   do_en=1, do_win=0, do_on=300, do_off=450, do_sev_shift=5, delay=24)
+    case.set_cfg(0, cfg)
+    channel = Channel(61, amplitude=90, noise=8)
+    for beat in (300, 1300, 1800):
+        channel.add_ta(beat, 300, length=100)
+    for beat in (800, 1100):
+        channel.add_do(beat, 100, 0.05)
+
+    # Traffic from the first cycle after reset, and on through every later reset
+    case.traffic(8, channel.beats(case.cycles - 8))
+
+    # Resets of one, two and eight cycles inside open TA and DO events
+    case.reset(350, 1)
+    case.reset(850, 1)
+    case.reset(1150, 2)
+    case.reset(1340, 2)
+    case.reset(1392, 1)
+    case.reset(1850, 8)
+
+    # Commands in reset, in the cycle the reset ends and in the first accepted cycle
+    for c in (1852, 1858, 1859):
+        case.fr[c] = 1
+
+    # Bank B cut short by a one-cycle reset
+    case.fr[2300] = 1
+    case.reset(2304, 1)
+
+    # A delay change inside a reset, and a reset right after a delay change
+    case.set_cfg(2500, part_cfg(**{**vars(cfg), "delay": 40}))
+    case.reset(2498, 6)
+    case.set_cfg(2700, part_cfg(**{**vars(cfg), "delay": 5}))
+    case.reset(2702, 1)
+    return case
+
+
+PART_CASES = [part_workload, part_loop, part_fill, part_detect, part_fir, part_reset,
+              part_settings]
 
 
 # ------------------------------------------------------------------------------------------------

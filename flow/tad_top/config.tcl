@@ -1,0 +1,95 @@
+# --------------------------------------------------------------------------------------------------
+# config.tcl: top-level settings for every stage
+# --------------------------------------------------------------------------------------------------
+
+source flow/common/openroad.tcl
+
+set design   tad_top
+set macros   {fakeram_256x64 fakeregfile_128x64}
+set top_dir  build/tad_top
+set reports  $top_dir/reports
+set sdc_file constraints/tad_top.sdc
+file mkdir $reports
+
+# The partition's hand-off LEF and its Liberty of the session's corner, as the partition flow writes
+# them (TOP_PART_LEF and TOP_PART_LIB name other views of the partition, such as early ones)
+set part_lef build/tad_part/views/tad_part.lef
+if {[info exists ::env(TOP_PART_LEF)]} {
+  set part_lef $::env(TOP_PART_LEF)
+}
+
+proc part_lib {corner} {
+  if {[info exists ::env(TOP_PART_LIB)]} {
+    return [string map [list CORNER $corner] $::env(TOP_PART_LIB)]
+  }
+  return build/tad_part/views/tad_part_$corner.lib
+}
+
+# Views of one corner: the kit's cells, the SRAMs, the regfiles (whose Liberty only the SDC's
+# derate names) and the partition
+proc read_top_views {corner} {
+  global macros part_lef
+  read_lefs {fakeram_256x64}
+  read_lef $part_lef
+  read_libraries $corner $macros
+  read_liberty [part_lib $corner]
+}
+
+# M8 and M9 have no resistance in the platform, which stops the power grid analysis (PSM-0021):
+# the extraction rules' values
+proc set_top_parasitics {} {
+  set_parasitic_estimates
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# --------------------------------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------------------------------
+
+# The outline is 1.3:1. The core stands 4 rows in from the die on every side, so that the outer
+# rails and straps lie inside the die; the partitions stand in the core's corners.
+set aspect       1.30
+set core_margin  1.08
+set channel_min  11.50
+set channel_max  12.00
+
+# Keep-out of the thermal and process monitor, against the SW partition's inner corner
+set keepout_size 25.0
+set keepout_halo 3.0
+
+# Area kept free for the clock tree's root buffers at the die centre (um, square)
+set clock_root_size 4.32
+
+# SRAMs: their distance from each partition's band-facing edge, and the rows' halo around macros
+set sram_gap       1.0
+set macro_row_halo 2.0
+
+# Sample staging registers: the west part of the west channel, as a share of a partition's width
+set staging_share 0.40
+
+# --------------------------------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------------------------------
+
+# Top signals and clocks run on M2 to M7; over the partitions only M6 and M7 are free, which their
+# abstracts' obstructions enforce. M8 and M9 carry power only.
+set max_routing_layer M7
+
+proc set_top_layers {} {
+  global max_routing_layer
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+}
+
+# --------------------------------------------------------------------------------------------------
+# Placement and repair
+# --------------------------------------------------------------------------------------------------
+
+set place_density 0.60
+
+# Scan chains of the top's own flops: the ports' bits and the clock of each group
+set scan_core_first  16
+set scan_core_chains 4
+set scan_ring_first  20
+set scan_ring_chains 1

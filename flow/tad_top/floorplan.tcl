@@ -1,0 +1,338 @@
+# --------------------------------------------------------------------------------------------------
+# floorplan.tcl: tad_top die, partitions, SRAMs, keep-out and pins
+# --------------------------------------------------------------------------------------------------
+
+source flow/tad_top/config.tcl
+
+# --------------------------------------------------------------------------------------------------
+# Netlist and constraints
+# --------------------------------------------------------------------------------------------------
+
+read_top_views SS
+read_verilog $top_dir/synth.v
+link_design $design
+set_top_parasitics
+read_strict_sdc $sdc_file
+require_constrained
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {int(round($value * $dbu))}]
+}
+
+proc to_um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# --------------------------------------------------------------------------------------------------
+# Die
+# --------------------------------------------------------------------------------------------------
+
+# Two partitions stand on top of each other with a plain channel between them, which sets the
+# height; the centre band takes the width that brings the die to 1.3:1.
+set part_master [[ord::get_db] findMaster tad_part]
+set part_w      [to_um [$part_master getWidth]]
+set part_h      [to_um [$part_master getHeight]]
+
+set core_h [expr {ceil((2 * $part_h + $channel_min) / $row_height) * $row_height}]
+set die_h  [expr {$core_h + 2 * $core_margin}]
+set core_w [expr {floor(($aspect * $die_h - 2 * $core_margin) / $site_width) * $site_width}]
+set die_w  [expr {$core_w + 2 * $core_margin}]
+set core_x1 $core_margin
+set core_y1 $core_margin
+set core_x2 [expr {$core_margin + $core_w}]
+set core_y2 [expr {$core_margin + $core_h}]
+
+initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $core_x1 $core_y1 $core_x2 $core_y2] -site $site
+source $kit_dir/openRoad/make_tracks.tcl
+
+# --------------------------------------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------------------------------------
+
+# The partition is laid out as the south-west copy; the other copies are its mirror images, so
+# that the pins of every copy face the channel and the band. place_macro puts each copy's pins on
+# the top's tracks, which can move it by part of a track pitch; a copy that then stands out of the
+# core is moved inwards one grid step at a time.
+set partitions {
+  u_part_0 MX   west north
+  u_part_1 R0   west south
+  u_part_2 R180 east north
+  u_part_3 MY   east south
+}
+
+set part_insts [dict create]
+foreach {name orient side_x side_y} $partitions {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: partition instance $name not found"
+  }
+  set x [expr {$side_x eq "west" ? $core_x1 : $core_x2 - $part_w}]
+  set y [expr {$side_y eq "south" ? $core_y1 : $core_y2 - $part_h}]
+  for {set step 0} {1} {incr step} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set box [$inst getBBox]
+    set over_x [expr {[$box xMax] - [um $core_x2]}]
+    set over_y [expr {[$box yMax] - [um $core_y2]}]
+    if {$over_x <= 0 && $over_y <= 0} {
+      break
+    }
+    if {$step == 8} {
+      error "floorplan: $name does not fit its corner on the track grid"
+    }
+    $inst setPlacementStatus UNPLACED
+    if {$over_x > 0} { set x [expr {$x - 0.012}] }
+    if {$over_y > 0} { set y [expr {$y - 0.012}] }
+  }
+  $inst setPlacementStatus FIRM
+  dict set part_insts $name $inst
+}
+
+set sw_box    [[dict get $part_insts u_part_1] getBBox]
+set nw_box    [[dict get $part_insts u_part_0] getBBox]
+set se_box    [[dict get $part_insts u_part_3] getBBox]
+set channel   [to_um [expr {[$nw_box yMin] - [$sw_box yMax]}]]
+set band_west [to_um [$sw_box xMax]]
+set band_east [to_um [$se_box xMin]]
+
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), partition %.3f x %.3f um" \
+  $die_w $die_h [expr {$die_w / $die_h}] $part_w $part_h]
+puts [format "floorplan: channel %.3f um, band x %.3f to %.3f um (%.3f um)" \
+  $channel $band_west $band_east [expr {$band_east - $band_west}]]
+if {$channel > $channel_max} {
+  error "floorplan: the channel between partitions is $channel um, more than $channel_max um"
+}
+
+# --------------------------------------------------------------------------------------------------
+# Keep-out of the thermal and process monitor
+# --------------------------------------------------------------------------------------------------
+
+# 25 x 25 um in the band against the SW partition's inner (north-east) corner. Cells are blocked
+# over the square; M1 to M7 are blocked 3 um further out, which the rows honour as well.
+set keepout_x1   $band_west
+set keepout_y2   [to_um [$sw_box yMax]]
+set keepout_x2   [expr {$keepout_x1 + $keepout_size}]
+set keepout_y1   [expr {$keepout_y2 - $keepout_size}]
+
+odb::dbBlockage_create $block [um $keepout_x1] [um $keepout_y1] [um $keepout_x2] [um $keepout_y2]
+
+set halo_x1 [um [expr {$keepout_x1 - $keepout_halo}]]
+set halo_y1 [um [expr {$keepout_y1 - $keepout_halo}]]
+set halo_x2 [um [expr {$keepout_x2 + $keepout_halo}]]
+set halo_y2 [um [expr {$keepout_y2 + $keepout_halo}]]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer $halo_x1 $halo_y1 $halo_x2 $halo_y2
+}
+
+puts [format "floorplan: keep-out (%.3f %.3f) to (%.3f %.3f) um" \
+  $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+
+# --------------------------------------------------------------------------------------------------
+# Clock root
+# --------------------------------------------------------------------------------------------------
+
+# The H-tree starts at the die centre, in the band between the two channels. A small area there is
+# kept free of cells for its root buffers.
+set root_x1 [expr {$die_w / 2.0 - $clock_root_size / 2.0}]
+set root_y1 [expr {$die_h / 2.0 - $clock_root_size / 2.0}]
+set root_x2 [expr {$root_x1 + $clock_root_size}]
+set root_y2 [expr {$root_y1 + $clock_root_size}]
+odb::dbBlockage_create $block [um $root_x1] [um $root_y1] [um $root_x2] [um $root_y2]
+puts [format "floorplan: clock root area (%.3f %.3f) to (%.3f %.3f) um" \
+  $root_x1 $root_y1 $root_x2 $root_y2]
+
+# --------------------------------------------------------------------------------------------------
+# LLR buffer SRAMs
+# --------------------------------------------------------------------------------------------------
+
+# One fakeram_256x64 per actuator, flush with the core's south edge. Actuator 0 (readers 0 and 1)
+# takes the west side of the band and is mirrored, actuator 1 the east side; the pins of both face
+# the logic in the middle of the band.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 2} {
+  error "floorplan: expected two fakeram_256x64 instances, found [llength $srams]"
+}
+
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set sram_w      [to_um [$sram_master getWidth]]
+lassign $srams sram_act0 sram_act1
+place_macro -macro_name $sram_act0 -location [list [expr {$band_west + $sram_gap}] $core_y1] \
+  -orientation MY
+place_macro -macro_name $sram_act1 \
+  -location [list [expr {$band_east - $sram_gap - $sram_w}] $core_y1] \
+  -orientation R0
+puts "floorplan: actuator 0 SRAM $sram_act0 (MY), actuator 1 SRAM $sram_act1 (R0)"
+
+# --------------------------------------------------------------------------------------------------
+# Rows and taps
+# --------------------------------------------------------------------------------------------------
+
+# Rows end short of every macro by the halo. cut_rows does not see placement blockages, so the
+# rows that cross the keep-out and its 3 um margin are split here.
+foreach name [list $sram_act0 $sram_act1] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $halo_y1 || [$box yMin] >= $halo_y2} continue
+  if {[$box xMax] <= $halo_x1 || [$box xMin] >= $halo_x2} continue
+  set site       [$row getSite]
+  set site_w     [$site getWidth]
+  set row_name   [$row getName]
+  set row_orient [$row getOrient]
+  set row_x1     [$box xMin]
+  set row_x2     [$box xMax]
+  set row_y      [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($halo_x1 - $row_x1) / $site_w}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${row_name}_w $site $row_x1 $row_y $row_orient HORIZONTAL \
+      $west_sites $site_w
+  }
+  set east_x     [expr {$row_x1 + int(ceil(double($halo_x2 - $row_x1) / $site_w)) * $site_w}]
+  set east_sites [expr {($row_x2 - $east_x) / $site_w}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${row_name}_e $site $east_x $row_y $row_orient HORIZONTAL \
+      $east_sites $site_w
+  }
+}
+
+tapcell -distance $tap_spacing -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# --------------------------------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------------------------------
+
+# West and east pins on M6, north and south pins on M7, on their tracks; both layers may cross
+# the partitions. A group of ports is spread evenly over an edge segment, in the order given.
+set track_offset 0.016
+set track        0.064
+
+proc port_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  if {![llength $names]} {
+    error "floorplan: no port matches $pattern"
+  }
+  return [lsort -dictionary $names]
+}
+
+proc spread_pins {names edge from to} {
+  global die_w die_h track track_offset
+  set count [llength $names]
+  set step  [expr {($to - $from) / double(max($count, 1))}]
+  if {$step < 2 * $track} {
+    error "floorplan: $count pins do not fit $from to $to um on the $edge edge"
+  }
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$track_offset + round(($along - $track_offset) / $track) * $track}]
+    switch $edge {
+      west  { set layer M6; set location [list 0.0 $along]; set size {0.256 0.032} }
+      east  { set layer M6; set location [list $die_w $along]; set size {0.256 0.032} }
+      north { set layer M7; set location [list $along $die_h]; set size {0.032 0.256} }
+      south { set layer M7; set location [list $along 0.0]; set size {0.032 0.256} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+set centre_x [expr {$die_w / 2.0}]
+set centre_y [expr {$die_h / 2.0}]
+
+# West: samples around the west channel, where the staging registers stand
+spread_pins [concat [port_bits smp_i*] [port_bits smp_valid_i*]] west \
+  [expr {$centre_y - 40.0}] [expr {$centre_y + 40.0}]
+
+# North: the core clock at the band's centre, the LLRs in either side of it, and the restored
+# samples of readers 0 and 1 over the west half, of readers 2 and 3 over the east half
+spread_pins [port_bits clk_i] north [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]
+set llr_in_act0 {}
+set llr_in_act1 {}
+foreach name [port_bits llr_in_i*] {
+  regexp {\[(\d+)\]} $name -> bit
+  if {$bit < 24} { lappend llr_in_act0 $name } else { lappend llr_in_act1 $name }
+}
+foreach name [port_bits llr_in_valid_i*] {
+  regexp {\[(\d+)\]} $name -> bit
+  if {$bit < 1} { lappend llr_in_act0 $name } else { lappend llr_in_act1 $name }
+}
+spread_pins $llr_in_act0 north [expr {$band_west + 2.0}] [expr {$centre_x - 3.0}]
+spread_pins $llr_in_act1 north [expr {$centre_x + 3.0}] [expr {$band_east - 2.0}]
+
+set rsmp_west {}
+set rsmp_east {}
+foreach name [port_bits rsmp_o*] {
+  regexp {\[(\d+)\]} $name -> bit
+  if {$bit < 80} { lappend rsmp_west $name } else { lappend rsmp_east $name }
+}
+foreach name [port_bits rsmp_valid_o*] {
+  regexp {\[(\d+)\]} $name -> bit
+  if {$bit < 2} { lappend rsmp_west $name } else { lappend rsmp_east $name }
+}
+spread_pins $rsmp_west north 4.0 [expr {$band_west - 4.0}]
+spread_pins $rsmp_east north [expr {$band_east + 4.0}] [expr {$die_w - 4.0}]
+
+# East: marked LLRs around the east channel
+spread_pins [concat [port_bits llr_out_o*] [port_bits llr_out_valid_o*]] east \
+  [expr {$centre_y - 25.0}] [expr {$centre_y + 25.0}]
+
+# South: the ring, its clock and the reset in the middle of the band, the top's scan chains either
+# side of them, and each partition's chains towards its own side
+set ring_pins [concat [port_bits ring_data_i*] [port_bits ring_frame_i*] [port_bits clk_ring_i] \
+  [port_bits rst_ni] [port_bits ring_data_o*] [port_bits ring_frame_o*]]
+spread_pins $ring_pins south [expr {$centre_x - 8.0}] [expr {$centre_x + 8.0}]
+
+set scan_west [port_bits scan_en_i]
+set scan_east {}
+set scan_part_west {}
+set scan_part_east {}
+foreach name [concat [port_bits scan_in_i*] [port_bits scan_out_o*]] {
+  regexp {\[(\d+)\]} $name -> chain
+  if {$chain < 8} {
+    lappend scan_part_west $name
+  } elseif {$chain < 16} {
+    lappend scan_part_east $name
+  } elseif {$chain < 18} {
+    lappend scan_west $name
+  } else {
+    lappend scan_east $name
+  }
+}
+spread_pins $scan_west south [expr {$centre_x - 16.0}] [expr {$centre_x - 9.0}]
+spread_pins $scan_east south [expr {$centre_x + 9.0}] [expr {$centre_x + 16.0}]
+spread_pins $scan_part_west south [expr {$band_west - 40.0}] [expr {$band_west - 4.0}]
+spread_pins $scan_part_east south [expr {$band_east + 4.0}] [expr {$band_east + 40.0}]
+
+# --------------------------------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------------------------------
+
+require_legal_macros
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$bterm getName] has no place"
+  }
+}
+
+write_checkpoint $top_dir/floorplan.odb

@@ -1,0 +1,166 @@
+# --------------------------------------------------------------------------------------------------
+# pdn.tcl: tad_top power grid from the rails to the M9 bumps
+# --------------------------------------------------------------------------------------------------
+
+source flow/tad_top/config.tcl
+
+read_top_views SS
+read_db $top_dir/floorplan.odb
+set_top_parasitics
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------------------------------
+# Supplies
+# --------------------------------------------------------------------------------------------------
+
+connect_supplies
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------------------------------
+# Standard-cell grid
+# --------------------------------------------------------------------------------------------------
+
+# Rails on M1 and M2, M5 straps in the band and the channels, and a mesh of M6 and M7 over the
+# whole die; the partitions keep M1 to M5 for themselves. M8 and M9 carry only power and take the
+# current from the bumps. The M6-M7 and M8-M9 vias get a wider cut pitch than pdngen's default,
+# which breaks the rule deck's cut spacing.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8  -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------------------------------------
+
+# Each copy's supply pins are M5 straps; the top's M6 straps cross them and drop vias.
+define_pdn_grid -name partition -macro -cells tad_part -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {M5 M6}
+
+# --------------------------------------------------------------------------------------------------
+# SRAMs
+# --------------------------------------------------------------------------------------------------
+
+# The supply pins of fakeram_256x64 are M4 rails across the macro: M5 straps over it join them
+# to the M6 mesh.
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# --------------------------------------------------------------------------------------------------
+# Bumps
+# --------------------------------------------------------------------------------------------------
+
+# The top is fed from flip-chip bumps with 16 um pads on a 32.4 um checkerboard that starts half a
+# pitch from the die's corner, so that the bumps of each rail stand about 46 um apart and a bump
+# keeps its place when the die grows. Under each pad, every M9 strap of the pad's net becomes a pin
+# of that net, and the feed points are laid along those pins; one point per bump would overstate
+# the drop on the thin M9.
+set bump_pitch 32.4
+set bump_pad   16.0
+set die        [$block getDieArea]
+set die_w      [expr {double([$die xMax]) / $dbu}]
+set die_h      [expr {double([$die yMax]) / $dbu}]
+set first_x    [expr {$bump_pitch / 2.0}]
+set first_y    [expr {$bump_pitch / 2.0}]
+set columns    [expr {int(floor(($die_w - $first_x - $bump_pad / 2.0) / $bump_pitch)) + 1}]
+set rows       [expr {int(floor(($die_h - $first_y - $bump_pad / 2.0) / $bump_pitch)) + 1}]
+set m9         [[ord::get_db_tech] findLayer M9]
+
+# Each pad is centred on a strap of the other rail, so that it covers two straps of its own.
+proc strap_centre {x net_name} {
+  global block dbu m9
+  set best ""
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+        set best $centre
+      }
+    }
+  }
+  return $best
+}
+
+set bump_file [open $reports/bumps.txt w]
+puts $bump_file "# net column row centre_x centre_y: feed points (um) on M9"
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  set pins 0
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set bump_net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      if {$bump_net ne $net_name} continue
+      set centre_x [strap_centre [expr {$first_x + $column * $bump_pitch}] \
+        [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+      set centre_y [expr {$first_y + $row * $bump_pitch}]
+      set pad_x1   [expr {int(round(($centre_x - $bump_pad / 2.0) * $dbu))}]
+      set pad_y1   [expr {int(round(($centre_y - $bump_pad / 2.0) * $dbu))}]
+      set pad_x2   [expr {int(round(($centre_x + $bump_pad / 2.0) * $dbu))}]
+      set pad_y2   [expr {int(round(($centre_y + $bump_pad / 2.0) * $dbu))}]
+      set points   {}
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+          if {[$box xMax] <= $pad_x1 || [$box xMin] >= $pad_x2} continue
+          if {[$box yMax] <= $pad_y1 || [$box yMin] >= $pad_y2} continue
+          set x1 [expr {max([$box xMin], $pad_x1)}]
+          set x2 [expr {min([$box xMax], $pad_x2)}]
+          set y1 [expr {max([$box yMin], $pad_y1)}]
+          set y2 [expr {min([$box yMax], $pad_y2)}]
+          set bpin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $bpin $m9 $x1 $y1 $x2 $y2
+          $bpin setPlacementStatus FIRM
+          incr pins
+          set strap_x [expr {($x1 + $x2) / 2.0 / $dbu}]
+          foreach fraction {0.2 0.5 0.8} {
+            lappend points [format "%.3f %.3f" $strap_x \
+              [expr {($y1 + $fraction * ($y2 - $y1)) / $dbu}]]
+          }
+        }
+      }
+      if {![llength $points]} {
+        error "pdn: the $net_name bump at ($centre_x, $centre_y) covers no $net_name strap on M9"
+      }
+      puts $bump_file [format "%s %d %d %.3f %.3f: %s" $net_name $column $row $centre_x $centre_y \
+        [join $points ", "]]
+    }
+  }
+  puts "pdn: $net_name fed at $pins M9 pins under its bumps"
+}
+close $bump_file
+
+# --------------------------------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------------------------------
+
+# Every supply pin on its net, and each net one connected grid from the bumps to every cell and
+# macro
+require_supplies_connected
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_checkpoint $top_dir/pdn.odb

@@ -1,0 +1,101 @@
+# --------------------------------------------------------------------------------------------------
+# top.mk: tad_top stages, included by the Makefile
+# --------------------------------------------------------------------------------------------------
+
+TOP        := build/tad_top
+TOP_LOGS   := $(TOP)/logs
+TOP_STAMPS := $(TOP)/stamps
+TOP_JSON   := design.json
+TOP_RTL    := $(shell $(PYTHON) flow/common/design_files.py $(TOP_JSON))
+TOP_CONFIG := flow/tad_top/config.tcl $(COMMON_TCL)
+TOP_SDC    := constraints/tad_top.sdc
+
+# The partition is a black box in synthesis and a macro in layout. Its regfiles' Liberty is read
+# only so that the RTL elaborates; the reset synchronizers take DFFASRHQNx1 back from dont_use.
+TOP_KEEP     := tad_bridge
+TOP_MACROS   := fakeram_256x64 fakeregfile_128x64
+TOP_ALLOW    := DFFASRHQN*
+TOP_PERIOD   := 889
+TOP_CELL_MAX := 42000
+
+# The partition's hand-off views. TOP_PART_LIB names the Liberty of each corner, CORNER standing
+# for it; $(PART)/abstract/tad_part.lef with a Liberty of the same database serves an early top.
+TOP_PART_LEF ?= $(PART)/views/tad_part.lef
+TOP_PART_LIB ?= $(PART)/views/tad_part_CORNER.lib
+export TOP_PART_LEF TOP_PART_LIB
+TOP_PART_VIEWS := $(TOP_PART_LEF) $(subst CORNER,SS,$(TOP_PART_LIB))
+
+.PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-early
+
+top-synth:     $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn:       $(TOP)/pdn.odb
+top-gpl:       $(TOP)/gpl.odb
+top-place:     $(TOP)/place.odb
+
+# Synthesis
+$(TOP_STAMPS)/synth.sha: $(KIT_LIBS) FORCE
+	@$(STAMP) $@ --text "$(TOP_KEEP) $(TOP_MACROS) $(TOP_ALLOW) $(TOP_PERIOD) $(NUM_THREADS)" \
+	  $(TOP_JSON) $(TOP_RTL) flow/synth.tcl flow/common/platform.tcl scripts/synth_report.py
+
+$(TOP)/synth.v: $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	SYNTH_TOP=tad_top SYNTH_FILES="$(TOP_RTL)" SYNTH_KEEP="$(TOP_KEEP)" \
+	SYNTH_BLACKBOXES=tad_part SYNTH_MACROS="$(TOP_MACROS)" SYNTH_ALLOW="$(TOP_ALLOW)" \
+	SYNTH_PERIOD_PS=$(TOP_PERIOD) SYNTH_OUT=$@ SYNTH_REPORTS=$(TOP)/reports \
+	  $(YOSYS) -q -l $(TOP_LOGS)/synth.log -c flow/synth.tcl > /dev/null
+	$(PYTHON) scripts/synth_report.py $(TOP)/reports/synth_stat.txt $(TOP_CELL_MAX) 32 \
+	  | tee $(TOP)/reports/synth_cells.txt
+
+# OpenROAD writes a Tcl error only to its standard output, so each stage keeps that as STAGE.out
+# beside its log and shows the last lines when it fails.
+
+# Floorplan: outline, partitions, SRAMs, keep-out, rows, taps, staging region, pins
+$(TOP_STAMPS)/floorplan.sha: $(TOP)/synth.v $(TOP_PART_VIEWS) FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS) $(TOP_PART_LEF) $(TOP_PART_LIB)" $(TOP)/synth.v \
+	  $(TOP_SDC) $(TOP_CONFIG) $(TOP_PART_VIEWS) flow/tad_top/floorplan.tcl
+
+$(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	@mkdir -p $(TOP_LOGS)
+	$(OPENROAD) -log $(TOP_LOGS)/floorplan.log flow/tad_top/floorplan.tcl \
+	  > $(TOP_LOGS)/floorplan.out 2>&1 || (tail -n 3 $(TOP_LOGS)/floorplan.out; false)
+
+# Power grid and bumps
+$(TOP_STAMPS)/pdn.sha: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/floorplan.odb $(TOP_CONFIG) flow/tad_top/pdn.tcl
+
+$(TOP)/pdn.odb: $(TOP_STAMPS)/pdn.sha
+	$(OPENROAD) -log $(TOP_LOGS)/pdn.log flow/tad_top/pdn.tcl > $(TOP_LOGS)/pdn.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/pdn.out; false)
+
+# Scan flops, global placement, chains
+$(TOP_STAMPS)/gpl.sha: $(TOP)/pdn.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/pdn.odb $(TOP_SDC) $(TOP_CONFIG) $(SCAN_TCL) \
+	  flow/tad_top/gpl.tcl
+
+$(TOP)/gpl.odb: $(TOP_STAMPS)/gpl.sha
+	$(OPENROAD) -log $(TOP_LOGS)/gpl.log flow/tad_top/gpl.tcl > $(TOP_LOGS)/gpl.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/gpl.out; false)
+
+# Repair, detailed placement, timing repair and the placement report
+$(TOP_STAMPS)/place.sha: $(TOP)/gpl.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/gpl.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  flow/tad_top/place.tcl
+
+$(TOP)/place.odb: $(TOP_STAMPS)/place.sha
+	$(OPENROAD) -log $(TOP_LOGS)/place.log flow/tad_top/place.tcl > $(TOP_LOGS)/place.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/place.out; false)
+
+# Constraints and taps by signoff, before routing
+top-early: $(TOP)/place.odb
+	signoff run signoff/tad_top.toml --early $(TOP)/place.odb -j $(NUM_THREADS)
+
+# Four-state simulation of the RTL from unknown registers and memory words
+TOP_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
+
+.PHONY: top-xcheck
+
+top-xcheck: $(TOP_RTL) $(TOP_MODELS) tests/xcheck/tad_top_xcheck_tb.sv
+	@mkdir -p $(TOP)/reports
+	$(PYTHON) scripts/xcheck.py --design $(TOP_JSON) --bench tests/xcheck/tad_top_xcheck_tb.sv \
+	  $(addprefix --model ,$(TOP_MODELS)) --work $(TOP)/xcheck | tee $(TOP)/reports/xcheck.txt

@@ -58,7 +58,10 @@
       "+test=dr06",
       "+test=dr07",
       "+test=resets",
-      "+test=review"
+      "+test=review",
+      "+test=queue",
+      "+test=windows",
+      "+test=forced"
     ]
   },
   "spec": "doc/tad_top.rst",

@@ -33,9 +33,9 @@ Turin-TAD Test Plan.
      - high
      - Pairing is decided at onset by the tolerance *T*, and a single event rescales however long
        it lasts.
-     - ``tad_top_tb`` pairing run with 2,000-cycle single and paired events, and an assertion that
-       every erase has a paired, forced or two-reader cover
-     - fixed in specification, test planned
+     - ``tad_top_tb`` dr01 run with 2,000-cycle single and paired events, and the assertions
+       PairedByCloseTa_A and PairedByCloseDo_A in ``tad_pair``
+     - fixed in specification, test passed
    * - DR-02
      - Two LLR beats packed under one position gave the second beat its neighbour's verdict or held
        it through a gap. A closing read gate left ``rsmp_valid_o`` high, and reads before the first
@@ -43,46 +43,51 @@ Turin-TAD Test Plan.
      - high
      - The LLR word holds a cycle pair with two valid bits and a position. The delay-line word holds
        a valid bit, and both outputs stay invalid until their memory has filled.
-     - ``tad_top_tb`` LLR gaps run, ``tad_part_tb`` fill run at three delays
-     - fixed in specification, test planned
+     - ``tad_top_tb`` dr02 run with random gaps and odd bursts of samples and LLRs at delays 4, 128,
+       255 and 60, ``tad_part_tb`` fill run
+     - fixed in specification, test passed
    * - DR-03
      - Rescaling by a plain right shift mapped +1 to 0 but -1 to -1, and kept -32 on saturation.
      - medium
      - The magnitude is scaled and rounded, limited to 31, and the sign restored.
-     - exhaustive check of all LLRs and scales in the model and the marking run
-     - fixed in specification, test planned
+     - exhaustive check of all LLRs and scales in the model, ``tad_top_tb`` dr03 run with every LLR
+       value
+     - fixed in specification, test passed
    * - DR-04
      - A dropout on one reader must rescale, but only the TA detector gave a severity index.
      - medium
      - The DO detector gives a depth severity, and the table is indexed by type and severity.
-     - ``tad_top_tb`` dropout run at three depths
-     - fixed in specification, test planned
+     - ``tad_top_tb`` dr03 run with single-reader dropouts at every severity
+     - fixed in specification, test passed
    * - DR-05
      - Inferred clock gates took the write enable off a synchronously reset register, so it never
        reset while the enable was low.
      - high
      - Explicit clock gates whose enable includes the reset, and no inference in synthesis.
-     - gate simulation of the synthesized netlist from random starts, ring run reading every
-       register after reset
-     - fixed in plan, test planned
+     - gate simulation of the synthesized netlists from three random starts and from all ones,
+       ``tad_top_tb`` dr05 run reading every register after reset
+     - fixed in plan, dr05 run passed, partition gate simulation passed for six runs on the
+       synthesized and final netlists and settings fails as on the RTL (VR-01), top gate simulation
+       fails (VR-05)
    * - DR-06
      - Dropout chatter on both readers at the longest delay and hold kept more intervals live than
        the queue held, and the extra interval's LLRs left unmarked.
      - high
      - A new interval merges into its reader's newest entry, which is erased, and a sticky bit is
        set.
-     - ``tad_top_tb`` overflow run with an assertion that no LLR inside an event leaves unmarked,
-       and a cover of the full queue
-     - fixed in specification, test planned
+     - ``tad_top_tb`` dr06 run with the check that no LLR inside an event leaves unmarked, and queue
+       run
+     - fixed in specification, test passed
    * - DR-07
      - A short ``rst_ni`` pulse could fall between two ``ring_clk`` edges, so the ring domain kept
        running while the core reset, and a ring clock that started after reset never reset its
        domain.
      - high
      - Reset synchronizers with asynchronous assertion and synchronous release in each domain.
-     - ``tad_top_tb`` resets run with a short pulse during a ring write and a log read, and with the
-       ring clock started late
-     - fixed in specification, test planned
+     - ``tad_top_tb`` dr07 run with a short pulse during a ring write and a log read and with the
+       ring clock started late, and resets run; gate simulation of dr07
+     - fixed in specification, dr07 and resets runs passed, top gate simulation fails (VR-05) and
+       dr07 fails from all ones (VR-04)
    * - DR-08
      - The keep-out's 3 um halo reached into the SW partition, where its rails, straps, pins and
        register files lay, and no top-level blockage can clear them.
@@ -146,28 +151,80 @@ Turin-TAD Test Plan.
      - high
      - A position covered by a paired interval or by intervals of both readers is erased, otherwise
        the smallest scale among its intervals applies.
-     - ``tad_top_tb`` marking run with overlapping single events of both readers and of one reader
-     - fixed in specification, test planned
+     - ``tad_top_tb`` review run with overlapping single events of both readers, windows run with a
+       TA and a DO interval of one reader over the same positions
+     - fixed in specification, test passed
    * - SR-04
      - Chatter on reader 0 filled all eight shared entries, so an event on reader 1 was lost.
      - high
      - Each reader has its own four entries.
-     - ``tad_top_tb`` overflow run with one reader chattering while the other has single and paired
-       events
-     - fixed in specification, test planned
+     - ``tad_top_tb`` review run with one reader's queue full while the other reader's first event
+       arrives
+     - fixed in specification, test passed
    * - SR-05
      - After reset or a gap, a dropout could start on a window that held too few valid samples.
      - medium
      - Reset or an invalid beat empties the window and ends an open event, and no event starts
        until the window is full.
-     - ``tad_part_tb`` detect run, ``tad_top_tb`` dropout run
-     - fixed in specification, test planned
+     - ``tad_part_tb`` detect and reset runs
+     - fixed in specification, test passed
    * - SR-06
      - The severity that selects the scale could still rise after the interval's first LLR had
        left, so one event used two scales.
      - high
      - The severity is taken *P* cycles after the onset or at the end if earlier, and the
        programming rule includes *P*.
-     - ``tad_top_tb`` marking run with deepening events, and an assertion that no verdict or scale
-       changes after an interval's first LLR has left
-     - fixed in specification, test planned
+     - ``tad_top_tb`` dr03 and review runs with deepening events, and the model's check that every
+       scale is final when an interval's first LLR is marked
+     - fixed in specification, test passed
+   * - VR-01
+     - In the partition's settings run, ``do_on`` changes from 400 to 250 on ``cfg_i`` in cycle 1668
+       inside an open dropout. The Interface Definition, section 2.1, applies the new floor from the
+       beat of cycle 1662 on, so the beat of cycle 1661 has severity 7, but the severity stage
+       already uses the new floor for that beat and ``evt_o`` shows severity 6 in cycle 1670. The TA
+       severity uses ``ta_on`` with the same offset of one beat.
+     - high
+     - Open. Either the severity stages use the onset threshold of the beat's threshold stage, or
+       the specification lists ``ta_on`` with *k* = 3 and ``do_on`` with *k* = 7 for the severity.
+     - ``tad_part_tb`` settings run
+     - open, settings run fails
+   * - VR-02
+     - In the top's forced run, reader 1 has a long TA in one entry and three dropouts inside it.
+       The third dropout is merged into the newest entry, which stays open until the TA ends. The
+       Interface Definition, section 3.4, ends the merged entry at the latest end among its own
+       events (position 8100), but the RTL also takes the end of the TA, which belongs to another
+       entry (position 8123). The 23 LLR beats in between are erased instead of rescaled, and the
+       log holds the longer entry after the TA's.
+     - high
+     - Open. Either a forced entry takes only the ends of the events merged into it, or the
+       specification ends it at the latest end of its reader's events while it is open.
+     - ``tad_top_tb`` forced run
+     - open, forced run fails
+   * - VR-03
+     - A rise of ``ta_on`` above the running peak inside an open TA, or a fall of ``do_on`` below
+       the running trough inside an open dropout, makes the severity formula of section 2.3
+       negative. The RTL limits the wrapped difference to 7.
+     - medium
+     - Open. The specification states the severity in this case.
+     - none: the model stops on such a case, so no bench case reaches it
+     - open
+   * - VR-04
+     - In a gate simulation of the top's dr07 run from all ones, the ring clock does not run after
+       reset, and ``ring_frame_o`` stays at 1 throughout, because the ring node's frame register has
+       a synchronous reset. The Interface Definition, section 3.7, requires ``ring_frame_o`` = 0
+       while the ring domain is in reset alone. The run used a copy of the partition's RTL without
+       its assertions, since VR-05 stops it first.
+     - high
+     - Open. Either ``ring_frame_o`` is cleared by the ring domain's asynchronous reset, or the
+       specification limits the rule to a running ring clock.
+     - gate simulation of the top's dr07 run
+     - open
+   * - VR-05
+     - In the top's gate simulation from random starts and from all ones, every run stops at time 0.
+       The assertions beside the partition's logic fail before reset reaches them: those of
+       ``tad_part`` have no disable condition, and those of ``tad_tad``, ``tad_dod``, ``tad_dly``
+       and ``tad_ram_1r1w`` are disabled by a reset input that is itself still a random register.
+     - medium
+     - Open. The assertions are disabled until the partition's reset has been seen.
+     - gate simulation of the top
+     - open

@@ -79,10 +79,10 @@ Fields                                  *k*    Stage that uses them
 ``coef_a``, ``coef_b``                  0      bank select, with the input register
 ``ta_en``, ``ta_win``                   0      TA beat sum
 ``ta_on``, ``ta_off``                   2      TA threshold and hysteresis
-``ta_sev_shift``                        3      TA severity
+``ta_on`` (severity), ``ta_sev_shift``  3      TA severity
 ``do_en``, ``do_win``                   4      DO beat sum
 ``do_on``, ``do_off``                   6      DO threshold and hysteresis
-``do_sev_shift``                        7      DO severity
+``do_on`` (severity), ``do_sev_shift``  7      DO severity
 ``fr_len``                              -      loaded by the next ``fr_i`` pulse
 ``delay``                               -      section 2.4
 ======================================  =====  ===================================================
@@ -136,8 +136,11 @@ event that ends on a beat does not start again on that beat.
 Severity is a 3-bit figure that is 0 outside an event. Within an event it follows the running peak
 from the start of the event, the start cycle included::
 
-    ta_sev = min(7, (max S since start - ta_on)  >> ta_sev_shift)
-    do_sev = min(7, (do_on - min E since start) >> do_sev_shift)
+    ta_sev = min(7, ((max S since start - ta_on)  mod 2^16) >> ta_sev_shift)
+    do_sev = min(7, ((do_on - min E since start) mod 2^16) >> do_sev_shift)
+
+The differences are taken modulo 2^16, so a threshold moved past the running peak or trough gives
+a large difference and a severity of 7.
 
 The flags are visible on ``evt_o`` at a fixed latency: the TA fields of ``evt_o`` in cycle *t*
 reflect the window that ends with the beat presented on ``smp_i`` in cycle *t - TaEvtLat*
@@ -245,8 +248,9 @@ not specified.
 
 *Overflow.* When an onset arrives and all four entries of its reader are in use, the interval is
 merged into that reader's newest entry. The entry is marked *forced erase*, becomes open again, and
-stays open until neither event of that reader is active. Its end is then the latest end position
-among its events, plus *G*. Its start moves to the merged interval's start when that is earlier
+stays open until neither event of that reader is active. Its end is then the latest end position,
+plus *G*, among the events of that reader that end while it is open, whichever entries they
+belong to. Its start moves to the merged interval's start when that is earlier
 and no LLR of the entry has reached the marker yet. When a TA and a DO onset of one reader are seen
 in the same cycle and only one entry is free, the DO interval takes it as forced erase and the TA
 onset is merged into it. A merged onset is compared with the other reader's intervals present when

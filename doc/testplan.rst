@@ -15,26 +15,57 @@ and compared against the Python reference model. ``tad_part_tb`` tests one parti
 and the workload run of each bench prints the throughput figure and gives the activity for power.
 The runs are listed in the following table.
 
-===========  ==============  ==================================================================
-Bench        Run             Content
-===========  ==============  ==================================================================
-tad_part_tb  ``workload``    sustained traffic with random events, throughput figure
-tad_part_tb  ``fir``         coefficient banks, saturation, gaps
-tad_part_tb  ``loop``        fast-recovery commands, bank select timing, count reload
-tad_part_tb  ``detect``      TA and DO windows, thresholds, hysteresis, severity, emptying
-tad_part_tb  ``fill``        delays at the minimum, 128 and 255, changes of delay, fill
-tad_part_tb  ``reset``       reset in mid-traffic, first beat after reset
-tad_top_tb   ``workload``    four readers and both actuators at full rate, throughput figure
-tad_top_tb   ``restored``    staging, restored samples and positions with unequal delays
-tad_top_tb   ``pairing``     onsets, pairing at the tolerance, long events, fast recovery
-tad_top_tb   ``marking``     erase and rescale rules, scale table, severity window, guard
-tad_top_tb   ``llr_gaps``    LLR valid patterns, odd bursts, hold at its limits, fill
-tad_top_tb   ``dropout``     single-reader dropouts at three depths, partly filled windows
-tad_top_tb   ``overflow``    queue overflow, merging, the sticky bit, per-reader queues
-tad_top_tb   ``event_log``   retirement, log fields, wrap, clear
-tad_top_tb   ``ring``        ring frames, every register, errors, busy, cut frames
-tad_top_tb   ``resets``      resets of each domain alone, short pulses, first access after reset
-===========  ==============  ==================================================================
+===========  ============  ====================================================================
+Bench        Run           Content
+===========  ============  ====================================================================
+tad_part_tb  ``workload``  sustained traffic with TA and DO events and fast recovery on every TA
+                           onset, throughput figure
+tad_part_tb  ``loop``      fast-recovery commands, bank select timing, count reload,
+                           ``fr_len`` of 0, loop bound on every TA onset
+tad_part_tb  ``fill``      delays below the minimum, at the minimum, 128 and 255, changes of the
+                           stored delay (also between two values below 4), random gaps and odd
+                           bursts, reset in mid-traffic
+tad_part_tb  ``detect``    TA and DO for every window code, thresholds exactly at and one below
+                           each limit, hysteresis, severity, invalid beats, window and enable
+                           changes inside open events
+tad_part_tb  ``fir``       random coefficient banks, extreme samples, gaps, bank changes,
+                           ``fr_len`` of 0, reset
+tad_part_tb  ``reset``     resets of one, two and eight cycles inside open events, ``fr_i``
+                           around reset, a delay change inside and just before a reset
+tad_part_tb  ``settings``  every detector and filter field of ``cfg_i`` changed in mid-traffic,
+                           inside open events
+tad_top_tb   ``workload``  four readers and both actuators at full rate, paired and single
+                           events, throughput figure
+tad_top_tb   ``dr01``      single and paired TA events of 2,000 cycles, fast-recovery loop bound
+tad_top_tb   ``dr02``      delays 2, 128, 255 and 60, hold 4 and 300, random gaps and odd bursts
+                           of samples and LLRs, valid delay of ``rsmp_valid_o``
+tad_top_tb   ``dr03``      TA and DO severities 0 to 7 on both actuators, every scale table
+                           entry, every LLR value
+tad_top_tb   ``dr05``      every register after reset, writes of all ones and of a pattern read
+                           back, minimums, read-only registers, unmapped addresses, other
+                           operations and nodes, a cut frame
+tad_top_tb   ``dr06``      dropout chatter on both readers at *D* = 255 and *H* = 510, queue
+                           overflow, no LLR inside an event unmarked, sticky bit and its clear
+tad_top_tb   ``dr07``      ring clock started late, log reads, a short ``rst_ni`` pulse during a
+                           ring write and during a log read
+tad_top_tb   ``resets``    core domain alone in reset in mid-traffic with ring accesses, traffic
+                           from the first allowed cycle, ring domain alone in reset in
+                           mid-traffic
+tad_top_tb   ``review``    start-up event, overlapping events further apart than *T*, severity
+                           after the latch, a gap inside an event, a full queue, TA and DO
+                           together, the whole log, log clear
+tad_top_tb   ``queue``     overflow merges: start moved earlier, end at the latest end of the
+                           merged events, a DO and a TA onset in one cycle with two, one and no
+                           entry free, a merged onset against later onsets, log order, log clear
+                           keeping the fields
+tad_top_tb   ``windows``   windows of 16 beats and each entry point of the window line, beat
+                           sums above 1024 and full-scale beats, TA and DO intervals of one
+                           reader over the same positions in several entries, pairing against
+                           the third and fourth entry, a window change of a quiet reader in
+                           mid-traffic
+tad_top_tb   ``forced``    a merged entry held open by a TA of another entry, which must end at
+                           the end of its own dropouts
+===========  ============  ====================================================================
 
 Some checks run outside the benches. They are listed in the following table.
 
@@ -76,208 +107,219 @@ Interface Definition, and findings to the Turin-TAD Design Review.
        invalid beats skipped
      - 2.2
      - ``fir``, ``workload`` (part)
-     - planned
+     - passed
    * - TP-02
      - Zero filter history after reset
      - 2.2
-     - ``reset`` (part)
-     - planned
+     - ``reset``, ``fir`` (part)
+     - passed
    * - TP-03
      - Bank select timing after ``fr_i``, exactly ``fr_len`` beats in bank B, reload by a new
        pulse, ``fr_len`` of 0
      - 2.2
-     - ``loop``
-     - planned
+     - ``loop``, ``fir``
+     - passed
    * - TP-04
      - TA onset and end with hysteresis for every window code, signed compare, severity from the
        running peak, latency
      - 2.3
-     - ``detect``
-     - planned
+     - ``detect``, ``windows``
+     - passed
    * - TP-05
      - DO onset and end for every window code, magnitude of -512, unsigned compare, severity from
        the running trough, latency
      - 2.3
-     - ``detect``
-     - planned
+     - ``detect``, ``windows``
+     - passed
    * - TP-06
      - An invalid beat, reset, a low enable or a new window code empties the window and ends an
        open event, and no event starts before the window is full
      - 2.3, SR-05
-     - ``detect``, ``dropout``
-     - planned
+     - ``detect``, ``reset`` (part)
+     - passed
    * - TP-07
      - Restored beat and valid after the delay for *D* below the minimum, at the minimum, 128 and
        255, with ``rsmp_o`` 0 while invalid
      - 2.4, DR-02
-     - ``fill``
-     - planned
+     - ``fill``, ``dr02``
+     - passed
    * - TP-08
-     - Fill after reset and after a change of *D*
+     - Fill after reset and after a change of *D*, with the output of the change cycle from the old
+       line and the exact held cycles, also for a change between two values below 4
      - 2.4, DR-02
-     - ``fill``
-     - planned
+     - ``fill``, ``reset`` (part)
+     - passed
    * - TP-09
-     - ``cfg_i`` takes effect one cycle after it is presented
+     - Each ``cfg_i`` field applies from the beat given by its *k*, for changes in mid-traffic
+       inside open events
      - 2.1
-     - ``fir``, ``detect``
-     - planned
+     - ``settings``, ``detect``
+     - ``detect`` passed; ``settings`` fails, finding VR-01
    * - TP-10
      - Partition outputs 0 and inputs ignored in reset, reset in mid-traffic, first beat after
        reset
      - 2.1
-     - ``reset`` (part)
-     - planned
+     - ``reset``, ``fill`` (part)
+     - passed
    * - TP-11
      - Four samples per cycle sustained per reader, and LLRs per actuator
      - Turin-TAD requirements, Targets
      - ``workload`` (both)
-     - planned
+     - passed
    * - TP-12
      - Restored samples at the top after staging, one valid per reader, unequal delays
      - 3.2
-     - ``restored``
-     - planned
+     - ``workload`` (top), ``dr02``
+     - passed
    * - TP-13
      - Position counter starts at 0 after reset, beats of both readers share positions
      - 3.3
-     - ``restored``, ``pairing``
-     - planned
+     - ``workload`` (top), ``dr01``
+     - passed
    * - TP-14
      - Onset and end positions of TA and DO events, intervals widened by *G*
      - 3.4
-     - ``pairing``, ``marking``
-     - planned
+     - ``dr01``, ``review``, ``queue``
+     - passed
    * - TP-15
      - Pairing at onset distances of *T* and *T* + 1, in both orders of arrival, TA with DO
      - 3.4
-     - ``pairing``
-     - planned
+     - ``workload`` (top), ``dr01``, ``review``
+     - passed for onsets well within and well beyond *T*; distances of exactly *T* and *T* + 1 are
+       not set up
    * - TP-16
      - Single and paired events of 2,000 cycles, with every erase covered by a paired, forced or
        two-reader interval
      - 3.4, DR-01
-     - ``pairing``
-     - planned
+     - ``dr01``
+     - passed
    * - TP-17
      - Fast-recovery pulse timing and the loop bound on every TA onset
      - 3.4
-     - ``pairing``, ``workload`` (top)
-     - planned
+     - ``dr01``, ``loop``, ``workload`` (part)
+     - passed
    * - TP-18
      - Severity taken *P* cycles after the onset or at the end, and no verdict or scale change
        after an interval's first LLR has left
      - 3.4, SR-06
-     - ``marking``
-     - planned
+     - ``dr03``, ``review``
+     - passed
    * - TP-19
      - Erase for a paired cover or covers of both readers, smallest scale among single covers of
        one reader
      - 3.5, SR-03
-     - ``marking``
-     - planned
+     - ``review``, ``windows``, ``workload`` (top), ``dr03``
+     - passed
    * - TP-20
      - Rescale symmetric in sign for every LLR and every scale
      - 3.5, DR-03
-     - ``marking``, model
-     - planned
+     - ``dr03``, model
+     - passed
    * - TP-21
      - Scale table indexed by type and severity, DO events on one reader at three depths
      - 3.5, DR-04
-     - ``dropout``
-     - planned
+     - ``dr03``, ``workload`` (top)
+     - passed
    * - TP-22
      - LLR delay of *H* + ``LlrLat`` at the smallest and largest hold, fill after reset and after a
        change of *H*
      - 3.5
-     - ``llr_gaps``
-     - planned
+     - ``dr02``, ``dr06``
+     - passed for *H* of 4, 300 and 510 and the fill after reset; a change of *H* in mid-traffic is
+       not set up
    * - TP-23
      - LLR valid pattern 1, 0, 1, odd bursts and random gaps, with beats counted in and out and
        each verdict checked
      - 3.5, DR-02
-     - ``llr_gaps``
-     - planned
+     - ``dr02``
+     - passed
    * - TP-24
      - Overflow merge into the newest entry with forced erase, no LLR inside an event unmarked, full
        queue covered
      - 3.4, DR-06
-     - ``overflow``
-     - planned
+     - ``dr06``, ``review``, ``queue``
+     - passed
    * - TP-25
      - One reader's queue full while the other reader's events are kept and paired
      - 3.4, SR-04
-     - ``overflow``
-     - planned
+     - ``review``
+     - passed
    * - TP-26
      - Sticky overflow bit, its clear, and a set in the cycle of a clear, entry counts
      - 3.8
-     - ``overflow``
-     - planned
+     - ``dr06``, ``queue``
+     - passed for the set, read and clear; a set in the cycle of a clear is not set up
    * - TP-27
      - Retirement and log fields, head and count, wrap after 32 entries, clear, clear with a new
        entry in the same cycle
      - 3.6
-     - ``event_log``
-     - planned
+     - ``dr03``, ``review``, ``queue``
+     - passed for fields, head, count, wrap and clear; a clear in the cycle of a new entry is not
+       set up
    * - TP-28
      - ``LOG_COUNT`` saturates
      - 3.6
-     - assertion beside the logic, not reached by the benches
-     - planned
+     - none
+     - not reached by the benches
    * - TP-29
      - Every byte forwarded after exactly ``RingNodeLat`` cycles, idle bytes and other nodes'
        frames unchanged, cut frames perform nothing
      - 3.7
-     - ``ring``
-     - planned
+     - ``dr05`` and every ring access
+     - passed
    * - TP-30
      - Status of each access: done, error for the reserved operation and unmapped addresses, busy
      - 3.7
-     - ``ring``
-     - planned
+     - ``dr05``
+     - passed for done and error; busy is not set up, since the bench sends a frame only after the
+       last has left
    * - TP-31
      - Reset value, read and write of every register, read-only fields, taps beyond ``NumFirTaps``
      - 3.8, DR-05
-     - ``ring``
-     - planned
+     - ``dr05``
+     - passed
    * - TP-32
      - A register write takes effect after the bridge performs it and reaches ``cfg_i`` a cycle
        later
      - 3.8
-     - ``ring``
-     - planned
+     - none
+     - not tested at the ports: the bench cannot place the core cycle in which the bridge performs
+       an access
    * - TP-33
      - Core domain in reset alone (``clk_i`` started late), with ring accesses answered by an error
      - 1.1, 3.7
      - ``resets``
-     - planned
+     - passed for accesses during the reset; the error answers up to the crossing of the exit are
+       not timed
    * - TP-34
      - Ring domain in reset alone (``clk_ring_i`` started late), with ``ring_frame_o`` at 0 and
        the datapath running
      - 1.1, 3.7
-     - ``resets``
-     - planned
+     - ``resets``, ``dr07``
+     - passed
    * - TP-35
      - A short ``rst_ni`` pulse during a ring write and during a log read
      - 1.1, DR-07
-     - ``resets``, gate simulation
-     - planned
+     - ``dr07``, gate simulation
+     - ``dr07`` passed; top gate simulation fails (VR-05), and ``dr07`` fails there from all ones
+       (VR-04)
    * - TP-36
      - A sample beat, an LLR beat and a ring frame in the first cycle after each reset ends
      - 1.1
-     - ``resets``
-     - planned
+     - ``resets``, ``reset`` (part), ``fill``
+     - passed for sample beats, LLR beats and a ring frame after a ring reset; a ring frame right
+       after a core reset is not set up
    * - TP-37
      - Gated registers reset from random starts on the netlists
      - DR-05
      - gate simulation
-     - planned
+     - partition: six runs passed on the synthesized and final netlists from three random starts and
+       all ones, ``settings`` fails as on the RTL (VR-01); top: fails (VR-05)
    * - TP-38
      - No control output unknown after reset
      - 1.1
-     - reset simulation
-     - planned
+     - ``make part-xcheck``, ``make top-xcheck``
+     - passed
    * - TP-39
      - Every chain shifts with its length and inversion, no chain ends on a synchronizer's first
        stage
@@ -324,3 +366,28 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - Turin-TAD Implementation Plan, 3.2
      - clock check
      - planned
+   * - TP-48
+     - Overflow merges: start moved earlier, end at the latest end of the merged events, a DO and a
+       TA onset in one cycle with two, one and no entry free, a merged onset against later onsets, a
+       merged entry held open by another event of its reader
+     - 3.4
+     - ``queue``, ``forced``
+     - ``queue`` passed; ``forced`` fails, finding VR-02
+   * - TP-49
+     - Log order of retired entries, one write per actuator in its cycles, a clear keeping the
+       fields
+     - 3.6
+     - ``queue``, ``review``
+     - passed
+   * - TP-50
+     - Writes to read-only registers answered done, ``LLR_HOLD`` even and at least 4, reserved
+       operation to this node and to another
+     - 3.7, 3.8
+     - ``dr05``
+     - passed
+   * - TP-51
+     - A ``SCALE`` write applies from the sixth cycle after it
+     - 3.5
+     - none
+     - not tested at the ports: the bench cannot place the core cycle in which the bridge performs
+       an access

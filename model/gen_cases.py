@@ -286,6 +286,10 @@ def part_fill():
     case.set_cfg(3000, part_cfg(delay=255, **base))
     case.set_cfg(4500, part_cfg(delay=4, **base))
 
+    # Changes of the stored delay between values that all act as 4
+    case.set_cfg(5000, part_cfg(delay=2, **base))
+    case.set_cfg(5300, part_cfg(delay=3, **base))
+
     # Reset in mid-traffic; the first beat after it lands in the first accepted cycle
     case.reset(5800, 8)
     case.fr[5801] = 1
@@ -730,7 +734,8 @@ class TopCase:
             base = segment.run(tm.Variant())
             for variant in (tm.Variant(sev_offset=1), tm.Variant(sev_offset=-1),
                             tm.Variant(marker_offset=1, retire_lag=3),
-                            tm.Variant(marker_offset=-1, retire_lag=1)):
+                            tm.Variant(marker_offset=-1, retire_lag=1),
+                            tm.Variant(retire_skew=1)):
                 other = segment.run(variant, base[0].part_outs)
                 self.compare_variant(segment, base, other, variant)
             if self.check is not None and segment.phases:
@@ -1047,7 +1052,15 @@ def top_dr05():
     for addr in (0x0001, 0x00FF, 0x0118, 0x011F, 0x0180, 0x0206, 0x020F, 0x0240, 0x0301,
                  0x033F, 0x0380, 0xFFFF):
         special += [RingOp(OP_READ, addr), RingOp(OP_WRITE, addr, 0x12345678)]
-    special += [RingOp(0xC1, actuator_reg(0, GUARD), 0x55), RingOp(0x01, 0x0000, 0xA5A5A5A5, 0x5A),
+    # Read-only registers and fields, hold values below the minimum and odd ones
+    special += ring_writes([(0x0000, 0x12345678), (LOG_ENTRY, 0xFFFFFFFF), (LOG_ENTRY + 1, 0xFFFF),
+                            (LOG_CTRL, 0xFFFFFFFE)])
+    special += ring_reads([0x0000, LOG_ENTRY, LOG_ENTRY + 1, LOG_CTRL])
+    for hold in (0, 1, 2, 3, 5, 6):
+        special += ring_writes([(actuator_reg(1, LLR_HOLD), hold)])
+        special += ring_reads([actuator_reg(1, LLR_HOLD)])
+    special += [RingOp(0xC5, actuator_reg(0, GUARD), 0x44, 0x21),
+                RingOp(0xC1, actuator_reg(0, GUARD), 0x55), RingOp(0x01, 0x0000, 0xA5A5A5A5, 0x5A),
                 RingOp(0x42, 0x0000, 0x11223344, 0x66), RingOp(0xBF, actuator_reg(0, GUARD), 9, 0x77),
                 RingOp(OP_WRITE, actuator_reg(0, GUARD), 0x33, cut=True),
                 RingOp(OP_READ, actuator_reg(0, GUARD)), RingOp(OP_READ, 0x0000)]
@@ -1213,8 +1226,192 @@ def top_review():
     return case
 
 
+class BeatScript:
+    """Beats of one reader set one by one over a quiet pattern (TA sum 0, DO envelope 400)."""
+
+    def __init__(self, count):
+        self.rows = [[100, -100, 100, -100] for _ in range(count)]
+
+    def put(self, beat, value, length=1):
+        for b in range(beat, beat + length):
+            self.rows[b] = [value] * 4
+
+    def beats(self, count):
+        return self.rows[:count]
+
+
+def top_queue():
+    """Overflow merges: start, end, a DO onset that takes the last entry, pairing, log clear."""
+    case = TopCase("queue")
+    case.reset()
+    delays = [20, 16, 20, 16]
+    cfgs = [detector_cfg(coef_a=taps([256]), ta_win=0, ta_on=1500, ta_off=600, ta_sev_shift=7,
+                         do_win=0, do_on=300, do_off=500, do_sev_shift=5, delay=d)
+            for d in delays]
+
+    acts = {0: (2, 16, 0, 510, 16), 1: (2, 16, 0, 510, 16)}
+    scales = [[16, 14, 12, 10, 9, 8, 7, 6, 15, 13, 11, 5, 4, 3, 2, 1]] * 2
+    program(case, cfgs, acts, scales)
+
+    # Window sums of two beats: TA starts at 1500 and ends below 600, DO starts below 300 and ends
+    # at 500. A beat of 250s adds 1000 to both sums, a beat of zeros adds nothing.
+    count = 1400
+    scripts = [BeatScript(count) for _ in range(4)]
+    for r, shift in ((0, 0), (2, 37)):
+        reader = scripts[r]
+
+        # Three short TA events fill three entries
+        for beat in (100, 200, 220):
+            reader.put(beat + shift, 250, 2)
+
+        # The TA onset takes the last entry; the DO onset two cycles later is merged into it and
+        # moves its start two positions earlier; the TA end lies latest
+        reader.put(257 + shift, 0, 2)
+        reader.put(259 + shift, 250, 2)
+
+        # After the first entry is logged: a DO and a TA onset seen in one cycle with one entry
+        # free. The TA event ends first in time but at the later position.
+        b = 700 + shift
+        reader.put(b - 1, 0, 2)
+        reader.put(b + 3, 250, 2)
+        reader.put(b + 5, -250)
+
+        # A later TA onset on the other reader lies within T of the merged TA onset only
+        scripts[r + 1].put(b + 9, 250, 22)
+
+    # Actuator 1 alone: a DO and a TA onset seen in one cycle with two entries free, then, with
+    # the queue full, a TA onset and a DO and TA pair, both merged
+    scripts[3].put(39, 0, 2)
+    scripts[3].put(43, 250, 2)
+    b = 737
+    scripts[2].put(b + 12, 250, 2)
+    scripts[2].put(b + 23, 0, 2)
+    scripts[2].put(b + 27, 250, 2)
+    beats = top_beats(scripts, count, random.Random(1001))
+    case.traffic(beats, TRAFFIC_INSIDE)
+    case.settle(800)
+    status = [actuator_reg(0, PAIR_STATUS), actuator_reg(1, PAIR_STATUS)]
+    case.ring(log_reads(12) + ring_reads(status))
+    case.ring(ring_writes([(LOG_CTRL, 1)]) + log_reads(12))
+    return case
+
+
+def top_forced():
+    """A merged entry held open by an event of another entry ends at its own events' end."""
+    case = TopCase("forced")
+    case.reset()
+    cfgs = [detector_cfg(coef_a=taps([256]), ta_win=2, ta_on=6000, ta_off=3000, ta_sev_shift=7,
+                         do_win=0, do_on=300, do_off=500, do_sev_shift=5, delay=d)
+            for d in (20, 16, 20, 16)]
+    acts = {0: (2, 16, 0, 510, 16), 1: (2, 16, 0, 510, 16)}
+    scales = [[15, 14, 12, 10, 9, 8, 7, 6, 13, 11, 5, 4, 3, 2, 1, 0]] * 2
+    program(case, cfgs, acts, scales)
+
+    # Reader 1: a short TA, then a long TA with three dropouts inside it. The dropouts fill the
+    # queue and the last is merged into the newest entry, which stays open until the long TA
+    # ends. Its end is that of its own dropouts, and the long TA's later positions are rescaled.
+    count = 600
+    scripts = [BeatScript(count) for _ in range(4)]
+    scripts[1].put(100, 250, 6)
+    scripts[1].put(200, 250, 46)
+    for beat in (210, 218, 226):
+        scripts[1].put(beat, 0, 2)
+    case.traffic(top_beats(scripts, count, random.Random(1201)), TRAFFIC_INSIDE)
+    case.settle(300)
+    case.ring(log_reads(5) + ring_reads([actuator_reg(0, PAIR_STATUS)]))
+    return case
+
+
+def top_windows():
+    """Windows of 16 beats and every entry point of the line, the smallest scale among single
+    intervals of one reader, pairing against entries deep in the queue, and a window change of a
+    quiet reader in mid-traffic."""
+    case = TopCase("windows")
+    case.reset()
+    delays = [20, 16, 20, 16]
+    cfgs = [
+        detector_cfg(coef_a=taps([256]), ta_win=2, ta_on=6000, ta_off=3000, ta_sev_shift=7,
+                     do_win=0, do_on=300, do_off=500, do_sev_shift=5, delay=delays[0]),
+        detector_cfg(coef_a=taps([256]), ta_win=3, ta_on=14000, ta_off=7000, ta_sev_shift=8,
+                     do_win=0, do_on=300, do_off=700, do_sev_shift=5, delay=delays[1]),
+        detector_cfg(coef_a=taps([256]), ta_win=3, ta_on=12000, ta_off=6000, ta_sev_shift=8,
+                     do_win=2, do_on=600, do_off=1000, do_sev_shift=5, delay=delays[2]),
+        detector_cfg(coef_a=taps([256]), ta_win=0, ta_on=1500, ta_off=600, ta_sev_shift=7,
+                     do_win=3, do_on=600, do_off=1000, do_sev_shift=5, delay=delays[3]),
+    ]
+    acts = {0: (8, 16, 0, 100, 16), 1: (8, 16, 0, 100, 16)}
+    scales = [[40] * 8 + [20] * 8, [70] * 8 + [20] * 8]
+    program(case, cfgs, acts, scales)
+    count = 700
+    rng = random.Random(1101)
+
+    # Phase 1. Readers 0 and 2: a short TA event, a long TA and two dropouts inside it, so
+    # that a TA and a DO interval of one reader cover the same positions. Reader 1: a TA of
+    # beat sums above 1024 in a window of 16 beats, then full-scale beats and dropouts in a
+    # window of 2 beats. Reader 3: dropouts in a window of 16 beats.
+    scripts = [BeatScript(count) for _ in range(4)]
+    scripts[0].put(150, 250, 6)
+    scripts[0].put(200, 250, 40)
+    scripts[0].put(212, 0, 4)
+    scripts[0].put(224, 0, 4)
+    scripts[2].put(170, 250, 12)
+    scripts[2].put(200, 250, 60)
+    scripts[2].put(225, 0, 9)
+    scripts[2].put(242, 0, 9)
+    scripts[1].put(100, 300, 20)
+    scripts[1].put(300, -512, 3)
+    for beat in (320, 330, 340, 350):
+        scripts[1].put(beat, 0, 3)
+    for beat in (100, 300, 400):
+        scripts[3].put(beat, 0, 18)
+    case.traffic(top_beats(scripts, count, rng), TRAFFIC_INSIDE)
+
+    # Phase 2. Pairing of a DO onset on reader 3 with reader 2's third entry, and of a TA
+    # onset on reader 2 with reader 3's fourth entry. Reader 1: full-scale beats and dropouts
+    # in a window of 4 beats; reader 2: a dropout in a window of 16 beats.
+    case.ring(ring_writes([(reader_reg(1, DO_CTRL), 1 | 1 << 1 | 5 << 4),
+                           (reader_reg(2, TA_CTRL), 1 | 8 << 4),
+                           (reader_reg(2, DO_CTRL), 1 | 3 << 1 | 5 << 4),
+                           (reader_reg(3, DO_CTRL), 1 | 5 << 4),
+                           (reader_reg(3, DO_ON), 300), (reader_reg(3, DO_OFF), 700),
+                           (reader_reg(2, TA_ON), 1500), (reader_reg(2, TA_OFF), 600)]))
+    scripts = [BeatScript(count) for _ in range(4)]
+    for beat in (100, 130, 160):
+        scripts[2].put(beat, 250, 2)
+    scripts[3].put(160, 0, 2)
+    for beat in (200, 230, 260):
+        scripts[3].put(beat, 250, 2)
+    scripts[2].put(261, 250, 2)
+    scripts[1].put(100, -512, 5)
+    for beat in (120, 160):
+        scripts[1].put(beat, 0, 5)
+    scripts[2].put(400, 0, 18)
+    case.traffic(top_beats(scripts, count, rng), TRAFFIC_INSIDE)
+
+    # Phase 3. Reader 0: a long TA with three dropouts inside it, the first entry covering the
+    # positions of the last. Reader 1: full-scale beats and dropouts in a window of 8 beats.
+    # Reader 3 changes from a window of 2 beats to one of 4 beats while it is quiet, then has
+    # dropouts.
+    case.ring(ring_writes([(reader_reg(1, DO_CTRL), 1 | 2 << 1 | 5 << 4),
+                           (reader_reg(3, DO_ON), 300), (reader_reg(3, DO_OFF), 700)]))
+    scripts = [BeatScript(count) for _ in range(4)]
+    scripts[0].put(300, 250, 50)
+    for beat in (310, 322, 334):
+        scripts[0].put(beat, 0, 4)
+    scripts[1].put(100, -512, 9)
+    for beat in (140, 200):
+        scripts[1].put(beat, 0, 9)
+    for beat in (500, 560):
+        scripts[3].put(beat, 0, 4)
+    phase = case.traffic(top_beats(scripts, count, rng), TRAFFIC_INSIDE, wait=False)
+    case.wait_core(phase.start + 150)
+    case.ring(ring_writes([(reader_reg(3, DO_CTRL), 1 | 1 << 1 | 5 << 4)]))
+    case.step("wait_traffic")
+    return case
+
+
 TOP_CASES = [top_workload, top_dr01, top_dr02, top_dr03, top_dr05, top_dr06, top_dr07,
-             top_resets, top_review]
+             top_resets, top_review, top_queue, top_windows, top_forced]
 
 
 

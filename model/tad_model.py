@@ -58,25 +58,29 @@ ID_VALUE = PKG["TadIdValue"]
 #
 # R1  The partition is in reset in cycle c when rst_ni was low in cycle c - 1 (entry register).
 #     Outputs in the first such cycle are not judged; a beat whose path spans a reset is lost.
-# R2  "For D + PartLat cycles after a change of D takes effect" counts the take-effect cycle as
-#     the first; the boundary cycle is not judged.
-# R3  A change of detector enable or window code empties the window before the beat that sees it.
-# R4  Severity of an interval: the captured severity in top cycle n + P, or in the last captured
+# R2  Severity of an interval: the captured severity in top cycle n + P, or in the last captured
 #     cycle of the event when it ends no later than n + P.
-# R5  Pairing looks at onsets of either type on the other reader.
-# R6  The marker stage sits LlrLat - 2 cycles before llr_out_o; an interval retires when it is
-#     closed and the position at that stage has reached its end.
-# R7  A merged (forced) entry keeps the type, severity and start of its first event; the log
-#     records those, erase class 1 and the merged end.
-# R8  Core domain: N = 0 in the cycle that starts on the third rising edge after rst_ni rises;
+# R3  The marker stage sits LlrLat - 2 cycles before llr_out_o; an interval retires when it is
+#     closed and the position at that stage has reached its end. No LLR of an entry has reached
+#     the marker while the position at that stage lies before the entry's start.
+# R4  A merged (forced) entry keeps the type and severity of its first event; the log records
+#     those, erase class 1, its start and its end.
+# R5  Core domain: N = 0 in the cycle that starts on the third rising edge after rst_ni rises;
 #     the partitions accept the top's beats from N = 1 (four cycles after the rise).
+# R6  The entries of an actuator's first reader are numbered 0 to 3 and those of its second
+#     reader 4 to 7. A new interval takes the lowest free entry of its reader. When a DO and a TA
+#     onset of one reader take two entries in one cycle, the DO interval takes the lower one and
+#     the TA interval is the newest.
+# R7  ta_on and do_on apply with the k of section 2.1 (2 and 6) in every use, the severity
+#     included.
 
 
 @dataclass
 class Variant:
-    sev_offset: int = 0       # moves the severity sample of R4
-    marker_offset: int = 0    # moves the marker stage of R6
-    retire_lag: int = 0       # delays retirement (R6)
+    sev_offset: int = 0       # moves the severity sample of R2
+    marker_offset: int = 0    # moves the marker stage of R3
+    retire_lag: int = 0       # delays retirement (R3)
+    retire_skew: int = 0      # delays retirement of actuator 1 alone (R3)
 
 
 # ------------------------------------------------------------------------------------------------
@@ -170,6 +174,14 @@ def effective_delay(cfg):
 # Detectors
 # ------------------------------------------------------------------------------------------------
 
+def severity(excess, shift):
+    """The specification gives no severity for a peak on the wrong side of the onset threshold,
+    which a change of the threshold inside an event can cause; a case must not reach it."""
+    if excess < 0:
+        raise AssertionError("severity of a peak beyond the onset threshold is not specified")
+    return min(7, excess >> shift)
+
+
 class Detector:
     """Window sum with fullness, hysteresis and running-peak severity (TA or DO)."""
 
@@ -214,7 +226,7 @@ class Detector:
             self.peak = max(self.peak, total)
         if not self.active:
             return 0, 0
-        return 1, min(7, (self.peak - on) >> shift)
+        return 1, severity(self.peak - on, shift)
 
     def step_do(self, total, on, off, shift):
         if not self.active:
@@ -227,19 +239,41 @@ class Detector:
             self.peak = min(self.peak, total)
         if not self.active:
             return 0, 0
-        return 1, min(7, (on - self.peak) >> shift)
+        return 1, severity(on - self.peak, shift)
 
 
 # ------------------------------------------------------------------------------------------------
 # Reader partition
 # ------------------------------------------------------------------------------------------------
 
+# Stage of each cfg_i field (Interface Definition, section 2.1): a field presented on cfg_i in
+# cycle t first applies to the beat presented on smp_i in cycle t - k. fr_len and delay have no
+# beat of their own and are read where the fast-recovery count and the delay line take them.
+CFG_STAGE = {
+    "coef_a":       0,
+    "coef_b":       0,
+    "ta_en":        0,
+    "ta_win":       0,
+    "ta_on":        2,
+    "ta_off":       2,
+    "ta_sev_shift": 3,
+    "do_en":        4,
+    "do_win":       4,
+    "do_on":        6,
+    "do_off":       6,
+    "do_sev_shift": 7,
+}
+TA_STAGE = max(CFG_STAGE[name] for name in CFG_STAGE if name.startswith("ta_"))
+DO_STAGE = max(CFG_STAGE[name] for name in CFG_STAGE if name.startswith("do_"))
+
+
 @dataclass
 class BeatResult:
     valid: int
     restored: list
-    ta: tuple
-    do: tuple
+    beat_sum: int
+    ta: tuple = None
+    do: tuple = None
 
 
 @dataclass
@@ -263,7 +297,7 @@ class Partition:
         self.cycle = 0
         self.rst_q = 0
         self.reset_prev = True
-        self.cfg_q = None
+        self.cfg_seen = {}
         self.in_reg = (0, [0, 0, 0, 0])
         self.fr_q = 0
         self.count = 0
@@ -273,13 +307,25 @@ class Partition:
         self.results = {}
         self.last_reset = -1
         self.delay_prev = None
-        self.fill_until = -1
-        self.fill_first = -1
-        self.fill_edge = -1
+        self.hold_from = -1
+        self.hold_until = -1
+
+    # Configuration presented on cfg_i in a cycle; equal values share one copy
+    def capture_cfg(self, cfg_in):
+        last = self.cfg_seen.get(self.cycle - 1)
+        if last is None or last != cfg_in:
+            last = PartCfg(**{name: list(value) if isinstance(value, list) else value
+                              for name, value in vars(cfg_in).items()})
+        self.cfg_seen[self.cycle] = last
+        self.cfg_seen.pop(self.cycle - 300, None)
+
+    # A field as it applies to a beat
+    def field(self, beat, name):
+        return getattr(self.cfg_seen[beat + CFG_STAGE[name]], name)
 
     # Baseline restoration of one beat
-    def restore(self, samples, cfg, bank_b):
-        bank = cfg.coef_b if bank_b else cfg.coef_a
+    def restore(self, beat, samples, bank_b):
+        bank = self.field(beat, "coef_b") if bank_b else self.field(beat, "coef_a")
         bank = [to_signed(c, 10) for c in bank]
         restored = []
         for x in samples:
@@ -287,19 +333,29 @@ class Partition:
             restored.append(fir_output(self.history, bank))
         return restored
 
-    # Everything that happens to the beat in the input register
-    def process_beat(self, cfg):
+    # Filter of the beat in the input register
+    def process_beat(self):
+        beat = self.cycle - 1
         valid, samples = self.in_reg
         bank_b = int(self.count != 0)
         restored = [0, 0, 0, 0]
         if valid:
-            restored = self.restore(samples, cfg, bank_b)
-        ta = self.ta.step(valid, sum(samples), cfg.ta_en, cfg.ta_win, cfg.ta_on, cfg.ta_off,
-                          cfg.ta_sev_shift)
-        do = self.do.step(valid, sum(abs(y) for y in restored), cfg.do_en, cfg.do_win,
-                          cfg.do_on, cfg.do_off, cfg.do_sev_shift)
-        self.results[self.cycle - 1] = BeatResult(valid, restored, ta, do)
-        return bank_b
+            restored = self.restore(beat, samples, bank_b)
+        self.results[beat] = BeatResult(valid, restored, sum(samples))
+
+    # Detectors of a beat, once every field that they use for it has been presented
+    def detect(self):
+        res = self.result_of(self.cycle - TA_STAGE)
+        if res is not None:
+            beat = self.cycle - TA_STAGE
+            res.ta = self.ta.step(res.valid, res.beat_sum, *(self.field(beat, name) for name in
+                                  ("ta_en", "ta_win", "ta_on", "ta_off", "ta_sev_shift")))
+        res = self.result_of(self.cycle - DO_STAGE)
+        if res is not None:
+            beat = self.cycle - DO_STAGE
+            envelope = sum(abs(y) for y in res.restored)
+            res.do = self.do.step(res.valid, envelope, *(self.field(beat, name) for name in
+                                  ("do_en", "do_win", "do_on", "do_off", "do_sev_shift")))
 
     def clear(self):
         self.history = [0] * NUM_TAPS
@@ -312,17 +368,15 @@ class Partition:
             return None
         return self.results[beat]
 
-    def outputs(self, cfg, in_reset):
+    def outputs(self, delay, in_reset):
         t = self.cycle
-        delay = effective_delay(cfg)
         care = int(not (in_reset and not self.reset_prev))
-        if t in (self.fill_first, self.fill_edge):
-            care = 0
 
         rsmp_valid = 0
         rsmp = [0, 0, 0, 0]
         res = self.result_of(t - delay - PART_LAT)
-        if res is not None and res.valid and t > self.fill_until:
+        held = self.hold_from <= t <= self.hold_until
+        if res is not None and res.valid and not held:
             rsmp_valid = 1
             rsmp = res.restored
 
@@ -338,24 +392,29 @@ class Partition:
     def step(self, rst_n, valid, samples, fr, cfg_in):
         """One cycle: inputs presented in this cycle, outputs shown in it."""
         in_reset = not self.rst_q
-        cfg = self.cfg_q if self.cfg_q is not None else cfg_in
+        self.capture_cfg(cfg_in)
+        cfg = self.cfg_seen.get(self.cycle - 1, self.cfg_seen[self.cycle])
 
-        # Fill after a change of D
+        # A new stored delay: this cycle's output still comes from the old line, then the output
+        # is held at 0 while the line fills (Interface Definition, section 2.4)
         delay = effective_delay(cfg)
-        if self.delay_prev is not None and delay != self.delay_prev and not in_reset:
-            self.fill_until = self.cycle + delay + PART_LAT - 1
-            self.fill_first = self.cycle
-            self.fill_edge = self.cycle + delay + PART_LAT
-        self.delay_prev = delay
-
-        care, rsmp_valid, rsmp, evt = self.outputs(cfg, in_reset)
+        out_delay = delay
+        changed = self.delay_prev is not None and cfg.delay != self.delay_prev
+        if changed:
+            out_delay = max(DELAY_MIN, self.delay_prev)
+        care, rsmp_valid, rsmp, evt = self.outputs(out_delay, in_reset)
+        if changed and not in_reset:
+            self.hold_from = self.cycle + 1
+            self.hold_until = self.cycle + delay + PART_LAT
+        self.delay_prev = cfg.delay
 
         bank_b = int(self.count != 0)
         if in_reset:
             self.clear()
             self.last_reset = self.cycle
         else:
-            self.process_beat(cfg)
+            self.process_beat()
+            self.detect()
 
         # Fast-recovery count
         if in_reset:
@@ -374,7 +433,6 @@ class Partition:
         self.results.pop(self.cycle - 300, None)
         self.reset_prev = in_reset
         self.rst_q = rst_n
-        self.cfg_q = cfg_in
         self.cycle += 1
         return PartOut(care, rsmp_valid, rsmp, evt, bank_b)
 
@@ -502,7 +560,7 @@ class Registers:
             return 0
         if offset & 1:
             return entry["length"]
-        return ((1 << 31) | (entry["reader"] << 29) | (entry["type"] << 28)
+        return ((entry["valid"] << 31) | (entry["reader"] << 29) | (entry["type"] << 28)
                 | (entry["erase"] << 27) | (entry["sev"] << 24) | entry["start"])
 
     def read(self, addr):
@@ -533,16 +591,22 @@ class Registers:
             done = self.write_actuator((addr - 0x200) >> 5, addr & 0x1F, data)
         elif addr == 0x0300:
             if data & 1:
-                self.log = [None] * LOG_ENTRIES
-                self.log_head = 0
-                self.log_count = 0
+                self.clear_log()
             done = True
         elif 0x0340 <= addr < 0x0340 + 2 * LOG_ENTRIES:
             done = True
         return STAT_OK if done else STAT_ERROR
 
+    # A clear drops the valid bits and keeps the other fields
+    def clear_log(self):
+        for slot, entry in enumerate(self.log):
+            if entry is not None:
+                self.log[slot] = {**entry, "valid": 0}
+        self.log_head = 0
+        self.log_count = 0
+
     def add_log(self, entry):
-        self.log[self.log_head] = entry
+        self.log[self.log_head] = {**entry, "valid": 1}
         self.log_head = (self.log_head + 1) % LOG_ENTRIES
         self.log_count = min(0xFFFF, self.log_count + 1)
 
@@ -560,6 +624,7 @@ def event_position(n, delay, kind):
 @dataclass
 class Interval:
     reader: int              # 0 or 1 within the actuator
+    slot: int                # entry number within the reader's queue
     kind: int                # 0 TA, 1 DO
     start: int
     onset_cycle: int
@@ -570,7 +635,8 @@ class Interval:
     forced: bool = False
     sev: int = None
     retired: bool = False
-    partner: object = None
+    started: bool = False
+    pending: set = field(default_factory=set)
 
 
 class Actuator:
@@ -582,7 +648,7 @@ class Actuator:
         self.variant = variant
         self.log_sink = log_sink
         self.entries = [[], []]
-        self.onsets = [[], []]
+        self.newest = [None, None]
         self.sev_pending = []
 
     def delay_of(self, local):
@@ -592,47 +658,72 @@ class Actuator:
     def event_pos(self, n, local, kind):
         return event_position(n, self.delay_of(local), kind)
 
-    def pair_check(self, local, interval):
-        tol = self.regs.pair_tol[self.index]
-        for p_other, other, _ in self.onsets[1 - local]:
-            if abs(pos_diff(interval.p_on, p_other)) <= tol:
-                interval.paired = True
-                other.paired = True
-                interval.partner = other
-                other.partner = interval
+    def free_slots(self, local):
+        used = {e.slot for e in self.entries[local]}
+        return [k for k in range(QUEUE_DEPTH) if k not in used]
 
-    def onset(self, n, local, kind):
-        a = self.index
+    def allocate(self, n, local, kind, slot, forced=False):
         p_on = self.event_pos(n, local, kind)
-        guard = self.regs.guard[a]
-        live = [e for e in self.entries[local] if not e.retired]
-        if len(live) < QUEUE_DEPTH:
-            entry = Interval(local, kind, (p_on - guard) % POS_MOD, n, p_on)
-            self.entries[local].append(entry)
-            self.sev_pending.append((entry, kind))
-        else:
-            entry = live[-1]
-            entry.forced = True
-            entry.open = True
-            entry.end = None
-            self.regs.overflow[a] = 1
-        self.pair_check(local, entry)
-        self.onsets[local].append((p_on, entry, n))
-        self.onsets[local] = [item for item in self.onsets[local] if n - item[2] < 4096]
+        start = (p_on - self.regs.guard[self.index]) % POS_MOD
+        entry = Interval(local, slot, kind, start, n, p_on, forced=forced, pending={kind})
+        self.entries[local].append(entry)
+        self.newest[local] = entry
+        self.sev_pending.append((entry, kind))
+        return entry
 
-    def end(self, n, local, kind, flags_now):
-        p_off = self.event_pos(n, local, kind)
+    # Overflow: the onset joins the reader's newest entry
+    def merge(self, n, local, kind, entry):
+        p_on = self.event_pos(n, local, kind)
+        start = (p_on - self.regs.guard[self.index]) % POS_MOD
+        entry.forced = True
+        entry.open = True
+        entry.retired = False
+        entry.pending.add(kind)
+        if pos_diff(start, entry.start) < 0 and not entry.started:
+            entry.start = start
+        self.regs.overflow[self.index] = 1
+
+    def ends(self, n, local, falls, flags_now):
         guard = self.regs.guard[self.index]
-        for entry in self.entries[local]:
-            if entry.retired or not entry.open:
-                continue
-            if entry.forced:
-                if not flags_now[0] and not flags_now[1]:
+        for kind in falls:
+            p_end = (self.event_pos(n, local, kind) + guard) % POS_MOD
+            for entry in self.entries[local]:
+                if kind not in entry.pending:
+                    continue
+                entry.pending.discard(kind)
+                if entry.end is None or pos_diff(p_end, entry.end) > 0:
+                    entry.end = p_end
+                if not entry.forced:
                     entry.open = False
-                    entry.end = (p_off + guard) % POS_MOD
-            elif entry.kind == kind:
+        for entry in self.entries[local]:
+            if entry.forced and entry.open and not flags_now[0] and not flags_now[1]:
                 entry.open = False
-                entry.end = (p_off + guard) % POS_MOD
+
+    # Onsets of one reader seen together; a DO onset takes an entry before a TA onset
+    def onsets(self, n, local, rises):
+        arrived = []
+        for kind in sorted(rises, reverse=True):
+            free = self.free_slots(local)
+            if free:
+                only_one = len(free) == 1 and len(rises) == 2 and kind == 1
+                entry = self.allocate(n, local, kind, free[0], forced=only_one)
+                if only_one:
+                    self.regs.overflow[self.index] = 1
+            else:
+                entry = self.newest[local]
+                self.merge(n, local, kind, entry)
+            arrived.append((self.event_pos(n, local, kind), entry))
+        return arrived
+
+    # Each onset against the other reader's intervals present when it arrives
+    def pair(self, arrived):
+        tol = self.regs.pair_tol[self.index]
+        for local in (0, 1):
+            for p_on, entry in arrived[local]:
+                for other in self.entries[1 - local]:
+                    if abs(pos_diff(p_on, other.p_on)) <= tol:
+                        entry.paired = True
+                        other.paired = True
 
     # Severity sample P cycles after the onset, or the last one before the end
     def latch_severity(self, n, evt_cap, evt_prev):
@@ -653,16 +744,17 @@ class Actuator:
 
     def events(self, n, evt_cap, evt_prev):
         """Onsets and ends seen in top cycle n; evt_cap holds the captured evt_t of both readers."""
+        arrived = [[], []]
         for local in (0, 1):
             now = evt_cap[local]
             prev = evt_prev[local]
             flags_now = (now >> 7 & 1, now >> 3 & 1)
             flags_prev = (prev >> 7 & 1, prev >> 3 & 1)
-            for kind in (0, 1):
-                if flags_now[kind] and not flags_prev[kind]:
-                    self.onset(n, local, kind)
-                if flags_prev[kind] and not flags_now[kind]:
-                    self.end(n, local, kind, flags_now)
+            rises = [kind for kind in (0, 1) if flags_now[kind] and not flags_prev[kind]]
+            falls = [kind for kind in (0, 1) if flags_prev[kind] and not flags_now[kind]]
+            self.ends(n, local, falls, flags_now)
+            arrived[local] = self.onsets(n, local, rises)
+        self.pair(arrived)
         self.latch_severity(n, evt_cap, evt_prev)
 
     def covering(self, pos):
@@ -685,10 +777,6 @@ class Actuator:
             return [0] * 4, list(llrs), None
         readers = {e.reader for e in cover}
         if any(e.paired or e.forced for e in cover) or len(readers) == 2:
-            # An erase needs intervals on both readers, or a forced entry
-            for e in cover:
-                if e.paired and not e.forced and len(readers) < 2 and e.partner is None:
-                    raise AssertionError(f"erase at {pos} without an interval on the other reader")
             return [1] * 4, [0] * 4, "erase"
         scales = []
         for e in cover:
@@ -698,15 +786,26 @@ class Actuator:
         scale = min(scales)
         return [0] * 4, [mark(x, scale) for x in llrs], "scale"
 
+    # Closed intervals behind the marker retire; one is logged in every other cycle
     def retire(self, n, marker_pos):
         for local in (0, 1):
             for entry in self.entries[local]:
+                if (marker_pos - entry.start) % POS_MOD < POS_HALF:
+                    entry.started = True
                 if entry.retired or entry.open:
                     continue
                 if (marker_pos - entry.end) % POS_MOD < POS_HALF:
                     entry.retired = True
-                    self.log_sink(n, self.index, entry)
-            self.entries[local] = [e for e in self.entries[local] if not e.retired]
+        if n % 2 != self.index:
+            return
+        waiting = [e for local in (0, 1) for e in self.entries[local] if e.retired]
+        if not waiting:
+            return
+        entry = min(waiting, key=lambda e: QUEUE_DEPTH * e.reader + e.slot)
+        self.entries[entry.reader].remove(entry)
+        if self.newest[entry.reader] is entry:
+            self.newest[entry.reader] = None
+        self.log_sink(n, self.index, entry)
 
     def in_use(self):
         return [len(self.entries[0]), len(self.entries[1])]
@@ -739,7 +838,7 @@ def idle_input():
 
 
 class Top:
-    """tad_top at its core-domain ports; cycle 0 is the first with N = 0 (R8)."""
+    """tad_top at its core-domain ports; cycle 0 is the first with N = 0 (R5)."""
 
     def __init__(self, regs, variant=None, part_cache=None):
         self.regs = regs
@@ -807,7 +906,8 @@ class Top:
         beat = self.llr_line.get(at_marker, {}).get(a)
         if beat is not None and beat[0]:
             beat[3], beat[4], _ = self.actuators[a].mark_beat(beat[1], beat[2])
-        marker_pos = (at_marker - lat - self.variant.retire_lag) % POS_MOD
+        lag = self.variant.retire_lag + a * self.variant.retire_skew
+        marker_pos = (at_marker - lat - lag) % POS_MOD
         self.actuators[a].retire(k, marker_pos)
         regs.in_use[a] = self.actuators[a].in_use()
 

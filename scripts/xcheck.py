@@ -6,6 +6,9 @@
 # Usage:
 #   xcheck.py --design designs/tad_part.json --bench tests/xcheck/tad_part_xcheck_tb.sv \
 #     --model rtl/models/fakeregfile_128x64.sv --work build/tad_part/xcheck
+#   xcheck.py --design design.json --bench tests/xcheck/tad_top_xcheck_tb.sv \
+#     --model rtl/models/fakeram_256x64.sv --model rtl/models/fakeregfile_128x64.sv \
+#     --work build/tad_top/xcheck
 # The bench prints XCHECK PASS or XCHECK FAIL; anything but one XCHECK PASS exits with 1.
 
 import argparse
@@ -71,7 +74,14 @@ def main():
             stop(f"missing input {path}")
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     liberty = [flow_home / KIT_LIBERTY / KIT_SEQ_LIBERTY]
+
+    # A hardened block of the design is simulated as its RTL and needs no Liberty
+    rtl_modules = set()
+    for path in files:
+        rtl_modules.update(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), flags=re.M))
     for name in design.get("macros") or []:
+        if name in rtl_modules:
+            continue
         liberty.append(flow_home / KIT_LIBERTY / f"{name}.lib")
     for path in liberty:
         if not path.is_file():
@@ -93,6 +103,9 @@ def main():
     lines = [f"read_liberty -lib {path}" for path in liberty]
     lines.append(f"read_slang --top {top} --ignore-assertions " + " ".join(files))
     lines.append(f"hierarchy -check -top {top}")
+
+    # Bit-wise multiplexers from writes at a variable index have no plain Verilog form
+    lines.append("bwmuxmap")
     lines.append(f"write_verilog -noattr {elaborated}")
     script.write_text("\n".join(lines) + "\n")
     if elaborated.exists():

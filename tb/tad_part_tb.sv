@@ -189,7 +189,8 @@ module tad_part_tb;
     line = stim_mem[c];
     if (cfg_next < cfg_lines && cfg_mem[cfg_next][CfgLineW-1 -: 32] == 32'(c)) begin
       next_cfg = part_cfg_t'(cfg_mem[cfg_next][PartCfgW-1:0]);
-      if (delay_of(next_cfg) != delay_of(cfg_now)) begin
+      // Any change of the stored value refills the line, even between two values below 4
+      if (next_cfg.delay != cfg_now.delay) begin
         skip_until = c + delay_of(next_cfg) + PartLat + 2;
       end
       cfg_now = next_cfg;

@@ -66,9 +66,8 @@ Turin-TAD Test Plan.
      - Explicit clock gates whose enable includes the reset, and no inference in synthesis.
      - gate simulation of the synthesized netlists from three random starts and from all ones,
        ``tad_top_tb`` dr05 run reading every register after reset
-     - fixed in plan, dr05 run passed, partition gate simulation passed for six runs on the
-       synthesized and final netlists and settings fails as on the RTL (VR-01), top gate simulation
-       fails (VR-05)
+     - fixed in plan, dr05 run passed, partition gate simulation passed for all seven runs on the
+       synthesized and final netlists, top gate simulation fails (VR-05)
    * - DR-06
      - Dropout chatter on both readers at the longest delay and hold kept more intervals live than
        the queue held, and the extra interval's LLRs left unmarked.
@@ -179,35 +178,38 @@ Turin-TAD Test Plan.
      - fixed in specification, test passed
    * - VR-01
      - In the partition's settings run, ``do_on`` changes from 400 to 250 on ``cfg_i`` in cycle 1668
-       inside an open dropout. The Interface Definition, section 2.1, applies the new floor from the
-       beat of cycle 1662 on, so the beat of cycle 1661 has severity 7, but the severity stage
+       inside an open dropout. The Interface Definition, section 2.1, applied the new floor from the
+       beat of cycle 1662 on, so the beat of cycle 1661 had severity 7, but the severity stage
        already uses the new floor for that beat and ``evt_o`` shows severity 6 in cycle 1670. The TA
        severity uses ``ta_on`` with the same offset of one beat.
      - high
-     - Open. Either the severity stages use the onset threshold of the beat's threshold stage, or
-       the specification lists ``ta_on`` with *k* = 3 and ``do_on`` with *k* = 7 for the severity.
-     - ``tad_part_tb`` settings run
-     - open, settings run fails
+     - The specification lists ``ta_on`` with *k* = 3 and ``do_on`` with *k* = 7 for the severity,
+       one beat after their threshold stage.
+     - ``tad_part_tb`` settings run, with both thresholds changed inside open events and the beat
+       at which each change enters the severity
+     - fixed in specification, test passed
    * - VR-02
      - In the top's forced run, reader 1 has a long TA in one entry and three dropouts inside it.
        The third dropout is merged into the newest entry, which stays open until the TA ends. The
-       Interface Definition, section 3.4, ends the merged entry at the latest end among its own
+       Interface Definition, section 3.4, ended the merged entry at the latest end among its own
        events (position 8100), but the RTL also takes the end of the TA, which belongs to another
        entry (position 8123). The 23 LLR beats in between are erased instead of rescaled, and the
        log holds the longer entry after the TA's.
      - high
-     - Open. Either a forced entry takes only the ends of the events merged into it, or the
-       specification ends it at the latest end of its reader's events while it is open.
+     - The specification ends a forced-erase entry at the latest end, plus *G*, among the events of
+       its reader that end while it is open, whichever entries they belong to.
      - ``tad_top_tb`` forced run
-     - open, forced run fails
+     - fixed in specification, test passed
    * - VR-03
      - A rise of ``ta_on`` above the running peak inside an open TA, or a fall of ``do_on`` below
        the running trough inside an open dropout, makes the severity formula of section 2.3
        negative. The RTL limits the wrapped difference to 7.
      - medium
-     - Open. The specification states the severity in this case.
-     - none: the model stops on such a case, so no bench case reaches it
-     - open
+     - The specification takes both differences modulo 2^16 before the shift, so a threshold moved
+       past the running peak or trough gives a severity of 7.
+     - ``tad_part_tb`` settings run, with ``ta_on`` raised above the running peak and ``do_on``
+       lowered below the running trough inside open events
+     - fixed in specification, test passed
    * - VR-04
      - In a gate simulation of the top's dr07 run from all ones, the ring clock does not run after
        reset, and ``ring_frame_o`` stays at 1 throughout, because the ring node's frame register has

@@ -33,7 +33,8 @@ tad_part_tb  ``fir``       random coefficient banks, extreme samples, gaps, bank
 tad_part_tb  ``reset``     resets of one, two and eight cycles inside open events, ``fr_i``
                            around reset, a delay change inside and just before a reset
 tad_part_tb  ``settings``  every detector and filter field of ``cfg_i`` changed in mid-traffic,
-                           inside open events
+                           inside open events, onset thresholds moved past the running peak
+                           and trough
 tad_top_tb   ``workload``  four readers and both actuators at full rate, paired and single
                            events, throughput figure
 tad_top_tb   ``dr01``      single and paired TA events of 2,000 cycles, fast-recovery loop bound
@@ -63,8 +64,8 @@ tad_top_tb   ``windows``   windows of 16 beats and each entry point of the windo
                            reader over the same positions in several entries, pairing against
                            the third and fourth entry, a window change of a quiet reader in
                            mid-traffic
-tad_top_tb   ``forced``    a merged entry held open by a TA of another entry, which must end at
-                           the end of its own dropouts
+tad_top_tb   ``forced``    a merged entry held open by a TA of another entry, which must end
+                           with that TA
 ===========  ============  ====================================================================
 
 Some checks run outside the benches. They are listed in the following table.
@@ -121,15 +122,15 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - passed
    * - TP-04
      - TA onset and end with hysteresis for every window code, signed compare, severity from the
-       running peak, latency
-     - 2.3
-     - ``detect``, ``windows``
+       running peak, severity 7 for an onset threshold raised above the running peak, latency
+     - 2.3, VR-03
+     - ``detect``, ``windows``, ``settings``
      - passed
    * - TP-05
      - DO onset and end for every window code, magnitude of -512, unsigned compare, severity from
-       the running trough, latency
-     - 2.3
-     - ``detect``, ``windows``
+       the running trough, severity 7 for a floor lowered below the running trough, latency
+     - 2.3, VR-03
+     - ``detect``, ``windows``, ``settings``
      - passed
    * - TP-06
      - An invalid beat, reset, a low enable or a new window code empties the window and ends an
@@ -151,10 +152,11 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - passed
    * - TP-09
      - Each ``cfg_i`` field applies from the beat given by its *k*, for changes in mid-traffic
-       inside open events
-     - 2.1
+       inside open events, with ``ta_on`` and ``do_on`` entering the severity one beat after the
+       threshold
+     - 2.1, VR-01
      - ``settings``, ``detect``
-     - ``detect`` passed; ``settings`` fails, finding VR-01
+     - passed
    * - TP-10
      - Partition outputs 0 and inputs ignored in reset, reset in mid-traffic, first beat after
        reset
@@ -313,8 +315,8 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - Gated registers reset from random starts on the netlists
      - DR-05
      - gate simulation
-     - partition: six runs passed on the synthesized and final netlists from three random starts and
-       all ones, ``settings`` fails as on the RTL (VR-01); top: fails (VR-05)
+     - partition: all seven runs passed on the synthesized and final netlists from three random
+       starts and all ones; top: fails (VR-05)
    * - TP-38
      - No control output unknown after reset
      - 1.1
@@ -369,10 +371,10 @@ Interface Definition, and findings to the Turin-TAD Design Review.
    * - TP-48
      - Overflow merges: start moved earlier, end at the latest end of the merged events, a DO and a
        TA onset in one cycle with two, one and no entry free, a merged onset against later onsets, a
-       merged entry held open by another event of its reader
-     - 3.4
+       merged entry held open by another event of its reader and ended with it
+     - 3.4, VR-02
      - ``queue``, ``forced``
-     - ``queue`` passed; ``forced`` fails, finding VR-02
+     - passed
    * - TP-49
      - Log order of retired entries, one write per actuator in its cycles, a clear keeping the
        fields

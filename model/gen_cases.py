@@ -399,9 +399,35 @@ def threshold_edges(case, start):
         cycle += len(beats) + 12
 
 
+def threshold_moves(case, start):
+    """Onset thresholds moved past the running peak and trough inside open events, for a window
+    of two beats."""
+    identity = taps([256])
+    quiet = dict(coef_a=identity, coef_b=identity, fr_len=6, ta_win=0, ta_off=400, ta_sev_shift=4,
+                 do_win=0, do_off=1000, do_sev_shift=6, delay=12)
+
+    # TA: the peak of 900 against an onset threshold raised from 800 to 1000. The change enters
+    # the severity at the third beat of S = 600 (k = 3), one beat before the threshold (k = 2).
+    # The second event must wait for S >= 1000.
+    case.set_cfg(start - 10, part_cfg(**quiet, ta_en=1, ta_on=800))
+    sums = [0, 400, 400, 500, 300, 300, 300, 300, 300, 300, 100, 100, 0, 450, 450, 500, 500, 200,
+            0, 0]
+    case.traffic(start, [beat_with_sum(total) for total in sums])
+    case.set_cfg(start + 10, part_cfg(**quiet, ta_en=1, ta_on=1000))
+
+    # DO: the trough of 600 against a floor lowered from 800 to 500, entering the severity at the
+    # third beat of E = 700 (k = 7). The second event must wait for E < 500.
+    start += len(sums) + 20
+    case.set_cfg(start - 10, part_cfg(**quiet, do_en=1, do_on=800))
+    sums = [600, 600, 300, 300, 350, 350, 350, 350, 350, 350, 350, 350, 600, 600, 300, 300, 200,
+            200, 600, 600]
+    case.traffic(start, [beat_with_sum(total) for total in sums])
+    case.set_cfg(start + 14, part_cfg(**quiet, do_en=1, do_on=500))
+
+
 def part_settings():
     """Coefficients and detector settings changed in mid-traffic, inside open events."""
-    case = PartCase("settings", 2600)
+    case = PartCase("settings", 2720)
     case.reset(0, 8)
     settings = dict(coef_a=taps([256]), coef_b=taps([256, -256]), fr_len=6, ta_en=1, ta_win=1,
                     ta_on=2000, ta_off=1000, ta_sev_shift=8, do_en=1, do_win=0, do_on=400,
@@ -412,7 +438,7 @@ def part_settings():
         channel.add_ta(beat, 300, length=80)
     for beat in (1600, 1900, 2200):
         channel.add_do(beat, 80, 0.05)
-    case.traffic(8, channel.beats(case.cycles - 8))
+    case.traffic(8, channel.beats(2592))
     for c in range(150, case.cycles, 37):
         case.fr[c] = 1
 
@@ -434,6 +460,7 @@ def part_settings():
     for change, name, value in changes:
         settings[name] = value
         case.set_cfg(8 + change, part_cfg(**settings))
+    threshold_moves(case, 2620)
     return case
 
 
@@ -1297,7 +1324,7 @@ def top_queue():
 
 
 def top_forced():
-    """A merged entry held open by an event of another entry ends at its own events' end."""
+    """A merged entry held open by an event of another entry ends with that event."""
     case = TopCase("forced")
     case.reset()
     cfgs = [detector_cfg(coef_a=taps([256]), ta_win=2, ta_on=6000, ta_off=3000, ta_sev_shift=7,
@@ -1309,7 +1336,7 @@ def top_forced():
 
     # Reader 1: a short TA, then a long TA with three dropouts inside it. The dropouts fill the
     # queue and the last is merged into the newest entry, which stays open until the long TA
-    # ends. Its end is that of its own dropouts, and the long TA's later positions are rescaled.
+    # ends. It takes the long TA's end as well, so the long TA's later positions are erased.
     count = 600
     scripts = [BeatScript(count) for _ in range(4)]
     scripts[1].put(100, 250, 6)

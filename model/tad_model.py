@@ -71,8 +71,13 @@ ID_VALUE = PKG["TadIdValue"]
 #     reader 4 to 7. A new interval takes the lowest free entry of its reader. When a DO and a TA
 #     onset of one reader take two entries in one cycle, the DO interval takes the lower one and
 #     the TA interval is the newest.
-# R7  ta_on and do_on apply with the k of section 2.1 (2 and 6) in every use, the severity
-#     included.
+# R7  ta_on and do_on enter the threshold with k = 2 and 6, and the severity with k = 3 and 7
+#     (section 2.1). The severity difference is taken modulo 2^16 before the shift (section
+#     2.3), so a threshold moved past the running peak or trough gives a severity of 7.
+# R8  A forced-erase entry, while it is open, takes the end of every event of its reader that
+#     ends, whichever entry the event belongs to; its end is the latest of these plus G
+#     (section 3.4). An end seen in the cycle of the merge that reopens the entry comes before
+#     the merge.
 
 
 @dataclass
@@ -174,12 +179,12 @@ def effective_delay(cfg):
 # Detectors
 # ------------------------------------------------------------------------------------------------
 
+SEV_MOD = 1 << 16
+
+
 def severity(excess, shift):
-    """The specification gives no severity for a peak on the wrong side of the onset threshold,
-    which a change of the threshold inside an event can cause; a case must not reach it."""
-    if excess < 0:
-        raise AssertionError("severity of a peak beyond the onset threshold is not specified")
-    return min(7, excess >> shift)
+    """A peak on the wrong side of the onset threshold wraps to a large difference (R7)."""
+    return min(7, (excess % SEV_MOD) >> shift)
 
 
 class Detector:
@@ -195,8 +200,8 @@ class Detector:
         self.active = False
         self.peak = 0
 
-    def step(self, valid, beat_sum, en, win, on, off, shift):
-        """One beat; returns (flag, severity)."""
+    def step(self, valid, beat_sum, en, win, on, off, shift, sev_on):
+        """One beat; returns (flag, severity). on starts the event, sev_on sets the severity."""
         if win != self.win:
             self.empty()
             self.win = win
@@ -212,10 +217,11 @@ class Detector:
         total = sum(self.sums)
 
         if self.is_do:
-            return self.step_do(total, on, off, shift)
-        return self.step_ta(total, to_signed(on, 16), to_signed(off, 16), shift)
+            return self.step_do(total, on, off, shift, sev_on)
+        return self.step_ta(total, to_signed(on, 16), to_signed(off, 16), shift,
+                            to_signed(sev_on, 16))
 
-    def step_ta(self, total, on, off, shift):
+    def step_ta(self, total, on, off, shift, sev_on):
         if not self.active:
             if total >= on:
                 self.active = True
@@ -226,9 +232,9 @@ class Detector:
             self.peak = max(self.peak, total)
         if not self.active:
             return 0, 0
-        return 1, severity(self.peak - on, shift)
+        return 1, severity(self.peak - sev_on, shift)
 
-    def step_do(self, total, on, off, shift):
+    def step_do(self, total, on, off, shift, sev_on):
         if not self.active:
             if total < on:
                 self.active = True
@@ -239,7 +245,7 @@ class Detector:
             self.peak = min(self.peak, total)
         if not self.active:
             return 0, 0
-        return 1, severity(on - self.peak, shift)
+        return 1, severity(sev_on - self.peak, shift)
 
 
 # ------------------------------------------------------------------------------------------------
@@ -263,8 +269,16 @@ CFG_STAGE = {
     "do_off":       6,
     "do_sev_shift": 7,
 }
-TA_STAGE = max(CFG_STAGE[name] for name in CFG_STAGE if name.startswith("ta_"))
-DO_STAGE = max(CFG_STAGE[name] for name in CFG_STAGE if name.startswith("do_"))
+
+# ta_on and do_on enter the severity one beat after the threshold (R7)
+SEV_ON_STAGE = {
+    "ta_on": 3,
+    "do_on": 7,
+}
+TA_STAGE = max([CFG_STAGE[name] for name in CFG_STAGE if name.startswith("ta_")]
+               + [SEV_ON_STAGE["ta_on"]])
+DO_STAGE = max([CFG_STAGE[name] for name in CFG_STAGE if name.startswith("do_")]
+               + [SEV_ON_STAGE["do_on"]])
 
 
 @dataclass
@@ -323,6 +337,10 @@ class Partition:
     def field(self, beat, name):
         return getattr(self.cfg_seen[beat + CFG_STAGE[name]], name)
 
+    # An onset threshold as the severity stage uses it for a beat
+    def severity_on(self, beat, name):
+        return getattr(self.cfg_seen[beat + SEV_ON_STAGE[name]], name)
+
     # Baseline restoration of one beat
     def restore(self, beat, samples, bank_b):
         bank = self.field(beat, "coef_b") if bank_b else self.field(beat, "coef_a")
@@ -348,14 +366,18 @@ class Partition:
         res = self.result_of(self.cycle - TA_STAGE)
         if res is not None:
             beat = self.cycle - TA_STAGE
-            res.ta = self.ta.step(res.valid, res.beat_sum, *(self.field(beat, name) for name in
-                                  ("ta_en", "ta_win", "ta_on", "ta_off", "ta_sev_shift")))
+            fields = [self.field(beat, name) for name in
+                      ("ta_en", "ta_win", "ta_on", "ta_off", "ta_sev_shift")]
+            res.ta = self.ta.step(res.valid, res.beat_sum, *fields,
+                                  self.severity_on(beat, "ta_on"))
         res = self.result_of(self.cycle - DO_STAGE)
         if res is not None:
             beat = self.cycle - DO_STAGE
             envelope = sum(abs(y) for y in res.restored)
-            res.do = self.do.step(res.valid, envelope, *(self.field(beat, name) for name in
-                                  ("do_en", "do_win", "do_on", "do_off", "do_sev_shift")))
+            fields = [self.field(beat, name) for name in
+                      ("do_en", "do_win", "do_on", "do_off", "do_sev_shift")]
+            res.do = self.do.step(res.valid, envelope, *fields,
+                                  self.severity_on(beat, "do_on"))
 
     def clear(self):
         self.history = [0] * NUM_TAPS
@@ -683,12 +705,14 @@ class Actuator:
             entry.start = start
         self.regs.overflow[self.index] = 1
 
+    # An event's end closes its own entry, and an open forced entry of the reader takes it too (R8)
     def ends(self, n, local, falls, flags_now):
         guard = self.regs.guard[self.index]
         for kind in falls:
             p_end = (self.event_pos(n, local, kind) + guard) % POS_MOD
             for entry in self.entries[local]:
-                if kind not in entry.pending:
+                own = kind in entry.pending
+                if not own and not (entry.forced and entry.open):
                     continue
                 entry.pending.discard(kind)
                 if entry.end is None or pos_diff(p_end, entry.end) > 0:

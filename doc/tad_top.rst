@@ -69,7 +69,10 @@ The core domain runs on ``clk_i`` and holds the datapath, the pair units, the LL
 and all registers. The ring domain runs on ``clk_ring_i`` and holds the ring node and the ring side
 of the bridge. Each domain has a ``prim_rst_sync`` with two non-scan ``DFFASRHQNx1`` stages
 (asynchronous assertion, synchronous release) and one plain stage that drives the domain's
-synchronous reset. A further register in the core domain drives ``rst_ni`` of the partitions.
+synchronous reset. A further register in the core domain drives ``rst_ni`` of the partitions. A
+second core synchronizer without the plain stage gives the ring side the core domain's reset
+state. Its flops carry a keep attribute, so that synthesis does not merge it with the core
+domain's synchronizer, and each synchronizer stage drives only its own next stage.
 
 3.3 Sample Staging and Positions
 --------------------------------
@@ -116,10 +119,12 @@ Cycle            Stage
 ===============  ==============================================================
 *t* + 1          slot register of the even beat
 *t* + 2          word written with both beats and the position (even cycle)
-*t* + *H* + 1    word read (odd cycle)
-*t* + *H* + 2    read data, interval lookup for both positions of the word
-*t* + *H* + 3    word register and cover register, even beat selected
-*t* + *H* + 4    magnitude register and verdict register (erase, scale)
+*t* + *H* - 1    word read (odd cycle)
+*t* + *H*        read data, loaded into the word register (even cycle)
+*t* + *H* + 1    interval lookup for both positions of the word
+*t* + *H* + 2    beat register and cover register, even beat selected
+*t* + *H* + 3    raw and magnitude registers, verdict register (erase, scale)
+*t* + *H* + 4    product register, ``(|x| * s + 8) >> 4``
 *t* + *H* + 5    output register (marked LLRs on ``llr_out_o``)
 ===============  ==============================================================
 
@@ -154,9 +159,11 @@ time for the node to replace the data and status bytes on their way out.
 --------------
 
 ``tad_regs`` holds every register of the Turin-TAD Interface Definition, section 3.8, in the core
-domain. The per-reader registers are written one cycle after the access, while the bridge still
-holds its address and data, and drive ``cfg_i`` of the partitions directly. The per-actuator
-registers drive the pair units and LLR buffers.
+domain. The per-reader registers are written one cycle after the access, from the address that
+the bridge still holds and from write data registered in the access cycle, and drive ``cfg_i`` of
+the partitions directly. They hold the inverted value, so that the partition pins take the
+flip-flops' inverted outputs without an inverter. The per-actuator registers drive the pair units
+and LLR buffers.
 
 4. Hardware Interfaces
 ======================
@@ -210,8 +217,9 @@ The top's own units are listed in the following table.
      - Instances
      - Function
    * - ``prim_rst_sync``
-     - 2
-     - reset synchronizer of the core and ring domains
+     - 3
+     - reset synchronizers of the core and ring domains, and the core domain's reset state for
+       the ring node
    * - ``tad_part``
      - 4
      - reader partitions ``u_part_0`` to ``u_part_3``
@@ -254,29 +262,41 @@ Field          Width  Content
 ``started``    1      the marker has reached ``start``
 ``done``       1      closed, and the marker has passed ``stop``
 ``sev``        3      severity
-``sev_cnt``    8      cycles left in which ``sev`` follows ``evt_o``
 ``onset``      14     position of the onset
 ``start``      14     onset position minus *G*
 ``stop``       14     end position plus *G*, valid once closed
 =============  =====  ==============================================================
 
 Entries 0 to 3 of an actuator belong to reader 2a and entries 4 to 7 to reader 2a+1. A
-newest-entry pointer per reader marks the entry that was allocated last. A scale register beside
-each entry holds ``SCALE[a][{evt_type, sev}]``, one cycle behind the entry's severity.
+newest-entry pointer per reader marks the entry that was allocated last. ``onset``, ``start`` and
+``stop`` of each entry are three register groups, each behind its own clock gate, and change only
+at allocation, at a merge and at an end. A scale register beside each entry holds
+``SCALE[a][{evt_type, sev}]``, refreshed in turn for the entries of each reader.
+
+The positions of an edge are formed in two register stages. One cycle ahead, the TA and DO
+positions *N* + *D* + 1 and *N* + *D* - 3 are registered from *N* - 1. In the cycle of the edge,
+the guard and the tolerance are added to them, so that the onset, start, end and pairing positions
+of both types are registers when the edge is handled.
 
 5.2 Pairing and Severity
 ------------------------
 
 An onset of reader *x* is compared with the ``onset`` field of every valid entry of the other
-reader, whatever its type, as a signed 14-bit difference. If any difference lies within *T*, the
-new entry and every matching entry are marked paired. Each pair of onsets is therefore found when
-the later of the two arrives. Under the programming rule every entry is still in the queue at that
-time, because none retires before its first LLR has passed the marker.
+reader, whatever its type. The test ``|p - onset| <= T`` is made as ``u = p + T - onset`` in
+[0, 2*T*], and the DO onset of the same cycle, four positions lower, as *u* in [4, 2*T* + 4], so one
+difference per entry serves both types. The comparison takes two stages: the first forms the low
+ten bits of *u* and whether its high bits are zero, the second compares them with the bounds. If
+any entry matches, the new entry and every matching entry are marked paired three cycles after the
+onset is seen. Each pair of onsets is therefore found when the later of the two arrives. Under the
+programming rule every entry is still in the queue at that time, because none retires before its
+first LLR has passed the marker. An entry that leaves the queue during the comparison drops out.
 
-At allocation ``sev_cnt`` is loaded with *P*. While it is non-zero and the event is active, ``sev``
-is loaded every cycle from the severity on the captured ``evt_o`` and ``sev_cnt`` counts down. When
-the event ends, ``sev_cnt`` is cleared, so the severity is frozen *P* cycles after the onset or at
-the end, whichever comes first.
+Each reader has one severity tracker for each event type, with a counter and a pointer to the
+entry that owns the open event. At allocation the counter is loaded with *P*. While it is non-zero
+and the event is active, the owning entry's ``sev`` is loaded every cycle from the severity on the
+captured ``evt_o`` and the counter counts down. When the event ends, the counter is cleared, so the
+severity is frozen *P* cycles after the onset or at the end, whichever comes first. A reader has at
+most one open event of each type, so one tracker per type serves its four entries.
 
 An onset that is merged on overflow is compared with the other reader's entries when it arrives,
 like any onset. It allocates no entry, however, so an onset of the other reader that arrives later
@@ -287,7 +307,9 @@ cannot pair with it.
 
 When an onset finds all entries of its reader in use, the reader's newest entry is set to
 ``forced`` and ``open``, and stays open until neither flag of that reader is set in the capture
-register. Its ``stop`` is then taken from the end that came last. If the marker has not yet reached
+register. While it is open it takes every end of its reader whose position does not lie before its
+``stop``, so ``stop`` is the latest of those ends. The test is a tree of bit comparisons on the
+signed difference. If the marker has not yet reached
 the entry's start and the merged onset starts earlier, the entry's start moves to it. When a TA and
 a DO onset of one reader arrive together and only one entry is free, the DO interval takes it as a
 forced entry. The sticky overflow bit of ``PAIR_STATUS`` is set in the cycle of each merge.
@@ -302,9 +324,13 @@ lookup that it covers, and from then on the start compare is not needed, so an o
 length stays covered. A closed entry sets ``done`` once a lookup has reached its last position.
 
 The verdict of a beat is erase when a covering entry is paired or forced, or when covering entries
-belong to both readers. Otherwise the smallest scale among the covering entries is kept. The output
-stage multiplies the 6-bit magnitude (0 to 32) by the 8-bit scale into 14 bits, adds the rounding
-constant, shifts, limits the result to 31 and restores the sign.
+belong to both readers. Otherwise the smallest scale among the covering entries is kept. The
+magnitude (0 to 32) of each LLR is registered beside the LLR. The product stage reduces the six
+partial products of the magnitude and the 8-bit scale and the rounding constant to two rows with
+carry-save adders, adds them with a prefix adder and keeps ``(|x| * s + 8) >> 4``. The output stage
+limits the result to 31, restores the sign and selects erase, rescale or the unchanged LLR. The
+output register holds the inverted value, because the kit's flip-flops have only an inverted
+output, so ``llr_out_o`` and ``llr_out_valid_o`` come from flip-flops without a gate.
 
 5.5 LLR Buffer Word Format
 --------------------------
@@ -327,9 +353,11 @@ their own slots and positions. The position of the odd beat is the stored positi
 5.6 Event Log Order
 -------------------
 
-An entry with ``done`` set is retired into the log. Actuator 0 may write the log in cycles in which
-*N* is even and actuator 1 in cycles in which it is odd. In its cycle, an actuator writes its
-lowest-numbered entry with ``done`` set at ``LOG_HEAD`` and frees it. An entry that waits keeps its
+An entry with ``done`` set is retired into the log. Actuator 0 may retire an entry in cycles in
+which *N* is even and actuator 1 in cycles in which it is odd. In its cycle, an actuator frees its
+lowest-numbered entry with ``done`` set and holds its fields for one cycle. Its length is formed
+on the way, and the record is written at ``LOG_HEAD`` two cycles after the entry was freed, again
+in a cycle of the actuator's parity. An entry that waits keeps its
 place in the queue and in the entry count of ``PAIR_STATUS`` until it is logged. Under the
 programming rule an entry always closes before the marker reaches its end.
 
@@ -396,7 +424,9 @@ Register group                      Enable besides reset
 ==================================  ==========================================
 each register of ``tad_regs``       write access to that register
 each event log entry                log write to that entry
-each interval entry                 allocation, update or merge of that entry
+``onset`` of each interval entry    allocation
+``start`` of each interval entry    allocation, or a merge that moves it
+``stop`` of each interval entry     allocation, or an end that the entry takes
 ==================================  ==========================================
 
 5.10 Scan

@@ -11,9 +11,11 @@ module prim_rst_sync #(
   output logic rst_no
 );
 
-  // Asynchronous assertion, synchronous release
+  // Asynchronous assertion, synchronous release. The flops are kept, because synthesis would
+  // otherwise merge two synchronizers on the same clock and reset into one chain.
   logic [1:0] sync_q;
 
+  (* keep *)
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       sync_q <= 2'b00;

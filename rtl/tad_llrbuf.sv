@@ -140,7 +140,6 @@ module tad_llrbuf
     end
   end
 
-
   // ----------------------------------------------------------------------------------------------
   // Beat select
   // ----------------------------------------------------------------------------------------------
@@ -179,15 +178,24 @@ module tad_llrbuf
     end
   end
 
+  // The magnitude is formed beside the raw beat, so that the product stage starts from flops
   logic [SamplesPerBeat-1:0][LlrW-1:0] raw_q;
+  logic [SamplesPerBeat-1:0][LlrW-1:0] mag_q;
   logic                                raw_valid_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       raw_q       <= '0;
+      mag_q       <= '0;
       raw_valid_q <= 1'b0;
     end else begin
-      raw_q       <= slot_q[LlrBeatW-1:0];
+      for (int j = 0; j < SamplesPerBeat; j++) begin
+        logic [LlrW-1:0] llr;
+        llr      = slot_q[j*LlrW +: LlrW];
+        raw_q[j] <= llr;
+        // |-32| = 32 fits the unsigned magnitude
+        mag_q[j] <= llr[LlrW-1] ? -llr : llr;
+      end
       raw_valid_q <= slot_q[SlotW-1];
     end
   end
@@ -196,34 +204,86 @@ module tad_llrbuf
   // Marker
   // ----------------------------------------------------------------------------------------------
 
-  // |x| * s is at most 32 * 255. It is formed in two halves of the magnitude, added in the next
-  // stage.
-  localparam int unsigned ProductW = LlrW + 7;
-  localparam int unsigned HalfW    = LlrW / 2;
-  localparam int unsigned PartW    = HalfW + 8;
+  // (|x| * s + 8) >> 4 is at most (32 * 255 + 8) >> 4 = 510
+  localparam int unsigned ProductW = LlrW + 8;
+  localparam int unsigned RoundW   = ProductW - 4;
 
-  logic [SamplesPerBeat-1:0][PartW-1:0]    part_low_q;
-  logic [SamplesPerBeat-1:0][PartW-1:0]    part_high_q;
-  logic [SamplesPerBeat-1:0][LlrW-1:0]     pass_q;
-  logic                                    erase_q;
-  logic                                    rescale_q;
-  logic                                    product_valid_q;
+  typedef logic [ProductW-1:0] row_t;
+
+  // Synthesis builds + as a ripple carry, about 50 ps a bit at SS. The last sum of the product
+  // takes its carries from a Sklansky prefix tree instead.
+  function automatic logic [15:0] add_prefix(logic [15:0] a, logic [15:0] b, logic carry);
+    logic [15:0] half;
+    logic [15:0] gen;
+    logic [15:0] prop;
+    logic [15:0] sum;
+    half   = a ^ b;
+    gen    = a & b;
+    prop   = half;
+    gen[0] = gen[0] | (prop[0] & carry);
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          int unsigned j;
+          j       = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          gen[i]  = gen[i] | (prop[i] & gen[j]);
+          prop[i] = prop[i] & prop[j];
+        end
+      end
+    end
+    sum[0] = half[0] ^ carry;
+    for (int i = 1; i < 16; i++) begin
+      sum[i] = half[i] ^ gen[i-1];
+    end
+    return sum;
+  endfunction
+
+  // Sum and carry of three rows
+  function automatic logic [1:0][ProductW-1:0] compress(row_t a, row_t b, row_t c);
+    logic [1:0][ProductW-1:0] rows;
+    rows[0] = a ^ b ^ c;
+    rows[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return rows;
+  endfunction
+
+  // |x| * s + 8: the partial products and the rounding constant are reduced to two rows by
+  // carry-save adders, and one prefix sum finishes
+  function automatic row_t scale_product(logic [LlrW-1:0] mag, logic [7:0] scale);
+    row_t [LlrW-1:0]          part;
+    logic [1:0][ProductW-1:0] first;
+    logic [1:0][ProductW-1:0] second;
+    logic [1:0][ProductW-1:0] third;
+    logic [1:0][ProductW-1:0] fourth;
+    logic [1:0][ProductW-1:0] last;
+    for (int k = 0; k < LlrW; k++) begin
+      part[k] = mag[k] ? (row_t'(scale) << k) : '0;
+    end
+    first  = compress(part[0], part[1], part[2]);
+    second = compress(part[3], part[4], part[5]);
+    third  = compress(first[0], first[1], second[0]);
+    fourth = compress(third[0], third[1], second[1]);
+    last   = compress(fourth[0], fourth[1], row_t'(8));
+    return ProductW'(add_prefix(16'(last[0]), 16'(last[1]), 1'b0));
+  endfunction
+
+  logic [SamplesPerBeat-1:0][RoundW-1:0] rounded_q;
+  logic [SamplesPerBeat-1:0][LlrW-1:0]   pass_q;
+  logic                                  erase_q;
+  logic                                  rescale_q;
+  logic                                  product_valid_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      part_low_q      <= '0;
-      part_high_q     <= '0;
+      rounded_q       <= '0;
       pass_q          <= '0;
       erase_q         <= 1'b0;
       rescale_q       <= 1'b0;
       product_valid_q <= 1'b0;
     end else begin
       for (int j = 0; j < SamplesPerBeat; j++) begin
-        logic [LlrW-1:0] mag;
-        // |-32| = 32 fits the unsigned magnitude
-        mag            = raw_q[j][LlrW-1] ? -raw_q[j] : raw_q[j];
-        part_low_q[j]  <= PartW'(mag[HalfW-1:0]) * PartW'(scale_i);
-        part_high_q[j] <= PartW'(mag[LlrW-1:HalfW]) * PartW'(scale_i);
+        row_t product;
+        product      = scale_product(mag_q[j], scale_i);
+        rounded_q[j] <= product[ProductW-1:4];
       end
       pass_q          <= raw_q;
       erase_q         <= erase_i;
@@ -235,20 +295,15 @@ module tad_llrbuf
   // Erase, or sign(x) * min(31, (|x| * s + 8) >> 4), or x unchanged
   logic                              out_valid;
   logic [SamplesPerBeat-1:0][LlrW:0] out;
-  logic [LlrOutW-1:0]                llr_q;
-  logic                              llr_valid_q;
 
   assign out_valid = product_valid_q & ~blank;
 
   always_comb begin
     for (int j = 0; j < SamplesPerBeat; j++) begin
-      logic [ProductW-1:0] rounded;
-      logic [LlrW-1:0]     level;
-      logic [LlrW-1:0]     marked;
-      rounded = (ProductW'(part_low_q[j]) + (ProductW'(part_high_q[j]) << HalfW) +
-                 ProductW'(8)) >> 4;
-      level   = (rounded > ProductW'(31)) ? LlrW'(31) : rounded[LlrW-1:0];
-      marked  = pass_q[j][LlrW-1] ? -level : level;
+      logic [LlrW-1:0] level;
+      logic [LlrW-1:0] marked;
+      level  = (rounded_q[j] > RoundW'(31)) ? LlrW'(31) : LlrW'(rounded_q[j]);
+      marked = pass_q[j][LlrW-1] ? -level : level;
       if (erase_q) begin
         out[j] = {1'b1, LlrW'(0)};
       end else if (rescale_q) begin
@@ -259,18 +314,23 @@ module tad_llrbuf
     end
   end
 
+  // The kit's flops have only an inverted output, so the output register holds the inverted
+  // value and the ports take it without an inverter
+  logic [LlrOutW-1:0] llr_nq;
+  logic               llr_valid_nq;
+
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      llr_q       <= '0;
-      llr_valid_q <= 1'b0;
+      llr_nq       <= '1;
+      llr_valid_nq <= 1'b1;
     end else begin
-      llr_q       <= out_valid ? out : '0;
-      llr_valid_q <= out_valid;
+      llr_nq       <= ~(out_valid ? out : '0);
+      llr_valid_nq <= ~out_valid;
     end
   end
 
-  assign llr_o       = llr_q;
-  assign llr_valid_o = llr_valid_q;
+  assign llr_o       = ~llr_nq;
+  assign llr_valid_o = ~llr_valid_nq;
 
   // ----------------------------------------------------------------------------------------------
   // Assertions

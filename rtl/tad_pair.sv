@@ -9,6 +9,7 @@ module tad_pair
 ) (
   input  logic                   clk_i,
   input  logic                   rst_ni,
+  input  logic                   scan_en_i,
   input  evt_t [1:0]             evt_i,
   input  logic [PosW-1:0]        pos_i,
   input  logic [1:0][DelayW-1:0] delay_i,
@@ -31,6 +32,7 @@ module tad_pair
   localparam int unsigned Queue      = QueuePerReader;
   localparam int unsigned NumEntries = 2 * Queue;
   localparam int unsigned IdxW       = $clog2(Queue);
+  localparam int unsigned EntryIdxW  = $clog2(NumEntries);
 
   // An edge seen in cycle n lies at N(n) + D + TaOffset for TA, and DoOffset positions lower for DO
   localparam int unsigned     TaOffset = PartLat - TaEvtLat - 1;
@@ -39,6 +41,31 @@ module tad_pair
   // ----------------------------------------------------------------------------------------------
   // Event capture and edges
   // ----------------------------------------------------------------------------------------------
+
+  // The TA and DO positions of an edge in this cycle, N + D + TaOffset and DoOffset lower, are
+  // formed one cycle ahead from N - 1, so that the guard and tolerance take one short adder each
+  logic [1:0][PosW-1:0] base_ta_q;
+  logic [1:0][PosW-1:0] base_do_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      base_ta_q <= '0;
+      base_do_q <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        logic [PosW-1:0] ahead;
+        ahead        = pos_i + PosW'(delay_i[r]) + PosW'(TaOffset + 1);
+        base_ta_q[r] <= ahead;
+        base_do_q[r] <= ahead - DoOffset;
+      end
+    end
+  end
+
+  logic [PosW-1:0] guard_pos;
+  logic [PosW-1:0] tol_pos;
+
+  assign guard_pos = PosW'(guard_i);
+  assign tol_pos   = PosW'(tol_i);
 
   evt_t [1:0]           evt_q;
   evt_t [1:0]           evt_p_q;
@@ -51,15 +78,9 @@ module tad_pair
   logic [1:0][PosW-1:0] pos_do_q;
   logic [1:0][PosW-1:0] start_ta_q;
   logic [1:0][PosW-1:0] start_do_q;
-
-  // TA position of an edge seen in this cycle, N + D + TaOffset, in the next cycle
-  logic [1:0][PosW-1:0] edge_pos;
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      edge_pos[r] = pos_i + PosW'(delay_i[r]) + PosW'(TaOffset);
-    end
-  end
+  logic [1:0][PosW-1:0] end_ta_q;
+  logic [1:0][PosW-1:0] end_do_q;
+  logic [1:0][PosW-1:0] pair_ref_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
@@ -74,6 +95,9 @@ module tad_pair
       pos_do_q   <= '0;
       start_ta_q <= '0;
       start_do_q <= '0;
+      end_ta_q   <= '0;
+      end_do_q   <= '0;
+      pair_ref_q <= '0;
     end else begin
       evt_q   <= evt_i;
       evt_p_q <= evt_q;
@@ -82,10 +106,13 @@ module tad_pair
         do_rise_q[r]  <= evt_q[r].dro & ~evt_p_q[r].dro;
         ta_fall_q[r]  <= ~evt_q[r].ta & evt_p_q[r].ta;
         do_fall_q[r]  <= ~evt_q[r].dro & evt_p_q[r].dro;
-        pos_ta_q[r]   <= edge_pos[r];
-        pos_do_q[r]   <= edge_pos[r] - DoOffset;
-        start_ta_q[r] <= edge_pos[r] - PosW'(guard_i);
-        start_do_q[r] <= edge_pos[r] - DoOffset - PosW'(guard_i);
+        pos_ta_q[r]   <= base_ta_q[r];
+        pos_do_q[r]   <= base_do_q[r];
+        start_ta_q[r] <= base_ta_q[r] - guard_pos;
+        start_do_q[r] <= base_do_q[r] - guard_pos;
+        end_ta_q[r]   <= base_ta_q[r] + guard_pos;
+        end_do_q[r]   <= base_do_q[r] + guard_pos;
+        pair_ref_q[r] <= base_ta_q[r] + tol_pos;
       end
       fr_q <= ta_rise_q;
     end
@@ -94,28 +121,24 @@ module tad_pair
   assign fr_o = fr_q;
 
   // ----------------------------------------------------------------------------------------------
-  // Positions of the edges seen in the previous cycle
+  // Position comparison
   // ----------------------------------------------------------------------------------------------
 
-  // In the cycle after an edge, pos_ta_q and pos_do_q hold the positions of that edge, and
-  // start_ta_q and start_do_q the starts of intervals from it
-  logic [1:0][PosW-1:0] p_ta;
-  logic [1:0][PosW-1:0] p_do;
-  logic [1:0][PosW-1:0] s_ta;
-  logic [1:0][PosW-1:0] s_do;
-  logic [1:0][PosW-1:0] e_ta;
-  logic [1:0][PosW-1:0] e_do;
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      p_ta[r] = pos_ta_q[r];
-      p_do[r] = pos_do_q[r];
-      s_ta[r] = start_ta_q[r];
-      s_do[r] = start_do_q[r];
-      e_ta[r] = p_ta[r] + PosW'(guard_i);
-      e_do[r] = p_do[r] + PosW'(guard_i);
+  // a lies before b: the signed difference a - b is negative. Its sign is the sign bits' exclusive
+  // or with the borrow of the lower bits, which a tree of (less, equal) pairs gives in log depth.
+  function automatic logic precedes(logic [PosW-1:0] a, logic [PosW-1:0] b);
+    logic [PosW-2:0] less;
+    logic [PosW-2:0] equal;
+    less  = ~a[PosW-2:0] & b[PosW-2:0];
+    equal = ~(a[PosW-2:0] ^ b[PosW-2:0]);
+    for (int step = 1; step < PosW - 1; step = step * 2) begin
+      for (int i = 0; i + step < PosW - 1; i = i + 2 * step) begin
+        less[i]  = less[i + step] | (equal[i + step] & less[i]);
+        equal[i] = equal[i + step] & equal[i];
+      end
     end
-  end
+    return a[PosW-1] ^ b[PosW-1] ^ less[0];
+  endfunction
 
   // ----------------------------------------------------------------------------------------------
   // Interval entries
@@ -130,16 +153,18 @@ module tad_pair
     logic            started;
     logic            done;
     logic [SevW-1:0] sev;
-    logic [7:0]      sev_cnt;
-    logic [PosW-1:0] onset;
-    logic [PosW-1:0] start;
-    logic [PosW-1:0] stop;
   } entry_t;
 
   entry_t [NumEntries-1:0] entry_q;
   entry_t [NumEntries-1:0] entry_d;
 
+  // Positions, each group behind its own clock gate
+  logic [NumEntries-1:0][PosW-1:0] onset_q;
+  logic [NumEntries-1:0][PosW-1:0] start_q;
+  logic [NumEntries-1:0][PosW-1:0] stop_q;
+
   logic [NumEntries-1:0] valid;
+  logic [NumEntries-1:0] log_pop;
 
   always_comb begin
     for (int i = 0; i < NumEntries; i++) begin
@@ -151,48 +176,102 @@ module tad_pair
   // Pairing
   // ----------------------------------------------------------------------------------------------
 
-  // |diff| <= tol for a signed difference; for a negative one, |diff| = ~diff + 1
-  function automatic logic within_tol(logic [PosW-1:0] diff, logic [7:0] tol);
-    logic [PosW-1:0] diff_inv;
-    diff_inv = ~diff;
-    if (diff[PosW-1]) begin
-      return diff_inv < PosW'(tol);
+  // |p - onset| <= T is tested as u = p - onset + T in [0, 2T]. pair_ref_q holds p + T of the TA
+  // position, and the DO position lies four lower, so one difference per entry serves both types.
+  // Every u of interest is below 1024: the first stage forms the low ten bits and whether the high
+  // bits are zero, the second stage compares them with 2T.
+  localparam int unsigned LowW = 10;
+
+  typedef struct packed {
+    logic            high_zero;
+    logic            high_ones;
+    logic [LowW-1:0] low;
+  } span_t;
+
+  // Low bits of a - b, and whether the high bits of a - b are all zeros or all ones
+  function automatic span_t span_diff(logic [PosW-1:0] a, logic [PosW-1:0] b);
+    logic [LowW:0]        low;
+    logic                 borrow;
+    logic [PosW-LowW-1:0] high_minus;
+    span_t                span;
+    low            = {1'b0, a[LowW-1:0]} - {1'b0, b[LowW-1:0]};
+    borrow         = low[LowW];
+    high_minus     = a[PosW-1:LowW] - (PosW-LowW)'(1);
+    span.low       = low[LowW-1:0];
+    span.high_zero = borrow ? (b[PosW-1:LowW] == high_minus) : (b[PosW-1:LowW] == a[PosW-1:LowW]);
+    span.high_ones = borrow ? (b[PosW-1:LowW] == a[PosW-1:LowW]) :
+                              (b[PosW-1:LowW] == a[PosW-1:LowW] + (PosW-LowW)'(1));
+    return span;
+  endfunction
+
+  logic [LowW-1:0] span_ta;
+  logic [LowW-1:0] span_do;
+
+  assign span_ta = {1'b0, tol_i, 1'b0};
+  assign span_do = span_ta + LowW'(DoOffset);
+
+  function automatic logic in_span(logic [LowW-1:0] low, logic [LowW-1:0] least,
+                                   logic [LowW-1:0] most);
+    return (low >= least) && (low <= most);
+  endfunction
+
+  // Onsets of one reader against the stored onsets of the other, and onsets of both readers in the
+  // same cycle. An entry that leaves the queue meanwhile drops out of the comparison.
+  span_t [NumEntries-1:0] entry_span;
+  span_t [NumEntries-1:0] entry_span_q;
+  logic  [NumEntries-1:0] entry_live_q;
+  span_t                  cross_span_q;
+
+  always_comb begin
+    for (int i = 0; i < NumEntries; i++) begin
+      entry_span[i] = span_diff(pair_ref_q[1 - i / Queue], onset_q[i]);
     end
-    return diff <= PosW'(tol);
-  endfunction
+  end
 
-  // a lies after b, as a signed difference
-  function automatic logic later(logic [PosW-1:0] a, logic [PosW-1:0] b);
-    logic [PosW-1:0] diff;
-    diff = a - b;
-    return !diff[PosW-1] && (diff != '0);
-  endfunction
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      entry_span_q <= '0;
+      entry_live_q <= '0;
+      cross_span_q <= '0;
+    end else begin
+      entry_span_q <= entry_span;
+      entry_live_q <= valid & ~log_pop;
+      cross_span_q <= span_diff(pair_ref_q[0], pos_ta_q[1]);
+    end
+  end
 
-  // Onsets of one reader against the stored onsets of the other
-  // The differences are taken in the cycle of the onset and the outcome is applied to the entries
-  // in the next cycle
   logic [NumEntries-1:0] hit_ta;
   logic [NumEntries-1:0] hit_do;
 
   always_comb begin
     for (int i = 0; i < NumEntries; i++) begin
-      int unsigned other;
-      other     = 1 - i / Queue;
-      hit_ta[i] = valid[i] & within_tol(p_ta[other] - entry_q[i].onset, tol_i);
-      hit_do[i] = valid[i] & within_tol(p_do[other] - entry_q[i].onset, tol_i);
+      logic live;
+      live      = entry_live_q[i] & valid[i] & ~log_pop[i] & entry_span_q[i].high_zero;
+      hit_ta[i] = live & in_span(entry_span_q[i].low, '0, span_ta);
+      hit_do[i] = live & in_span(entry_span_q[i].low, LowW'(DoOffset), span_do);
     end
   end
 
-  // Onsets of both readers in the same cycle. TA and DO onsets of one reader are DoOffset apart,
-  // so TA-TA and DO-DO share one test.
-  logic cross_same;
-  logic cross_plus;
-  logic cross_minus;
+  // TA and DO onsets of one reader are DoOffset apart, so TA-TA and DO-DO share one test. For a TA
+  // onset of reader 0 against a DO onset of reader 1, u + 4 lies in [0, 2T].
+  logic [LowW:0] cross_plus_low;
+  logic          cross_plus_zero;
+  logic          cross_same;
+  logic          cross_plus;
+  logic          cross_minus;
 
-  assign cross_same  = within_tol(p_ta[0] - p_ta[1], tol_i);
-  assign cross_plus  = within_tol(p_ta[0] - p_do[1], tol_i);
-  assign cross_minus = within_tol(p_do[0] - p_ta[1], tol_i);
+  assign cross_plus_low  = {1'b0, cross_span_q.low} + (LowW+1)'(DoOffset);
+  assign cross_plus_zero = cross_plus_low[LowW] ? cross_span_q.high_ones : cross_span_q.high_zero;
+  assign cross_same      = cross_span_q.high_zero & in_span(cross_span_q.low, '0, span_ta);
+  assign cross_plus      = cross_plus_zero & in_span(cross_plus_low[LowW-1:0], '0, span_ta);
+  assign cross_minus     = cross_span_q.high_zero &
+                           in_span(cross_span_q.low, LowW'(DoOffset), span_do);
 
+  // Onsets and allocations wait for their comparison in a second stage
+  logic [1:0]            ta_rise_p_q;
+  logic [1:0]            do_rise_p_q;
+  logic [NumEntries-1:0] alloc_ta_p_q;
+  logic [NumEntries-1:0] alloc_do_p_q;
   logic [NumEntries-1:0] alloc_ta;
   logic [NumEntries-1:0] alloc_do;
   logic [NumEntries-1:0] hit_ta_q;
@@ -207,6 +286,10 @@ module tad_pair
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
+      ta_rise_p_q   <= '0;
+      do_rise_p_q   <= '0;
+      alloc_ta_p_q  <= '0;
+      alloc_do_p_q  <= '0;
       hit_ta_q      <= '0;
       hit_do_q      <= '0;
       alloc_ta_q    <= '0;
@@ -217,12 +300,16 @@ module tad_pair
       cross_plus_q  <= 1'b0;
       cross_minus_q <= 1'b0;
     end else begin
+      ta_rise_p_q   <= ta_rise_q;
+      do_rise_p_q   <= do_rise_q;
+      alloc_ta_p_q  <= alloc_ta;
+      alloc_do_p_q  <= alloc_do;
       hit_ta_q      <= hit_ta;
       hit_do_q      <= hit_do;
-      alloc_ta_q    <= alloc_ta;
-      alloc_do_q    <= alloc_do;
-      pair_ta_q     <= ta_rise_q;
-      pair_do_q     <= do_rise_q;
+      alloc_ta_q    <= alloc_ta_p_q;
+      alloc_do_q    <= alloc_do_p_q;
+      pair_ta_q     <= ta_rise_p_q;
+      pair_do_q     <= do_rise_p_q;
       cross_same_q  <= cross_same;
       cross_plus_q  <= cross_plus;
       cross_minus_q <= cross_minus;
@@ -261,13 +348,14 @@ module tad_pair
   logic [1:0][IdxW-1:0] newest_q;
   logic [1:0][IdxW-1:0] newest_d;
 
+  // ta_slot and do_slot are the entries that take this cycle's onsets, allocated or merged
   logic [NumEntries-1:0] merge_tgt;
   logic [1:0]            do_forced;
   logic [1:0]            merge;
-  logic [1:0][PosW-1:0]  merge_start;
-  logic [1:0]            merge_earlier;
   logic [1:0]            alloc_any;
   logic [1:0][PosW-1:0]  alloc_start;
+  logic [1:0][IdxW-1:0]  ta_slot;
+  logic [1:0][IdxW-1:0]  do_slot;
 
   always_comb begin
     alloc_ta    = '0;
@@ -278,6 +366,8 @@ module tad_pair
     alloc_any   = '0;
     alloc_start = '0;
     newest_d    = newest_q;
+    ta_slot     = newest_q;
+    do_slot     = newest_q;
     for (int r = 0; r < 2; r++) begin
       logic [Queue-1:0] free;
       logic [IdxW-1:0]  first;
@@ -307,13 +397,17 @@ module tad_pair
           alloc_ta[r*Queue + 32'(second)] = 1'b1;
           newest_d[r]                     = second;
           alloc_any[r]                    = 1'b1;
-          alloc_start[r]                  = s_ta[r];
+          alloc_start[r]                  = start_ta_q[r];
+          do_slot[r]                      = first;
+          ta_slot[r]                      = second;
         end else if (has_first) begin
           alloc_do[r*Queue + 32'(first)] = 1'b1;
           do_forced[r]                   = 1'b1;
           newest_d[r]                    = first;
           alloc_any[r]                   = 1'b1;
-          alloc_start[r]                 = s_do[r];
+          alloc_start[r]                 = start_do_q[r];
+          do_slot[r]                     = first;
+          ta_slot[r]                     = first;
         end else begin
           merge[r] = 1'b1;
         end
@@ -322,7 +416,8 @@ module tad_pair
           alloc_ta[r*Queue + 32'(first)] = 1'b1;
           newest_d[r]                    = first;
           alloc_any[r]                   = 1'b1;
-          alloc_start[r]                 = s_ta[r];
+          alloc_start[r]                 = start_ta_q[r];
+          ta_slot[r]                     = first;
         end else begin
           merge[r] = 1'b1;
         end
@@ -331,7 +426,8 @@ module tad_pair
           alloc_do[r*Queue + 32'(first)] = 1'b1;
           newest_d[r]                    = first;
           alloc_any[r]                   = 1'b1;
-          alloc_start[r]                 = s_do[r];
+          alloc_start[r]                 = start_do_q[r];
+          do_slot[r]                     = first;
         end else begin
           merge[r] = 1'b1;
         end
@@ -344,17 +440,15 @@ module tad_pair
   // the newest entry is kept in a copy, so that the comparison starts from a flop.
   logic [1:0][PosW-1:0] newest_start_q;
   logic [1:0][PosW-1:0] newest_start_d;
+  logic [1:0][PosW-1:0] merge_start;
+  logic [1:0]           merge_earlier;
   logic [1:0]           newest_started;
 
   always_comb begin
     newest_start_d = newest_start_q;
     for (int r = 0; r < 2; r++) begin
-      logic [PosW-1:0] diff_ta;
-      logic [PosW-1:0] diff_do;
-      merge_start[r]    = do_rise_q[r] ? s_do[r] : s_ta[r];
-      diff_ta           = s_ta[r] - newest_start_q[r];
-      diff_do           = s_do[r] - newest_start_q[r];
-      merge_earlier[r]  = do_rise_q[r] ? diff_do[PosW-1] : diff_ta[PosW-1];
+      merge_start[r]    = do_rise_q[r] ? start_do_q[r] : start_ta_q[r];
+      merge_earlier[r]  = precedes(merge_start[r], newest_start_q[r]);
       newest_started[r] = entry_q[r*Queue + 32'(newest_q[r])].started;
       if (alloc_any[r]) begin
         newest_start_d[r] = alloc_start[r];
@@ -365,6 +459,93 @@ module tad_pair
   end
 
   assign overflow_o = |merge | |do_forced;
+
+  // ----------------------------------------------------------------------------------------------
+  // Event ownership and severity
+  // ----------------------------------------------------------------------------------------------
+
+  // Each reader has at most one TA and one DO event open, and each belongs to one entry: the one
+  // allocated for it or the one that it was merged into. Only that entry follows its severity.
+  logic [1:0][IdxW-1:0] owner_ta_q;
+  logic [1:0][IdxW-1:0] owner_do_q;
+  logic [1:0][7:0]      sev_cnt_ta_q;
+  logic [1:0][7:0]      sev_cnt_do_q;
+  logic [1:0]           track_ta;
+  logic [1:0]           track_do;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      track_ta[r] = (sev_cnt_ta_q[r] != '0) & evt_p_q[r].ta;
+      track_do[r] = (sev_cnt_do_q[r] != '0) & evt_p_q[r].dro;
+    end
+  end
+
+  // Severity until P cycles after the onset or the end of the event
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      owner_ta_q   <= '0;
+      owner_do_q   <= '0;
+      sev_cnt_ta_q <= '0;
+      sev_cnt_do_q <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (ta_rise_q[r]) begin
+          owner_ta_q[r] <= ta_slot[r];
+        end
+        if (do_rise_q[r]) begin
+          owner_do_q[r] <= do_slot[r];
+        end
+        if (|alloc_ta[r*Queue +: Queue]) begin
+          sev_cnt_ta_q[r] <= sev_win_i;
+        end else if (track_ta[r]) begin
+          sev_cnt_ta_q[r] <= sev_cnt_ta_q[r] - 8'd1;
+        end else begin
+          sev_cnt_ta_q[r] <= '0;
+        end
+        if (|alloc_do[r*Queue +: Queue]) begin
+          sev_cnt_do_q[r] <= sev_win_i;
+        end else if (track_do[r]) begin
+          sev_cnt_do_q[r] <= sev_cnt_do_q[r] - 8'd1;
+        end else begin
+          sev_cnt_do_q[r] <= '0;
+        end
+      end
+    end
+  end
+
+  // An entry that is not forced ends with its own event. A forced entry that is open takes every
+  // end of its reader that does not lie before its stop. When TA and DO end together, the TA end
+  // lies four positions later and is the one that counts.
+  logic [1:0][PosW-1:0] fall_end;
+  logic [1:0]           any_fall;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      fall_end[r] = ta_fall_q[r] ? end_ta_q[r] : end_do_q[r];
+      any_fall[r] = ta_fall_q[r] | do_fall_q[r];
+    end
+  end
+
+  logic [NumEntries-1:0] take_end;
+  logic [NumEntries-1:0] sev_follow;
+
+  always_comb begin
+    for (int i = 0; i < NumEntries; i++) begin
+      int unsigned r;
+      logic        own_ta;
+      logic        own_do;
+      logic        own_end;
+      logic        forced_end;
+      r             = i / Queue;
+      own_ta        = owner_ta_q[r] == IdxW'(i % Queue);
+      own_do        = owner_do_q[r] == IdxW'(i % Queue);
+      own_end       = entry_q[i].evt_type ? do_fall_q[r] : ta_fall_q[r];
+      forced_end    = any_fall[r] & ~precedes(fall_end[r], stop_q[i]);
+      take_end[i]   = entry_q[i].valid & entry_q[i].open &
+                      (entry_q[i].forced ? forced_end : own_end);
+      sev_follow[i] = entry_q[i].evt_type ? (track_do[r] & own_do) : (track_ta[r] & own_ta);
+    end
+  end
 
   // ----------------------------------------------------------------------------------------------
   // Lookup for the marker
@@ -383,8 +564,8 @@ module tad_pair
       logic            start1;
       logic            before0;
       logic            before1;
-      start_diff = lookup_pos_i - entry_q[i].start;
-      stop_diff  = lookup_pos_i - entry_q[i].stop;
+      start_diff = lookup_pos_i - start_q[i];
+      stop_diff  = lookup_pos_i - stop_q[i];
       start0     = ~start_diff[PosW-1];
       start1     = start0 | (&start_diff);
       before0    = stop_diff[PosW-1];
@@ -402,11 +583,10 @@ module tad_pair
 
   // The newest entry of a reader with an onset in this cycle may become a merge target, which
   // stays in the queue open again, so it waits
-  logic [NumEntries-1:0]         log_hold;
-  logic [NumEntries-1:0]         log_cand;
-  logic [$clog2(NumEntries)-1:0] log_idx;
-  logic                          log_ready;
-  logic [NumEntries-1:0]         log_pop;
+  logic [NumEntries-1:0] log_hold;
+  logic [NumEntries-1:0] log_cand;
+  logic [EntryIdxW-1:0]  log_idx;
+  logic                  log_ready;
 
   always_comb begin
     for (int i = 0; i < NumEntries; i++) begin
@@ -421,7 +601,7 @@ module tad_pair
     for (int i = NumEntries - 1; i >= 0; i--) begin
       log_cand[i] = valid[i] & entry_q[i].done & ~log_hold[i];
       if (log_cand[i]) begin
-        log_idx = ($clog2(NumEntries))'(i);
+        log_idx = EntryIdxW'(i);
       end
     end
   end
@@ -431,46 +611,53 @@ module tad_pair
 
   always_comb begin
     for (int i = 0; i < NumEntries; i++) begin
-      log_pop[i] = log_ready & log_cand[i] & (log_idx == ($clog2(NumEntries))'(i));
+      log_pop[i] = log_ready & log_cand[i] & (log_idx == EntryIdxW'(i));
     end
   end
 
-  // The retired entry is held for one cycle on its way to the log
-  logic            log_valid_q;
+  // The retired entry is held for one cycle, and its length is formed on the way to the log
+  logic            log_pop_q;
   logic            log_reader_q;
-  logic            log_type_q;
-  logic            log_erase_q;
-  logic [SevW-1:0] log_sev_q;
+  entry_t          log_flags_q;
   logic [PosW-1:0] log_start_q;
   logic [PosW-1:0] log_stop_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      log_valid_q  <= 1'b0;
+      log_pop_q    <= 1'b0;
       log_reader_q <= 1'b0;
-      log_type_q   <= 1'b0;
-      log_erase_q  <= 1'b0;
-      log_sev_q    <= '0;
+      log_flags_q  <= '0;
       log_start_q  <= '0;
       log_stop_q   <= '0;
     end else begin
-      log_valid_q  <= |log_pop;
+      log_pop_q    <= |log_pop;
       log_reader_q <= log_idx[IdxW];
-      log_type_q   <= entry_q[log_idx].evt_type;
-      log_erase_q  <= entry_q[log_idx].paired | entry_q[log_idx].forced;
-      log_sev_q    <= entry_q[log_idx].sev;
-      log_start_q  <= entry_q[log_idx].start;
-      log_stop_q   <= entry_q[log_idx].stop;
+      log_flags_q  <= entry_q[log_idx];
+      log_start_q  <= start_q[log_idx];
+      log_stop_q   <= stop_q[log_idx];
     end
   end
 
-  assign log_valid_o          = log_valid_q;
-  assign log_entry_o.reader   = {Actuator[0], log_reader_q};
-  assign log_entry_o.evt_type = log_type_q;
-  assign log_entry_o.erase    = log_erase_q;
-  assign log_entry_o.sev      = log_sev_q;
-  assign log_entry_o.start    = log_start_q;
-  assign log_entry_o.length   = log_stop_q - log_start_q;
+  log_entry_t log_entry_q;
+  logic       log_valid_q;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      log_valid_q <= 1'b0;
+      log_entry_q <= '0;
+    end else begin
+      log_valid_q          <= log_pop_q;
+      log_entry_q.reader   <= {Actuator[0], log_reader_q};
+      log_entry_q.evt_type <= log_flags_q.evt_type;
+      log_entry_q.erase    <= log_flags_q.paired | log_flags_q.forced;
+      log_entry_q.sev      <= log_flags_q.sev;
+      log_entry_q.start    <= log_start_q;
+      log_entry_q.length   <= log_stop_q - log_start_q;
+    end
+  end
+
+  assign log_valid_o = log_valid_q;
+  assign log_entry_o = log_entry_q;
 
   // ----------------------------------------------------------------------------------------------
   // Entry update
@@ -479,14 +666,8 @@ module tad_pair
   always_comb begin
     entry_d = entry_q;
     for (int i = 0; i < NumEntries; i++) begin
-      int unsigned     r;
-      logic            active;
-      logic            fall;
-      logic [SevW-1:0] sev_now;
-      r       = i / Queue;
-      active  = entry_q[i].evt_type ? evt_p_q[r].dro : evt_p_q[r].ta;
-      fall    = entry_q[i].evt_type ? do_fall_q[r] : ta_fall_q[r];
-      sev_now = entry_q[i].evt_type ? evt_p_q[r].do_sev : evt_p_q[r].ta_sev;
+      int unsigned r;
+      r = i / Queue;
 
       if (entry_q[i].valid) begin
         // Pairing, decided in the previous cycle
@@ -494,32 +675,16 @@ module tad_pair
           entry_d[i].paired = 1'b1;
         end
 
-        // Severity until P cycles after the onset or the end of the event
-        if (entry_q[i].sev_cnt != '0) begin
-          if (active) begin
-            entry_d[i].sev     = sev_now;
-            entry_d[i].sev_cnt = entry_q[i].sev_cnt - 8'd1;
-          end else begin
-            entry_d[i].sev_cnt = '0;
-          end
+        if (sev_follow[i]) begin
+          entry_d[i].sev = entry_q[i].evt_type ? evt_p_q[r].do_sev : evt_p_q[r].ta_sev;
         end
 
         // Own end, or for a forced erase the end of the last active event
-        if (entry_q[i].open && !entry_q[i].forced && fall) begin
+        if (!entry_q[i].forced && take_end[i]) begin
           entry_d[i].open = 1'b0;
-          entry_d[i].stop = entry_q[i].evt_type ? e_do[r] : e_ta[r];
         end
-        // A forced erase ends at the latest end among its events, once neither event is active
-        if (entry_q[i].open && entry_q[i].forced) begin
-          if (ta_fall_q[r] && later(e_ta[r], entry_d[i].stop)) begin
-            entry_d[i].stop = e_ta[r];
-          end
-          if (do_fall_q[r] && later(e_do[r], entry_d[i].stop)) begin
-            entry_d[i].stop = e_do[r];
-          end
-          if (!evt_p_q[r].ta && !evt_p_q[r].dro) begin
-            entry_d[i].open = 1'b0;
-          end
+        if (entry_q[i].forced && !evt_p_q[r].ta && !evt_p_q[r].dro) begin
+          entry_d[i].open = 1'b0;
         end
 
         // Lookup
@@ -535,9 +700,6 @@ module tad_pair
           entry_d[i].forced = 1'b1;
           entry_d[i].open   = 1'b1;
           entry_d[i].done   = 1'b0;
-          if (!newest_started[r] && merge_earlier[r]) begin
-            entry_d[i].start = merge_start[r];
-          end
         end
 
         if (log_pop[i]) begin
@@ -555,10 +717,6 @@ module tad_pair
         entry_d[i].started  = 1'b0;
         entry_d[i].done     = 1'b0;
         entry_d[i].sev      = alloc_ta[i] ? evt_p_q[r].ta_sev : evt_p_q[r].do_sev;
-        entry_d[i].sev_cnt  = sev_win_i;
-        entry_d[i].onset    = alloc_ta[i] ? p_ta[r] : p_do[r];
-        entry_d[i].start    = alloc_ta[i] ? s_ta[r] : s_do[r];
-        entry_d[i].stop     = entry_d[i].start;
       end
     end
   end
@@ -572,6 +730,75 @@ module tad_pair
       entry_q        <= entry_d;
       newest_q       <= newest_d;
       newest_start_q <= newest_start_d;
+    end
+  end
+
+  // Onset at allocation; start at allocation or when a merge moves it; stop at allocation and at
+  // an end that the entry takes
+  for (genvar i = 0; i < NumEntries; i++) begin : gen_pos
+    localparam int unsigned R = i / Queue;
+
+    logic            alloc;
+    logic            start_move;
+    logic            start_sel_do;
+    logic [PosW-1:0] start_d;
+    logic [PosW-1:0] end_d;
+    logic [PosW-1:0] stop_d;
+    logic            clk_onset;
+    logic            clk_start;
+    logic            clk_stop;
+
+    assign alloc        = alloc_ta[i] | alloc_do[i];
+    assign start_move   = merge_tgt[i] & entry_q[i].valid & ~newest_started[R] & merge_earlier[R];
+    assign start_sel_do = alloc_do[i] | (~alloc_ta[i] & do_rise_q[R]);
+    assign start_d      = start_sel_do ? start_do_q[R] : start_ta_q[R];
+    assign end_d        = entry_q[i].forced ? fall_end[R] :
+                          (entry_q[i].evt_type ? end_do_q[R] : end_ta_q[R]);
+    assign stop_d       = alloc ? start_d : end_d;
+
+    prim_clock_gating u_cg_onset (
+      .clk_i     (clk_i),
+      .en_i      (alloc | ~rst_ni),
+      .test_en_i (scan_en_i),
+      .clk_o     (clk_onset)
+    );
+
+    prim_clock_gating u_cg_start (
+      .clk_i     (clk_i),
+      .en_i      (alloc | start_move | ~rst_ni),
+      .test_en_i (scan_en_i),
+      .clk_o     (clk_start)
+    );
+
+    prim_clock_gating u_cg_stop (
+      .clk_i     (clk_i),
+      .en_i      (alloc | take_end[i] | ~rst_ni),
+      .test_en_i (scan_en_i),
+      .clk_o     (clk_stop)
+    );
+
+    always_ff @(posedge clk_onset) begin
+      if (!rst_ni) begin
+        onset_q[i] <= '0;
+      end else begin
+        onset_q[i] <= alloc_do[i] ? pos_do_q[R] : pos_ta_q[R];
+      end
+    end
+
+    always_ff @(posedge clk_start) begin
+      if (!rst_ni) begin
+        start_q[i] <= '0;
+      end else begin
+        start_q[i] <= start_d;
+      end
+    end
+
+    always_ff @(posedge clk_stop) begin
+      if (!rst_ni) begin
+        stop_q[i] <= '0;
+      end else begin
+        stop_q[i] <= stop_d;
+      end
     end
   end
 
@@ -717,13 +944,16 @@ module tad_pair
   for (genvar i = 0; i < NumEntries; i++) begin : gen_assert
     localparam int unsigned Other = 1 - i / Queue;
 
-    // DR-01: an entry is paired only by an onset of the other reader within T
-    PairedByCloseTa_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
-      !(ta_rise_q[Other] && hit_ta[i]) ||
-      distance(p_ta[Other], entry_q[i].onset) <= 32'(tol_i));
-    PairedByCloseDo_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
-      !(do_rise_q[Other] && hit_do[i]) ||
-      distance(p_do[Other], entry_q[i].onset) <= 32'(tol_i));
+    // DR-01: an entry is paired only by an onset of the other reader within T. The split
+    // difference of the first stage agrees with the distance of the positions.
+    PairSpanTa_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+      !valid[i] ||
+      ((entry_span[i].high_zero && in_span(entry_span[i].low, '0, span_ta)) ==
+       (distance(pos_ta_q[Other], onset_q[i]) <= 32'(tol_i))));
+    PairSpanDo_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+      !valid[i] ||
+      ((entry_span[i].high_zero && in_span(entry_span[i].low, LowW'(DoOffset), span_do)) ==
+       (distance(pos_do_q[Other], onset_q[i]) <= 32'(tol_i))));
 
     AllocFree_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
       !(alloc_ta[i] || alloc_do[i]) || !entry_q[i].valid);
@@ -732,14 +962,18 @@ module tad_pair
       !merge_tgt[i] || (&valid[(i / Queue) * Queue +: Queue]));
   end
 
-  for (genvar r = 0; r < 2; r++) begin : gen_assert_newest
+  for (genvar r = 0; r < 2; r++) begin : gen_assert_reader
     NewestStartCopy_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
       !valid[r*Queue + 32'(newest_q[r])] ||
-      newest_start_q[r] == entry_q[r*Queue + 32'(newest_q[r])].start);
-  end
+      newest_start_q[r] == start_q[r*Queue + 32'(newest_q[r])]);
 
-  // fr_q follows ta_rise_q, and a flag cannot rise in two successive cycles
-  for (genvar r = 0; r < 2; r++) begin : gen_assert_reader
+    // An event's end reaches an entry that still holds it
+    TaEndOwned_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+      !ta_fall_q[r] || valid[r*Queue + 32'(owner_ta_q[r])]);
+    DoEndOwned_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+      !do_fall_q[r] || valid[r*Queue + 32'(owner_do_q[r])]);
+
+    // fr_q follows ta_rise_q, and a flag cannot rise in two successive cycles
     FastRecoveryPulse_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
       !(fr_q[r] && ta_rise_q[r]));
   end

@@ -126,14 +126,19 @@ module tad_regs
   assign unused_wdata = ^wdata_i[31:16];
 
   // Partition registers are written one cycle after the access, so that a write reaches cfg_i
-  // two cycles after it. Address and data are still held by the bridge in that cycle.
-  logic part_we_q;
+  // two cycles after it. The bridge still holds the address in that cycle. The write data is
+  // registered here, so that it drives only these registers and the actuator registers keep a net
+  // of their own.
+  logic        part_we_q;
+  logic [15:0] part_wdata_q;
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      part_we_q <= 1'b0;
+      part_we_q    <= 1'b0;
+      part_wdata_q <= '0;
     end else begin
-      part_we_q <= we & sel_reader;
+      part_we_q    <= we & sel_reader;
+      part_wdata_q <= wdata_i[15:0];
     end
   end
 
@@ -157,9 +162,9 @@ module tad_regs
 
         // DELAY stores at least DelayMin
         if (o == 23) begin : gen_delay
-          assign wval = (wdata_i[7:0] < 8'(DelayMin)) ? 16'(DelayMin) : wdata_i[15:0] & Mask;
+          assign wval = (part_wdata_q[7:0] < 8'(DelayMin)) ? 16'(DelayMin) : part_wdata_q & Mask;
         end else begin : gen_plain
-          assign wval = wdata_i[15:0] & Mask;
+          assign wval = part_wdata_q & Mask;
         end
 
         prim_clock_gating u_cg (
@@ -169,17 +174,19 @@ module tad_regs
           .clk_o     (clk_reg)
         );
 
-        logic [15:0] value_q;
+        // The kit's flops have only an inverted output. These registers drive partition pins, so
+        // they hold the inverted value and the pins take it without an inverter.
+        logic [15:0] value_nq;
 
         always_ff @(posedge clk_reg) begin
           if (!rst_ni) begin
-            value_q <= Reset;
+            value_nq <= ~Reset;
           end else begin
-            value_q <= wval;
+            value_nq <= ~wval;
           end
         end
 
-        assign reader_q[r][o] = value_q;
+        assign reader_q[r][o] = ~value_nq;
       end else begin : gen_none
         assign reader_q[r][o] = '0;
       end

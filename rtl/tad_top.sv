@@ -287,6 +287,7 @@ module tad_top
     ) u_pair (
       .clk_i        (clk_i),
       .rst_ni       (rst_core_n),
+      .scan_en_i    (scan_en_i),
       .evt_i        (evt[2*a +: 2]),
       .pos_i        (pos_q),
       .delay_i      ({part_cfg[2*a+1].delay, part_cfg[2*a].delay}),

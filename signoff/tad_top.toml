@@ -84,8 +84,8 @@ scheme = "synchroniser"
 from = ["u_bridge.req_q*"]
 reason = "request toggle of the register bridge, into a two-flop synchronizer on core_clk"
 
-# The core-ready flag is the core domain's reset release: the last stage of its reset synchronizer
-# (synthesis merges the two equal synchronizers of tad_top into one, named core_live_n).
+# The core-ready flag is the core domain's reset release: the second stage of its own reset
+# synchronizer, which clears at once on rst_ni (kept apart from the core reset synchronizer).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.ack_q*", "core_live_n*"]

@@ -58,6 +58,18 @@ module tad_top
     .rst_no (rst_ring_n)
   );
 
+  // Ring domain out of reset. These flops clear at once on rst_ni, so ring_frame_o is 0 in reset
+  // even while clk_ring_i has not yet run.
+  logic ring_live_n;
+
+  prim_rst_sync #(
+    .OutputStage (1'b0)
+  ) u_rst_sync_ring_live (
+    .clk_i  (clk_ring_i),
+    .rst_ni (rst_ni),
+    .rst_no (ring_live_n)
+  );
+
   logic rst_part_nq;
 
   always_ff @(posedge clk_i) begin
@@ -228,13 +240,17 @@ module tad_top
   logic [31:0] ring_rdata;
   logic        ring_err;
 
+  logic ring_frame;
+
+  assign ring_frame_o = ring_frame & ring_live_n;
+
   tad_ring_node u_ring_node (
     .clk_i        (clk_ring_i),
     .rst_ni       (rst_ring_n),
     .data_i       (ring_data_i),
     .frame_i      (ring_frame_i),
     .data_o       (ring_data_o),
-    .frame_o      (ring_frame_o),
+    .frame_o      (ring_frame),
     .launch_o     (ring_launch),
     .write_o      (ring_write),
     .addr_o       (ring_addr),

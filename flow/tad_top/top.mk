@@ -15,7 +15,9 @@ TOP_SDC    := constraints/tad_top.sdc
 TOP_KEEP     := tad_bridge
 TOP_MACROS   := fakeram_256x64 fakeregfile_128x64
 TOP_ALLOW    := DFFASRHQN*
-TOP_PERIOD   := 889
+# ABC maps against a delay target tighter than the 889 ps clock: at 889 it spends every spare
+# picosecond on area, and at 720 the worst ideal-wire path gained 37 ps for the same cell count.
+TOP_PERIOD   := 720
 TOP_CELL_MAX := 42000
 
 # The partition's hand-off views. TOP_PART_LIB names the Liberty of each corner, CORNER standing
@@ -99,3 +101,79 @@ top-xcheck: $(TOP_RTL) $(TOP_MODELS) tests/xcheck/tad_top_xcheck_tb.sv
 	@mkdir -p $(TOP)/reports
 	$(PYTHON) scripts/xcheck.py --design $(TOP_JSON) --bench tests/xcheck/tad_top_xcheck_tb.sv \
 	  $(addprefix --model ,$(TOP_MODELS)) --work $(TOP)/xcheck | tee $(TOP)/reports/xcheck.txt
+
+# --------------------------------------------------------------------------------------------------
+# Clock trees, routing and the final database
+# --------------------------------------------------------------------------------------------------
+
+TOP_PART_LIBS  := $(foreach corner,SS FF TT,$(subst CORNER,$(corner),$(TOP_PART_LIB)))
+TOP_CLOCK_TCL  := flow/tad_top/clock.tcl
+TOP_PART_GDS   ?= $(PART)/views/tad_part.gds
+TOP_FINAL      := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds \
+                  $(TOP)/final.spef
+
+.PHONY: top-htree top-cts top-grt top-drt top-final
+
+top-htree: $(TOP)/htree.odb
+top-cts:   $(TOP)/cts.odb
+top-grt:   $(TOP)/grt.odb
+top-drt:   $(TOP)/drt.odb
+top-final: $(TOP)/final.odb
+
+# H-tree of core_clk from clk_i to the four taps and the root of the top's tree
+$(TOP_STAMPS)/htree.sha: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/place.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/htree.tcl
+
+$(TOP)/htree.odb: $(TOP_STAMPS)/htree.sha
+	$(OPENROAD) -log $(TOP_LOGS)/htree.log flow/tad_top/htree.tcl > $(TOP_LOGS)/htree.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/htree.out; false)
+
+# Trees below the H-tree, SRAM clock pins, setup and hold repair at SS and FF
+$(TOP_STAMPS)/cts.sha: $(TOP)/htree.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/htree.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/cts.tcl
+
+$(TOP)/cts.odb: $(TOP_STAMPS)/cts.sha
+	$(OPENROAD) -log $(TOP_LOGS)/cts.log flow/tad_top/cts.tcl > $(TOP_LOGS)/cts.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/cts.out; false)
+
+# Global route and repair on its parasitics
+$(TOP_STAMPS)/grt.sha: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/cts.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/grt.tcl
+
+$(TOP)/grt.odb: $(TOP_STAMPS)/grt.sha
+	$(OPENROAD) -log $(TOP_LOGS)/grt.log flow/tad_top/grt.tcl > $(TOP_LOGS)/grt.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/grt.out; false)
+
+# Detailed route
+$(TOP_STAMPS)/drt.sha: $(TOP)/grt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/grt.odb $(TOP_CONFIG) flow/tad_top/drt.tcl
+
+$(TOP)/drt.odb: $(TOP_STAMPS)/drt.sha
+	$(OPENROAD) -log $(TOP_LOGS)/drt.log flow/tad_top/drt.tcl > $(TOP_LOGS)/drt.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/drt.out; false)
+
+# Fill, final checks, netlist, DEF, the GDS with the partitions' layout, extracted timing
+$(TOP_STAMPS)/final.sha: $(TOP)/drt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_PART_LIBS) $(TOP_PART_GDS) $(TOP_CLOCK_TCL) flow/tad_top/final.tcl \
+	  flow/common/stream_gds.py flow/tad_top/merge_gds.py
+
+$(TOP)/final.odb: $(TOP_STAMPS)/final.sha
+	$(OPENROAD) -log $(TOP_LOGS)/final.log flow/tad_top/final.tcl > $(TOP_LOGS)/final.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/final.out; false)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb
+
+# Pictures for the documents: the routed clock nets with the H-tree and the keep-out, and the
+# routed layout on M2 to M7
+.PHONY: top-image
+top-image: $(TOP)/final.odb $(TOP)/final.gds
+	IMAGE_DB=$(TOP)/final.odb IMAGE_OUT=doc/images/tad_top_clock.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP_LOGS)/clock_image.log flow/tad_top/clock_image.tcl > /dev/null
+	klayout -zz -r flow/common/layout_image.py -rd gds_file=$(TOP)/final.gds \
+	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd show="20/0=#c8c8c8 30/0=#7fb07f 40/0=#d06060 50/0=#5070d0 60/0=#d0a040 70/0=#a050c0" \
+	  -rd width=700 -rd out_file=doc/images/tad_top_routed.png

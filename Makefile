@@ -124,8 +124,136 @@ part-check: $(PART_PLACED)
 part-early: $(PART_PLACED)
 	signoff run signoff/tad_part.toml --early $(PART_PLACED) -j $(NUM_THREADS)
 
+# Scan flush through the four chains of a stitched database: by default the placed one, and
+# PART_FLUSH_DB=build/tad_part/final.odb for the final netlist
+PART_FLUSH_DB ?= $(PART)/place.odb
+PART_MODELS   := rtl/models/fakeregfile_128x64.sv
+
+.PHONY: part-flush part-xcheck
+
+part-flush: $(PART_FLUSH_DB)
+	@mkdir -p $(PART)/reports
+	$(PYTHON) scripts/scan_flush.py --top tad_part --chains 4 --odb $(PART_FLUSH_DB) \
+	  --model $(PART_MODELS) --work $(PART)/flush | tee $(PART)/reports/scan_flush.txt
+
+# Four-state simulation of the RTL from unknown registers and regfile words
+part-xcheck: $(PART_RTL) $(PART_MODELS) tests/xcheck/tad_part_xcheck_tb.sv
+	@mkdir -p $(PART)/reports
+	$(PYTHON) scripts/xcheck.py --design $(PART_JSON) --bench tests/xcheck/tad_part_xcheck_tb.sv \
+	  --model $(PART_MODELS) --work $(PART)/xcheck | tee $(PART)/reports/xcheck.txt
+
+# Clock tree, hold and setup repair at SS and FF
+PART_FINAL    := $(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.gds \
+                 $(PART)/final.spef
+PART_VIEW_DIR := $(PART)/views
+PART_VIEWS    := $(PART_VIEW_DIR)/tad_part.lef $(PART_VIEW_DIR)/tad_part.gds \
+                 $(foreach corner,SS FF TT,$(PART_VIEW_DIR)/tad_part_$(corner).lib)
+
+.PHONY: part-cts part-grt part-drt part-final part-views part-signoff
+
+part-cts:   $(PART)/cts.odb
+part-grt:   $(PART)/grt.odb
+part-drt:   $(PART)/drt.odb
+part-final: $(PART)/final.odb
+part-views: $(PART_VIEWS)
+
+# OpenROAD writes a Tcl error only to its standard output, so each stage from the clock tree on
+# keeps that as STAGE.out beside its log and shows the last lines when it fails.
+$(PART_STAMPS)/cts.sha: $(PART)/place.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/place.odb $(PART_SDC) $(PART_CONFIG) \
+	  flow/tad_part/cts.tcl
+
+$(PART)/cts.odb: $(PART_STAMPS)/cts.sha
+	$(OPENROAD) -log $(PART_LOGS)/cts.log flow/tad_part/cts.tcl > $(PART_LOGS)/cts.out 2>&1 \
+	  || (tail -n 3 $(PART_LOGS)/cts.out; false)
+
+# Global route, antennas and repair on global-route parasitics
+$(PART_STAMPS)/grt.sha: $(PART)/cts.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/cts.odb $(PART_SDC) $(PART_CONFIG) \
+	  flow/tad_part/grt.tcl
+
+$(PART)/grt.odb: $(PART_STAMPS)/grt.sha
+	$(OPENROAD) -log $(PART_LOGS)/grt.log flow/tad_part/grt.tcl > $(PART_LOGS)/grt.out 2>&1 \
+	  || (tail -n 3 $(PART_LOGS)/grt.out; false)
+
+# Detailed route
+$(PART_STAMPS)/drt.sha: $(PART)/grt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/grt.odb $(PART_CONFIG) flow/tad_part/drt.tcl
+
+$(PART)/drt.odb: $(PART_STAMPS)/drt.sha
+	$(OPENROAD) -log $(PART_LOGS)/drt.log flow/tad_part/drt.tcl > $(PART_LOGS)/drt.out 2>&1 \
+	  || (tail -n 3 $(PART_LOGS)/drt.out; false)
+
+# Fill, final checks, netlist, DEF and the GDS stream
+$(PART_STAMPS)/final.sha: $(PART)/drt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/drt.odb $(PART_SDC) $(PART_CONFIG) \
+	  flow/tad_part/final.tcl flow/common/stream_gds.py
+
+$(PART)/final.odb: $(PART_STAMPS)/final.sha
+	$(OPENROAD) -log $(PART_LOGS)/final.log flow/tad_part/final.tcl > $(PART_LOGS)/final.out 2>&1 \
+	  || (tail -n 3 $(PART_LOGS)/final.out; false)
+
+$(PART)/final.def $(PART)/final.v $(PART)/final.gds $(PART)/final.spef: $(PART)/final.odb
+
+# Hand-off views: abstract LEF, the GDS, and Liberty of each corner, each from a session of its own
+$(PART_STAMPS)/views.sha: $(PART)/final.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART_FINAL) $(PART_SDC) $(PART_CONFIG) \
+	  flow/tad_part/views.tcl
+
+$(PART_VIEW_DIR)/tad_part.lef: $(PART_STAMPS)/views.sha
+	@mkdir -p $(@D)
+	VIEW=lef $(OPENROAD) -log $(PART_LOGS)/views_lef.log flow/tad_part/views.tcl \
+	  > $(PART_LOGS)/views_lef.out 2>&1 || (tail -n 3 $(PART_LOGS)/views_lef.out; false)
+
+$(PART_VIEW_DIR)/tad_part_%.lib: $(PART_STAMPS)/views.sha
+	@mkdir -p $(@D)
+	VIEW=$* $(OPENROAD) -log $(PART_LOGS)/views_$*.log flow/tad_part/views.tcl \
+	  > $(PART_LOGS)/views_$*.out 2>&1 || (tail -n 3 $(PART_LOGS)/views_$*.out; false)
+
+$(PART_VIEW_DIR)/tad_part.gds: $(PART_STAMPS)/views.sha
+	@mkdir -p $(@D)
+	cp $(PART)/final.gds $@.tmp
+	mv $@.tmp $@
+
+# The project's own figures of the routed partition: utilization, Vt mix and hold-buffer share,
+# then clock insertion and skew at SS and FF
+.PHONY: part-figures
+part-figures: $(PART_FINAL)
+	openroad -no_init -no_splash -python -exit scripts/check_routed_partition.py $(PART)/final.odb \
+	  | tee $(PART)/reports/check_routed_partition.txt
+	for corner in SS FF; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(PART)/final.odb CHECK_SPEF=$(PART)/final.spef \
+	    $(OPENROAD) scripts/check_clock_tree.tcl | tee $(PART)/reports/check_clock_tree_$$corner.txt \
+	    || exit 1; \
+	done
+
+# Picture of the routed partition for the documents: M2 to M5
+.PHONY: part-image
+part-image: $(PART)/final.gds
+	klayout -zz -r flow/common/layout_image.py -rd gds_file=$(PART)/final.gds \
+	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd show="20/0=#c8c8c8 30/0=#7fb07f 40/0=#d06060 50/0=#5070d0" -rd width=700 \
+	  -rd out_file=doc/images/tad_part_routed.png
+
+# Sign-off of the routed partition, then the project's own figures whatever its verdict
+part-signoff: $(PART_FINAL) $(PART_VIEWS)
+	signoff run signoff/tad_part.toml --out $(PART)/signoff -j $(NUM_THREADS); \
+	  verdict=$$?; $(MAKE) part-figures && exit $$verdict
+
 # --------------------------------------------------------------------------------------------------
 # Top level
 # --------------------------------------------------------------------------------------------------
 
 -include flow/tad_top/top.mk
+
+# The project's own checks across levels: flat timing, keep-out, channels, Vt and IR sums
+-include flow/checks.mk
+
+# --------------------------------------------------------------------------------------------------
+# Continuous integration: the checks of every landing
+# --------------------------------------------------------------------------------------------------
+
+.PHONY: ci
+
+ci:
+	bash scripts/ci.sh

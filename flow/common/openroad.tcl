@@ -157,3 +157,45 @@ proc write_checkpoint {path} {
   write_db $path.tmp
   file rename -force $path.tmp $path
 }
+
+# --------------------------------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------------------------------
+
+# Several corners in one session, for repair after the clock tree: setup at SS, hold at SS and FF.
+# The macros' typical-only views stand in at every corner.
+proc read_corner_libraries {corners macros} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [cell_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+    foreach name $macros {
+      read_liberty -corner $corner [macro_lib $name]
+    }
+  }
+}
+
+# Worst slack of one corner in ps, setup (max) or hold (min)
+proc corner_worst_slack {corner min_max} {
+  set paths [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 \
+    -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no constrained $min_max path at corner $corner"
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# Setup at the slow corner, hold at both, as one line of a stage's figures
+proc report_corner_slacks {path slow fast} {
+  set setup_wns [corner_worst_slack $slow max]
+  set hold_slow [corner_worst_slack $slow min]
+  set hold_fast [corner_worst_slack $fast min]
+  set handle [open $path a]
+  puts $handle [format "setup_wns_ps %.1f" $setup_wns]
+  puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "hold_wns_%s_ps %.1f" $slow $hold_slow]
+  puts $handle [format "hold_wns_%s_ps %.1f" $fast $hold_fast]
+  puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $handle
+}

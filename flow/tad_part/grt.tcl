@@ -1,0 +1,76 @@
+# --------------------------------------------------------------------------------------------------
+# grt.tcl: partition global route and repair on its parasitics
+# --------------------------------------------------------------------------------------------------
+
+source flow/tad_part/config.tcl
+
+read_corner_libraries {SS FF} $macros
+read_db $part_dir/cts.odb
+set ::clock_tree_built 1
+read_strict_sdc $sdc_file
+set_parasitic_estimates
+set_partition_layers
+set_dont_use $dont_use
+require_constrained
+
+# --------------------------------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------------------------------
+
+# Layer adjustments from the congestion map of a first global route at a flat 0.25 (no overflow,
+# M2 and M3 at 33% of their tracks, M4 and M5 under 8%): M2 carries every cell's pin access, so
+# the wires move up to M4 and M5, which have room to spare.
+set grt_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15}
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 50 \
+  -verbose
+
+set figures $reports/grt.figures
+file delete -force $figures
+estimate_parasitics -global_routing
+file delete -force $reports/grt_before_repair.figures
+report_corner_slacks $reports/grt_before_repair.figures SS FF
+
+# --------------------------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# --------------------------------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+# The margin covers the gap to extracted parasitics (7 to 8 ps at FF in the first two routed
+# runs) and leaves 5 ps for flat timing, where hold inside a block reads a few picoseconds worse.
+repair_timing -hold -hold_margin 14
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+check_placement -verbose
+
+connect_supplies
+require_supplies_connected
+require_constrained
+
+# --------------------------------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corner_slacks $figures SS FF
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+  -format summary -digits 1 > $reports/grt_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+  -format summary -digits 1 >> $reports/grt_paths.rpt
+report_checks -path_delay max -scenes SS -fields {fanout cap slew} -format full_clock_expanded \
+  -digits 1 >> $reports/grt_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > $reports/grt_electrical.rpt
+
+write_checkpoint $part_dir/grt.odb

@@ -15,3 +15,8 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_part,run2-final,final,10.9,0.0,3.9,0,0,3219.4,extracted parasitics; hold at SS +14.9 ps
 2026-12-21,tad_part,signoff-1,final,11.2,0.0,-2.3,,0,3182.1,signoff --only timing layout decks logic: electrical (141 ports unbuffered) and hold/FF fail; ir 1.19%
 2026-12-21,tad_part,signoff-2,final,10.9,0.0,3.9,,0,3219.4,full signoff on run 2: 24 passed; record error; bench coverage mutants gatesim open (VR-01); ir 0.58%
+2026-12-21,tad_part,run3-cts,cts,2.2,0.0,8.3,,,3206.0,same as run 2 (the scripts changed only in their reports)
+2026-12-21,tad_part,run3-grt,grt,-0.1,-0.1,13.3,0,,,hold margin 14 ps; 272 more hold buffers
+2026-12-21,tad_part,run3-drt,drt,,,,0,0,,3212 markers after the first pass and 0 after the fourth
+2026-12-21,tad_part,run3-final,final,0.8,0.0,6.0,0,0,3232.3,extracted parasitics; one accumulator path at +0.8 ps and the next at +4.9 ps; hold at SS +18.2 ps
+2026-12-21,tad_part,signoff-3,final,0.8,0.0,6.0,,0,3232.3,full signoff on run 3 with --record: SIGNOFF PASS (28 passed); ir 0.58%

@@ -10,7 +10,8 @@ Run 2 carries the three fixes of the first routed run (``runs/tad_part_route1.rs
 buffers, hold margins of 10 ps after the tree and 12 ps after global routing, and the regfile
 clock buffers placed clear of the rails that end at the regfile halo. It was built with ``make
 part-final`` from the placed database in 34 minutes on 8 threads and judged by a full ``make
-part-signoff`` (15 minutes).
+part-signoff`` (15 minutes). Run 3 raised the hold margin after global routing to 14 ps and is
+the run that was signed off (section 4).
 
 1. Stage Figures of Run 2
 =========================
@@ -94,3 +95,47 @@ cell area                  3182.1 um2                   3219.4 um2
     hold buffers 905, 66.0 um2, 2.05% of the cell area
     check_clock_tree: SS, 1920 sinks: insertion min 182.8 ps, mean 192.2 ps, max 211.5 ps, skew 28.7 ps
     check_clock_tree: FF, 1920 sinks: insertion min 103.3 ps, mean 113.2 ps, max 127.8 ps, skew 24.5 ps
+
+4. Run 3 and Sign-off
+=====================
+
+Hold at FF ended 3.9 ps above zero in run 2, less than the 4 to 6 ps by which hold inside a
+block reads worse in flat timing. Run 3 raised the margin of the hold repair after global routing
+from 12 ps to 14 ps, which added 272 hold buffers there instead of 96. The clock tree stage was
+identical to run 2's. The figures of both runs are given in the following table.
+
+=========================  ==================  ==================
+Figure (extracted)         Run 2               Run 3
+=========================  ==================  ==================
+setup WNS, SS              +10.9 ps            +0.8 ps
+hold WNS, SS               +14.9 ps            +18.2 ps
+hold WNS, FF               +3.9 ps             +6.0 ps
+hold buffers               905 (2.05%)         1081 (2.44%)
+cell area                  3219.4 um2          3232.3 um2
+=========================  ==================  ==================
+
+Setup in run 3 rests on one path, from ``u_blr.digits_q[83]`` to
+``u_blr.gen_acc[0].rows[171]`` (+0.8 ps); the next is +4.9 ps and the tenth +11.6 ps. The full
+``signoff run signoff/tad_part.toml --record`` on run 3 (11 minutes) passed, and wrote the
+partition's figures to ``runs/signoff.csv``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 112 s
+    PASS  clocks       10 of 10 items passed, 260 s
+    PASS  ir           2 of 2 items passed, 508 s
+    PASS  drc          3 of 3 items passed, 666 s
+    figures: cell_area_um2=3232.3 wire_length_um=1.0858e+05 power_mw=31.15 setup_slack_ns=0.000838
+             hold_slack_ns=0.006018 throughput_gsps=4.4994
+    SIGNOFF PASS tad_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop stayed at 0.58% (4.04 mV), the clock skew at registers was 26.0 ps, the port skew
+10.3 ps and the clock-pin slew 26.6 ps. ``make part-figures`` on run 3 gave:
+
+::
+
+    utilization 46.0% (cells 3232.3 um2, taps 37.0 um2, macros 561.8 um2, core 8325.8 um2, 148415 fill cells aside)
+    Vt mix: LVT 4138, RVT 18968, SLVT 730 of 23836 cells (SLVT 3.1%)
+    hold buffers 1081, 78.8 um2, 2.44% of the cell area
+    check_clock_tree: SS, 1920 sinks: insertion min 183.0 ps, mean 192.4 ps, max 211.7 ps, skew 28.7 ps
+    check_clock_tree: FF, 1920 sinks: insertion min 103.2 ps, mean 113.3 ps, max 128.0 ps, skew 24.8 ps

@@ -1,0 +1,15 @@
+name,figure,value
+tad_part,bench_samples_per_cycle,4
+tad_part,cell_area_um2,3232.25
+tad_part,core_area_um2,8325.76
+tad_part,die_area_um2,8422.57
+tad_part,excepted_endpoints,0
+tad_part,exceptions,2
+tad_part,hold_slack_ns,0.006018
+tad_part,period_ns,0.889
+tad_part,power_mw,31.1504
+tad_part,setup_slack_ns,0.000838
+tad_part,synth_cells,21935
+tad_part,throughput_gsps,4.49944
+tad_part,timed_endpoints,8014
+tad_part,wire_length_um,108576

@@ -93,40 +93,50 @@ Turin-TAD Test Plan.
      - high
      - The partition's R0 floorplan keeps a margin at its inner corner free of cells, pins and M1 to
        M5 metal, and the register files stay clear of it.
-     - floorplan check that finds no shape on M1 to M7 and no cell in the grown keep-out of the
-       top's layout
-     - fixed in plan, run planned
+     - keep-out check (``scripts/check_keepout.py``), which finds no cell and no M1 to M7 shape of
+       the top, and nothing of the SW copy, in the grown keep-out
+     - fixed in plan, keep-out check passed on the placed top and the routed partition, not yet
+       run on the routed top
    * - DR-09
      - Fed at single bump points, the top alone dropped about 3%, and a partition cell sees the
        top's drop plus its own.
      - high
      - The limit is split into 2.0% for the top and 1.0% for the partition, and each bump is fed as
        several points.
-     - each level's IR check, and the script that adds the top's drop at each copy's pins to the
-       partition's own
-     - fixed in plan, run planned
+     - each level's IR check in sign-off, and the IR sum script (``scripts/ir_sum.py``) that adds
+       the top's drop at each copy's pins to the partition's own
+     - fixed in plan, partition drop 0.58% of its 1.0% budget in the sign-off of the third routed
+       run; the top's IR run and the sum across levels not done yet
    * - DR-10
      - A core sized at 52% of the synthesized area ends at 61 to 69% after scan, tree and repair.
      - medium
      - The core is sized with 30% growth over the synthesized area, and utilization is judged on
        the routed partition.
-     - utilization of the routed partition in the floorplan check
-     - fixed in plan, run planned
+     - utilization of the routed partition (``scripts/check_routed_partition.py``)
+     - fixed in plan, 46.0% on the third routed partition run; the cell area grew 1.12 times, not
+       1.3 times
    * - DR-11
      - With ``scan_en_i`` held at 1 in the flow, gated registers had no clock, got no hold repair,
        and failed hold at FF in sign-off.
      - high
      - The flow's SDC leaves ``scan_en_i`` free, and the sign-off SDCs hold it per mode.
-     - flow timing report with no unclocked register, sign-off shift hold, shift timing run
-     - fixed in plan, run planned
+     - partition flow repair with ``scan_en_i`` free, sign-off shift hold, flat timing script
+       (``scripts/flat_timing.tcl``) in shift mode with ``scan_en_i`` free
+     - fixed in plan, partition sign-off shift hold passed (+6.0 ps at FF) on the third routed
+       run; the flat timing script runs shift with ``scan_en_i`` free, has run only on the placed
+       top without a clock tree, where it fails and judges nothing, and is not yet run on the
+       routed top
    * - DR-12
      - Port budgets read from flat paths need the routed top, so every change rebuilds both levels
        with no sure convergence.
      - medium
      - Budgets are derived from the floorplan's worst-copy distances before the first partition
        run.
-     - flat timing run with the slack at every pin of all four copies
-     - fixed in plan, run planned
+     - partition sign-off against the budgets, flat timing script (``scripts/flat_timing.tcl``)
+       with the slack at every pin of all four copies
+     - fixed in plan, budgets derived before the first partition run and met in the partition's
+       sign-off on the third routed run; the flat check script exists, not yet run on the routed
+       top
    * - SR-01
      - In the sign-off shift session ``scan_en_i`` is 1 by case analysis, so no clock edge passes a
        clock gate and the shift paths of gated flops are never timed.

@@ -11,8 +11,9 @@ Turin-TAD Integration Notes
 
 Turin-TAD is delivered as one hard block, ``tad_top``, with its four reader partitions inside. Its
 ports, formats and registers are defined in the Turin-TAD Interface Definition, and its floorplan,
-clocking and power in the Turin-TAD Implementation Plan. The die is a rectangle of about
-276 x 212 um (estimate), to be fixed by the first placement.
+clocking and power in the Turin-TAD Implementation Plan. The die is a rectangle of
+262.17 x 201.69 um (1.300:1), with the core 1.08 um inside it on every side, as the top's floorplan
+run built it.
 
 2. Clocks
 =========
@@ -23,7 +24,7 @@ Turin-TAD Interface Definition, section 3.1.
 =================  ==========  ======  ================================================
 Port               SDC name    Side    Relation
 =================  ==========  ======  ================================================
-``clk_i``          core_clk    north   drives the H-tree from the centre of the band
+``clk_i``          core_clk    north   drives the H-tree, at x = 131.09 um over the band
 ``clk_ring_i``     ring_clk    south   asynchronous to ``core_clk``
 =================  ==========  ======  ================================================
 
@@ -77,19 +78,22 @@ Definition, section 3.4. In particular ``LLR_LAT`` must equal the latency of the
 ===========
 
 The keep-out of the thermal and process monitor is 25 x 25 um, in the centre band against the inner
-corner of the south-west partition. Its lower left corner lies at about (88.3, 75.4) um from the
-block's lower left corner (estimate). It holds no cells, and no metal from M1 to M7 lies within
-3 um of it. The block's power mesh on M8 and M9 passes over it. The monitor itself is placed by
-the SoC.
+corner of the south-west partition. It spans (90.744, 70.040) to (115.744, 95.040) um from the
+block's lower left corner. It holds no cells, and no metal from M1 to M7 lies within 3 um of it,
+that is within (87.744, 67.040) to (118.744, 98.040) um. The keep-out check passes on the placed
+block and the routed partition, and has not yet run on the routed block. The block's power mesh on
+M8 and M9 passes over the keep-out. The monitor itself is placed by the SoC.
 
 7. Power
 ========
 
-The block has one supply, ``VDD``, and one ground, ``VSS``, reached on M9 at the bump positions
-that the block's grid script states. The static IR drop inside the block, from those positions to
-any cell, is budgeted at under 3% per rail. It is split between the top and the partitions as the
-Turin-TAD Implementation Plan, section 4.2, states. The supply's own drop up to the bumps is not
-included.
+The block has one supply, ``VDD``, and one ground, ``VSS``, reached on M9 through flip-chip bumps
+that the block's grid script places: 16 um pads on a 32.4 um checkerboard that starts 16.2 um from
+the block's lower left corner, 8 columns by 6 rows, 24 bumps for each rail. The Turin-TAD
+Implementation Plan, section 4.3, gives their rows and how each pad meets the M9 straps. The static
+IR drop inside the block, from the bumps to any cell, is budgeted at under 3% per rail. It is split
+between the top and the partitions as the Turin-TAD Implementation Plan, section 4.2, states. The
+supply's own drop up to the bumps is not included.
 
 8. Scan
 =======

@@ -15,13 +15,16 @@ M1 to M5, and its abstract (LEF, Liberty per corner, GDS) is placed four times i
 and carries the power grid to M9. The data flow sets the floorplan. Samples enter on the west edge
 and are staged at the west end of the west channel. Each partition exchanges its data, events,
 fast-recovery commands and configuration with the top across the channel, and takes its clock from
-the band. Restored samples and LLRs leave on the north and east edges, and the register ring, reset
-and scan enter from the south.
+an H-tree that starts above the band. Restored samples and LLRs leave on the north and east edges,
+and the register ring, reset and scan enter from the south.
 
-Figures in this plan that are marked as estimates rest on the cell estimates of the Turin-TAD
-requirements, on the macro sizes of the ASAP7 kit and on the track pitches of its technology LEF.
-None is measured. They are recomputed from the first synthesis and the first placement, and the
-floorplan scripts compute every position from the quantities named here.
+The plan was drawn up from the cell estimates of the Turin-TAD requirements, the macro sizes of the
+ASAP7 kit and the track pitches of its technology LEF. The floorplan scripts compute every position
+from the quantities named here, and this plan gives the figures that they computed. Each figure
+names the run that produced it, and a figure that no run has produced is marked as an estimate. The
+partition has been routed three times and signed off on the third routed run
+(``runs/tad_part_route2.rst``). The top has been floorplanned, given its power grid, placed, and
+given its H-tree, and has not been routed.
 
 2. Floorplan
 ============
@@ -29,69 +32,134 @@ floorplan scripts compute every position from the quantities named here.
 2.1 Partition Size
 ------------------
 
-The partition is judged at 52% utilization on its routed layout. Scan replacement, the clock tree
-and timing repair add about 30% to the synthesized cell area, and the two register files occupy
-2 x 8.36 x 33.6 um = 562 um2. The core area is therefore::
+The partition's core is sized for 52% utilization on its routed layout. The plan assumed that scan
+replacement, the clock tree and timing repair add about 30% to the synthesized cell area, and the
+two register files occupy 2 x 8.36 x 33.6 um = 561.8 um2. The core area is therefore::
 
-    A_core = (1.3 x A_syn + 562 um2) / 0.52
+    A_core = (1.3 x A_syn + 561.8 um2) / 0.52
 
-*A_syn*, the synthesized cell area of the partition, is a placeholder to be set from the first
-synthesis. Its estimate is 3,070 um2, from 24,000 cells at an assumed average of 0.128 um2 a cell,
-which gives an estimated *A_core* of 8,760 um2.
+*A_syn* is the synthesized cell area of the partition, which the floorplan script reads from the
+netlist. The synthesis behind the signed-off partition, at ``NumFirTaps`` = 8, the largest tap
+count allowed, has 21,935 cells and an *A_syn* of 2,893.8 um2 (``runs/signoff.csv``). The first
+synthesis, at six taps, had 19,867 cells. The estimate had been 3,070 um2, from 24,000 cells at an
+assumed 0.128 um2 a cell. The formula gives::
 
-The height of the partition is set by its band-facing edge, which must hold both register files,
-the clock pin and the keep-out margin (section 2.3). Its sum is given in the following table.
+    A_core = (1.3 x 2,893.8 um2 + 561.8 um2) / 0.52 = 8,314.9 um2
 
-=============================================  ==========
-Part of the band-facing edge                   Height (um)
-=============================================  ==========
-two rows at the south edge, rounded to M4       0.58
-lower register file, rounded to 2.16 um         34.56
-upper register file                             33.60
-gap for the clock pin                           2.50
-keep-out margin                                 28.08
-two rows at the north edge, rounded up          1.12
-total                                           100.44
-=============================================  ==========
+The core is square unless the two register files and the gap for the clock pin need more height.
+They need a die height of 74.9 um, less than the 92.3 um of the square core with its edge rows,
+so the core is square before rounding. Two rows
+(0.54 um) are added at the south and north edges, the die height is rounded up to 1.08 um past a
+multiple of 2.16 um, and the width is *A_core* divided by the core height, rounded up to 0.216 um
+past a multiple of 0.432 um. These steps keep whole rows and sites, and put every pin on the top's
+M4 and M5 tracks in each mirrored copy. The figures are given in the following table.
 
-The width is *A_core* divided by the core height, rounded up to whole sites and tracks, which is
-88.3 um (estimate). The partition is therefore about 88 x 100 um. Its height does not depend on
-the synthesis result, and its width grows by about 1 um for every 100 um2 of *A_syn*.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Plan (estimate)
+     - As built
+     - Run
+   * - Synthesized cells
+     - 24,000
+     - 21,935
+     - partition synthesis, ``runs/signoff.csv``
+   * - *A_syn*
+     - 3,070 um2
+     - 2,893.8 um2
+     - partition synthesis, ``runs/signoff.csv``
+   * - *A_core* from the formula
+     - 8,760 um2
+     - 8,314.9 um2
+     - partition floorplan stage
+   * - Die
+     - 88.3 x 100.44 um
+     - 89.64 x 93.96 um
+     - partition floorplan, ``runs/signoff.csv``
+   * - Core
+     -
+     - 89.64 x 92.88 um (8,325.8 um2)
+     - partition floorplan, ``runs/signoff.csv``
+   * - Cell area, routed
+     - 1.3 x *A_syn*
+     - 3,232.3 um2 (1.12 x *A_syn*)
+     - third routed partition run, ``runs/tad_part_route2.rst``
+   * - Utilization, routed
+     - 52%
+     - 46.0%
+     - third routed partition run, ``runs/tad_part_route2.rst``
+
+The growth factor of 1.3 overestimated the growth. The cell area grew about 1.12 times from
+synthesis to the routed partition, including 1,081 hold buffers of 78.8 um2, so the routed
+utilization is 46.0% (cells 3,232.3 um2, taps 37.0 um2 and register files 561.8 um2 in a core of
+8,325.8 um2) and not 52%. The partition was signed off at this size.
 
 2.2 Die, Band and Channels
 --------------------------
 
-The die holds two partitions one above the other with a channel between them, so its height is
-twice the partition height plus the channel, rounded to whole rows. Its width is 1.3 times its
-height, and the centre band takes what the partitions leave. The estimated figures are given in the
-following table.
+The die holds two partitions one above the other with a channel between them. The core height is
+twice the partition height plus the channel of at least 11.5 um, rounded up to whole rows
+(0.27 um), and the core stands 1.08 um (four rows) inside the die on every side, so that the outer
+rails and straps lie inside the die. The die width is 1.3 times the die height, with the core width
+rounded down to whole sites (0.054 um). The centre band takes the width that the partitions leave.
+The figures of the top floorplan run are given in the following table, beside the plan's
+estimates.
 
-==========================  ==============  =====================================================
-Size                        Estimate (um)   Rule
-==========================  ==============  =====================================================
-channel between partitions  11.6            at least 11.5 and at most 12, rounding the die to rows
-die height                  212.5           2 x 100.44 + channel
-die width                   276.0           1.3 x die height, rounded to the M6 track grid
-centre band                 99.4            die width - 2 x 88.3
-==========================  ==============  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
 
-The partitions stand two by two, each mirrored so that its pins face the channel and its clock pin
-faces the band, as the following sketch shows (not to scale).
+   * - Size
+     - Plan (estimate)
+     - As built (um)
+     - Rule
+   * - channel between partitions
+     - 11.6 um
+     - 11.61
+     - at least 11.5 and at most 12, rounding the core to rows
+   * - core height
+     -
+     - 199.53
+     - 2 x 93.96 + 11.5, rounded up to 0.27 um
+   * - die height
+     - 212.5 um
+     - 201.69
+     - core height + 2 x 1.08
+   * - core width
+     -
+     - 260.01
+     - 1.3 x die height - 2 x 1.08, rounded down to 0.054 um
+   * - die width
+     - 276.0 um
+     - 262.17
+     - core width + 2 x 1.08 (1.300:1)
+   * - centre band
+     - 99.4 um
+     - 80.66
+     - x = 90.74 to 171.41 um, between the partitions
+
+The partitions stand in the core's corners, two by two, each mirrored so that its pins face the
+channel and its clock pin faces the band, as the following sketch shows (not to scale).
 
 .. code-block:: text
 
      north: rsmp_o of readers 0, 1 | clk_i, llr_in_i | rsmp_o of readers 2, 3
      +--------------+------------------------+--------------+
      | u_part_0  NW |                        | u_part_2  NE |
-     |    MX        |         band           |    R180      |
+     |    MX       t|                        |t   R180      |
      |== staging == W channel ==  C  == E channel ==========|
      | u_part_1  SW |[keep-out]              | u_part_3  SE |
-     |    R0        |                        |    MY        |
+     |    R0       t|                        |t   MY        |
      |              |[SRAM 0]      [SRAM 1]  |              |
      +--------------+------------------------+--------------+
      west: smp_i    south: ring, clk_ring_i, rst_ni, scan_*    east: llr_out_o
+     t: clock pin (tap) of a partition    C: centre of the H-tree
 
-The placements are given in the following table, with the die's lower left corner as origin.
+The placements of the top floorplan run are given in the following table, with the die's lower
+left corner as origin. ``place_macro`` puts the pins of each copy on the top's tracks, which moves
+the west copies 0.024 um east of the core edge and leaves the east copies 0.042 um short of it.
 
 .. list-table::
    :header-rows: 1
@@ -99,77 +167,108 @@ The placements are given in the following table, with the die's lower left corne
 
    * - Object
      - Orientation
-     - Lower left corner (um, estimate)
+     - Lower left corner (um)
      - Size (um)
    * - ``u_part_1`` (reader 1, SW)
      - R0
-     - 0, 0
-     - 88.3 x 100.4
+     - 1.104, 1.080
+     - 89.64 x 93.96
    * - ``u_part_0`` (reader 0, NW)
      - MX
-     - 0, 112.0
-     - 88.3 x 100.4
+     - 1.104, 106.650
+     - 89.64 x 93.96
    * - ``u_part_3`` (reader 3, SE)
      - MY
-     - 187.7, 0
-     - 88.3 x 100.4
+     - 171.408, 1.080
+     - 89.64 x 93.96
    * - ``u_part_2`` (reader 2, NE)
      - R180
-     - 187.7, 112.0
-     - 88.3 x 100.4
+     - 171.408, 106.650
+     - 89.64 x 93.96
    * - keep-out
      -
-     - 88.3, 75.4
+     - 90.744, 70.040
      - 25 x 25
    * - LLR SRAM of actuator 0
      - MY
-     - 91.3, 1.1
+     - 91.744, 1.104
      - 16.72 x 42.0
    * - LLR SRAM of actuator 1
      - R0
-     - 168.0, 1.1
+     - 153.688, 1.104
      - 16.72 x 42.0
+   * - area reserved for the H-tree's centre buffers
+     -
+     - 128.925, 98.685
+     - 4.32 x 4.32
 
-The samples enter on the west edge around the west channel, and their staging registers are held
-in a region of the west channel next to the west edge, so that the input paths stay short. From
-there the staged samples run along the channels to the partitions' pins. The two SRAMs stand at the
-south end of the band, 3 um from the partitions, with their pins facing the 60 um of band between
+The samples enter on the west edge around the west channel. Their staging registers, and the reset
+gates before them, are set on a grid in the west 35.9 um (40% of a partition's width) of the west
+channel, 2 um clear of both partitions, and held there through global placement, so that the input
+paths stay short. From there the staged samples run along the channels to the partitions' pins.
+
+The two SRAMs stand on the south edge of the core, 1 um from the band-facing edge of the
+partition on their side, with their pins facing each other across the 45.2 um of band between
 them. That space holds the LLR buffer logic and the hold buffers of the SRAM inputs. The ASAP7 SRAM
 models need about 50 ps of hold on every input, about five buffers an input, or about 740 buffers
 for both SRAMs (estimate).
 
-Each channel receives the pins of its two partitions, about 630 signals at six filter taps
-(estimate). They leave the pins on M5 and run along the channel on M2, M4 and M6, which offer about
-740 tracks in 11.6 um, and on M6 and M7 over the partitions. The channels are the most crowded part
-of the top, and the first global route decides whether more of the traffic moves over the
-partitions.
+Each channel receives the pins of its two partitions, 710 signals at eight filter taps. They leave
+the pins on M5 and run along the channel on M2, M4 and M6, which offer about 740 tracks in 11.61 um
+(estimate from the track pitches), and on M6 and M7 over the partitions. The channels are the most
+crowded part of the top, and the top's first global route will show whether more of the traffic must
+move over the partitions.
 
 2.3 Keep-Out and Partition Margin
 ---------------------------------
 
 The thermal and process monitor's keep-out is 25 x 25 um in the band. Its west edge lies on the SW
 partition's band-facing edge and its north edge is level with that partition's north edge, so it
-stands against the partition's inner corner. It holds no cells, and no M1 to M7 metal may come
-within 3 um of it. At the top it is a placement blockage, a routing obstruction on M1 to M7 over
-the keep-out grown by 3 um, and a cut in every row that crosses the grown square. The top's power
-straps on M1 to M7 are cut around it, and M8 and M9 pass over it.
+stands against the partition's inner corner, from (90.744, 70.040) to (115.744, 95.040) um. It
+holds no cells, and no M1 to M7 metal may come within 3 um of it. At the top it is a placement
+blockage, a routing obstruction on M1 to M7 over the keep-out grown by 3 um, from (87.744, 67.040)
+to (118.744, 98.040) um, and a cut in every row that crosses the grown square. M8 and M9 pass over
+it.
 
-The grown keep-out reaches 3 um into the SW partition, along the northern 28 um of its band-facing
-edge. A top-level blockage cannot clear the partition's own rails, straps and pins there, so the
-partition's R0 floorplan keeps a margin of 3.24 x 28.08 um at its inner corner free of cells, pins
-and M1 to M5 metal. The margin is the 3 x 28 um that the halo reaches, rounded up to whole sites
-(0.054 um) and rows (0.27 um). Its rows end at the margin, and it carries a placement blockage and
-routing obstructions on M1 to M5, so the grid leaves it empty too. Every copy carries the margin at
-its own inner corner, and the SW copy meets the rule with it.
+The grown keep-out reaches 3 um into the SW partition along the northern 28 um of its band-facing
+edge, from (86.64, 65.96) um to its corner in the partition's own coordinates. A top-level blockage
+cannot clear the partition's own rails, straps and pins there, so the partition's R0 floorplan
+keeps a margin of 3.24 x 28.08 um at its inner corner, from (86.40, 65.88) to (89.64, 93.96) um,
+free of cells, pins and M1 to M5 metal. The margin is the 3 x 28 um that the halo reaches, rounded
+up to whole sites (0.054 um) and rows (0.27 um). Its rows end at the margin, and it carries a
+placement blockage and routing obstructions on M1 to M5, so the grid leaves it empty too. Every
+copy carries the margin at its own inner corner, and the SW copy meets the rule with it.
+
+The keep-out check (``scripts/check_keepout.py``) passes on the placed top and the routed
+partition: no cell or M1 to M7 shape of the top, and nothing of ``u_part_1``, lies in the grown
+keep-out (Own Checks Across Levels, section 1).
 
 2.4 Macro Placement
 -------------------
 
-The two register files of a partition stand in one column against the band-facing edge, flush with
-it, the lower one in the outer corner and the upper one 34.56 um above it. Both are in R0, with
-their pins on the west edge facing the logic. The column ends 2.5 um below the margin, and the
-partition's clock pin sits in that gap. The restored samples have a short path from the register
-files to the output register.
+The two register files of a partition stand along its band-facing (east) edge, both in R0, with
+their pins on their west edges facing the logic. They are not stacked in one column. Their places
+in the R0 layout are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Register file
+     - Lower left corner (um)
+     - Place
+   * - bank 0
+     - 81.280, 0.576
+     - flush with the south-east corner of the core, on the M4 track grid above the core's south
+       edge
+   * - bank 1
+     - 78.040, 59.808
+     - flush with the north edge of the core, rounded down to the M4 track grid (top at
+       93.408 um), and flush with the keep-out margin, 3.24 um from the east edge
+
+The banks leave 25.6 um of the east edge between them. The clock pin lies on the east edge at
+y = 57.80 um, just below bank 1's row halo, as close to the die centre as bank 1 allows. Rows end
+2 um short of each register file.
 
 The two LLR SRAMs stand as section 2.2 states, the one of actuator 0 (the western readers) in MY
 with its pins facing east, and the one of actuator 1 in R0 with its pins facing west. Every macro
@@ -179,44 +278,60 @@ is placed by script, found by its master name, and rows end 2 um short of it.
 --------
 
 The partition's pins are listed with their edges in the Turin-TAD Reader Partition Specification,
-section 4. All pins except the clock lie on the channel-facing edge, on M5 at a pitch of four
-tracks (0.144 um), in groups that start next to the margin and run west: ``evt_o``, ``fr_i``,
-``rsmp_o``, ``smp_i``, ``rst_ni``, ``cfg_i`` and the scan ports. The groups hold 315 pins at six
-filter taps, which with the gaps between them take about 53 um of the 84 um that the edge offers
-outside the margin. Pins keep clear of the ends of the M5 straps. The clock pin lies alone on the
-band-facing edge, on M4.
+section 4. All pins except the clock lie on the channel-facing (north) edge, on M5 at a pitch of
+three tracks (0.144 um), with 1.152 um between groups. The groups start west of bank 1's row halo
+and run west in the order given in the following table (R0, x of the group's ends). A pin that
+would stand at the end of an M5 strap moves one track further west.
+
+==============================  =====  ===================
+Group                           Pins   x (um)
+==============================  =====  ===================
+``evt_o``                       8      74.75 to 75.76
+``fr_i``                        1      73.45
+``rsmp_o``, ``rsmp_valid_o``    41     65.92 to 72.16
+``smp_i``, ``smp_valid_i``      41     58.43 to 64.62
+``rst_ni``                      1      57.13
+``cfg_i``                       254    15.37 to 55.84
+scan ports                      9      12.92 to 14.08
+==============================  =====  ===================
+
+The 355 pins at eight filter taps take 62.8 um of the 86.4 um that the edge offers outside the
+margin. The clock pin lies alone on the band-facing edge, on M4.
 
 The top's pins follow the data flow, as the following table shows. Pins on the west and east edges
-are on M6 and pins on the north and south edges on M7, so that they may lie over a partition.
+are on M6 and pins on the north and south edges on M7, so that they may lie over a partition. Each
+group is spread evenly over its segment and snapped to the tracks. The places are those of the top
+floorplan run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
+   :widths: 34 10 56
 
    * - Ports
      - Side
-     - Place (estimate)
+     - Place
    * - ``smp_i``, ``smp_valid_i``
      - west
-     - within 40 um of the west channel's centre line
+     - y = 61.07 to 140.62 um, within 40 um of the channels' centre line (y = 100.845 um)
    * - ``clk_i``
      - north
-     - on the band's centre line
+     - x = 131.088 um, over the middle of the band
    * - ``llr_in_i``, ``llr_in_valid_i``
      - north
-     - in the band, actuator 0 west of ``clk_i`` and actuator 1 east of it
+     - in the band, x = 93.46 to 168.72 um, actuator 0 west of ``clk_i`` and actuator 1 east of it
    * - ``rsmp_o``, ``rsmp_valid_o``
      - north
      - readers 0 and 1 over the NW partition, readers 2 and 3 over the NE partition
    * - ``llr_out_o``, ``llr_out_valid_o``
      - east
-     - within 25 um of the east channel's centre line
+     - y = 76.30 to 125.39 um, within 25 um of the channels' centre line
    * - ``ring_*``, ``clk_ring_i``, ``rst_ni``
      - south
-     - within 8 um of the band's centre line
+     - x = 123.47 to 138.70 um, within 8 um of the die's centre line
    * - ``scan_*``
      - south
-     - the top's chains beside the ring pins, each partition's chains on its own side
+     - the top's chains and ``scan_en_i`` beside the ring pins, each partition's chains over its
+       own column of partitions
 
 2.6 Layers
 ----------
@@ -227,11 +342,41 @@ The use of the metal layers is given in the following table.
 Layer      Partition                            Top
 =========  ===================================  ========================================
 M1, M2     rails, signals                       rails in the band and channels, signals
-M3, M4     signals                              signals
+M3, M4     signals, clocks from M4              signals, clocks from M4
 M5         signals, power straps (supply pins)  signals, power straps in band and channels
-M6, M7     not used                             signals, clock tree, power straps
+M6, M7     not used                             signals, H-tree, power straps
 M8, M9     not used                             power only, bumps on M9
 =========  ===================================  ========================================
+
+In the top's global route, the clock nets that drive other clock cells (the H-tree and the upper
+levels of the top's trees) are kept on M6 and M7, and the leaf nets take the signal layers.
+
+2.7 Size of the Top's Own Logic
+-------------------------------
+
+The top synthesis of the re-pipelined RTL has 26,687 cells of the top's own (3,857.7 um2, 5,730
+flops), against the requirements' estimate of 14,000 and the ceiling of 28,000 in the top's
+sign-off limits. It stays over the estimate, at 1.9 times it, and 1,313 cells under the ceiling.
+The top is synthesized flat, so its report has no split by unit. The units synthesized alone with
+the project's synthesis script give the counts in the following table.
+
+==============================  =========  ===================  =====  ===========
+Unit                            Instances  Cells, one instance  Flops  Cells, all
+==============================  =========  ===================  =====  ===========
+``tad_pair``                    2          8,066                1,107  16,132
+``tad_regs``                    1          5,168                1,375  5,168
+``tad_evlog``                   1          2,620                1,173  2,620
+``tad_llrbuf`` (SRAM aside)     2          1,980                304    3,960
+sum of the units                                                       27,880
+top, synthesized flat                                           5,730  26,687
+==============================  =========  ===================  =====  ===========
+
+The pair units, one per actuator, take the largest share, about 8.1k cells each, of which 1,107
+are flops. Each holds the interval queue of its actuator, eight entries of three 14-bit positions,
+and the comparators at every entry for the pairing and for the marker's lookup of two positions a
+word. The sum of the units alone is 1,193 cells more than the flat
+synthesis, which also holds the staging register, the position counter, the ring node, the bridge
+and the reset synchronizers, so the unit figures are shares and not an exact split.
 
 3. Clocking
 ===========
@@ -239,100 +384,204 @@ M8, M9     not used                             power only, bumps on M9
 3.1 Core Clock Tree
 -------------------
 
-``core_clk`` is distributed by a scripted H-tree on M6 and M7 with a non-default rule of double
-width and double spacing. It runs from ``clk_i`` to the die centre C, where the two channels meet
-the band, and from there to the four partition clock pins (the taps) and to the root of the top's
-own tree. The segments are listed in the following table for the SW partition. The other three
-legs are its mirror images.
+``core_clk`` is distributed by a scripted H-tree (``flow/tad_top/htree.tcl``) from ``clk_i`` to
+the centre C, where the two channels meet the band, and from there to the four partition clock
+pins (the taps) and to the root of the top's own tree. C lies on the trunk below ``clk_i``, at
+x = 131.088 um, and on the channels' centre line, midway between the facing edges of the south and
+north copies, at y = 100.845 um. The script takes every sink off ``clk_i``, places seven buffers at
+fixed positions, and connects them as the following table lists. The positions are the lower left
+corners of the H-tree run on the placed top.
 
-=======================  =====  ==================================================  ===========
-Segment                  Layer  From, to (um, estimate)                             Length (um)
-=======================  =====  ==================================================  ===========
-trunk                    M7     ``clk_i`` pin (138.0, 212.5) to C (138.0, 106.2)    106.2
-first split              M6     C to the west branch point B_W (83.3, 106.2)        54.7
-leg                      M7     B_W to (83.3, 70.6)                                 35.7
-tap jog                  M6     (83.3, 70.6) to the SW tap (88.3, 70.6)             5.0
-=======================  =====  ==================================================  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 20 30
 
-Each tap is the partition's ``clk_i`` pin on its band-facing edge, just below the margin. A
-symmetric leg would run down the band side of the partition's edge from the channel to the tap.
-For the SW partition that path crosses the keep-out and its halo, which span x = 85.3 to 116.3 um
-and y = 72.4 to 103.4 um. The SW leg is therefore bent west, so that it runs over the partition
-5 um from the edge, 2 um outside the halo, and reaches the tap by a 5 um jog that passes 1.9 um
-below the halo. The first split runs along the channel's centre line, 2.8 um above the halo.
+   * - Buffer
+     - Cell
+     - Position (um)
+     - Drives
+   * - ``htree_trunk_buffer``
+     - ``BUFx16f_ASAP7_75t_L``
+     - 130.464, 200.340
+     - the trunk, from the band's top row under ``clk_i``
+   * - ``htree_centre_buffer``
+     - ``BUFx16f_ASAP7_75t_L``
+     - 130.464, 100.710
+     - the split to the four leg buffers
+   * - ``htree_top_buffer``
+     - ``BUFx16f_ASAP7_75t_L``
+     - 130.464, 100.980
+     - ``core_clk_top``, the root of the top's own tree
+   * - ``htree_leg_buffer_u_part_1`` (SW)
+     - ``BUFx12f_ASAP7_75t_L``
+     - 85.212, 100.440
+     - the SW leg
+   * - ``htree_leg_buffer_u_part_0`` (NW)
+     - ``BUFx12f_ASAP7_75t_L``
+     - 85.212, 100.980
+     - the NW leg
+   * - ``htree_leg_buffer_u_part_3`` (SE)
+     - ``BUFx12f_ASAP7_75t_L``
+     - 175.932, 100.440
+     - the SE leg
+   * - ``htree_leg_buffer_u_part_2`` (NE)
+     - ``BUFx12f_ASAP7_75t_L``
+     - 175.932, 100.980
+     - the NE leg
 
-The other three legs are drawn to the same shape, mirrored, with the same layers, lengths, rule
-and buffers, so they match the SW leg by construction. The branch points B_W and B_E lie in the
-channels, where their buffers can be placed, and each carries the buffer that drives its two
-legs. The script places the buffers at fixed positions, routes the segments as fixed wires, and
-then lets clock tree synthesis build only below the taps and the top's root.
+The centre and top buffers stand in the 4.32 x 4.32 um area that the floorplan kept free at the
+die centre, and the script removes that blockage once they stand. Each leg has its own buffer at
+its branch point, one row south of the centre line for a south tap and one row north for a north
+tap, so that every leg is a two-pin net of the same shape. All buffers are in the flops' flavour
+(LVT) and fixed before detailed placement legalizes the cells around them.
+
+The straight leg to the SW tap would run down the band side of the partition's edge, through the
+keep-out's halo, which spans x = 87.744 to 118.744 um and y = 67.040 to 98.040 um. The legs are
+therefore bent: each runs on M7 over its partitions at x = 85.712 um (west) or 176.464 um (east),
+and ends in a jog on M6 along the tap's row. The west leg's x is the halo's west edge less a
+clearance of 2.0 um, rounded down to the M7 track grid, and the east leg is its mirror image about
+the trunk. The segments that the script plans from the placed pins are given in the following
+table for the SW leg, which passes the keep-out.
+
+===========  =====  ========================================================  ===========
+Segment      Layer  From, to (um)                                             Length (um)
+===========  =====  ========================================================  ===========
+trunk        M7     trunk buffer's output south to the centre buffer at C     99.630
+split        M6     C west along y = 100.845 to the SW leg buffer's input     45.830
+leg          M7     leg buffer output south along x = 85.712 to y = 58.884    41.691
+jog          M6     (85.712, 58.884) east to the SW tap (90.648, 58.884)      4.936
+===========  =====  ========================================================  ===========
+
+The SW leg runs over the SW partition 5.0 um west of its band-facing edge, with the edge of its
+double-width wire 2.0 um clear of the halo, and its jog passes 8.2 um below the halo. The split
+runs along the channels' centre line, 2.8 um above the halo. The other three legs take the same
+shape, mirrored: the NW leg runs north to its tap at y = 142.806 um, and the east legs run at
+x = 176.464 um to the taps at x = 171.504 um with jogs of 4.960 um. The east split is 44.890 um,
+0.94 um shorter than the west one, because the leg buffers are not mirrored and their input pins
+lie on their west sides. The script sums each leg, jog and the stub from the buffer's output to
+the leg's x, and stops if the four sums differ by more than 0.5 um. They differ by 0.008 um.
+
+The trunk, the split and the four legs carry the non-default rule ``htree_2w2s``, which doubles
+the width and the spacing on M6 and M7 (0.064 um each). The script places the buffers and assigns
+the rule, and does not draw the wires. The routers route the tree's nets with the rule on M6 and
+M7, and the top's global route stage reports each H-tree net's routed length per layer and the
+length of H-tree wire below M6. The top has not been routed yet.
+
+On placement estimates with the clocks propagated, the H-tree run gave the tap arrivals in the
+following table (late, rising edge).
+
+======  ===================  ===========
+Corner  Tap arrivals (ps)    Spread (ps)
+======  ===================  ===========
+SS      155.55 to 155.71     0.16
+FF      109.28 to 109.41     0.13
+TT      125.66 to 125.79     0.13
+======  ===================  ===========
 
 3.2 Clock Budgets
 -----------------
 
 The clock budgets are given in the following table. The limits come from the Turin-TAD
-requirements, and the split between the levels is this plan's.
+requirements, and the split between the levels is this plan's. The last column gives the figures
+measured so far and their runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 34 16 18 32
 
    * - Budget
      - Value
      - Basis
+     - Measured
    * - Insertion delay, ``clk_i`` to any flop or macro clock pin
      - at most 595 ps
      - requirement
+     - not measured; the sum of the two rows below is about 367 ps at SS (estimate)
    * - H-tree, ``clk_i`` to each tap
      - about 250 ps
      - first split (estimate)
+     - 155.7 ps at SS, H-tree run, placement estimates
    * - Partition tree, tap to its flops and register files
      - about 250 ps
      - first split (estimate)
+     - 183.0 to 211.7 ps at SS, third routed partition run
    * - Top's own tree, ``clk_i`` to its flops and SRAMs
      - tap plus partition latency
      - balance at the port registers
+     - not built yet
    * - Spread of the four taps
      - at most 20 ps
      - requirement
+     - 0.16 ps at SS, H-tree run, placement estimates
    * - Skew through the hierarchy
      - at most 100 ps
      - requirement
+     - not measured
    * - of which tap spread
      - 20 ps
      - allocation
+     - 0.16 ps (see above)
    * - of which skew inside the partition
      - 40 ps
      - allocation
+     - 28.7 ps at SS, 26.0 ps in sign-off, third routed partition run
    * - of which top tree against partition trees
      - 40 ps
      - allocation
+     - not built yet
 
-The partition's tree is built against its own clock pin, and the latency that its Liberty views
-give is the target for the top's tree. Flat timing then measures the insertion, skew and tap spread
-across both levels.
+The partition's tree is built against its own clock pin. Its Liberty views give a clock tree
+latency of 131.4 to 171.5 ps at SS and 81.3 to 111.3 ps at FF, and the middle of that range is the
+target for the top's tree. Flat timing measures the insertion, skew and tap spread across both
+levels once the top is routed.
 
 3.3 Top Tree and SRAM Clocks
 ----------------------------
 
-The top's own tree starts at C and is balanced to the latency of the partitions' port registers,
-so that the paths between the partitions and the top see little skew. The tree builder would put
-the two SRAMs on a macro tree at a different depth from the registers. Their clock pins are
-therefore disconnected before clock tree synthesis and connected afterwards to a leaf net of the
-register tree whose latency matches the registers around them.
+The top's own trees are built by ``flow/tad_top/cts.tcl`` below the H-tree, which it leaves as it
+is. The script does the following, in this order. It has not yet completed a run, so no figure is
+given for it.
+
+1. Every data port of the top gets a buffer. Port buffers under pins that lie over a partition
+   move up to 100 um, to the band or a channel.
+2. The two SRAM clock pins are taken off ``core_clk_top``, because the tree builder would put them
+   on a macro tree at another latency than the registers around them.
+3. Trees are built on ``core_clk_top``, on the ring clock's net and on every gated net behind a
+   clock gate on either, with ``BUFx12_ASAP7_75t_L`` buffers, a ``BUFx16f_ASAP7_75t_L`` root and
+   clusters of at most 16 sinks within 20 um.
+4. Each gated branch is compared at SS with the mean latency of the register tree. A branch more
+   than 12 ps early gets ``BUFx2_ASAP7_75t_L`` delay buffers ahead of its clock gate, and a branch
+   more than 12 ps late gets a larger clock gate (``ICGx2``, ``ICGx3``, then ``ICGx5``) while that
+   makes it earlier.
+5. The top's mean register latency is compared at SS with the taps' mean arrival plus the middle
+   of the partition's Liberty latency. The earlier side gets ``BUFx2_ASAP7_75t_L`` delay buffers,
+   one at a time and at most eight: ahead of ``htree_centre_buffer`` when the partitions are
+   early, which moves all four taps alike, or ahead of ``htree_top_buffer`` when the top is
+   early.
+6. Each SRAM clock pin is hung on a twin of the nearest leaf buffer of the register tree, fed from
+   that leaf's input and placed beside the SRAM's pin side, so that it sees the same number of
+   stages as the flops around it.
+7. Setup and hold are repaired with SS and FF loaded, hold with a margin of 10 ps. The paths
+   between the partitions and the top launch and capture on different branches of the H-tree, so
+   their hold sees the derates of both branches in full.
+
+The script reports the tap arrivals and their spread, the top's own latency, and the estimated
+insertion and skew through the hierarchy at SS and FF.
 
 3.4 Ring Clock
 --------------
 
-``ring_clk`` enters on the south edge and has its own small tree in the south end of the band,
-where the ring node, the ring side of the bridge and the ring-domain flops are placed.
+``ring_clk`` enters on the south edge, within 8 um of the die's centre line, beside the ring
+ports. Its tree is built in the same step as the top's core trees, from its own port.
 
 3.5 Clock Gates
 ---------------
 
 Clock gates are explicit ``prim_clock_gating`` instances, which hold an ``ICGx*`` cell, with
-``scan_en_i`` on the test enable. Synthesis runs no clock-gate inference. The tree builder sees the
-gated nets as part of the tree below the taps and the top's root.
+``scan_en_i`` on the test enable. Synthesis runs no clock-gate inference. In the partition, the
+tree builder balances the gated branches with the rest of the tree below the tap. In the top, each
+gated net gets its own tree, which the top's clock tree script balances against the register tree
+as section 3.3 states.
 
 4. Power
 ========
@@ -340,12 +589,23 @@ gated nets as part of the tree below the taps and the top's root.
 4.1 Grids
 ---------
 
-The partition has follow-pin rails on M1 and M2 and vertical straps on M5, which cross the register
-files' M4 supply pins and are the partition's supply pins. Its rails and straps are cut in the
-margin. The top has rails on M1 and M2 in the band and channels, straps on M5 over the band that
-cross the SRAMs' M4 supply pins, straps on M6 and M7 across the die, and a mesh on M8 and M9. The
-M6 straps join the partitions' M5 pins by vias. Strap widths and pitches are set in the grid
-scripts from the IR budget.
+The partition has follow-pin rails on M1 and M2 and vertical straps on M5 (0.12 um wide, a pair of
+VDD and VSS every 5.4 um), which cross the register files' M4 supply pins and are the partition's
+supply pins. Its rows, rails and straps end at the margin.
+
+The top's grid is given in the following table. The partitions keep M1 to M5 for themselves, and
+the top's M6 straps join each copy's M5 supply pins by vias.
+
+=========  ==========  ================  =============================================
+Layer      Width (um)  Pitch (um)        Extent
+=========  ==========  ================  =============================================
+M1, M2     0.018       0.54              follow-pin rails in the band and channels
+M5         0.12        2.16              straps in the band and channels, and over the
+                                         SRAMs, joining their M4 supply pins
+M6         0.288       4.32              across the die
+M7         0.544       10.8              across the die
+M8, M9     1.6         10.8              across the die, power only
+=========  ==========  ================  =============================================
 
 4.2 IR Drop Budget
 ------------------
@@ -361,12 +621,31 @@ power, including the 8 mW of its two register files, taken from the partition's 
 two SRAMs of the top add their assumed power. The project script reads the top's current report and
 fails if any copy's pins draw no current.
 
+The figures so far are given in the following table.
+
+=========================  ========  =================================================
+Level                      Budget    Static drop
+=========================  ========  =================================================
+partition                  1.0%      0.58% (4.04 mV), in the sign-off of the third routed
+                                     partition run
+top                        2.0%      not run
+sum across levels          3.0%      not run
+=========================  ========  =================================================
+
 4.3 Bumps
 ---------
 
-The top is fed from bumps on M9, whose positions are stated in the grid script. Each bump enters
-the IR analysis as several points spread over the straps under its pad, not as one point and not
-as the whole strap.
+The top is fed from flip-chip bumps on M9, whose positions the grid script
+(``flow/tad_top/pdn.tcl``) computes and writes to its report of bump positions. The pads are 16 um
+square on a checkerboard of 32.4 um pitch that starts half a pitch (16.2 um) from the die's lower
+left corner, so the bumps of each rail stand about 46 um apart. On the 262.17 x 201.69 um die the
+top's grid run placed 8 columns and 6 rows, 48 bumps, 24 for each rail, with their rows at
+y = 16.2, 48.6, 81.0, 113.4, 145.8 and 178.2 um.
+
+Each pad is centred on the nearest M9 strap of the other rail, so that it covers two M9 straps of
+its own rail, and each of those straps under the pad becomes a pin of the rail, 48 pins a rail in
+all. Each bump enters the IR analysis as six feed points, three spread along each of its two
+straps under the pad, not as one point and not as the whole strap.
 
 5. Design for Test
 ==================
@@ -387,8 +666,10 @@ top         1        ``clk_ring_i``            ``scan_in_i[20]``, ``scan_out_o[2
 At the top pins there are 21 chains, of which 16 pass through the partitions. Chains are balanced
 within each level. The first two stages of each reset synchronizer are non-scan flops and stay out
 of the chains. No chain ends on the first stage of a synchronizer, so the stitch script places each
-synchronizer's stages in order inside a chain. A flush test on each level's final netlist shifts a
-pattern through every chain and checks its length and inversion.
+synchronizer's stages in order inside a chain. A flush test on each level's stitched database, the
+placed or the final one, shifts a pattern through every chain and checks its length and inversion.
+On the partition's placed database it found four chains of 479 and 480 flops, 1,918 in all, and
+passed.
 
 6. Constraints and Corners
 ==========================
@@ -459,67 +740,78 @@ Notes. The partition's port budgets are the project's own, one set valid in all 
 They are derived from the floorplan's worst-copy distances before the first partition run, as the
 Turin-TAD Partition Budgets show. Every budget counts from the mean clock arrival.
 
+The budgets were derived for an estimated die of 245 x 199.92 um with a band of 65.7 um. The top
+floorplan run gave a die of 262.17 x 201.69 um with a band of 80.66 um, so the paths from the east
+copies to the staging registers at the west edge are about 17 um longer than the budgets assume,
+and the paths from each copy to the middle of the band about 8 um longer. The partition was signed
+off against the budgets as derived, and the flat run judges every pin against them.
+
 6.5 Own Timing Runs
 -------------------
 
-Two timing runs of the project's own complete the sign-off. The flat run reads the final netlists
-of both levels, the top's parasitics and each copy's parasitics under its instance path, and times
-the func mode at SS and FF. It reports the slack at every partition pin of all four copies, the
-insertion delay, the skew and the tap spread, and fails on any miss.
+Own timing runs complete the sign-off. The flat run (``scripts/flat_timing.tcl``) reads the final
+netlists of both levels, the top's parasitics and each copy's parasitics under its instance path,
+and times the func and shift modes at SS and FF. It reports the slack at every partition pin of
+all four copies and the clock arrivals from which the insertion delay, the skew and the tap spread
+are checked, and fails on any miss.
 
-The shift run times the shift mode with ``scan_en_i`` left free, on each level alone and flat, at
-SS and FF with extracted parasitics. With ``scan_en_i`` held at 1 by case analysis, the sign-off
-shift session passes no clock edge through a clock gate, so the scan paths of gated flops are not
-timed there. The shift run fails on any violated shift path and on any scan flop without a clock.
+In the shift mode the flat run leaves ``scan_en_i`` free. With ``scan_en_i`` held at 1 by case
+analysis, the sign-off shift session passes no clock edge through a clock gate, so the scan paths
+of gated flops are not timed there. The shift run fails on any violated shift path and on any scan
+flop without a clock. The flat run has been run only on the placed top, with estimated parasitics
+and no clock tree, where it fails and judges nothing (Own Checks Across Levels, section 1). It has
+not been run on the routed top.
 
 7. Sign-off Checklist
 =====================
 
-The sign-off of each level and of the flat design is tracked in the following table. No item has
-been run yet.
+The sign-off of each level and of the flat design is tracked in the following table. The partition
+column gives the sign-off of the third routed partition run (``runs/tad_part_signoff.txt``), which
+passed as a whole, with the section of the sign-off report in parentheses. The top has had no
+sign-off run, and its column gives only the own checks on the placed top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 24 20 16
 
    * - Item
      - ``tad_part``
      - ``tad_top``
      - flat
    * - Bench on RTL, gate simulation, coverage, mutants
-     - not run
+     - pass (bench, gatesim, coverage, mutants)
      - not run
      -
    * - Equivalence and RTL comparison
-     - not run
+     - pass (equiv, rtl)
      - not run
      -
    * - Clock-domain crossings
-     - not run
+     - pass (crossings)
      - not run
      -
    * - Setup and hold, func and shift, SS and FF, extracted parasitics
-     - not run
+     - pass (slack): setup +0.8 ps, hold +6.0 ps at FF
      - not run
      - not run
    * - Shift timing with ``scan_en_i`` free
      - not run
      - not run
-     - not run
+     - not run on the routed top
    * - Port budgets and skew at port registers
-     - not run
+     - pass (slack), port skew 10.3 ps
      - not run
      - not run
    * - Slew, capacitance and fanout
-     - not run
+     - pass (electrical)
      - not run
      -
    * - Placement, routing, antennas, power grid
-     - not run
+     - pass (placement, routing, grid); antenna not applicable
      - not run
      -
    * - Static IR drop of the level
-     - not run
+     - pass (ir): 0.58%
      - not run
      -
    * - IR drop summed across levels, partition currents at the top
@@ -527,30 +819,30 @@ been run yet.
      -
      - not run
    * - DRC and LVS
-     - not run
+     - pass (drc, lvs)
      - not run
      -
    * - Scan flush through every chain
-     - not run
+     - pass on the placed database: 4 chains of 479 and 480 flops
      - not run
      -
    * - Four-state reset simulation
-     - not run
+     - pass on the RTL
      - not run
      -
    * - Insertion delay, skew, tap spread
-     - not run
+     - pass (clocks): skew 26.0 ps
      - not run
      - not run
    * - Utilization, keep-out, pin sides, macros, chains, layers
-     - not run
-     - not run
+     - utilization 46.0%, keep-out pass; pass (macros, structure)
+     - keep-out and channels pass on the placed top
      -
    * - Vt mix and hold-buffer share
-     - not run
+     - SLVT 3.1%, hold buffers 2.44%
      - not run
      -
    * - Throughput figure
-     - not run
+     - pass (goals): 4.50 GS/s
      - not run
      -

@@ -214,7 +214,7 @@ edge. Pins on the channel-facing edge are listed from the inner corner westwards
      - M5
      - none (chain ends)
    * - ``clk_i``
-     - band-facing, below the margin
+     - band-facing, below register file bank 1
      - M4
      - clock tree root
 
@@ -352,6 +352,44 @@ Cycle  Stage                                            Level
 
 Cycles 10 and 11 are spare. Both crossings of the hierarchy (cycles 4 to 5 and 7 to 8) are
 register-to-register paths, which the partition's port budgets cover.
+
+5.8 Floorplan
+-------------
+
+The partition is laid out once in R0, as the south-west copy, and the top mirrors the other copies.
+Its size and the reasons for it are given in the Turin-TAD Implementation Plan, sections 2.1 to
+2.5. The figures of the floorplan on which the third routed run was signed off are given in the
+following table, in um and in the coordinates of the R0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - Place
+   * - die
+     - 89.64 x 93.96
+   * - core
+     - 89.64 x 92.88, from y = 0.54 to 93.42 (two rows at the south and north edges)
+   * - register file bank 0 (``u_dly.gen_bank[0]``)
+     - R0, lower left corner (81.280, 0.576), flush with the south-east corner of the core
+   * - register file bank 1 (``u_dly.gen_bank[1]``)
+     - R0, lower left corner (78.040, 59.808), flush with the north edge of the core and with the
+       keep-out margin, 3.24 from the east edge
+   * - keep-out margin
+     - (86.40, 65.88) to (89.64, 93.96), free of cells, pins and M1 to M5 metal
+   * - ``clk_i``
+     - east edge, M4, y = 57.80, below bank 1's row halo
+   * - other pins
+     - north edge, M5, x = 12.92 to 75.76, westwards from bank 1's row halo in the order of
+       section 4
+   * - power straps
+     - M5, 0.12 wide, a VDD and VSS pair every 5.4, which are the partition's supply pins
+
+Both register files have their pins on their west edges, facing the logic, and rows end 2 um
+short of them. The register files are not stacked in one column: bank 1 stands 3.24 um further
+west than bank 0, against the margin. The routed partition fills 46.0% of its core (third routed
+partition run).
 
 6. Programmer's Guide
 =====================

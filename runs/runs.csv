@@ -20,3 +20,4 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_part,run3-drt,drt,,,,0,0,,3212 markers after the first pass and 0 after the fourth
 2026-12-21,tad_part,run3-final,final,0.8,0.0,6.0,0,0,3232.3,extracted parasitics; one accumulator path at +0.8 ps and the next at +4.9 ps; hold at SS +18.2 ps
 2026-12-21,tad_part,signoff-3,final,0.8,0.0,6.0,,0,3232.3,full signoff on run 3 with --record: SIGNOFF PASS (28 passed); ir 0.58%
+2026-12-21,tad_top,place-2,place,0.1,0.0,22.9,,,,re-pipelined RTL and the signed-off partition views; 29044 top cells placed

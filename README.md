@@ -1,0 +1,81 @@
+# Turin-TAD
+
+Turin-TAD is the thermal asperity (TA) and dropout (DO) erasure marker of a dual-actuator TDMR
+drive SoC, in ASAP7 at 1.125 GHz. It serves four reader streams at four 10-bit samples per cycle
+each. Each stream passes through a hardened reader partition (`tad_part`, one netlist placed four
+times) that restores its baseline, detects TA and DO events and delays the restored samples. The
+top (`tad_top`) pairs the events of each actuator's two readers, and marks the detector's LLRs
+(erase or rescale) on their way to the LDPC decoder.
+
+![Top floorplan: the four partitions at the corners, the centre band with the two LLR buffers at its
+south end, and the keep-out at the south-west partition's inner corner](doc/images/tad_top_placed.png)
+
+## Targets and results
+
+The table compares each target of the Turin-TAD requirements (Targets) with what has been measured.
+Partition figures come from the signed-off partition (`signoff run signoff/tad_part.toml --record`,
+commit 09cb9a8, recorded in `runs/signoff.csv`); top figures from the top placement of commit
+1a31444 (`runs/tad_top_place.rst`). A dash means not measured yet.
+
+| Target | Limit | Partition (routed) | Top | Flat |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +0.1 ps (placed, ideal clocks) | - |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +22.9 ps at SS (placed) | - |
+| Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | - | - |
+| Ring clock, 200 MHz | 5 ns | n/a | timed in the SDC, not routed | - |
+| Throughput | 4.5 GS/s per reader | 4.0 samples/cycle = 4.499 GS/s (bench) | 4.0 samples/cycle (bench) | n/a |
+| Utilization | 52% | 46.0% | n/a | n/a |
+| Plain channels | <= 12 um | n/a | 11.61 um | n/a |
+| Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | - | n/a |
+| SLVT share of cells | <= 32% | 3.1% | 3.5% (placed) | n/a |
+| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | - | - |
+| Insertion delay | <= 595 ps | 177 ps (partition tree) | - | - |
+| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | - | - |
+| Tap spread | <= 20 ps | n/a | 0.16 ps (H-tree, placement estimate) | - |
+| Hold buffers | < 8% of cell area | 2.44% | - | - |
+| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 26,464 (ceiling 28,000) | n/a |
+
+## Status
+
+| Level | State |
+|---|---|
+| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner. `SIGNOFF PASS` (28 checks, none open) at commit 09cb9a8. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
+| `tad_top` | Placed at 889 ps (setup WNS +0.1 ps at SS). The H-tree script, the clock tree, routing and GDS stages are written and being brought up; no routed top, no full sign-off run and no flat timing on routed data yet. Open in `signoff/pending`: gate simulation, where the partition's RTL assertions fire before reset from random starts (review row VR-05). |
+| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top; the rest wait for the routed top. |
+
+The design is not signed off: only the partition level has passed. The RTL is not frozen.
+
+The top's own cell count (26,464 at synthesis) is almost twice the 14,000 estimate, though under the
+ceiling of 28,000. The interval queues with their pairing and cover comparators, the register block
+with the partitions' configuration, and the 32-entry event log in flops account for most of it.
+NumFirTaps is 8, the largest allowed, which brings the partition nearest its 24,000 estimate
+(21,935 cells at 8 taps, 19,867 at 6).
+
+## Building and testing
+
+The tools the project needs are Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator,
+Icarus Verilog, Python 3, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the
+installed sign-off command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` at
+every level is signed off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: RTL, benches and mutants at both levels, the partition flow through global placement with its floorplan check, top synthesis, and `signoff run --early` at both levels. |
+| `make part-place`, `make top-place` | One level through placement. Each stage writes a checkpoint under `build/` and is redone when the content of its inputs changes. |
+| `make part-final`, `make part-views` | The partition to GDS, and its LEF, GDS and Liberty per corner. |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks. It takes hours. |
+
+`build/` may be a link to a folder elsewhere; a fresh checkout builds into an empty one.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/interface.rst` | Ports, latencies, word formats and registers, enough to verify from |
+| `doc/tad_part.rst`, `doc/tad_top.rst` | Specification of each level |
+| `doc/plan.rst` | Floorplan, clocking, power, DFT and the derivation of the main sizes |
+| `doc/budgets.rst` | Port budgets of the partition, valid in all four placements |
+| `doc/design_review.rst` | Review findings, their fixes and the tests that cover them |
+| `doc/testplan.rst` | Testpoints and the bench runs that cover them |
+| `doc/integration.rst` | Notes for chip integration |
+| `runs/` | Table of runs and records of the runs that decided something |

@@ -257,3 +257,24 @@ part-signoff: $(PART_FINAL) $(PART_VIEWS)
 
 ci:
 	bash scripts/ci.sh
+
+# --------------------------------------------------------------------------------------------------
+# Full sign-off: every level from the RTL to GDS, signoff at each level, then the own checks
+# --------------------------------------------------------------------------------------------------
+
+# Each level's verdict is kept and the run goes on, so that one run shows every failure; the
+# target fails if any level or check failed.
+.PHONY: signoff top-signoff
+
+top-signoff: $(TOP)/final.odb
+	signoff run signoff/tad_top.toml --out $(TOP)/signoff -j $(NUM_THREADS)
+
+signoff:
+	status=0; \
+	$(MAKE) part-signoff || status=1; \
+	$(MAKE) part-flush PART_FLUSH_DB=$(PART)/final.odb || status=1; \
+	$(MAKE) part-xcheck || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) top-xcheck || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

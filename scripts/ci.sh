@@ -37,9 +37,9 @@ step() {
 # --------------------------------------------------------------------------------------------------
 
 step lock signoff lock
-step part-function signoff run -j 8 signoff/tad_part.toml --only lock,design,bench,mutants \
+step part-function signoff run -j 8 signoff/tad_part.toml --only lock,design,bench,coverage,mutants \
   --out "$out/part_function"
-step top-function signoff run -j 8 signoff/tad_top.toml --only lock,design,bench,mutants \
+step top-function signoff run -j 8 signoff/tad_top.toml --only lock,design,bench,coverage,mutants \
   --out "$out/top_function"
 
 # --------------------------------------------------------------------------------------------------

@@ -60,7 +60,7 @@ every level is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: RTL, benches and mutants at both levels, the partition flow through global placement with its floorplan check, top synthesis, and `signoff run --early` at both levels. |
+| `make ci` | The test command: RTL, benches, coverage and mutants at both levels, the partition flow through global placement with its floorplan check, top synthesis, and `signoff run --early` at both levels. |
 | `make part-place`, `make top-place` | One level through placement. Each stage writes a checkpoint under `build/` and is redone when the content of its inputs changes. |
 | `make part-final`, `make part-views` | The partition to GDS, and its LEF, GDS and Liberty per corner. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks. It takes hours. |

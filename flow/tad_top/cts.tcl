@@ -1,0 +1,419 @@
+# --------------------------------------------------------------------------------------------------
+# cts.tcl: top clock trees below the H-tree, then setup and hold repair
+# --------------------------------------------------------------------------------------------------
+
+source flow/tad_top/config.tcl
+source flow/tad_top/clock.tcl
+
+set corners {SS FF}
+read_corner_libraries $corners $macros
+foreach corner $corners {
+  read_liberty -corner $corner [part_lib $corner]
+}
+read_db $top_dir/htree.odb
+read_strict_sdc $sdc_file
+set_top_parasitics
+set_top_layers
+set_dont_use $dont_use
+require_constrained
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------------------------------
+
+# Every data port meets a buffer first, as in the partition. The clock ports are left to the trees.
+# Many pins lie over a partition, where there are no rows: their buffers move up to 100 um to the
+# band or a channel.
+buffer_ports -inputs -outputs
+detailed_placement -max_displacement {100 100}
+
+# --------------------------------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------------------------------
+
+# The tree builder would put the two SRAM clock pins on a macro tree of their own, at another
+# latency than the registers around them. They leave the root net now and are hung on the register
+# tree after it is built.
+set top_net [$block findNet core_clk_top]
+if {$top_net eq "NULL"} {
+  error "cts: no root net core_clk_top of the top's tree; run htree.tcl first"
+}
+set sram_pins {}
+foreach iterm [$top_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x64"} {
+    lappend sram_pins $iterm
+  }
+}
+if {[llength $sram_pins] != 2} {
+  error "cts: expected two SRAM clock pins on core_clk_top, found [llength $sram_pins]"
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off core_clk_top"
+
+# --------------------------------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------------------------------
+
+# Trees are built only below the H-tree: on the top's root net, on the ring clock, and on every
+# gated net behind a clock gate on either. Left off the list, the H-tree would be buffered again and
+# a gated net would get no tree.
+set ring_net  [[$block findBTerm clk_ring_i] getNet]
+set tree_nets [list [$top_net getName] [$ring_net getName]]
+foreach root [list $top_net $ring_net] {
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+puts "cts: trees on [llength $tree_nets] nets"
+
+set tree_buffer BUFx12_ASAP7_75t_L
+set root_buffer BUFx16f_ASAP7_75t_L
+
+# The tree builder looks each name up as written, so the names go as one plain string: a Tcl list
+# would add braces around the escaped brackets of the gated nets' names.
+repair_clock_inverters
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $tree_buffer -root_buf $root_buffer \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -balance_levels -repair_clock_nets
+
+connect_supplies
+detailed_placement
+
+# --------------------------------------------------------------------------------------------------
+# Latency of the top's tree
+# --------------------------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_strict_sdc $sdc_file
+estimate_parasitics -placement
+
+# Sinks below a clock net, through the tree's buffers: flop, clock gate and macro clock pins
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [clock_arrival $pin SS core_clk]
+  }
+  return [mean $arrivals]
+}
+
+proc sink_mean {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return [mean_arrival $pins]
+}
+
+# The register tree's flops and the clock gates hang from the top's root net.
+set registers {}
+set gates {}
+foreach iterm [tree_sinks $top_net] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend registers $iterm
+  }
+}
+set reference [sink_mean $registers]
+puts [format "cts: register tree mean latency %.1f ps at SS, %d clock gates" $reference \
+  [llength $gates]]
+
+# --------------------------------------------------------------------------------------------------
+# Gated branches against the register tree
+# --------------------------------------------------------------------------------------------------
+
+# Each gated net gets its own tree, which the tree builder does not balance against the register
+# tree: some gates ran 15 to 50 ps early, and the 64-flop gated trees ran 40 to 60 ps late with
+# three buffer levels. A branch whose flops' mean latency is early gets delay buffers in front of
+# its gate; a late branch gets a stronger gate, one size at a time while that helps, and then moves
+# up the tree. (Removing a late branch's first buffer level made it later: the gate then drove the
+# next level's long wires.) Measured at SS on placement estimates.
+set tolerance    12.0
+set delay_buffer BUFx2_ASAP7_75t_L
+set gate_sizes   {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_delays  0
+set resized      0
+set moved        0
+foreach gate $gates {
+  set gate_name [$gate getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set latency   [sink_mean [tree_sinks $gated_net]]
+  set start     $latency
+
+  while {$latency < $reference - $tolerance} {
+    set clock_pin [get_pins $gate_name/CLK]
+    set box [$gate getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -buffer_cell $delay_buffer -location $location -buffer_name gate_clock_delay_$gate_delays
+    incr gate_delays
+    estimate_parasitics -placement
+    set latency [sink_mean [tree_sinks $gated_net]]
+  }
+
+  foreach size $gate_sizes {
+    if {$latency <= $reference + $tolerance} {
+      break
+    }
+    set old_master [$gate getMaster]
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set faster [sink_mean [tree_sinks $gated_net]]
+    if {$faster >= $latency} {
+      $gate swapMaster $old_master
+      estimate_parasitics -placement
+      break
+    }
+    set latency $faster
+    incr resized
+  }
+
+  # Still late: the gate moves one level up the tree that feeds it, to its driver's input net,
+  # while that helps.
+  while {$latency > $reference + $tolerance} {
+    set clock_iterm [$gate findITerm CLK]
+    set feed_net    [$clock_iterm getNet]
+    set driver      [[$feed_net getFirstOutput] getInst]
+    if {![string match clkbuf* [$driver getName]]} {
+      break
+    }
+    set upper_net [[$driver findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upper_net
+    estimate_parasitics -placement
+    set earlier [sink_mean [tree_sinks $gated_net]]
+    if {$earlier >= $latency || $earlier < $reference - $tolerance} {
+      $clock_iterm disconnect
+      $clock_iterm connect $feed_net
+      estimate_parasitics -placement
+      break
+    }
+    set latency $earlier
+    incr moved
+  }
+
+  if {abs($latency - $start) > 0.05} {
+    puts [format "cts: %s branch %.1f ps, now %.1f ps" $gate_name $start $latency]
+  }
+}
+puts "cts: $gate_delays delay buffers ahead of clock gates, $resized gate upsizings, $moved moves up"
+
+# --------------------------------------------------------------------------------------------------
+# Partitions against the top
+# --------------------------------------------------------------------------------------------------
+
+# The top's registers exchange data with the partitions' port registers, which the clock reaches
+# at the tap's arrival plus the partition's own insertion (the middle of its Liberty view's range).
+# The later side gets delay buffers: ahead of the H-tree's centre buffer, which moves all four taps
+# alike, or ahead of the top's root buffer.
+lassign [partition_tree_latency SS] part_min part_max
+set part_middle [expr {($part_min + $part_max) / 2.0}]
+
+set top_latency [mean_arrival [top_clock_sinks core_clk]]
+set difference  [expr {$top_latency - [mean_arrival [get_pins u_part_*/clk_i]] - $part_middle}]
+set step        0.0
+set inserted    0
+puts [format "cts: top mean latency %.1f ps, partitions' middle %.1f ps at SS" $top_latency \
+  [expr {$top_latency - $difference}]]
+while {abs($difference) > $step / 2.0 && $inserted < 8} {
+  if {$difference > 0} {
+    set late_side htree_centre_buffer
+  } else {
+    set late_side htree_top_buffer
+  }
+  set box [[$block findInst $late_side] getBBox]
+  set location [list [expr {double([$box xMax]) / $dbu + 0.5}] \
+    [expr {double([$box yMin]) / $dbu}]]
+  set input [get_pins $late_side/A]
+  insert_buffer -net [get_nets -of_objects $input] -load_pins $input -buffer_cell $delay_buffer \
+    -location $location -buffer_name htree_delay_$inserted
+  estimate_parasitics -placement
+  set top_latency [mean_arrival [top_clock_sinks core_clk]]
+  set before      $difference
+  set difference  [expr {$top_latency - [mean_arrival [get_pins u_part_*/clk_i]] - $part_middle}]
+  set step        [expr {abs($before - $difference)}]
+  incr inserted
+  puts [format "cts: delay buffer %d before %s, top against partitions %+.1f ps" $inserted \
+    $late_side $difference]
+}
+detailed_placement
+
+# --------------------------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# --------------------------------------------------------------------------------------------------
+
+# Leaf buffers: tree buffers whose output drives a flop's clock pin
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && \
+          [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  error "cts: no leaf buffer of the tree drives a flop"
+}
+
+# Each pin gets a twin of the nearest leaf buffer, fed from that leaf's input, so that it sees one
+# buffer stage after the same branch point as the flops around it.
+set index 0
+foreach iterm $sram_pins {
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xMin] - $pin_x) + abs([$leaf_box yMin] - $pin_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $leaf
+      set best_distance $distance
+    }
+  }
+
+  set sram [[$iterm getInst] getName]
+  set name sram_clock_buffer_$index
+  set twin [odb::dbInst_create $block [$nearest getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$nearest findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  $iterm connect $net
+
+  # Level with the pin, just outside the SRAM's row halo on its pin side; detailed placement
+  # legalizes it.
+  set sram_box [[$iterm getInst] getBBox]
+  if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set twin_x [expr {[$sram_box xMin] - round(($macro_row_halo + 1.0) * $dbu)}]
+  } else {
+    set twin_x [expr {[$sram_box xMax] + round(($macro_row_halo + 0.5) * $dbu)}]
+  }
+  $twin setLocation $twin_x $pin_y
+  $twin setPlacementStatus PLACED
+  puts [format "cts: %s/clk on %s, twin of %s at %.1f um" $sram $name [$nearest getName] \
+    [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+
+connect_supplies
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------------------------------
+# Timing repair with the built tree
+# --------------------------------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean clock arrival: the SDC adds reference pins once
+# the tree is built.
+read_strict_sdc $sdc_file
+require_constrained
+estimate_parasitics -placement
+
+set figures $reports/cts.figures
+file delete -force $figures
+report_clock_latency -scenes SS -digits 1 > $reports/cts_clock.rpt
+report_clock_skew -setup -scenes SS -digits 1 >> $reports/cts_clock.rpt
+report_clock_skew -hold -scenes FF -digits 1 >> $reports/cts_clock.rpt
+file delete -force $reports/cts_before_repair.figures
+report_corner_slacks $reports/cts_before_repair.figures SS FF
+
+# The RTL's own depth sets most of the setup misses, so repair is bounded and skips the last gasp.
+repair_timing -setup -skip_last_gasp -repair_tns 20 -max_iterations 300
+detailed_placement
+
+# Hold buffers are the cells that hold repair adds; they are counted against the cell area. Paths
+# between the partitions and the top launch and capture on different branches of the H-tree, so
+# their hold sees the derates of both branches in full.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+
+connect_supplies
+require_supplies_connected
+
+# --------------------------------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corner_slacks $figures SS FF
+set handle [open $figures a]
+puts $handle [format "top_delay_buffers %d" $inserted]
+puts $handle [format "hold_buffers %d" $hold_count]
+puts $handle [format "hold_buffer_area_um2 %.2f" $hold_area]
+puts $handle [format "cell_area_um2 %.2f" $cell_area]
+puts $handle [format "hold_buffer_share_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
+close $handle
+report_clock_figures $figures $corners
+
+report_clock_latency -scenes SS -digits 1 >> $reports/cts_clock.rpt
+report_clock_skew -setup -scenes SS -digits 1 >> $reports/cts_clock.rpt
+report_clock_skew -hold -scenes FF -digits 1 >> $reports/cts_clock.rpt
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
+  -format summary -digits 1 > $reports/cts_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+  -format summary -digits 1 >> $reports/cts_paths.rpt
+report_checks -path_delay max -scenes SS -fields {fanout cap slew} -format full_clock_expanded \
+  -digits 1 >> $reports/cts_paths.rpt
+report_checks -path_delay min -scenes FF -fields {fanout cap slew} -format full_clock_expanded \
+  -digits 1 >> $reports/cts_paths.rpt
+
+write_checkpoint $top_dir/cts.odb

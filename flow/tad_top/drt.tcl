@@ -1,0 +1,46 @@
+# --------------------------------------------------------------------------------------------------
+# drt.tcl: top detailed route and antenna check
+# --------------------------------------------------------------------------------------------------
+
+source flow/tad_top/config.tcl
+
+read_db $top_dir/grt.odb
+set_top_layers
+if {![grt::have_routes]} {
+  error "grt.odb holds no global route"
+}
+
+# --------------------------------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------------------------------
+
+set drc_report $reports/drt_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $top_dir/logs/drt_maze.log \
+  -droute_end_iter 64 -verbose 1
+
+# Every marker of the router's last iteration is a violation in its report.
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+puts "drt: $violations violations"
+
+# ASAP7 has no antenna rules, so this must find nothing.
+set antenna_nets [check_antennas -report_file $reports/drt_antennas.rpt]
+
+set handle [open $reports/drt.figures w]
+puts $handle "drc_violations $violations"
+puts $handle "antenna_nets $antenna_nets"
+close $handle
+
+if {$violations > 0 || $antenna_nets > 0} {
+  write_checkpoint $top_dir/drt_failed.odb
+  error "detailed route left $violations violations and $antenna_nets antenna nets"
+}
+write_checkpoint $top_dir/drt.odb

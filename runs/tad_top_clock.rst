@@ -1,0 +1,120 @@
+.. ------------------------------------------------------------------------------------------------
+.. tad_top_clock.rst: top H-tree and clock trees, runs htree-1 and cts-1 to cts-6
+.. ------------------------------------------------------------------------------------------------
+
+==========================================
+Top H-Tree and Clock Trees (htree-1, cts)
+==========================================
+
+The core clock of ``tad_top`` is distributed by ``flow/tad_top/htree.tcl`` (``make top-htree``)
+and the trees below it are built by ``flow/tad_top/cts.tcl`` (``make top-cts``), both at 8 threads
+on the placed database of the partition's routed views (``make top-place``, 18 minutes). The top's
+RTL was the one that misses setup by about 250 ps in ``tad_pair``, so the setup figures below are
+those of that RTL.
+
+1. H-Tree (htree-1)
+===================
+
+The script finds the clock port, the four partition taps, the keep-out's routing halo and the
+channels' centre line by query, places seven buffers on legal sites, moves every sink off
+``clk_i``, and gives the tree's nets a rule of double width and double spacing on M6 and M7. Its
+report (``build/tad_top/reports/htree.txt``) gave the following structure.
+
+=========================  =====================  ===============================================
+Buffer                     Cell                   Place (um) and net driven
+=========================  =====================  ===============================================
+``htree_trunk_buffer``     BUFx16f_ASAP7_75t_L    (130.46, 200.34), below ``clk_i``: the M7 trunk
+``htree_centre_buffer``    BUFx16f_ASAP7_75t_L    (130.46, 100.71), centre: the split on M6
+``htree_top_buffer``       BUFx16f_ASAP7_75t_L    (130.46, 100.98), centre: root of the top's tree
+``htree_leg_buffer_*``     BUFx12f_ASAP7_75t_L    x 85.21 (west) and 175.93 (east), one row north
+                                                  or south of the centre line: one leg each
+=========================  =====================  ===============================================
+
+The planned segments are given in the following table. The legs run on M7 at x = 85.712 um and
+176.464 um, which keeps the west legs 1.97 um clear of the halo's west edge (87.744 um) at double
+width, and reach each tap by a jog on M6 along the tap's row.
+
+==============  =====  =========================================  ================
+Segment         Layer  Extent                                     Length (um)
+==============  =====  =========================================  ================
+trunk           M7     trunk buffer to the centre                 99.63
+split           M6     centre to each branch point                44.89 to 45.83
+leg             M7     branch point to the tap's row              41.69, all four
+jog             M6     leg to the tap                             4.94 to 4.96
+==============  =====  =========================================  ================
+
+The four legs differ by 8 nm in length. On placement estimates the taps arrived at 155.6 ps to
+155.7 ps at SS, 109.3 ps to 109.4 ps at FF and 125.7 ps to 125.8 ps at TT, a spread of 0.2 ps or
+less.
+
+The reserved area at the centre is a placement blockage in the floorplan. A blockage under placed
+cells fails the placement check (``DPL-0004``, "Placed in rows check failed" on
+``htree_centre_buffer`` and ``htree_top_buffer``), so the script removes it once the buffers stand
+there.
+
+2. Trees Below the H-Tree (cts-1 to cts-6)
+==========================================
+
+The trees are built only on the top's root net ``core_clk_top``, on ``clk_ring_i`` and on the 177
+gated nets behind the clock gates on either (``clock_tree_synthesis -clk_nets``, 179 nets), with
+BUFx12 buffers, a BUFx16f root and clusters of 16 sinks within 20 um. The two SRAM clock pins are
+taken off the root net before the tree is built and hung afterwards on a twin of the nearest
+leaf buffer of the register tree.
+
+Runs cts-1 to cts-3 stopped on script faults, each corrected before the next run:
+
+- cts-1: ``DPL-0036``, 123 output port buffers found no site. ``buffer_ports`` puts each buffer at
+  its pin, and many pins lie over a partition, where there are no rows. The first legalization now
+  allows 100 um of displacement, so the buffers move to the band or a channel.
+- cts-2: ``CTS-0056 Error when finding -clk_nets in DB``. The gated nets' names carry escaped
+  brackets, which a Tcl list wraps in braces; the names now go to the tree builder as one plain
+  string.
+- cts-3: the tree was built, and the run was stopped in setup repair once the latencies were read.
+
+The latencies of cts-3 (SS, placement estimates, latest arrival of the rising edge) are given in
+the following table. The tree builder balances the register tree and the gated trees only within
+each net given to it.
+
+=================================  =======  ================  ==================================
+Sinks                              Count    Latency (ps)      Note
+=================================  =======  ================  ==================================
+register tree (ungated flops)      2313     291.2 to 354.3    10% to 90%: 310.8 to 339.4
+gated flops                        2737     272.6 to 396.2    10% to 90%: 308.0 to 335.5
+flops of one gate near the root    10       272.6 to 273.3    its gate's clock pin at 176.3 ps
+64-flop gated tree, actuator 0     64       360.1 to 365.7    three buffer levels
+64-flop gated tree, actuator 1     64       382.2 to 396.2    three buffer levels
+=================================  =======  ================  ==================================
+
+Two alternatives were tried on the same placed database and rejected:
+
+- The tree built from ``clk_i`` without ``-clk_nets``, with the taps disconnected: the tree
+  builder counted the H-tree's buffer inputs as sinks ("Clock net htree_trunk has 2 sinks",
+  "htree_split has 4 sinks") and buffered the trunk and the split again.
+- The tree built from a clock defined at the output of ``htree_top_buffer`` for the tree builder
+  alone: the builder then balanced the gated trees itself (25 delay buffers), but to the latest
+  of them. The top's sinks spread from 320 ps to 412 ps, with a mean of 378 ps, against a
+  target of 307 ps.
+
+The fix is a balancing step after the tree, measured at SS on placement estimates, against the
+register tree's mean latency (325.3 ps) with a tolerance of 12 ps: an early gated branch gets
+BUFx2 delay buffers ahead of its gate; a late branch gets a stronger gate (ICGx2, x3, x5) while
+that helps, and then moves up one level of the tree that feeds it while that helps. In cts-4 a
+late branch lost its first buffer level instead; the gate then drove the next level's long wires
+itself and the actuator 0 word tree went from 363.4 ps to 512.4 ps, so that run was stopped. Run
+cts-5 completed the tree, the balancing and the repairs, and stopped at its reports: the script
+had been edited while it ran, and OpenROAD reads its script as it runs (``invalid command name
+"-digits"``), so no database was written. Run cts-6 completed. Its own lines:
+
+::
+
+    cts: register tree mean latency 325.3 ps at SS, 177 clock gates
+    cts: gen_act\[0\].u_llrbuf.u_cg_word.u_icg branch 363.4 ps, now 318.8 ps
+    cts: gen_act\[1\].u_llrbuf.u_cg_word.u_icg branch 407.2 ps, now 365.3 ps
+    cts: 78 delay buffers ahead of clock gates, 15 gate upsizings, 4 moves up
+    cts: top mean latency 328.8 ps, partitions' middle 307.1 ps at SS
+    cts: delay buffer 1 before htree_centre_buffer, top against partitions -5.7 ps
+    [INFO RSZ-0046] Found 2334 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3015 hold buffers.
+
+The partitions' registers were 21 ps earlier than the top's, so one BUFx2 went ahead of the
+H-tree's centre buffer, which moves all four taps alike (155.7 ps to 179.1 ps at SS).

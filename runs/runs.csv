@@ -21,3 +21,13 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_part,run3-final,final,0.8,0.0,6.0,0,0,3232.3,extracted parasitics; one accumulator path at +0.8 ps and the next at +4.9 ps; hold at SS +18.2 ps
 2026-12-21,tad_part,signoff-3,final,0.8,0.0,6.0,,0,3232.3,full signoff on run 3 with --record: SIGNOFF PASS (28 passed); ir 0.58%
 2026-12-21,tad_top,place-2,place,0.1,0.0,22.9,,,,re-pipelined RTL and the signed-off partition views; 29044 top cells placed
+2026-12-21,tad_top,place-2,place,-231.2,-80806.5,3.7,,,,partition's routed views; 37861 cells of the top's own; RTL-bound setup in tad_pair
+2026-12-21,tad_top,htree-1,htree,,,,,,,seven buffers; legs equal within 8 nm; taps 155.6 to 155.7 ps at SS on placement estimates
+2026-12-21,tad_top,cts-1,htree,,,,,,,DPL-0036: 123 output port buffers over the partitions found no row
+2026-12-21,tad_top,cts-2,htree,,,,,,,CTS-0056: gated nets' names wrapped in braces by a Tcl list
+2026-12-21,tad_top,cts-3,htree,,,,,,,stopped after the tree: top sinks 272.6 to 396.2 ps at SS; gated branches unbalanced
+2026-12-21,tad_top,cts-4,htree,,,,,,,stopped: removing a late gated tree's first level made it later (363.4 to 512.4 ps)
+2026-12-21,tad_top,cts-5,htree,-261.9,-91341.3,8.9,,,5955.7,no database: script edited while it ran
+2026-12-21,tad_top,cts-6,cts,-307.4,-103997.5,8.9,,,5936.6,hold at FF; 3015 hold buffers (3.70%); taps 179.0 to 179.1 ps at SS; hierarchy skew 88.5 ps SS (estimate)
+2026-12-21,tad_top,grt-1,cts,,,,,,,DRT-0073: no access point on the four partition clk_i pins (off the top's M4 tracks)
+2026-12-21,tad_top,grt-2,cts,,,,,,,stopped: global route with non-leaf clocks on M6-M7 did not converge (10 overflow iterations)

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------------------------------------
-.. tad_top_clock.rst: top H-tree and clock trees, runs htree-1 and cts-1 to cts-6
+.. tad_top_clock.rst: top H-tree, clock trees and first global routes
 .. ------------------------------------------------------------------------------------------------
 
-==========================================
-Top H-Tree and Clock Trees (htree-1, cts)
-==========================================
+==========================================================
+Top H-Tree, Clock Trees and Global Route (htree, cts, grt)
+==========================================================
 
 The core clock of ``tad_top`` is distributed by ``flow/tad_top/htree.tcl`` (``make top-htree``)
 and the trees below it are built by ``flow/tad_top/cts.tcl`` (``make top-cts``), both at 8 threads
@@ -118,3 +118,68 @@ had been edited while it ran, and OpenROAD reads its script as it runs (``invali
 
 The partitions' registers were 21 ps earlier than the top's, so one BUFx2 went ahead of the
 H-tree's centre buffer, which moves all four taps alike (155.7 ps to 179.1 ps at SS).
+
+3. Figures after the Tree (cts-6)
+=================================
+
+The figures of ``build/tad_top/reports/cts.figures`` are given in the following table, on
+placement estimates, with SS and FF loaded in one session. The partitions' registers are taken at
+the tap's arrival plus the partition's own insertion as its Liberty view of the corner states it
+(131.4 ps to 171.5 ps at SS, 81.3 ps to 111.3 ps at FF), so the figures through the hierarchy are
+estimates until flat timing with extracted parasitics.
+
+=====================================  ===================  ===================
+Figure                                 SS                   FF
+=====================================  ===================  ===================
+setup WNS, TNS                         -307.4, -104,000 ps  (not timed)
+hold WNS                               +19.2 ps             +8.9 ps
+tap arrivals                           179.0 to 179.1 ps    120.1 to 120.3 ps
+tap spread                             0.2 ps               0.1 ps
+top's own sinks                        287.2 to 375.7 ps    182.7 to 247.8 ps
+partitions' registers (estimate)       310.3 to 350.6 ps    201.4 to 231.6 ps
+insertion through the hierarchy        375.7 ps             247.8 ps
+skew through the hierarchy             88.5 ps              65.1 ps
+ring clock                             175.6 to 182.0 ps    95.8 to 101.0 ps
+=====================================  ===================  ===================
+
+Hold repair inserted 3,015 buffers (219.8 um2), 3.70% of the top's 5,936.6 um2 of cells. Before
+repair hold missed by 336.2 ps at SS and 228.9 ps at FF. The worst setup path is inside
+``tad_pair`` (``gen_act[0].u_pair.guard_i[0]`` to ``entry_q[427]``, -307.4 ps), which the RTL's
+depth sets; setup repair was bounded. The CTS stage took 30 minutes, of which the balancing step
+took 28: it estimates the parasitics of the whole design after each change.
+
+4. Global Route (grt-1, grt-2, grt-probe-1, grt-probe-2)
+========================================================
+
+Run grt-1 stopped in pin access on the four taps:
+
+::
+
+    [ERROR DRT-0073] No access point for u_part_2/clk_i (tad_part).
+    [ERROR DRT-0073] No access point for u_part_1/clk_i (tad_part).
+
+Each partition's ``clk_i`` is an M4 stub of 0.192 x 0.024 um on the partition's own M4 tracks.
+The copies stand at y = 1.08 um and 106.65 um, which are no multiples of the M4 pitch (0.048 um),
+so the stubs fall 24 nm (R0, MY) or 6 nm (MX, R180) off the top's M4 tracks. ``grt.tcl`` now adds
+one M4 track along each tap's row, and pin access then completed (no pin without access point).
+
+Run grt-2 then ran global route with every non-leaf clock net on M6 and M7. It did not converge:
+after the first pass it ran the overflow iterations at about one minute each, and it was stopped
+after 10 of 50. A probe of the same route (grt-probe-1) with 5 iterations restarted them four
+times and took the non-default rule off 41 clock nets to reduce congestion, among them three of
+the H-tree (``htree_split``, ``htree_leg_u_part_0``, ``htree_leg_u_part_1``), which lie in the
+west channel and over the west partitions. It was stopped before it wrote its congestion map.
+
+A second probe (grt-probe-2) routed the same database with the non-leaf clock nets on M4 to M7,
+as the placement stage assumes. It too entered the overflow iterations after the first pass, so
+the overflow comes from the signal traffic, not from the clock layers alone. The congestion map is
+the next thing to read; no run has written it yet.
+
+5. Open Items
+=============
+
+The following was not run: detailed route, fill, the final database and GDS, extraction, the tap
+arrivals and skew on extracted parasitics, ``signoff run --only timing,layout``, and the pictures
+of the clock tree and the routed layout. The H-tree's shape on M6 and M7 is planned by the
+buffers' places and the non-default rule only; the route that it gets is still to be checked
+(``build/tad_top/reports/grt_htree.txt`` lists each H-tree net's guides by layer).

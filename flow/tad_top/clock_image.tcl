@@ -10,14 +10,12 @@ set out_file $::env(IMAGE_OUT)
 read_db $db_file
 
 save_image -width 900 \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Nets/Clock true} \
-  -display_option {Instances/StdCells false} \
-  -display_option {Instances/StdCells/Clock tree true} \
-  -display_option {Instances/Macros true} \
-  -display_option {Blockages true} \
-  -display_option {Tracks false} \
-  -display_option {Rows false} \
+  -display_option {{Nets/Signal} false} \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Nets/Clock} true} \
+  -display_option {{Instances/StdCells/Clock tree/*} true} \
+  -display_option {{Instances/StdCells/Sequential} false} \
+  -display_option {{Instances/Macro} true} \
+  -display_option {{Misc/Instances/Blockages} true} \
   $out_file

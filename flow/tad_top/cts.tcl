@@ -224,7 +224,7 @@ foreach gate $gates {
     puts [format "cts: %s branch %.1f ps, now %.1f ps" $gate_name $start $latency]
   }
 }
-puts "cts: $gate_delays delay buffers ahead of clock gates, $resized gate upsizings, $moved moves up"
+puts "cts: $gate_delays gate delay buffers, $resized gate upsizings, $moved moves up"
 
 # --------------------------------------------------------------------------------------------------
 # Partitions against the top

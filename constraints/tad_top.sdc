@@ -163,12 +163,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 # Scan enable, in the flow's own sessions only: it reaches the scan flops and clock gates of both
 # domains, and is timed against each. It changes only while the clocks are stopped or idle, well
 # ahead of the first shift edge, so the flow gives it ten cycles to settle; its paths are still
-# timed, and hold-repaired, through the clock gates.
+# timed, and hold-repaired, through the clock gates. Like every other port it counts from the mean
+# clock arrival at the registers, as the tester's own registers would launch it: counted from the
+# clock port, its hold check would ask for the whole insertion delay in hold buffers.
 if {$mode eq "flow"} {
-  set_input_delay -clock core_clk -max 0 [get_ports scan_en_i]
-  set_input_delay -clock core_clk -min 0 [get_ports scan_en_i]
-  set_input_delay -clock ring_clk -max 0 -add_delay [get_ports scan_en_i]
-  set_input_delay -clock ring_clk -min 0 -add_delay [get_ports scan_en_i]
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en_i]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en_i]
+  set_input_delay {*}$ring_outside -max 0 -add_delay [get_ports scan_en_i]
+  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en_i]
   set_multicycle_path -setup 10 -from [get_ports scan_en_i]
   set_multicycle_path -hold 9 -from [get_ports scan_en_i]
 

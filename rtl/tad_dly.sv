@@ -81,8 +81,20 @@ module tad_dly
     end
   end
 
-  assert property (@(posedge clk_i) disable iff (!rst_ni)
+`ifndef SYNTHESIS
+  // From a random start the registers, and the reset register that feeds this unit, hold arbitrary
+  // values until reset has acted. Assertions judge nothing until rst_ni has been low at an edge.
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
+  DelayMin_A: assert property (@(posedge clk_i) disable iff (!rst_ni || !asserts_on_q)
     re_q == '0 || AddrW'(waddr_q - raddr_q) >= AddrW'(DelayMin));
+`endif
 
   // ----------------------------------------------------------------------------------------------
   // Memory banks
@@ -103,6 +115,13 @@ module tad_dly
       .waddr_i (waddr_q[BankW-1:0]),
       .wdata_i (wword)
     );
+
+    // A bank is never read at the address written in the same cycle: the model leaves that
+    // result undefined.
+`ifndef SYNTHESIS
+    ReadDuringWrite_A: assert property (@(posedge clk_i) disable iff (!rst_ni || !asserts_on_q)
+      !(re_q[b] && we_q[b] && raddr_q[BankW-1:0] == waddr_q[BankW-1:0]));
+`endif
   end
 
   // ----------------------------------------------------------------------------------------------

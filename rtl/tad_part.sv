@@ -199,9 +199,29 @@ module tad_part
   assign rsmp_valid_o = rsmp_valid_q;
   assign evt_o        = evt_q;
 
-  assert property (@(posedge clk_i) rsmp_valid_q || rsmp_q == '0);
-  assert property (@(posedge clk_i) evt_q.ta || evt_q.ta_sev == '0);
-  assert property (@(posedge clk_i) evt_q.dro || evt_q.do_sev == '0);
+  // ----------------------------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------------------------
+
+  // From a random start the registers, and rst_n_q itself, hold arbitrary values until reset has
+  // acted. Assertions judge nothing until rst_n_q has been seen low at an edge (simulation only).
+`ifndef SYNTHESIS
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_n_q) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
+  // Outputs idle at zero
+  RsmpIdleZero_A: assert property (@(posedge clk_i) disable iff (!rst_n_q || !asserts_on_q)
+    rsmp_valid_q || rsmp_q == '0);
+  TaSevIdleZero_A: assert property (@(posedge clk_i) disable iff (!rst_n_q || !asserts_on_q)
+    evt_q.ta || evt_q.ta_sev == '0);
+  DoSevIdleZero_A: assert property (@(posedge clk_i) disable iff (!rst_n_q || !asserts_on_q)
+    evt_q.dro || evt_q.do_sev == '0);
+`endif
 
   assign scan_out_o = '0;
 

@@ -24,7 +24,6 @@ module tad_ram_1r1w (
     .wmask_in  ({64{1'b1}})
   );
 
-  // Read during write of one address is left to the model, so users never do it
-  assert property (@(posedge clk_i) !(re_i && we_i && raddr_i == waddr_i));
+  // Read during write of one address is left to the model: the user asserts that it never does it.
 
 endmodule

@@ -137,7 +137,20 @@ module tad_tad
     end
   end
 
-  assert property (@(posedge clk_i) disable iff (!rst_ni) clear_q || count_q <= win_beats);
+`ifndef SYNTHESIS
+  // From a random start the registers, and the reset register that feeds this unit, hold arbitrary
+  // values until reset has acted. Assertions judge nothing until rst_ni has been low at an edge.
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
+  WindowCount_A: assert property (@(posedge clk_i) disable iff (!rst_ni || !asserts_on_q)
+    clear_q || count_q <= win_beats);
+`endif
 
   // ----------------------------------------------------------------------------------------------
   // Stage 3: thresholds and running peak

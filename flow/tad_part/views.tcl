@@ -31,16 +31,26 @@ if {$view ni {SS FF TT}} {
 read_libraries $view $macros
 read_db $part_dir/final.odb
 
-# write_timing_model counts the clock port's driving cell into every arc, so the model is written
-# from a run-time copy of the SDC without it. The top's own tree drives the pin in its place.
+# write_timing_model counts a port's driving cell into every arc from that port (the clock port's
+# into every arc), so the model is written from a run-time copy of the SDC without any
+# set_driving_cell. The top's own cells and tree drive the pins in their place.
 set handle [open $sdc_file]
-set sdc_text [read $handle]
+set sdc_lines [split [read $handle] "\n"]
 close $handle
-set clock_driver {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_i]}
-set found [regsub -all -line "^[regsub -all {[][$\\]} $clock_driver {\\&}]\n" $sdc_text {} sdc_text]
-if {$found != 1} {
-  error "views.tcl: the clock driver appears $found times in $sdc_file, expected once"
+set kept_lines {}
+set dropped 0
+foreach line $sdc_lines {
+  if {[string match "set_driving_cell *" [string trimleft $line]]} {
+    incr dropped
+  } else {
+    lappend kept_lines $line
+  }
 }
+# The partition SDC has two: the data inputs' and the clock's.
+if {$dropped != 2} {
+  error "views.tcl: found $dropped set_driving_cell lines in $sdc_file, expected 2"
+}
+set sdc_text [join $kept_lines "\n"]
 set view_sdc $view_dir/tad_part_$view.sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle $sdc_text

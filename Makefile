@@ -245,6 +245,7 @@ part-signoff: $(PART_FINAL) $(PART_VIEWS)
 # --------------------------------------------------------------------------------------------------
 
 -include flow/tad_top/top.mk
+-include flow/tad_top/flush.mk
 
 # The project's own checks across levels: flat timing, keep-out, channels, Vt and IR sums
 -include flow/checks.mk
@@ -275,6 +276,7 @@ signoff:
 	$(MAKE) part-flush PART_FLUSH_DB=$(PART)/final.odb || status=1; \
 	$(MAKE) part-xcheck || status=1; \
 	$(MAKE) top-signoff || status=1; \
+	$(MAKE) top-flush || status=1; \
 	$(MAKE) top-xcheck || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

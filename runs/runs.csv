@@ -31,3 +31,4 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,cts-6,cts,-307.4,-103997.5,8.9,,,5936.6,hold at FF; 3015 hold buffers (3.70%); taps 179.0 to 179.1 ps at SS; hierarchy skew 88.5 ps SS (estimate)
 2026-12-21,tad_top,grt-1,cts,,,,,,,DRT-0073: no access point on the four partition clk_i pins (off the top's M4 tracks)
 2026-12-21,tad_top,grt-2,cts,,,,,,,stopped: global route with non-leaf clocks on M6-M7 did not converge (10 overflow iterations)
+2026-12-21,tad_top,grt-probe-1,grt,,,,3504,,,probe on the 1a31444 placement before the tree: M6 2859 of 3504 overflows at the west channel's mouth (runs/tad_top_congestion.rst)

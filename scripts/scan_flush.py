@@ -6,8 +6,13 @@
 # Usage:
 #   scan_flush.py --top tad_part --chains 4 --odb build/tad_part/place.odb \
 #     --model rtl/models/fakeregfile_128x64.sv --work build/tad_part/flush
+#   scan_flush.py --top tad_top --chains 21 --odb build/tad_top/final.odb \
+#     --netlist build/tad_part/final.v --block u_part_0=0-3 ... --block u_part_3=12-15 \
+#     --clock clk_i=0-19 --clock clk_ring_i=20 --model ... --work build/tad_top/flush
 # Netlists may be given instead of the database, or beside it for blocks that it places as macros
-# (--netlist, repeated). Any failure exits with 1.
+# (--netlist, repeated). A clock without chains shifts every chain. A chain named by --block runs
+# only through the flops of that instance, and every other chain only outside the named instances.
+# Any failure exits with 1.
 
 import argparse
 import os
@@ -18,15 +23,20 @@ import subprocess
 import sys
 from pathlib import Path
 
-KIT_MODELS = "platforms/asap7/verilog/stdcell"
-KIT_MODEL_FILE = re.compile(r"^asap7sc7p5t_.*\.v$")
-HALF_PERIOD_NS = 5
-EXTRA_CYCLES = 64
-SCAN_FLOP = re.compile(r"^SDF")
-BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
-FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL)\b")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
+KIT_MODELS      = "platforms/asap7/verilog/stdcell"
+KIT_MODEL_FILE  = re.compile(r"^asap7sc7p5t_.*\.v$")
+KIT_FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", flags=re.M)
+HALF_PERIOD_NS  = 5
+EXTRA_CYCLES    = 64
+PULSE_SHARE     = 0.875
+TOGGLE_SHARE    = 0.125
+FLOP_DELAY_NS   = 0.1
+SCAN_FLOP       = re.compile(r"^SDF")
+BUFFER          = re.compile(r"^(BUF|HB)")
+INVERTER        = re.compile(r"^INV")
+FLAVOUR         = re.compile(r"_ASAP7_75t_(L|SL)\b")
+TOKEN           = re.compile(
+    r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 failures = []
 
@@ -42,12 +52,12 @@ def stop(message):
     sys.exit(1)
 
 
-def run(command, log, timeout):
-    """A tool run with its output in a log; a non-zero exit stops the check."""
+def run(command, log, timeout, cwd=None):
+    """A tool run with its output in a log; a non-zero exit or a time-out stops the check."""
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+                                    timeout=timeout, cwd=cwd)
         except subprocess.TimeoutExpired:
             stop(f"{command[0]} ran past {timeout} s, see {log}")
     if result.returncode != 0:
@@ -328,6 +338,10 @@ def trace_chains(nets, top, args):
                 if found[0][1] != c:
                     fail(f"chain {c}: reaches {args.scan_out}[{found[0][1]}]")
                     result = "broken"
+                elif not order:
+                    fail(f"chain {c}: {args.scan_in}[{c}] reaches {args.scan_out}[{c}] "
+                         f"through no flop")
+                    result = "broken"
                 else:
                     result = (len(order), found[0][2])
             else:
@@ -343,6 +357,8 @@ def trace_chains(nets, top, args):
                     if net is None:
                         fail(f"chain {c}: {inst} has no QN net")
                         result = "broken"
+        if result != "broken" and not check_scope(c, order, args.blocks):
+            result = "broken"
         chains.append(result if result != "broken" else None)
 
     outside = [inst for inst in flops if inst not in member]
@@ -351,18 +367,35 @@ def trace_chains(nets, top, args):
     return chains, len(flops)
 
 
+def check_scope(chain, order, blocks):
+    """Whether a chain runs only through the flops of its block, or outside every block."""
+    own = blocks.get(chain)
+    for inst in order:
+        block = None
+        for name in set(blocks.values()):
+            if inst.startswith(name + "/"):
+                block = name
+        if own is not None and block != own:
+            fail(f"chain {chain}: {inst} is outside {own}")
+            return False
+        if own is None and block in blocks.values():
+            fail(f"chain {chain}: {inst} is inside {block}, whose chains are others")
+            return False
+    return True
+
+
 # --------------------------------------------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------------------------------------------
 
-def bench_text(top, args, cycles):
-    """Flush bench: every clock at the shift period, the pattern in at each falling edge."""
+def bench_text(top, args, clocks, count):
+    """Flush bench: steps of one shift period, each a pattern and a rising edge of some clocks."""
     held = dict(item.split("=") for item in args.hold)
     connections = []
     for port in top.ports:
         direction = top.directions.get(port)
-        if port in args.clock:
-            connections.append(f".{port}(clock)")
+        if port in clocks:
+            connections.append(f".{port}(clock[{clocks.index(port)}])")
         elif port == args.scan_en:
             connections.append(f".{port}(1'b1)")
         elif port == args.scan_in:
@@ -374,27 +407,27 @@ def bench_text(top, args, cycles):
             value = int(held.get(port, "0"))
             connections.append(f".{port}({bits}'d{value})")
     joined = ",\n    ".join(connections)
+    width = len(clocks) + args.chains
     return f"""`timescale 1ns/1ps
 module scan_flush_tb;
-  reg clock = 1'b0;
+  reg [{len(clocks) - 1}:0] clock = {len(clocks)}'d0;
+  reg [{len(clocks) - 1}:0] pulse;
   reg [{args.chains - 1}:0] chain_in;
   wire [{args.chains - 1}:0] chain_out;
-  reg [{args.chains - 1}:0] pattern [0:{cycles - 1}];
-  integer cycle;
+  reg [{width - 1}:0] step [0:{count - 1}];
+  integer index;
 
   {top.name} dut (
     {joined}
   );
 
-  always #{HALF_PERIOD_NS} clock = ~clock;
-
   initial begin
-    $readmemb("pattern.txt", pattern);
-    chain_in = pattern[0];
-    for (cycle = 1; cycle <= {cycles}; cycle = cycle + 1) begin
-      @(negedge clock);
+    $readmemb("steps.txt", step);
+    for (index = 0; index < {count}; index = index + 1) begin
+      {{pulse, chain_in}} = step[index];
+      #{HALF_PERIOD_NS} clock = pulse;
+      #{HALF_PERIOD_NS} clock = {len(clocks)}'d0;
       $display("OUT %b", chain_out);
-      if (cycle < {cycles}) chain_in = pattern[cycle];
     end
     $finish;
   end
@@ -406,24 +439,76 @@ def module_names(path):
     return re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), flags=re.M)
 
 
-def compare(chain, length, parity, patterns, outputs):
-    """Mismatches of one chain's output against its pattern after length shifts."""
+def compare(chain, length, parity, shifted, outputs):
+    """Mismatches of one chain's output against its input after length shifts of its clock."""
+    entered, counts = shifted
     errors = []
-    for k in range(length - 1, len(outputs)):
-        expected = patterns[k - length + 1][chain] ^ parity
+    for k, count in enumerate(counts):
+        if count < length:
+            continue
+        expected = entered[count - length] ^ parity
         seen = outputs[k][chain]
         if seen != str(expected):
             errors.append((k, expected, seen))
     return errors
 
 
-def find_lag(chain, patterns, outputs):
+def find_lag(chain, shifted, outputs):
     """Length and parity that explain a chain's output, for the report of a broken chain."""
-    for length in range(1, len(outputs) - EXTRA_CYCLES + 1):
+    for length in range(1, shifted[1][-1] - EXTRA_CYCLES + 1):
         for parity in (0, 1):
-            if not compare(chain, length, parity, patterns, outputs):
+            if not compare(chain, length, parity, shifted, outputs):
                 return length, parity
     return None
+
+
+def chain_set(text, count):
+    """Chain numbers of a list such as 0-3,20."""
+    chains = set()
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        if not first.isdigit() or not (last or first).isdigit():
+            stop(f"cannot read the chain list {text}")
+        numbers = range(int(first), int(last or first) + 1)
+        if not numbers or numbers[-1] >= count:
+            stop(f"the chain list {text} names no chain or one beyond {count - 1}")
+        chains.update(numbers)
+    return chains
+
+
+def clock_chains(args):
+    """Clock ports in order, and the index of each chain's clock."""
+    clocks = []
+    clock_of = {}
+    for item in args.clock:
+        port, _, chains = item.partition("=")
+        if port in clocks:
+            stop(f"clock {port} is given twice")
+        clocks.append(port)
+        if not chains and len(args.clock) > 1:
+            stop(f"clock {port} names no chains, and there are {len(args.clock)} clocks")
+        for chain in chain_set(chains, args.chains) if chains else range(args.chains):
+            if chain in clock_of:
+                stop(f"chain {chain} is given two clocks")
+            clock_of[chain] = len(clocks) - 1
+    missing = [c for c in range(args.chains) if c not in clock_of]
+    if missing:
+        stop(f"chain {missing[0]} has no clock")
+    return clocks, clock_of
+
+
+def chain_blocks(args):
+    """The block instance of each chain that --block names."""
+    blocks = {}
+    for item in args.block:
+        instance, _, chains = item.partition("=")
+        if not instance or not chains:
+            stop(f"cannot read the block {item}, give INSTANCE=CHAINS")
+        for chain in chain_set(chains, args.chains):
+            if chain in blocks:
+                stop(f"chain {chain} is given two blocks")
+            blocks[chain] = instance
+    return blocks
 
 
 # --------------------------------------------------------------------------------------------------
@@ -437,15 +522,19 @@ def main():
     parser.add_argument("--odb", help="database to write the netlist from")
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--model", action="append", default=[], help="models of macros")
-    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[], help="PORT or PORT=CHAINS")
+    parser.add_argument("--block", action="append", default=[], help="INSTANCE=CHAINS")
     parser.add_argument("--scan-en", default="scan_en_i")
     parser.add_argument("--scan-in", default="scan_in_i")
     parser.add_argument("--scan-out", default="scan_out_o")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE for an input")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     args = parser.parse_args()
     if not args.clock:
         args.clock = ["clk_i"]
+    clocks, clock_of = clock_chains(args)
+    args.blocks = chain_blocks(args)
 
     # Inputs and tools
     if not args.odb and not args.netlist:
@@ -463,6 +552,23 @@ def main():
         stop(f"no cell models in {kit}")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+
+    # The kit's models have no delays, so a flop whose clock passes through more buffers than its
+    # predecessor's could take the new state of the predecessor in the same edge. The run-time
+    # copies give each flop's output a delay and leave every other cell without one, so that every
+    # clock tree acts as an ideal clock.
+    kit_copies = []
+    delayed = 0
+    (work / "kit").mkdir(exist_ok=True)
+    for path in kit_files:
+        text, count = KIT_FLOP_OUTPUT.subn(rf"\1buf #{FLOP_DELAY_NS} (\2, \3);",
+                                           Path(path).read_text())
+        delayed += count
+        copy = work / "kit" / Path(path).name
+        copy.write_text(text)
+        kit_copies.append(str(copy))
+    if delayed == 0:
+        stop(f"no flop output found in the cell models in {kit}")
 
     # Netlist from the database
     netlists = list(args.netlist)
@@ -492,9 +598,13 @@ def main():
     if args.top not in modules:
         stop(f"module {args.top} is not in the netlists")
     top = modules[args.top]
-    for port in [args.scan_en, args.scan_in, args.scan_out] + args.clock:
+    for port in [args.scan_en, args.scan_in, args.scan_out] + clocks:
         if port not in top.ports:
             stop(f"{args.top} has no port {port}")
+    top_instances = {inst for cell, inst, pins in top.instances}
+    for instance in sorted(set(args.blocks.values())):
+        if instance not in top_instances:
+            stop(f"{args.top} has no instance {instance}")
 
     # Cells without a model: physical cells with no pins connected get an empty module
     known = set(modules)
@@ -515,62 +625,87 @@ def main():
     nets = Nets(modules)
     nets.flatten(args.top, "")
     chains, flop_count = trace_chains(nets, top, args)
-    lengths = [chain[0] for chain in chains if chain is not None]
-    if not lengths:
+    if all(chain is None for chain in chains):
         stop("no chain could be traced")
 
-    # A broken chain's length is unknown: give it twice the mean to show where its output lies
-    if len(lengths) < args.chains:
-        lengths.append(2 * flop_count // args.chains)
-    cycles = max(lengths) + EXTRA_CYCLES
+    # Pulses each clock needs. A broken chain's length is unknown: it is given twice the mean, to
+    # show where its output lies.
+    needed = [0] * len(clocks)
+    for c, chain in enumerate(chains):
+        length = chain[0] if chain is not None else 2 * flop_count // args.chains
+        needed[clock_of[c]] = max(needed[clock_of[c]], length + EXTRA_CYCLES)
 
-    # Patterns, one random sequence per chain
-    patterns = []
+    # Steps, each with an input bit for every chain, which changes in a random eighth of the steps:
+    # a flush needs changes only to show the length, and the logic behind every flop follows each
+    # change, which sets the simulation time. With several clocks, each clock has a rising edge in
+    # a random seven eighths of the steps, so that a chain that shifts on another clock's edges, or
+    # holds on its own, fails.
     sources = [random.Random(1000 + c) for c in range(args.chains)]
-    for k in range(cycles):
-        patterns.append([sources[c].randint(0, 1) for c in range(args.chains)])
+    pulse_source = random.Random(2000)
+    steps = []
+    pulses = [0] * len(clocks)
+    bits = [0] * args.chains
+    while any(pulses[j] < needed[j] for j in range(len(clocks))):
+        if len(clocks) == 1:
+            mask = [1]
+        else:
+            mask = [int(pulse_source.random() < PULSE_SHARE) for j in range(len(clocks))]
+        bits = [bits[c] ^ int(sources[c].random() < TOGGLE_SHARE) for c in range(args.chains)]
+        steps.append((mask, bits))
+        pulses = [pulses[j] + mask[j] for j in range(len(clocks))]
     lines = []
-    for row in patterns:
-        lines.append("".join(str(row[c]) for c in reversed(range(args.chains))) + "\n")
-    (work / "pattern.txt").write_text("".join(lines))
+    for mask, bits in steps:
+        text = "".join(str(mask[j]) for j in reversed(range(len(clocks))))
+        text += "".join(str(bits[c]) for c in reversed(range(args.chains)))
+        lines.append(text + "\n")
+    (work / "steps.txt").write_text("".join(lines))
+
+    # Bits that enter each chain, and the edges of its clock after each step
+    shifted = []
+    for c in range(args.chains):
+        entered = []
+        counts = []
+        for mask, bits in steps:
+            if mask[clock_of[c]]:
+                entered.append(bits[c])
+            counts.append(len(entered))
+        shifted.append((entered, counts))
 
     # Shift
     bench = work / "scan_flush_tb.v"
-    bench.write_text(bench_text(top, args, cycles))
+    bench.write_text(bench_text(top, args, clocks, len(steps)))
     run(["iverilog", "-g2012", "-o", str(work / "flush.vvp"), "-s", "scan_flush_tb", str(bench)]
-        + sim_netlists + [str(stub_file)] + args.model + kit_files, work / "compile.log", 1200)
+        + sim_netlists + [str(stub_file)] + args.model + kit_copies, work / "compile.log", 1200)
     log = work / "simulate.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(["vvp", "-n", "flush.vvp"], cwd=work, stdout=handle,
-                                stderr=subprocess.STDOUT, timeout=1800)
-    if result.returncode != 0:
-        stop(f"vvp exited with {result.returncode}, see {log}")
+    run(["vvp", "-n", "flush.vvp"], log, args.timeout, cwd=work)
     outputs = []
     for line in log.read_text().splitlines():
         if line.startswith("OUT "):
             outputs.append(line[4:][::-1])
-    if len(outputs) != cycles:
-        stop(f"simulation gave {len(outputs)} of {cycles} cycles, see {log}")
+    if len(outputs) != len(steps):
+        stop(f"simulation gave {len(outputs)} of {len(steps)} steps, see {log}")
 
-    # Outputs against the patterns
-    print(f"{'chain':<7}{'flops':>7}  {'inversion':<11}{'result'}")
+    # Outputs against the inputs
+    print(f"{'chain':<7}{'clock':<12}{'flops':>7}  {'inversion':<11}{'result'}")
     for c, chain in enumerate(chains):
+        clock = clocks[clock_of[c]]
         if chain is None:
-            lag = find_lag(c, patterns, outputs)
+            lag = find_lag(c, shifted[c], outputs)
             if lag is None:
-                fail(f"chain {c}: the output follows the pattern at no length")
+                fail(f"chain {c}: the output follows the input at no length")
             else:
-                fail(f"chain {c}: the output follows the pattern after {lag[0]} shifts")
-            print(f"{c:<7}{'-':>7}  {'-':<11}broken")
+                fail(f"chain {c}: the output follows the input after {lag[0]} shifts")
+            print(f"{c:<7}{clock:<12}{'-':>7}  {'-':<11}broken")
             continue
         length, parity = chain
-        errors = compare(c, length, parity, patterns, outputs)
+        errors = compare(c, length, parity, shifted[c], outputs)
         result = "pass" if not errors else f"{len(errors)} mismatches"
-        print(f"{c:<7}{length:>7}  {('odd' if parity else 'even'):<11}{result}")
+        print(f"{c:<7}{clock:<12}{length:>7}  {('odd' if parity else 'even'):<11}{result}")
         if errors:
             k, expected, seen = errors[0]
-            fail(f"chain {c}: shift {k + 1} gave {seen}, expected {expected}")
-    print(f"{flop_count} scan flops, {cycles} shifts at {2 * HALF_PERIOD_NS} ns")
+            fail(f"chain {c}: step {k + 1} gave {seen}, expected {expected}")
+    edges = ", ".join(f"{clocks[j]} {pulses[j]} edges" for j in range(len(clocks)))
+    print(f"{flop_count} scan flops, {len(steps)} steps of {2 * HALF_PERIOD_NS} ns: {edges}")
 
     if failures:
         print("SCAN FLUSH FAIL")

@@ -73,6 +73,108 @@ puts [format "gpl: %d staging cells set in x %.3f to %.3f um of the west channel
   [llength $staging] [expr {double($stage_x1) / $dbu}] [expr {double($stage_x2) / $dbu}]]
 
 # --------------------------------------------------------------------------------------------------
+# Partition configuration registers
+# --------------------------------------------------------------------------------------------------
+
+# Each reader's configuration registers (u_regs.gen_reader[R] with their clock gates) drive the 254
+# cfg_i pins of partition copy R, which all lie on its channel-facing edge. Placed in the band, all
+# those wires crossed into the band at the channel's mouth, and global routing overflowed there
+# (3,504 overflows, most within 10 um of the west channel's mouth). The registers stand in the half
+# of the channel beside their copy, over the x range of its cfg_i pins and clear of the staging
+# registers, on a grid in name order, fixed through global placement like the staging registers.
+set cfg_fill 0.5
+set channel_boxes [dict create]
+dict set channel_boxes u_part_0 [list [$sw_box yMax] [$nw_box yMin] upper]
+dict set channel_boxes u_part_1 [list [$sw_box yMax] [$nw_box yMin] lower]
+set se_box [[$block findInst u_part_3] getBBox]
+set ne_box [[$block findInst u_part_2] getBBox]
+dict set channel_boxes u_part_2 [list [$se_box yMax] [$ne_box yMin] upper]
+dict set channel_boxes u_part_3 [list [$se_box yMax] [$ne_box yMin] lower]
+
+set cfg_fixed {}
+for {set reader 0} {$reader < 4} {incr reader} {
+  set copy u_part_$reader
+  set copy_box [[$block findInst $copy] getBBox]
+
+  # Cells of the reader's registers, in name order
+  # (The database keeps the backslashes of the escaped brackets in the names.)
+  set prefix "u_regs.gen_reader\\\[${reader}\\\]."
+  set cells {}
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    if {![string equal -length [string length $prefix] $prefix [$inst getName]]} {
+      continue
+    }
+    lappend cells [list [$inst getName] $inst]
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set cells [lsort -dictionary -index 0 $cells]
+  if {[llength $cells] < 254} {
+    error "gpl: found [llength $cells] cells of reader $reader's registers, fewer than its 254 bits"
+  }
+
+  # x range of the copy's cfg_i pins
+  set pin_x1 ""
+  set pin_x2 ""
+  foreach iterm [[$block findInst $copy] getITerms] {
+    if {![string match {cfg_i*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$pin_x1 eq "" || [$box xMin] < $pin_x1} {
+      set pin_x1 [$box xMin]
+    }
+    if {$pin_x2 eq "" || [$box xMax] > $pin_x2} {
+      set pin_x2 [$box xMax]
+    }
+  }
+
+  # Rows: the channel between the copies, less the row halo, split in two halves
+  lassign [dict get $channel_boxes $copy] channel_y1 channel_y2 half
+  set row_pitch [expr {round($row_height * $dbu)}]
+  set first_row [expr {($channel_y1 + $halo + $row_pitch - 1) / $row_pitch}]
+  set last_row  [expr {($channel_y2 - $halo) / $row_pitch - 1}]
+  set middle    [expr {($first_row + $last_row + 1) / 2}]
+  if {$half eq "lower"} {
+    set row1 $first_row
+    set row2 [expr {$middle - 1}]
+  } else {
+    set row1 $middle
+    set row2 $last_row
+  }
+  set rows [expr {$row2 - $row1 + 1}]
+
+  # Width for the fill, centred on the pins and kept inside the copy's span, clear of the staging
+  # registers; where that span is short, the fill rises.
+  set low_x [expr {[$copy_box xMin] + $halo}]
+  if {$reader < 2} {
+    set low_x [expr {max($low_x, $stage_x2 + $halo)}]
+  }
+  set high_x [expr {[$copy_box xMax] - $halo}]
+  set width  [expr {round($cell_area / ($rows * $row_pitch) / $cfg_fill)}]
+  set box_x1 [expr {max(($pin_x1 + $pin_x2 - $width) / 2, $low_x)}]
+  set box_x2 [expr {min($box_x1 + $width, $high_x)}]
+  set box_x1 [expr {max($box_x2 - $width, $low_x)}]
+
+  set columns  [expr {int(ceil(double([llength $cells]) / $rows))}]
+  set column_w [expr {($box_x2 - $box_x1) / $columns}]
+  set index 0
+  foreach entry $cells {
+    set inst [lindex $entry 1]
+    set x [expr {$box_x1 + ($index / $rows) * $column_w}]
+    set y [expr {($row1 + $index % $rows) * $row_pitch}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend cfg_fixed $inst
+    incr index
+  }
+  puts [format "gpl: reader %d's %d register cells set in x %.3f to %.3f um, rows %d to %d" \
+    $reader [llength $cells] [expr {double($box_x1) / $dbu}] [expr {double($box_x2) / $dbu}] \
+    $row1 $row2]
+}
+
+# --------------------------------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------------------------------
 
@@ -81,6 +183,9 @@ estimate_parasitics -placement
 
 foreach entry $staging {
   [lindex $entry 1] setPlacementStatus PLACED
+}
+foreach inst $cfg_fixed {
+  $inst setPlacementStatus PLACED
 }
 
 # --------------------------------------------------------------------------------------------------

@@ -106,9 +106,14 @@ proc tree_sinks {net} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    # The tree builder's dummy loads are buffers and inverters that drive nothing.
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net ne "NULL"} {
+        lappend sinks {*}[tree_sinks $out_net]
+      }
     } else {
       lappend sinks $iterm
     }

@@ -58,14 +58,18 @@ tad_top_tb   ``review``    start-up event, overlapping events further apart than
 tad_top_tb   ``queue``     overflow merges: start moved earlier, end at the latest end of the
                            merged events, a DO and a TA onset in one cycle with two, one and no
                            entry free, a merged onset against later onsets, log order, log clear
-                           keeping the fields
+                           keeping the fields, a merged onset before the start of an entry that
+                           the marker has passed
 tad_top_tb   ``windows``   windows of 16 beats and each entry point of the window line, beat
                            sums above 1024 and full-scale beats, TA and DO intervals of one
                            reader over the same positions in several entries, pairing against
                            the third and fourth entry, a window change of a quiet reader in
                            mid-traffic
-tad_top_tb   ``forced``    a merged entry held open by a TA of another entry, which must end
-                           with that TA
+tad_top_tb   ``forced``    merged entries held open by a TA of another entry, which must end
+                           with that TA, also when the merge target is the third entry of a full
+                           queue, a merged onset across a multiple of 1024, dropout severities
+                           that deepen after the onset, onsets of both readers in one cycle just
+                           beyond *T*
 ===========  ============  ====================================================================
 
 Some checks run outside the benches. They are listed in the following table.
@@ -393,3 +397,35 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - none
      - not tested at the ports: the bench cannot place the core cycle in which the bridge performs
        an access
+   * - TP-52
+     - Onsets of both readers seen in one cycle, four positions apart with *T* = 2, stay single
+       and are rescaled
+     - 3.4
+     - ``forced``
+     - passed
+   * - TP-53
+     - A dropout severity that deepens after the onset is followed by the entry that owns the
+       event, in the first and second entry of each reader of actuator 0
+     - 3.4, DR-04
+     - ``forced``
+     - passed
+   * - TP-54
+     - A merged entry that is not the last entry of its reader's queue takes the end of every
+       later event of its reader while it is open (a long TA in entry 0 holds the merged entry 3
+       open while entries 1 and 2 retire and are taken again)
+     - 3.4
+     - ``forced``
+     - passed
+   * - TP-55
+     - A merged onset that lies later than the newest entry's start leaves that start, with the
+       two starts on either side of a multiple of 1024
+     - 3.4
+     - ``forced``
+     - passed
+   * - TP-56
+     - A merged onset that lies before the start of an entry that the marker has passed leaves
+       that start. Only a guard beyond the programming rule brings this about, so the marked LLRs
+       of actuator 0 are not judged there, while their valids and the log are.
+     - 3.4
+     - ``queue``
+     - passed

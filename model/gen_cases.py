@@ -648,6 +648,7 @@ TRAFFIC_LOOP = 1
 TRAFFIC_FIGURE = 2
 TRAFFIC_INSIDE = 4
 TRAFFIC_VALID_DELAY = 8
+TRAFFIC_FREE_MARK = 16
 
 
 class Phase:
@@ -659,6 +660,8 @@ class Phase:
         self.flags = flags
         self.check_len = check_len
         self.figure = (0, 0)
+        self.delays = None
+        self.hold = None
 
 
 class Segment:
@@ -687,6 +690,10 @@ class Segment:
                 _, index, ops, core_in_reset = actions[next_action]
                 replies[index] = [op.apply(regs, core_in_reset) for op in ops]
                 next_action += 1
+            for phase in self.phases:
+                if phase.start == k:
+                    phase.delays = [tm.effective_delay(regs.part[r]) for r in range(4)]
+                    phase.hold = list(regs.hold)
             outputs.append(top.step(inputs.get(k, tm.idle_input())))
         return top, outputs, replies, regs
 
@@ -777,18 +784,22 @@ class TopCase:
     def compare_variant(self, segment, base, other, variant):
         for phase in segment.phases:
             end = phase.start + (phase.check_len or len(phase.stim) + phase.drain)
+            free = (phase.flags & TRAFFIC_FREE_MARK) != 0
             for k in range(phase.start, end):
-                if self.out_word(base[1][k]) != self.out_word(other[1][k]):
+                if self.out_word(base[1][k], free) != self.out_word(other[1][k], free):
                     raise RuntimeError(f"{self.name}: output at N = {k} depends on {variant}")
         for index in base[2]:
             if base[2][index] != other[2][index]:
                 raise RuntimeError(f"{self.name}: ring list {index} depends on {variant}")
 
     @staticmethod
-    def out_word(out):
+    def out_word(out, free_mark=False):
+        """The outputs of a cycle. free_mark leaves out the marked LLRs of actuator 0."""
         llr = 0
         for a in (1, 0):
             for erase, value in reversed(out.llr_out[a]):
+                if free_mark and a == 0:
+                    erase, value = 0, 0
                 llr = (llr << 7) | (erase << 6) | (value & 0x3F)
         rsmp = 0
         for r in (3, 2, 1, 0):
@@ -810,7 +821,7 @@ class TopCase:
         return pack_fields([(valid_l, 2), (llr, 48), (valid_r, 4), (smp, 160)])
 
     def write_phases(self, folder, segment, base):
-        top, outputs, _, regs = base
+        top, outputs, _, _ = base
         spans = top.event_spans()
         for phase in segment.phases:
             n_exp = phase.check_len if phase.check_len is not None else len(phase.stim) + phase.drain
@@ -833,9 +844,9 @@ class TopCase:
             onsets = [(r, n - 7) for r, n in top.onsets
                       if phase.start <= n - 7 < phase.start + len(phase.stim)]
             write_hex(folder / f"{name}_ons.hex", [(r << 24) | n for r, n in onsets] or [0], 32)
-            delays = [tm.effective_delay(regs.part[r]) for r in range(4)]
-            par = [phase.start, len(phase.stim), n_exp, phase.flags] + delays
-            par += [phase.figure[0], phase.figure[1], len(onsets)] + list(regs.hold)
+            # Delays and holds as they stand when the phase starts
+            par = [phase.start, len(phase.stim), n_exp, phase.flags] + phase.delays
+            par += [phase.figure[0], phase.figure[1], len(onsets)] + phase.hold
             par += counts_llr + counts_rsmp
             write_hex(folder / f"{name}_par.hex", par, 32)
             self.notes.append(f"t{phase.index}: {n_exp} cycles, {len(onsets)} TA onsets, "
@@ -1268,7 +1279,8 @@ class BeatScript:
 
 
 def top_queue():
-    """Overflow merges: start, end, a DO onset that takes the last entry, pairing, log clear."""
+    """Overflow merges: start, end, a DO onset that takes the last entry, pairing, log clear, and
+    a merged onset before a start that the marker has passed."""
     case = TopCase("queue")
     case.reset()
     delays = [20, 16, 20, 16]
@@ -1320,33 +1332,146 @@ def top_queue():
     status = [actuator_reg(0, PAIR_STATUS), actuator_reg(1, PAIR_STATUS)]
     case.ring(log_reads(12) + ring_reads(status))
     case.ring(ring_writes([(LOG_CTRL, 1)]) + log_reads(12))
+    queue_behind_marker(case, delays[1])
     return case
+
+
+def queue_behind_marker(case, delay):
+    """A merged onset that lies before the start of an entry that the marker has reached."""
+    # Outside the programming rule on purpose: a guard beyond H + L puts the start of each new
+    # interval behind the marker at once. Actuator 0's marked LLRs are not specified then and are
+    # not judged, but their valids and the log are. A severity window of 0 makes each severity
+    # final at its onset.
+    case.ring(ring_writes([(actuator_reg(0, GUARD), 255), (actuator_reg(0, LLR_HOLD), 4),
+                           (actuator_reg(0, LLR_LAT), 0), (actuator_reg(0, SEV_WIN), 0)]))
+    count = 420
+    scripts = [BeatScript(count) for _ in range(4)]
+    reader = scripts[1]
+
+    # Four entries. The first two end with a guard of 255 and the last two with 40, so entry 2
+    # retires first.
+    reader.put(100, 250, 2)
+    reader.put(110, 0, 2)
+    reader.put(250, 250, 2)
+    reader.put(260, 0, 70)
+
+    # Entry 2, the newest of a full queue, takes a TA onset. The DO onset of the beat before it is
+    # seen three cycles later, one position earlier, and is merged. The entry's start stays, as
+    # the marker has passed it.
+    reader.put(358, 0, 2)
+    reader.put(360, 450)
+
+    # Actuator 0's LLRs are valid only for two beats that reach the marker between the TA onset
+    # and the merge, so that an LLR of the entry has reached the marker. The guard write lands
+    # between the second entry's end and the third entry's onset.
+    llr_valid = [[0] * count, [1] * count]
+    llr_valid[0][361] = 1
+    llr_valid[0][362] = 1
+    beats = top_beats(scripts, count, random.Random(1002), llr_valid=llr_valid)
+    phase = case.traffic(beats, TRAFFIC_FREE_MARK, drain=200, wait=False)
+    case.wait_core(phase.start + 160)
+    case.ring(ring_writes([(actuator_reg(0, GUARD), 40)]))
+    case.step("wait_traffic")
+    case.wait_core(phase.start + count + phase.drain)
+    case.settle(100)
+    case.ring(log_reads(5))
+    start = (phase.start + 360 + delay + 8 - 40) % tm.POS_MOD
+    case.check = lambda top: check_behind_marker(top, start)
+
+
+def check_behind_marker(top, start):
+    """The merged entry keeps its start, as the marker had reached it."""
+    kept = [r for r in top.retired if r["reader"] == 1 and r["erase"] and r["start"] == start]
+    if len(kept) != 1:
+        raise RuntimeError("queue: the entry behind the marker is not merged with its start kept")
+
+
+def forced_long_ta(script, beat):
+    """A short TA, then a long TA with three dropouts inside it. The dropouts fill the queue and
+    the last is merged into the newest entry, which stays open until the long TA ends."""
+    script.put(beat, 250, 6)
+    script.put(beat + 100, 250, 46)
+    for offset in (110, 118, 126):
+        script.put(beat + offset, 0, 2)
+
+
+def deepening_do(script, beat):
+    """A dropout whose window sum falls from 200 to 0 after its onset: severity 3, then 7."""
+    script.put(beat, 50)
+    script.put(beat + 1, 0, 2)
+
+
+def boundary_after(position):
+    """The first multiple of 1024 above a position that is not a multiple of 4096."""
+    boundary = (position // 1024 + 1) * 1024
+    while boundary % 4096 == 0:
+        boundary += 1024
+    return boundary
 
 
 def top_forced():
-    """A merged entry held open by an event of another entry ends with that event."""
+    """Merged entries held open by events of other entries, a merge into an entry below the last
+    one, severities that deepen after the onset in every entry of a queue, and onsets of both
+    readers in one cycle just beyond T."""
     case = TopCase("forced")
     case.reset()
+    delays = [20, 16, 20, 16]
     cfgs = [detector_cfg(coef_a=taps([256]), ta_win=2, ta_on=6000, ta_off=3000, ta_sev_shift=7,
                          do_win=0, do_on=300, do_off=500, do_sev_shift=5, delay=d)
-            for d in (20, 16, 20, 16)]
+            for d in delays]
     acts = {0: (2, 16, 0, 510, 16), 1: (2, 16, 0, 510, 16)}
     scales = [[15, 14, 12, 10, 9, 8, 7, 6, 13, 11, 5, 4, 3, 2, 1, 0]] * 2
     program(case, cfgs, acts, scales)
+    start = case.seg.k + 600
 
-    # Reader 1: a short TA, then a long TA with three dropouts inside it. The dropouts fill the
-    # queue and the last is merged into the newest entry, which stays open until the long TA
-    # ends. It takes the long TA's end as well, so the long TA's later positions are erased.
-    count = 600
+    # Reader 1, its queue full: a dropout takes the last entry just below a multiple of 1024,
+    # and the merged one eight positions later lies above it, so the entry's start stays
+    # where it is
+    boundary = boundary_after(start + 1100 + delays[1] + 8)
+    onset = boundary - 4 - start - delays[1] - 8
+    count = onset + 40
     scripts = [BeatScript(count) for _ in range(4)]
-    scripts[1].put(100, 250, 6)
-    scripts[1].put(200, 250, 46)
-    for beat in (210, 218, 226):
+    for beat in (onset - 13, onset - 1, onset + 7):
         scripts[1].put(beat, 0, 2)
-    case.traffic(top_beats(scripts, count, random.Random(1201)), TRAFFIC_INSIDE)
+
+    # Readers 0 and 1 before that, once both queues are empty: two deepening dropouts each, seen
+    # in the same cycle on both readers. Their onsets lie four positions apart, beyond T = 2, so
+    # all four intervals stay single and take the scale of severity 7. Reader 1's two entries
+    # fill its queue for the merge above.
+    for beat in (onset - 60, onset - 50):
+        deepening_do(scripts[0], beat)
+        deepening_do(scripts[1], beat)
+
+    # Readers 1 and then 0: the merged entry takes the long TA's end as well, so the long TA's
+    # later positions are erased
+    forced_long_ta(scripts[1], 100)
+    forced_long_ta(scripts[0], 300)
+
+    # Reader 2: a long TA holds entry 0 and the merged entry 3 open while entries 1 and 2 retire.
+    # Entry 2 is then the newest of a full queue, takes a merge and must end with the long TA.
+    scripts[2].put(100, 250, 700)
+    for beat in (110, 118, 126, 134, 700, 710, 720):
+        scripts[2].put(beat, 0, 2)
+
+    case.traffic(top_beats(scripts, count, random.Random(1201)), TRAFFIC_INSIDE, start=start)
     case.settle(300)
-    case.ring(log_reads(5) + ring_reads([actuator_reg(0, PAIR_STATUS)]))
+    case.ring(log_reads(20) + ring_reads([actuator_reg(0, PAIR_STATUS),
+                                          actuator_reg(1, PAIR_STATUS)]))
+    case.check = lambda top: check_forced(top, boundary)
     return case
+
+
+def check_forced(top, boundary):
+    """The forced entry of reader 1 starts below the boundary and ends above it, and reader 2's
+    forced entry that was merged last ends with the long TA."""
+    near = [r for r in top.retired if r["reader"] == 1 and r["erase"]
+            and boundary - 256 <= r["start"] < boundary <= r["start"] + r["length"]]
+    if len(near) != 1:
+        raise RuntimeError("forced: no forced entry of reader 1 across the boundary")
+    forced = [r for r in top.retired if r["reader"] == 2 and r["erase"]]
+    ends = {(r["start"] + r["length"]) % tm.POS_MOD for r in forced}
+    if len(forced) != 2 or len(ends) != 1:
+        raise RuntimeError("forced: reader 2's merged entries do not end together")
 
 
 def top_windows():

@@ -42,6 +42,7 @@ module tad_top_tb;
   localparam int unsigned TrafficFigure     = 2;
   localparam int unsigned TrafficInside     = 4;
   localparam int unsigned TrafficValidDelay = 8;
+  localparam int unsigned TrafficFreeMark   = 16;
   localparam int unsigned RingReadData      = 1;
   localparam int unsigned RingCut           = 2;
   localparam int unsigned RingStatus        = 4;
@@ -382,6 +383,7 @@ module tad_top_tb;
     logic care;
     logic [NumActuators-1:0] llr_valid;
     logic [LlrOutBusW-1:0] llr;
+    logic [LlrOutBusW-1:0] judged;
     logic [NumReaders-1:0] valid;
     logic [SmpBusW-1:0] data;
     line = exp_mem[j];
@@ -398,7 +400,12 @@ module tad_top_tb;
     if (llr_out_valid_o !== llr_valid) begin
       report(n, "llr_out_valid_o", 256'(llr_valid), 256'(llr_out_valid_o));
     end
-    if (llr_out_o !== llr) begin
+    // Outside the programming rule actuator 0's marked LLRs are not specified, but their valid is
+    judged = '1;
+    if ((phase_flags & TrafficFreeMark) != 0 && llr_valid[0]) begin
+      judged[LlrOutW-1:0] = '0;
+    end
+    if ((llr_out_o & judged) !== (llr & judged)) begin
       report(n, "llr_out_o", 256'(llr), 256'(llr_out_o));
     end
   endtask

@@ -67,7 +67,7 @@ Turin-TAD Test Plan.
      - gate simulation of the synthesized netlists from three random starts and from all ones,
        ``tad_top_tb`` dr05 run reading every register after reset
      - fixed in plan, dr05 run passed, partition gate simulation passed for all seven runs on the
-       synthesized and final netlists, top gate simulation fails (VR-05)
+       synthesized and final netlists, top gate simulation passes on the synthesized netlist
    * - DR-06
      - Dropout chatter on both readers at the longest delay and hold kept more intervals live than
        the queue held, and the extra interval's LLRs left unmarked.
@@ -85,8 +85,8 @@ Turin-TAD Test Plan.
      - Reset synchronizers with asynchronous assertion and synchronous release in each domain.
      - ``tad_top_tb`` dr07 run with a short pulse during a ring write and a log read and with the
        ring clock started late, and resets run; gate simulation of dr07
-     - fixed in specification, dr07 and resets runs passed, top gate simulation fails (VR-05) and
-       dr07 fails from all ones (VR-04)
+     - fixed in specification, dr07 and resets runs passed, top gate simulation of the synthesized
+       netlist passes (VR-04 and VR-05 fixed)
    * - DR-08
      - The keep-out's 3 um halo reached into the SW partition, where its rails, straps, pins and
        register files lay, and no top-level blockage can clear them.
@@ -227,16 +227,21 @@ Turin-TAD Test Plan.
        while the ring domain is in reset alone. The run used a copy of the partition's RTL without
        its assertions, since VR-05 stops it first.
      - high
-     - Open. Either ``ring_frame_o`` is cleared by the ring domain's asynchronous reset, or the
-       specification limits the rule to a running ring clock.
+     - ``ring_frame_o`` is gated by a flop of the ring domain's reset synchronizer
+       (``u_rst_sync_ring_live``), which clears at once on ``rst_ni``.
      - gate simulation of the top's dr07 run
-     - open
+     - fixed in RTL; the top's gate simulation of the synthesized netlist passes dr07 from three
+       random starts and from all ones
    * - VR-05
      - In the top's gate simulation from random starts and from all ones, every run stops at time 0.
        The assertions beside the partition's logic fail before reset reaches them: those of
        ``tad_part`` have no disable condition, and those of ``tad_tad``, ``tad_dod``, ``tad_dly``
        and ``tad_ram_1r1w`` are disabled by a reset input that is itself still a random register.
      - medium
-     - Open. The assertions are disabled until the partition's reset has been seen.
+     - Every assertion of the partition has a name and is disabled until its unit's reset input
+       has been seen low at an edge (a simulation-only flop ``asserts_on_q``); the regfile's
+       read-during-write assertion stands beside its user, ``tad_dly``, where that reset is known.
      - gate simulation of the top
-     - open
+     - fixed in RTL; ``signoff run signoff/tad_top.toml --only gatesim`` passes all 12 runs on the
+       synthesized netlist from three random starts and from all ones (commit bec3a50); the final
+       netlist's runs wait for the routed top

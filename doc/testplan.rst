@@ -307,8 +307,8 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - A short ``rst_ni`` pulse during a ring write and during a log read
      - 1.1, DR-07
      - ``dr07``, gate simulation
-     - ``dr07`` passed; top gate simulation fails (VR-05), and ``dr07`` fails there from all ones
-       (VR-04)
+     - ``dr07`` passed; top gate simulation of the synthesized netlist passed from three random
+       starts and all ones (commit bec3a50); the final netlist's runs wait for the routed top
    * - TP-36
      - A sample beat, an LLR beat and a ring frame in the first cycle after each reset ends
      - 1.1
@@ -320,7 +320,8 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - DR-05
      - gate simulation
      - partition: all seven runs passed on the synthesized and final netlists from three random
-       starts and all ones; top: fails (VR-05)
+       starts and all ones; top: all twelve runs passed on the synthesized netlist (commit
+       bec3a50); the final netlist's runs wait for the routed top
    * - TP-38
      - No control output unknown after reset
      - 1.1

@@ -32,3 +32,5 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,grt-1,cts,,,,,,,DRT-0073: no access point on the four partition clk_i pins (off the top's M4 tracks)
 2026-12-21,tad_top,grt-2,cts,,,,,,,stopped: global route with non-leaf clocks on M6-M7 did not converge (10 overflow iterations)
 2026-12-21,tad_top,grt-probe-1,grt,,,,3504,,,probe on the 1a31444 placement before the tree: M6 2859 of 3504 overflows at the west channel's mouth (runs/tad_top_congestion.rst)
+2026-12-21,tad_top,grt-probe-2,grt,,,,4112,,,probe on the placement with the configuration registers in the channels (name order): M2 876 M4 571 M6 2593; the wires now cross inside the channel and the mouth still overflows
+2026-12-21,tad_top,cts-7,htree,,,,,,,stopped after 50 min: gated-branch balancing re-estimates the whole design at every step (67 of 225 gates done)

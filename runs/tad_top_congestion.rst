@@ -53,4 +53,32 @@ cells, 99 to 105 um2) stand in the half of the channel beside their copy, over t
 global placement (``flow/tad_top/gpl.tcl``). Only the register block's write bus and read data
 then cross the channel's mouth.
 
-The figures after the fix are in the record of the next global route of the top.
+5. Result of the fix
+====================
+
+The same probe (run ``grt-probe-2``) on the placement of commit bb4ce12, with the registers in the
+channels, overflowed more:
+
+::
+
+  M2              436917        167429           38.32%             7 /  0 / 876
+  M4              427684        135207           31.61%             5 /  0 / 571
+  M6              520637        127230           24.44%            11 /  0 / 2593
+  Total          3181748        803242           25.25%            25 /  9 / 4112
+
+The registers were set in name order, not in the order of the pins they drive, so their wires now
+run along and across the channel (overflow at x 40 to 60 um, where there was none), and the
+mouth still overflows (about 700 at x 80 to 90 um). Through the mouth run the buffered nets that
+placement repair made (most of the nets named there), the read data and clock-gate enables of
+the registers, the events, the delay fields and the east copies' staged samples. The keep-out's
+3 um halo also covers the south 3 um of the west channel's mouth (x 87.7 to 90.7 um), which leaves
+it 8.6 um wide.
+
+A third probe (``grt-probe-3``) on the same placement with the M6 and M7 adjustment at 0.10 and
+40 congestion iterations was still iterating after an hour; the flow's global route now takes 20
+iterations and goes on with what overflow is left (``-allow_congestion``), so that detailed
+routing and sign-off show the rest.
+
+A fix that holds needs the registers beside their own pins in pin order, the sample staging of the
+east copies out of the west channel, or routes for the long-haul nets over the partitions on M6 and
+M7; none of these has been run.

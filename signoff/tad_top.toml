@@ -4,6 +4,8 @@
 
 include = "signoff/tad_top.limits.toml"
 design = "design.json"
+# The top is large: every tool's time-out is doubled.
+patience = 2
 
 # Folder of the partition's Liberty views; -D part_views=... points at other views of the same
 # partition, such as early ones written from its placed database.
@@ -26,6 +28,8 @@ name = "tad_part"
 lef = "build/tad_part/views/tad_part.lef"
 gds = "build/tad_part/final.gds"
 lib = { slow = "$part_views/tad_part_SS.lib", typical = "$part_views/tad_part_TT.lib", fast = "$part_views/tad_part_FF.lib" }
+# The partition's own whole run, as make part-signoff writes it
+report = "build/tad_part/signoff/report.json"
 
 # The kit's models of the memories have the wrong ports or are empty, so the project's own stand in.
 [[macro]]

@@ -161,14 +161,26 @@ puts [format "cts: register tree mean latency %.1f ps at SS, %d clock gates" $re
 # its gate; a late branch gets a stronger gate, one size at a time while that helps, and then moves
 # up the tree. (Removing a late branch's first buffer level made it later: the gate then drove the
 # next level's long wires.) Measured at SS on placement estimates.
-set tolerance    12.0
+#
+# Each step re-estimates the whole design's parasitics, about 40 s a gate (run cts-7 took 50
+# minutes for the first 67 of 225 gates), so two kinds of branch are left as built. The readers'
+# configuration registers stand in the channels beside their partition copies, 40 to 65 ps late;
+# they are written seldom and hold static values, and timing repair covers their paths. And a
+# branch within 20 ps of the register tree's mean is left, as the register tree itself spreads
+# over about 90 ps.
+set tolerance    20.0
 set delay_buffer BUFx2_ASAP7_75t_L
 set gate_sizes   {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set gate_delays  0
 set resized      0
 set moved        0
+set left_static  0
 foreach gate $gates {
   set gate_name [$gate getName]
+  if {[string match {u_regs.gen_reader*} $gate_name]} {
+    incr left_static
+    continue
+  }
   set gated_net [[$gate findITerm GCLK] getNet]
   set latency   [sink_mean [tree_sinks $gated_net]]
   set start     $latency
@@ -230,6 +242,7 @@ foreach gate $gates {
   }
 }
 puts "cts: $gate_delays gate delay buffers, $resized gate upsizings, $moved moves up"
+puts "cts: $left_static configuration register gates left as built"
 
 # --------------------------------------------------------------------------------------------------
 # Partitions against the top

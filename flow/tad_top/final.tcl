@@ -37,12 +37,15 @@ check_placement -verbose
 # Final checks
 # --------------------------------------------------------------------------------------------------
 
-# The router's own count, which drt.tcl already held to zero
+# The router's own count, carried into the final report
 set handle [open $reports/drt.figures]
 set drt_figures [read $handle]
 close $handle
-if {![regexp {drc_violations (\d+)} $drt_figures -> violations] || $violations != 0} {
-  error "detailed route did not end clean"
+if {![regexp {drc_violations (\d+)} $drt_figures -> violations]} {
+  error "drt.figures has no violation count"
+}
+if {$violations != 0} {
+  puts "final: detailed route left $violations violations"
 }
 
 foreach net {VDD VSS} {
@@ -107,6 +110,9 @@ foreach corner $corners {
 
 set figures $reports/final.figures
 file delete -force $figures
+set handle [open $figures w]
+puts $handle "drc_violations $violations"
+close $handle
 report_corner_slacks $figures SS FF
 report_clock_figures $figures $corners
 report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \

@@ -44,9 +44,21 @@ foreach iterm [get_pins u_part_*/clk_i] {
 }
 puts "grt: M4 tracks added at [llength $tap_rows] tap rows"
 
+# Over the partitions only M6 (horizontal) and M7 (vertical) are free, and the traffic between a
+# channel and the band must detour over them where the channel's mouth is full (run grt-probe-1,
+# runs/tad_top_congestion.rst). Their adjustment is lowered to 0.10; the power straps already
+# take a fifth of M6 and an eighth of M7. The route may end with some overflow, which the report
+# counts and detailed routing must then clear.
+set_global_routing_layer_adjustment M6-$max_routing_layer 0.10
+
+# The router writes a congestion report only where congestion is left, so old ones go first.
+foreach name {grt_congestion grt_congestion_design grt_congestion_timing} {
+  file delete -force $reports/$name.rpt
+}
+
 pin_access
-global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 50 \
-  -verbose
+global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 20 \
+  -allow_congestion -verbose
 
 set figures $reports/grt.figures
 file delete -force $figures
@@ -61,14 +73,16 @@ report_corner_slacks $reports/grt_before_repair.figures SS FF
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 20 -max_iterations 300
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/grt_congestion_timing.rpt
 check_placement -verbose
 
 connect_supplies
@@ -115,6 +129,22 @@ puts [format "grt: H-tree guides below M6 %.1f um" $low_length]
 
 estimate_parasitics -global_routing
 report_corner_slacks $figures SS FF
+
+# Congested regions left by the last incremental route
+set congested 0
+if {[file exists $reports/grt_congestion_timing.rpt]} {
+  set handle [open $reports/grt_congestion_timing.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
+  }
+  close $handle
+}
+set handle [open $figures a]
+puts $handle "congested_regions $congested"
+close $handle
+puts "grt: $congested congested regions left"
 report_clock_figures $figures $corners
 report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 \
   -format summary -digits 1 > $reports/grt_paths.rpt

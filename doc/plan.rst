@@ -218,7 +218,7 @@ the pins on M5 and run along the channel on M2, M4 and M6, which offer about 740
 (estimate from the track pitches), and on M6 and M7 over the partitions. With the configuration
 registers in the band, the first global-route probe of the placed top overflowed at the west
 channel's mouth, where all 508 configuration wires of the west copies crossed into the band
-(run ``grt-probe-1``, ``runs/tad_top_congestion.rst``). Each reader's configuration registers and
+(run ``grt-probe-3``, ``runs/tad_top_congestion.rst``). Each reader's configuration registers and
 their clock gates (``u_regs.gen_reader[R]``, about 100 um2) therefore stand in the half of the
 channel beside their partition copy, over the x range of its ``cfg_i`` pins and clear of the
 staging registers (x = 38.9 to 88.7 um in the west channel, about 52 um wide in the east one),

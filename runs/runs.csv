@@ -31,6 +31,9 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,cts-6,cts,-307.4,-103997.5,8.9,,,5936.6,hold at FF; 3015 hold buffers (3.70%); taps 179.0 to 179.1 ps at SS; hierarchy skew 88.5 ps SS (estimate)
 2026-12-21,tad_top,grt-1,cts,,,,,,,DRT-0073: no access point on the four partition clk_i pins (off the top's M4 tracks)
 2026-12-21,tad_top,grt-2,cts,,,,,,,stopped: global route with non-leaf clocks on M6-M7 did not converge (10 overflow iterations)
-2026-12-21,tad_top,grt-probe-1,grt,,,,3504,,,probe on the 1a31444 placement before the tree: M6 2859 of 3504 overflows at the west channel's mouth (runs/tad_top_congestion.rst)
-2026-12-21,tad_top,grt-probe-2,grt,,,,4112,,,probe on the placement with the configuration registers in the channels (name order): M2 876 M4 571 M6 2593; the wires now cross inside the channel and the mouth still overflows
+2026-12-21,tad_top,grt-probe-3,grt,,,,3504,,,probe on the 1a31444 placement before the tree: M6 2859 of 3504 overflows at the west channel's mouth (runs/tad_top_congestion.rst)
+2026-12-21,tad_top,grt-probe-4,grt,,,,4112,,,probe on the placement with the configuration registers in the channels (name order): M2 876 M4 571 M6 2593; the wires now cross inside the channel and the mouth still overflows
 2026-12-21,tad_top,cts-7,htree,,,,,,,stopped after 50 min: gated-branch balancing re-estimates the whole design at every step (67 of 225 gates done)
+2026-12-21,tad_top,cts-8,htree,,,,,,,stopped after 45 min: gated-branch balancing one gate at a time (39 of 225 gates); balancing now goes in passes with one estimate a pass
+2026-12-21,tad_top,grt-probe-5,grt,,,,1518,,,probe as grt-probe-4 with M6-M7 adjustment 0.10 and 40 iterations (100 min): 8 two-dimensional regions left; M6 1510 in layer assignment
+2026-12-21,tad_top,cts-9,cts,-26.0,-170.2,-136.0,,,5315.8,passes of gate changes did not converge (218 of 225 branches outside 20 ps; gated median 442 ps against 322.7); 5 delay buffers before the H-tree centre; 5281 hold buffers (7.24%); taps 250.3 to 250.4 ps SS; hierarchy skew 238.4 ps SS (estimate); hold misses left on scan SI paths

@@ -175,7 +175,45 @@ as the placement stage assumes. It too entered the overflow iterations after the
 the overflow comes from the signal traffic, not from the clock layers alone. The congestion map is
 the next thing to read; no run has written it yet.
 
-5. Open Items
+5. Trees on the Placement with the Registers in the Channels (cts-7 to cts-9)
+=============================================================================
+
+The placement of commit bb4ce12 (setup WNS +0.2 ps, 28,453 cells) has 225 clock gates below the
+register tree, 92 of them those of the configuration registers in the channels.
+
+Run cts-7 stopped at once: a buffer that drives no net (an unloaded buffer of the tree) ended
+the walk below the root (``invalid command name "NULL"``); the walk now passes over it. In runs
+cts-7 (restarted) and cts-8 the branch balancing took about a minute a gate, since each change
+re-estimates the whole design, and both were stopped (67 and 39 gates done). The gated branches
+were late throughout: 367 to 435 ps against the register tree's mean of 322.7 ps at SS.
+
+Run cts-9 made the changes in passes, one change a branch and one estimate a pass. It did not
+converge: the first pass found all 225 branches late and upsized every gate; three passes of
+moving gates up the tree left 160 late, and at the end 218 of 225 branches stood more than 20 ps
+from the register tree (284.5 to 538.4 ps, median 442.5 ps). Moving a gate to its driver's input
+net does not make its branch earlier when that net's driver is far off; the one-gate loop checked
+each move and took it back, the passes do not. Five delay buffers before the H-tree's centre
+buffer then set the partitions' middle to the top's mean.
+
+=====================================  ===================
+Figure (cts-9, placement estimates)    Value
+=====================================  ===================
+setup WNS, TNS (SS)                    -26.0 ps, -170.2 ps
+hold WNS (SS, FF)                      -141.8 ps, -136.0 ps
+hold buffers                           5,281 (7.24% of cell area)
+tap arrivals (SS)                      250.3 to 250.4 ps
+top's own latency (SS)                 259.2 to 497.6 ps, mean 372.9 ps
+partitions' registers (SS, estimate)   381.7 to 421.9 ps
+insertion through the hierarchy (SS)   497.6 ps
+skew through the hierarchy (SS)        238.4 ps
+=====================================  ===================
+
+The hold misses left are shift paths into scan inputs (``SI``) between branches 130 ps apart,
+which hold repair could not mend (RSZ-0064). The skew through the hierarchy is more than twice
+its 100 ps limit. The gated branches need the one-gate loop's checked moves at a lower cost per
+step, or delay at the register tree's leaves, which no run has tried.
+
+6. Open Items
 =============
 
 The following was not run: detailed route, fill, the final database and GDS, extraction, the tap

@@ -9,7 +9,7 @@ Congestion of the top at the channels' mouths
 1. Run
 ======
 
-A global-route probe (run ``grt-probe-1``) on the top placement of commit 1a31444 (the database of
+A global-route probe (run ``grt-probe-3``) on the top placement of commit 1a31444 (the database of
 ``runs/tad_top_place.rst``), before any clock tree: ``global_route`` with the top's layer range
 (M2 to M7) and adjustments (0.25), ten congestion iterations, ``-allow_congestion``, 4 threads.
 The unbuffered clock net was routed as a signal net.
@@ -56,7 +56,7 @@ then cross the channel's mouth.
 5. Result of the fix
 ====================
 
-The same probe (run ``grt-probe-2``) on the placement of commit bb4ce12, with the registers in the
+The same probe (run ``grt-probe-4``) on the placement of commit bb4ce12, with the registers in the
 channels, overflowed more:
 
 ::
@@ -74,10 +74,21 @@ the registers, the events, the delay fields and the east copies' staged samples.
 3 um halo also covers the south 3 um of the west channel's mouth (x 87.7 to 90.7 um), which leaves
 it 8.6 um wide.
 
-A third probe (``grt-probe-3``) on the same placement with the M6 and M7 adjustment at 0.10 and
-40 congestion iterations was still iterating after an hour; the flow's global route now takes 20
-iterations and goes on with what overflow is left (``-allow_congestion``), so that detailed
-routing and sign-off show the rest.
+A third probe (``grt-probe-5``) on the same placement with the M6 and M7 adjustment at 0.10 and
+40 congestion iterations took 100 minutes at 4 threads, the later iterations about four minutes
+each. It left 8 congested regions of one wire each in the two-dimensional route, but the layer
+assignment still overflowed M6:
+
+::
+
+  M2              436917        165659           37.92%             1 /  0 /  1
+  M4              427684        128125           29.96%             1 /  0 /  6
+  M6              603657        133842           22.17%            11 /  0 / 1510
+  M7             1110188        173925           15.67%             0 /  1 /  1
+  Total          3522143        888112           25.22%            13 /  1 / 1518
+
+The flow's global route now takes 20 iterations with that adjustment and goes on with what
+overflow is left (``-allow_congestion``), so that detailed routing and sign-off show the rest.
 
 A fix that holds needs the registers beside their own pins in pin order, the sample staging of the
 east copies out of the west channel, or routes for the long-haul nets over the partitions on M6 and

@@ -156,93 +156,92 @@ puts [format "cts: register tree mean latency %.1f ps at SS, %d clock gates" $re
 # --------------------------------------------------------------------------------------------------
 
 # Each gated net gets its own tree, which the tree builder does not balance against the register
-# tree: some gates ran 15 to 50 ps early, and the 64-flop gated trees ran 40 to 60 ps late with
-# three buffer levels. A branch whose flops' mean latency is early gets delay buffers in front of
-# its gate; a late branch gets a stronger gate, one size at a time while that helps, and then moves
-# up the tree. (Removing a late branch's first buffer level made it later: the gate then drove the
-# next level's long wires.) Measured at SS on placement estimates.
+# tree: some gates ran 15 to 50 ps early, and gated trees ran 40 to 100 ps late. A branch whose
+# flops' mean latency is early gets a delay buffer in front of its gate; a late branch first gets
+# a stronger gate, and then its gate moves one level up the tree that feeds it, to its driver's
+# input net. Measured at SS on placement estimates.
 #
-# Each step re-estimates the whole design's parasitics, about 40 s a gate (run cts-7 took 50
-# minutes for the first 67 of 225 gates), so two kinds of branch are left as built. The readers'
-# configuration registers stand in the channels beside their partition copies, 40 to 65 ps late;
-# they are written seldom and hold static values, and timing repair covers their paths. And a
-# branch within 20 ps of the register tree's mean is left, as the register tree itself spreads
-# over about 90 ps.
+# Re-estimating the whole design after each change took about a minute a gate (run cts-8: 39 of
+# 225 gates in 40 minutes), so the changes go in passes: every branch is measured, each one
+# outside the tolerance gets one change, and the design is estimated again once a pass. A move
+# that overshoots is taken back by the next pass's delay buffer.
 set tolerance    20.0
+set passes       4
 set delay_buffer BUFx2_ASAP7_75t_L
 set gate_sizes   {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set gate_delays  0
 set resized      0
 set moved        0
-set left_static  0
-foreach gate $gates {
-  set gate_name [$gate getName]
-  if {[string match {u_regs.gen_reader*} $gate_name]} {
-    incr left_static
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set latency   [sink_mean [tree_sinks $gated_net]]
-  set start     $latency
 
-  while {$latency < $reference - $tolerance} {
-    set clock_pin [get_pins $gate_name/CLK]
-    set box [$gate getBBox]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -buffer_cell $delay_buffer -location $location -buffer_name gate_clock_delay_$gate_delays
-    incr gate_delays
-    estimate_parasitics -placement
-    set latency [sink_mean [tree_sinks $gated_net]]
+# Next stronger size of a clock gate, or "" at the strongest
+proc stronger_gate {master} {
+  global gate_sizes
+  set name  [$master getName]
+  set index [lsearch -exact $gate_sizes $name]
+  if {$index < 0} {
+    return [lindex $gate_sizes 0]
   }
-
-  foreach size $gate_sizes {
-    if {$latency <= $reference + $tolerance} {
-      break
-    }
-    set old_master [$gate getMaster]
-    $gate swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -placement
-    set faster [sink_mean [tree_sinks $gated_net]]
-    if {$faster >= $latency} {
-      $gate swapMaster $old_master
-      estimate_parasitics -placement
-      break
-    }
-    set latency $faster
-    incr resized
+  if {$index + 1 < [llength $gate_sizes]} {
+    return [lindex $gate_sizes [expr {$index + 1}]]
   }
+  return ""
+}
 
-  # Still late: the gate moves one level up the tree that feeds it, to its driver's input net,
-  # while that helps.
-  while {$latency > $reference + $tolerance} {
-    set clock_iterm [$gate findITerm CLK]
-    set feed_net    [$clock_iterm getNet]
-    set driver      [[$feed_net getFirstOutput] getInst]
-    if {![string match clkbuf* [$driver getName]]} {
-      break
-    }
-    set upper_net [[$driver findITerm A] getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $upper_net
-    estimate_parasitics -placement
-    set earlier [sink_mean [tree_sinks $gated_net]]
-    if {$earlier >= $latency || $earlier < $reference - $tolerance} {
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set early 0
+  set late  0
+  set stuck 0
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set latency   [sink_mean [tree_sinks [[$gate findITerm GCLK] getNet]]]
+
+    if {$latency < $reference - $tolerance} {
+      set clock_pin [get_pins $gate_name/CLK]
+      set box [$gate getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -buffer_cell $delay_buffer -location $location -buffer_name gate_clock_delay_$gate_delays
+      incr gate_delays
+      incr early
+    } elseif {$latency > $reference + $tolerance} {
+      incr late
+      set size [stronger_gate [$gate getMaster]]
+      if {$size ne "" && $pass == 1} {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        incr resized
+        continue
+      }
+      set clock_iterm [$gate findITerm CLK]
+      set driver      [[[$clock_iterm getNet] getFirstOutput] getInst]
+      if {![string match clkbuf* [$driver getName]]} {
+        incr stuck
+        continue
+      }
+      set upper_net [[$driver findITerm A] getNet]
       $clock_iterm disconnect
-      $clock_iterm connect $feed_net
-      estimate_parasitics -placement
-      break
+      $clock_iterm connect $upper_net
+      incr moved
     }
-    set latency $earlier
-    incr moved
   }
+  puts [format "cts: pass %d: %d early, %d late (%d at the root), reference %.1f ps" $pass \
+    $early $late $stuck $reference]
+  if {$early + $late == $stuck} {
+    break
+  }
+  estimate_parasitics -placement
+}
 
-  if {abs($latency - $start) > 0.05} {
-    puts [format "cts: %s branch %.1f ps, now %.1f ps" $gate_name $start $latency]
+# Branches still outside the tolerance
+set outside 0
+foreach gate $gates {
+  set latency [sink_mean [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  if {abs($latency - $reference) > $tolerance} {
+    incr outside
+    puts [format "cts: %s branch at %.1f ps" [$gate getName] $latency]
   }
 }
 puts "cts: $gate_delays gate delay buffers, $resized gate upsizings, $moved moves up"
-puts "cts: $left_static configuration register gates left as built"
+puts "cts: $outside of [llength $gates] branches outside $tolerance ps of the register tree"
 
 # --------------------------------------------------------------------------------------------------
 # Partitions against the top

@@ -14,9 +14,10 @@ if {![grt::have_routes]} {
 # Detailed route
 # --------------------------------------------------------------------------------------------------
 
+# Twenty iterations bound the run time on a congested route; what they leave is counted below.
 set drc_report $reports/drt_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $top_dir/logs/drt_maze.log \
-  -droute_end_iter 30 -verbose 1
+  -droute_end_iter 20 -verbose 1
 
 # Every marker of the router's last iteration is a violation in its report.
 set violations 0

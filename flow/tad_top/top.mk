@@ -167,6 +167,14 @@ $(TOP)/final.odb: $(TOP_STAMPS)/final.sha
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds $(TOP)/final.spef: $(TOP)/final.odb
 
+# Picture of the placed top (or of the tree stage's database, TOP_PLACE_IMAGE_DB)
+TOP_PLACE_IMAGE_DB ?= $(TOP)/place.odb
+
+.PHONY: top-place-image
+top-place-image: $(TOP_PLACE_IMAGE_DB)
+	IMAGE_DB=$(TOP_PLACE_IMAGE_DB) IMAGE_OUT=doc/images/tad_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -log $(TOP_LOGS)/place_image.log flow/tad_top/place_image.tcl > /dev/null
+
 # Pictures for the documents: the routed clock nets with the H-tree and the keep-out, and the
 # routed layout on M2 to M7
 .PHONY: top-image

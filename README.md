@@ -13,35 +13,36 @@ south end, and the keep-out at the south-west partition's inner corner](doc/imag
 ## Targets and results
 
 The table compares each target of the Turin-TAD requirements (Targets) with what has been measured.
-Partition figures come from the signed-off partition (`signoff run signoff/tad_part.toml --record`,
-commit 09cb9a8, recorded in `runs/signoff.csv`); top figures from the top placement of commit
-1a31444 (`runs/tad_top_place.rst`). A dash means not measured yet.
+Partition figures come from the signed-off partition (`make part-signoff`, the partition rebuilt at
+commit bec3a50, `runs/tad_part_signoff.txt`; the same figures as the recorded run of commit
+09cb9a8 in `runs/signoff.csv`). Top figures come from the placement and the clock-tree run cts-9 of
+commit 84f0f4b (`runs/tad_top_clock.rst`), on placement estimates. A dash means not measured yet.
 
 | Target | Limit | Partition (routed) | Top | Flat |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +0.1 ps (placed, ideal clocks) | - |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +22.9 ps at SS (placed) | - |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +0.2 ps placed (ideal clocks); -26.0 ps after the tree | - |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | -141.8 / -136.0 ps after the tree (scan shift paths) | - |
 | Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | - | - |
 | Ring clock, 200 MHz | 5 ns | n/a | timed in the SDC, not routed | - |
 | Throughput | 4.5 GS/s per reader | 4.0 samples/cycle = 4.499 GS/s (bench) | 4.0 samples/cycle (bench) | n/a |
 | Utilization | 52% | 46.0% | n/a | n/a |
-| Plain channels | <= 12 um | n/a | 11.61 um | n/a |
+| Plain channels | <= 12 um | n/a | 11.61 um (placed, `check_channels`) | n/a |
 | Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | - | n/a |
-| SLVT share of cells | <= 32% | 3.1% | 3.5% (placed) | n/a |
+| SLVT share of cells | <= 32% | 3.1% | 3.5% (placed, commit 1a31444) | n/a |
 | Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | - | - |
-| Insertion delay | <= 595 ps | 177 ps (partition tree) | - | - |
-| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | - | - |
-| Tap spread | <= 20 ps | n/a | 0.16 ps (H-tree, placement estimate) | - |
-| Hold buffers | < 8% of cell area | 2.44% | - | - |
+| Insertion delay | <= 595 ps | 177 ps (partition tree) | 497.6 ps through the hierarchy at SS (cts-9, estimate) | - |
+| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 238.4 ps at SS (cts-9, estimate) | - |
+| Tap spread | <= 20 ps | n/a | 0.2 ps (cts-9, estimate) | - |
+| Hold buffers | < 8% of cell area | 2.44% | 7.24% (cts-9) | - |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 26,464 (ceiling 28,000) | n/a |
 
 ## Status
 
 | Level | State |
 |---|---|
-| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner. `SIGNOFF PASS` (28 checks, none open) at commit 09cb9a8. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
-| `tad_top` | Placed at 889 ps (setup WNS +0.1 ps at SS). The H-tree script, the clock tree, routing and GDS stages are written and being brought up; no routed top, no full sign-off run and no flat timing on routed data yet. Open in `signoff/pending`: gate simulation, where the partition's RTL assertions fire before reset from random starts (review row VR-05). |
-| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top; the rest wait for the routed top. |
+| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (29 checks, none open) on the partition rebuilt at commit bec3a50 from this RTL. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
+| `tad_top` | Placed (setup +0.2 ps, 28,453 cells), clock tree built (run cts-9), global route running. Not routed, no GDS and no full sign-off run. Open: the channels' mouths overflow in global route (`runs/tad_top_congestion.rst`); the gated clock branches are up to 215 ps from the register tree, so the skew through the hierarchy (238 ps) is over its limit and hold misses are left on scan shift paths (`runs/tad_top_clock.rst`). Gate simulation of the synthesized top passes all twelve runs from random starts (review rows VR-04, VR-05 fixed). |
+| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top of commit bb4ce12; the rest wait for the routed top. The scan flush (`make top-flush`) passes on the placed top's 21 chains. |
 
 The design is not signed off: only the partition level has passed. The RTL is not frozen.
 
@@ -63,7 +64,8 @@ every level is signed off.
 | `make ci` | The test command: RTL, benches, coverage and mutants at both levels, the partition flow through global placement with its floorplan check, top synthesis, and `signoff run --early` at both levels. |
 | `make part-place`, `make top-place` | One level through placement. Each stage writes a checkpoint under `build/` and is redone when the content of its inputs changes. |
 | `make part-final`, `make part-views` | The partition to GDS, and its LEF, GDS and Liberty per corner. |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at each level and the project's own checks. It takes hours. |
+| `make top-flush` | Scan flush through the top's 21 chains, the partitions' chains through the partition's netlist. |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at each level, the flush tests and the project's own checks. It takes hours. |
 
 `build/` may be a link to a folder elsewhere; a fresh checkout builds into an empty one.
 

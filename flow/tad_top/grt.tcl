@@ -44,8 +44,22 @@ foreach iterm [get_pins u_part_*/clk_i] {
 }
 puts "grt: M4 tracks added at [llength $tap_rows] tap rows"
 
+# The tree builder gives its clock nets a non-default rule (double spacing). Where they run through
+# congestion, the router takes the rule off one net at a time and routes everything again: run
+# grt-3 spent four rounds of 20 iterations (two hours) taking it off 21 nets. Only the H-tree keeps
+# its rule; the rest of the tree is routed at default spacing from the start.
+set ndr_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [string match htree_* [$net getName]]} {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr ndr_cleared
+}
+puts "grt: non-default rule taken off $ndr_cleared clock nets"
+
 # Over the partitions only M6 (horizontal) and M7 (vertical) are free, and the traffic between a
-# channel and the band must detour over them where the channel's mouth is full (run grt-probe-1,
+# channel and the band must detour over them where the channel's mouth is full (run grt-probe-3,
 # runs/tad_top_congestion.rst). Their adjustment is lowered to 0.10; the power straps already
 # take a fifth of M6 and an eighth of M7. The route may end with some overflow, which the report
 # counts and detailed routing must then clear.

@@ -35,13 +35,14 @@ commit 84f0f4b (`runs/tad_top_clock.rst`), on placement estimates. A dash means 
 | Tap spread | <= 20 ps | n/a | 0.2 ps (cts-9, estimate) | - |
 | Hold buffers | < 8% of cell area | 2.44% | 7.24% (cts-9) | - |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 26,464 (ceiling 28,000) | n/a |
+| Die and core | outline to become a die-area goal | die 89.64 x 93.96 um (8,422.6 um2), core 89.64 x 92.88 um, routed | die 262.17 x 201.69 um (52,877 um2), core 4 rows in from each edge; not routed | n/a |
 
 ## Status
 
 | Level | State |
 |---|---|
 | `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (29 checks, none open) on the partition rebuilt at commit bec3a50 from this RTL. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
-| `tad_top` | Placed (setup +0.2 ps, 28,453 cells), clock tree built (run cts-9), global route running. Not routed, no GDS and no full sign-off run. Open: the channels' mouths overflow in global route (`runs/tad_top_congestion.rst`); the gated clock branches are up to 215 ps from the register tree, so the skew through the hierarchy (238 ps) is over its limit and hold misses are left on scan shift paths (`runs/tad_top_clock.rst`). Gate simulation of the synthesized top passes all twelve runs from random starts (review rows VR-04, VR-05 fixed). |
+| `tad_top` | Placed at commit bb4ce12 (setup +0.2 ps, 28,453 cells), clock tree built (run cts-9 of commit 84f0f4b); the global route of commit 6cae5aa was running when this was written. Not routed, no GDS and no full sign-off run. Open: the channels' mouths overflow in global route (`runs/tad_top_congestion.rst`); the gated clock branches are up to 215 ps from the register tree, so the skew through the hierarchy (238 ps) is over its limit and hold misses are left on scan shift paths (`runs/tad_top_clock.rst`). Gate simulation of the synthesized top passes all twelve runs from random starts (review rows VR-04, VR-05 fixed). |
 | Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top of commit bb4ce12; the rest wait for the routed top. The scan flush (`make top-flush`) passes on the placed top's 21 chains. |
 
 The design is not signed off: only the partition level has passed. The RTL is not frozen.

@@ -38,3 +38,5 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,grt-probe-5,grt,,,,1518,,,probe as grt-probe-4 with M6-M7 adjustment 0.10 and 40 iterations (100 min): 8 two-dimensional regions left; M6 1510 in layer assignment
 2026-12-21,tad_top,cts-9,cts,-26.0,-170.2,-136.0,,,5315.8,passes of gate changes did not converge (218 of 225 branches outside 20 ps; gated median 442 ps against 322.7); 5 delay buffers before the H-tree centre; 5281 hold buffers (7.24%); taps 250.3 to 250.4 ps SS; hierarchy skew 238.4 ps SS (estimate); hold misses left on scan SI paths
 2026-12-21,tad_top,grt-3,cts,,,,,,,stopped after 2 h: the router took the clock nets' non-default rule off one net a round (21 nets in four rounds of 20 iterations); grt.tcl now keeps the rule on the H-tree only
+2026-12-21,tad_top,grt-4,cts,,,,,,,stopped: started a second round of 20 iterations for the H-tree's non-default rule; grt.tcl now routes every clock net at default spacing; the tree below was also replaced (cts-11)
+2026-12-21,tad_top,cts-11,cts,0.9,0.0,9.9,,,4976.7,gated trees flattened (105 gates drive their flops; 120 split into 198 copies; 962 tree buffers removed) and early branches delayed (129 buffers); 3283 hold buffers (4.81%); taps 179.0 to 179.1 ps SS; hierarchy skew 98.3 ps SS 74.5 FF (estimate); 7 min

@@ -213,7 +213,42 @@ which hold repair could not mend (RSZ-0064). The skew through the hierarchy is m
 its 100 ps limit. The gated branches need the one-gate loop's checked moves at a lower cost per
 step, or delay at the register tree's leaves, which no run has tried.
 
-6. Open Items
+6. Flat Gated Trees (cts-10, cts-11)
+====================================
+
+The tree builder gave every gated net two or three BUFx16f levels of its own, even for ten flops
+within 3 um, which put 50 to 80 ps on top of the gate, and it hung the gates on a subtree of
+their own (``clkbuf_0_core_clk_top``) whose ends arrive at 250 to 305 ps, before the flops'. On a
+scratch copy of the H-tree stage's database (run cts-10, 4 threads) and then in the flow (run
+cts-11, 8 threads, the same figures), ``cts.tcl`` removes those buffers (962): a gate with at most
+16 flops within 12 um drives them itself (105 gates), a wider one is split into a copy at each
+leaf buffer's place on the same clock, enable and test enable (120 gates, 198 copies), and every
+gate is sized by its load. An early branch then gets delay buffers ahead of its gate, each step
+timed on the nets it touched alone (``est::estimate_parasitic_net`` before any timing query gives
+the same arrivals as a full estimate, in about 50 ms instead of 10 s) and taken back if it does
+not help: 129 buffers in two passes. Moving late gates up the tree was dropped: each move loads
+the upper net and makes every gate below it later (a checked one-gate version reached 204 ps of
+skew on the scratch copy). The stage took 7 minutes.
+
+=====================================  ===================  ===================
+Figure (placement estimates)           cts-9                cts-11
+=====================================  ===================  ===================
+setup WNS, TNS (SS)                    -26.0 ps, -170.2 ps  +0.9 ps, 0.0 ps
+hold WNS (SS, FF)                      -141.8, -136.0 ps    +17.9, +9.9 ps
+hold buffers                           5,281 (7.24%)        3,283 (4.81%)
+tap arrivals (SS)                      250.3 to 250.4 ps    179.0 to 179.1 ps
+top's own latency (SS)                 259.2 to 497.6 ps    275.2 to 373.4 ps
+partitions' registers (SS, estimate)   381.7 to 421.9 ps    310.3 to 350.6 ps
+insertion through the hierarchy (SS)   497.6 ps             373.4 ps
+skew through the hierarchy (SS, FF)    238.4, 189.6 ps      98.3, 74.5 ps
+=====================================  ===================  ===================
+
+132 of the 423 gated branches still lie 20 to 50 ps late, mostly split copies of the event log's
+and the LLR buffer's gates on long wires, and the skew keeps under 2 ps of margin. The split
+copies are new cells of the netlist (198 clock gates), which the final netlist's gate simulation
+and equivalence check must see.
+
+7. Open Items
 =============
 
 The following was not run: detailed route, fill, the final database and GDS, extraction, the tap

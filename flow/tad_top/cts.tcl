@@ -152,96 +152,262 @@ puts [format "cts: register tree mean latency %.1f ps at SS, %d clock gates" $re
   [llength $gates]]
 
 # --------------------------------------------------------------------------------------------------
+# Gated trees to one clock gate a cluster
+# --------------------------------------------------------------------------------------------------
+
+# The tree builder gives every gated net a tree of its own, two or three BUFx16f levels deep even
+# for ten flops in 3 um, and does not balance it against the register tree: the gated branches ran
+# 30 to 95 ps late. Their buffers go. A gate whose flops lie close together drives them itself;
+# a gate with a wider tree is split, one copy of the gate at each leaf buffer's place driving that
+# leaf's flops, on the same clock, enable and test enable. Every gated branch is then one gate
+# stage below the gates' tree.
+set direct_sinks  16
+set direct_spread 12.0
+set gate_sizes    {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L}
+
+# Buffers, and the non-buffer sinks directly below each of them, in a gated tree:
+# {buffers {driver sinks ...}}, where the first driver is the gate itself
+proc gated_tree {gate} {
+  set buffers  {}
+  set clusters {}
+  set pending  [list $gate [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending driver net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match *INV* $master]} {
+        lappend sinks $iterm
+        continue
+      }
+      # The tree builder's dummy loads drive nothing.
+      lappend buffers $inst
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net ne "NULL"} {
+        lappend pending $inst $out_net
+      }
+    }
+    if {[llength $sinks] > 0} {
+      lappend clusters $driver $sinks
+    }
+  }
+  return [list $buffers $clusters]
+}
+
+# Half perimeter of the box around some pins' instances (um)
+proc pin_spread {iterms} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {double($width + $height) / $dbu}]
+}
+
+# An instance, and the nets that were left without pins
+proc remove_instance {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+proc size_gate {gate load_count} {
+  global gate_sizes
+  foreach {limit size} $gate_sizes {
+    if {$load_count <= $limit} {
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      return
+    }
+  }
+}
+
+set direct_count 0
+set split_count  0
+set copies       0
+set removed      0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  lassign [gated_tree $gate] buffers clusters
+  set sinks {}
+  foreach {driver cluster} $clusters {
+    lappend sinks {*}$cluster
+  }
+
+  if {[llength $sinks] <= $direct_sinks && [pin_spread $sinks] <= $direct_spread} {
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    size_gate $gate [llength $sinks]
+    incr direct_count
+  } else {
+    set gate_name [$gate getName]
+    # The first cluster stays with the gate itself.
+    set index 0
+    foreach {driver cluster} $clusters {
+      if {$index == 0} {
+        set copy $gate
+        set net  $gated
+        incr index
+      } else {
+        set name ${gate_name}_split_$index
+        incr index
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        set net  [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        set box [$driver getBBox]
+        $copy setLocation [$box xMin] [$box yMin]
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      size_gate $copy [llength $cluster]
+    }
+    incr split_count
+  }
+
+  foreach buffer $buffers {
+    remove_instance $buffer
+    incr removed
+  }
+}
+puts "cts: gated trees: $direct_count gates drive their flops, $split_count gates split into\
+  $copies more, $removed tree buffers removed"
+
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+
+# The gates again, copies included
+set gates {}
+foreach iterm [tree_sinks $top_net] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  }
+}
+set reference [sink_mean $registers]
+
+# --------------------------------------------------------------------------------------------------
 # Gated branches against the register tree
 # --------------------------------------------------------------------------------------------------
 
-# Each gated net gets its own tree, which the tree builder does not balance against the register
-# tree: some gates ran 15 to 50 ps early, and gated trees ran 40 to 100 ps late. A branch whose
-# flops' mean latency is early gets a delay buffer in front of its gate; a late branch first gets
-# a stronger gate, and then its gate moves one level up the tree that feeds it, to its driver's
-# input net. Measured at SS on placement estimates.
+# An early branch gets delay buffers ahead of its gate while each brings its flops' mean latency
+# closer to the register tree's. Moving late gates up their tree was tried and rejected: each
+# move loads the upper net, which makes every gate below it later.
 #
-# Re-estimating the whole design after each change took about a minute a gate (run cts-8: 39 of
-# 225 gates in 40 minutes), so the changes go in passes: every branch is measured, each one
-# outside the tolerance gets one change, and the design is estimated again once a pass. A move
-# that overshoots is taken back by the next pass's delay buffer.
+# Each step is timed on the nets that it touched alone: estimate_parasitic_net on them, before any
+# timing query, gives the same arrivals as a full estimate, in about 50 ms instead of 10 s.
 set tolerance    20.0
-set passes       4
+set aim          8.0
 set delay_buffer BUFx2_ASAP7_75t_L
-set gate_sizes   {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set gate_delays  0
-set resized      0
-set moved        0
 
-# Next stronger size of a clock gate, or "" at the strongest
-proc stronger_gate {master} {
-  global gate_sizes
-  set name  [$master getName]
-  set index [lsearch -exact $gate_sizes $name]
-  if {$index < 0} {
-    return [lindex $gate_sizes 0]
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
   }
-  if {$index + 1 < [llength $gate_sizes]} {
-    return [lindex $gate_sizes [expr {$index + 1}]]
-  }
-  return ""
 }
 
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set early 0
-  set late  0
-  set stuck 0
-  foreach gate $gates {
-    set gate_name [$gate getName]
-    set latency   [sink_mean [tree_sinks [[$gate findITerm GCLK] getNet]]]
+# A delay buffer between a gate's clock pin and its net, at the gate
+proc add_delay {gate} {
+  global block delay_buffer gate_delays
+  set iterm     [$gate findITerm CLK]
+  set upper_net [$iterm getNet]
+  set name      gate_clock_delay_$gate_delays
+  incr gate_delays
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+  set net    [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$gate getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  estimate_nets [list $upper_net $net]
+}
 
-    if {$latency < $reference - $tolerance} {
-      set clock_pin [get_pins $gate_name/CLK]
-      set box [$gate getBBox]
-      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-      insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-        -buffer_cell $delay_buffer -location $location -buffer_name gate_clock_delay_$gate_delays
-      incr gate_delays
-      incr early
-    } elseif {$latency > $reference + $tolerance} {
-      incr late
-      set size [stronger_gate [$gate getMaster]]
-      if {$size ne "" && $pass == 1} {
-        $gate swapMaster [[ord::get_db] findMaster $size]
-        incr resized
-        continue
+# The last delay buffer taken back
+proc remove_delay {gate} {
+  global gate_delays
+  set iterm     [$gate findITerm CLK]
+  set buffer    [[[$iterm getNet] getFirstOutput] getInst]
+  set upper_net [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  remove_instance $buffer
+  $iterm connect $upper_net
+  estimate_nets [list $upper_net]
+  incr gate_delays -1
+}
+
+proc branch_pins {gate} {
+  set pins {}
+  foreach iterm [tree_sinks [[$gate findITerm GCLK] getNet]] {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+# Two passes, the second on a fresh full estimate and reference
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach gate $gates {
+    set pins  [branch_pins $gate]
+    set error [expr {[mean_arrival $pins] - $reference}]
+    while {$error < -$aim} {
+      add_delay $gate
+      set new_error [expr {[mean_arrival $pins] - $reference}]
+      if {abs($new_error) >= abs($error)} {
+        remove_delay $gate
+        break
       }
-      set clock_iterm [$gate findITerm CLK]
-      set driver      [[[$clock_iterm getNet] getFirstOutput] getInst]
-      if {![string match clkbuf* [$driver getName]]} {
-        incr stuck
-        continue
-      }
-      set upper_net [[$driver findITerm A] getNet]
-      $clock_iterm disconnect
-      $clock_iterm connect $upper_net
-      incr moved
+      set error $new_error
     }
   }
-  puts [format "cts: pass %d: %d early, %d late (%d at the root), reference %.1f ps" $pass \
-    $early $late $stuck $reference]
-  if {$early + $late == $stuck} {
-    break
-  }
   estimate_parasitics -placement
+  set reference [sink_mean $registers]
+  puts [format "cts: pass %d: %d gate delay buffers, reference %.1f ps" $pass $gate_delays \
+    $reference]
 }
 
 # Branches still outside the tolerance
-set outside 0
+set outside   0
+set latencies {}
 foreach gate $gates {
-  set latency [sink_mean [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  set latency [mean_arrival [branch_pins $gate]]
+  lappend latencies $latency
   if {abs($latency - $reference) > $tolerance} {
     incr outside
     puts [format "cts: %s branch at %.1f ps" [$gate getName] $latency]
   }
 }
-puts "cts: $gate_delays gate delay buffers, $resized gate upsizings, $moved moves up"
-puts "cts: $outside of [llength $gates] branches outside $tolerance ps of the register tree"
+puts [format "cts: gated branches %.1f to %.1f ps, %d of %d outside %.0f ps of the register tree" \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $outside [llength $gates] \
+  $tolerance]
 
 # --------------------------------------------------------------------------------------------------
 # Partitions against the top

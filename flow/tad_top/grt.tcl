@@ -44,13 +44,14 @@ foreach iterm [get_pins u_part_*/clk_i] {
 }
 puts "grt: M4 tracks added at [llength $tap_rows] tap rows"
 
-# The tree builder gives its clock nets a non-default rule (double spacing). Where they run through
-# congestion, the router takes the rule off one net at a time and routes everything again: run
-# grt-3 spent four rounds of 20 iterations (two hours) taking it off 21 nets. Only the H-tree keeps
-# its rule; the rest of the tree is routed at default spacing from the start.
+# The tree builder and the H-tree give their clock nets a non-default rule (double spacing).
+# Where they run through congestion, the router takes the rule off one net at a time and routes
+# everything again: run grt-3 spent four rounds of 20 iterations (two hours) taking it off 21 nets,
+# and run grt-4, with the rule on the H-tree alone, began a second round for it. Every clock net is
+# routed at default spacing from the start, the H-tree too.
 set ndr_cleared 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [string match htree_* [$net getName]]} {
+  if {[$net getNonDefaultRule] eq "NULL"} {
     continue
   }
   $net setNonDefaultRule NULL
@@ -87,7 +88,7 @@ report_corner_slacks $reports/grt_before_repair.figures SS FF
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -95,7 +96,7 @@ repair_timing -setup -skip_last_gasp -repair_tns 20 -max_iterations 300
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/grt_congestion_timing.rpt
 check_placement -verbose
 

@@ -16,8 +16,7 @@ The table compares each target of the Turin-TAD requirements (Targets) with what
 Partition figures come from the signed-off partition (`make part-signoff`, the partition rebuilt at
 commit bec3a50, `runs/tad_part_signoff.txt`; the same figures as the recorded run of commit
 09cb9a8 in `runs/signoff.csv`). Top figures come from the placement of commit bb4ce12 and the
-clock-tree run cts-11 of the landing that follows commit 6cae5aa (`runs/tad_top_clock.rst`), on
-placement estimates. A dash means not measured yet.
+clock-tree run cts-11 of commit 61b16c1 (`runs/tad_top_clock.rst`), on placement estimates. A dash means not measured yet.
 
 | Target | Limit | Partition (routed) | Top | Flat |
 |---|---|---|---|---|

@@ -47,3 +47,29 @@ registers' branches run 150 ps earlier than the partitions' registers, 453 pins)
 ``rsmp_o``, ``scan_in_i`` and ``scan_out_o`` setup at SS (the top's ends run late), and ``rst_ni``
 of the east copies (131.7 ps over its 270 ps budget). All of them follow from the gated branches
 that run cts-9 left unbalanced (``runs/tad_top_clock.rst``, section 5).
+
+4. Again on the Flat Gated Trees (cts-11)
+=========================================
+
+The same commands on the database of run cts-11 (commit 61b16c1); excerpts in
+``runs/tad_top_flat_cts11/``.
+
+======================================  ==============  ==============  ==============  ==============
+Figure                                  func SS         func FF         shift SS        shift FF
+======================================  ==============  ==============  ==============  ==============
+setup WNS                               +0.8 ps         n/a             +35.6 ps        n/a
+hold WNS                                +17.9 ps        +4.1 ps         +17.9 ps        +4.1 ps
+unclocked register pins                 0               0               0               0
+partition pin checks over budget        60 of 2,832     66 of 1,416     169 of 2,832    66 of 1,416
+======================================  ==============  ==============  ==============  ==============
+
+``check_hierarchy_clock`` passes: insertion 275.2 to 373.4 ps and skew 98.3 ps at SS, 174.1 to
+248.6 ps and 74.5 ps at FF, tap spread 0.2 ps (partitions' registers 343.7 to 372.5 ps at SS).
+
+The pins still over budget are, in func at SS, ``rsmp_o`` (23), ``scan_in_i`` and ``scan_out_o``
+(16 each, up to 128.9 ps over), three ``cfg_i`` and two ``smp_i`` setup checks; at FF, 66
+``cfg_i`` hold checks (up to 11.5 ps under the 0 ps the budget leaves outside, with 14.5 ps of
+slack or more); in shift at SS, 160 ``rsmp_o`` setup checks, whose outside path takes the 3 ns
+output delay of the shift-mode port budget (slack 6.5 ns). The budgets of ``doc/budgets.rst``
+were derived for a 245 um die; the die is 262 um, and the scan ports' budgets assume chains that
+run straight to the pins.

@@ -20,8 +20,8 @@ clock-tree run cts-11 of commit 61b16c1 (`runs/tad_top_clock.rst`), on placement
 
 | Target | Limit | Partition (routed) | Top | Flat |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +0.2 ps placed (ideal clocks); +0.9 ps after the tree | - |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +17.9 / +9.9 ps after the tree | - |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +0.2 ps placed (ideal clocks); +0.9 ps after the tree | +0.8 ps (cts-11, estimate) |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +17.9 / +9.9 ps after the tree | +17.9 / +4.1 ps (cts-11, estimate) |
 | Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | - | - |
 | Ring clock, 200 MHz | 5 ns | n/a | timed in the SDC, not routed | - |
 | Throughput | 4.5 GS/s per reader | 4.0 samples/cycle = 4.499 GS/s (bench) | 4.0 samples/cycle (bench) | n/a |
@@ -30,9 +30,9 @@ clock-tree run cts-11 of commit 61b16c1 (`runs/tad_top_clock.rst`), on placement
 | Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | - | n/a |
 | SLVT share of cells | <= 32% | 3.1% | 3.5% (placed, commit 1a31444) | n/a |
 | Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | - | - |
-| Insertion delay | <= 595 ps | 177 ps (partition tree) | 373.4 ps through the hierarchy at SS (cts-11, estimate) | - |
-| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 98.3 ps at SS, 74.5 ps at FF (cts-11, estimate) | - |
-| Tap spread | <= 20 ps | n/a | 0.2 ps (cts-11, estimate) | - |
+| Insertion delay | <= 595 ps | 177 ps (partition tree) | 373.4 ps through the hierarchy at SS (cts-11, estimate) | 373.4 ps (cts-11, estimate) |
+| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 98.3 ps at SS, 74.5 ps at FF (cts-11, estimate) | 98.3 / 74.5 ps (cts-11, estimate) |
+| Tap spread | <= 20 ps | n/a | 0.2 ps (cts-11, estimate) | 0.2 ps (cts-11, estimate) |
 | Hold buffers | < 8% of cell area | 2.44% | 4.81% (cts-11) | - |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 26,464 (ceiling 28,000) | n/a |
 | Die and core | outline to become a die-area goal | die 89.64 x 93.96 um (8,422.6 um2), core 89.64 x 92.88 um, routed | die 262.17 x 201.69 um (52,877 um2), core 4 rows in from each edge; not routed | n/a |
@@ -43,7 +43,7 @@ clock-tree run cts-11 of commit 61b16c1 (`runs/tad_top_clock.rst`), on placement
 |---|---|
 | `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (29 checks, none open) on the partition rebuilt at commit bec3a50 from this RTL. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
 | `tad_top` | Placed at commit bb4ce12 (setup +0.2 ps, 28,453 cells), clock tree built with flat gated trees (run cts-11: skew through the hierarchy 98.3 ps at SS, estimate, 2 ps inside its limit); its global route was running when this was written. Not routed, no GDS and no full sign-off run. Open: the channels' mouths overflow in global route (`runs/tad_top_congestion.rst`); 132 of 423 gated branches are still 20 to 50 ps late (`runs/tad_top_clock.rst`). Gate simulation of the synthesized top passes all twelve runs from random starts (review rows VR-04, VR-05 fixed). |
-| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top of commit bb4ce12; the rest wait for the routed top. The scan flush (`make top-flush`) passes on the placed top's 21 chains. |
+| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top of commit bb4ce12. Flat timing and the hierarchy clock check ran on the clock-tree database of run cts-11 with estimated top parasitics (`runs/tad_top_flat_cts9.rst`): setup and hold met, hierarchy clock passes, 60 to 169 partition pin checks over their budgets. The IR sum and the Vt and hold-buffer checks wait for the routed top. The scan flush (`make top-flush`) passes on the placed top's 21 chains. |
 
 The design is not signed off: only the partition level has passed. The RTL is not frozen.
 

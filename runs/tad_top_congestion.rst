@@ -93,3 +93,26 @@ overflow is left (``-allow_congestion``), so that detailed routing and sign-off 
 A fix that holds needs the registers beside their own pins in pin order, the sample staging of the
 east copies out of the west channel, or routes for the long-haul nets over the partitions on M6 and
 M7; none of these has been run.
+
+6. Flow Route on the Flat Gated Trees (grt-5)
+=============================================
+
+The flow's global route (``grt.tcl`` of commit 61b16c1: every clock net at default spacing, M6
+and M7 at 0.10, 20 iterations) on the tree of run cts-11 took about 30 minutes for its first
+route and left:
+
+::
+
+  M2              436582        172931           39.61%             5 /  0 / 237
+  M3              543041        215768           39.73%             1 /  6 / 139
+  M4              427684        137341           32.11%             3 /  1 / 160
+  M5              400656        104763           26.15%             1 /  3 / 84
+  M6              603657        151382           25.08%             7 /  1 / 1296
+  M7             1110188        164181           14.79%             1 /  5 / 203
+  Total          3521808        946366           26.87%            18 / 16 / 2119
+
+On its parasitics, before repair, setup fell to -470.6 ps (TNS -103,824.7 ps) and hold to -158.8 ps
+at SS and -185.2 ps at FF, against +0.9 ps and +9.9 ps on placement estimates: the detours around
+the channels' mouths lengthen data and clock nets alike. Repair on these parasitics was still
+running when this was written. Detailed routing on this route is not worth its time; the
+placement has to take the traffic off the channels' mouths first (section 5).

@@ -41,3 +41,4 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,grt-4,cts,,,,,,,stopped: started a second round of 20 iterations for the H-tree's non-default rule; grt.tcl now routes every clock net at default spacing; the tree below was also replaced (cts-11)
 2026-12-21,tad_top,cts-11,cts,0.9,0.0,9.9,,,4976.7,gated trees flattened (105 gates drive their flops; 120 split into 198 copies; 962 tree buffers removed) and early branches delayed (129 buffers); 3283 hold buffers (4.81%); taps 179.0 to 179.1 ps SS; hierarchy skew 98.3 ps SS 74.5 FF (estimate); 7 min
 2026-12-21,tad_top,grt-5,grt,-470.6,-103824.7,-185.2,2119,,,on cts-11; first route 20 iterations (30 min): M6 1296 M2 237 M7 203 M4 160 M3 139 M5 84; figures before repair on global-route parasitics; repair_design still running at landing
+2026-12-21,tad_top,grt-5,grt,,,,,,,stopped during repair_design on the global-route parasitics (over 20 minutes): detailed routing on this route is not worth its time

@@ -42,7 +42,7 @@ clock-tree run cts-11 of commit 61b16c1 (`runs/tad_top_clock.rst`), on placement
 | Level | State |
 |---|---|
 | `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (29 checks, none open) on the partition rebuilt at commit bec3a50 from this RTL. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
-| `tad_top` | Placed at commit bb4ce12 (setup +0.2 ps, 28,453 cells), clock tree built with flat gated trees (run cts-11: skew through the hierarchy 98.3 ps at SS, estimate, 2 ps inside its limit); its global route was running when this was written. Not routed, no GDS and no full sign-off run. Open: the channels' mouths overflow in global route (`runs/tad_top_congestion.rst`); 132 of 423 gated branches are still 20 to 50 ps late (`runs/tad_top_clock.rst`). Gate simulation of the synthesized top passes all twelve runs from random starts (review rows VR-04, VR-05 fixed). |
+| `tad_top` | Placed at commit bb4ce12 (setup +0.2 ps, 28,453 cells), clock tree built with flat gated trees (run cts-11: skew through the hierarchy 98.3 ps at SS, estimate, 2 ps inside its limit); its global route (run grt-5) left 2,119 overflows, mostly M6 at the channels' mouths, and on its parasitics setup falls to -470.6 ps, so it was stopped before detailed routing. Not routed, no GDS and no full sign-off run. Open: the placement must take the traffic off the channels' mouths (`runs/tad_top_congestion.rst`); 132 of 423 gated branches are still 20 to 50 ps late (`runs/tad_top_clock.rst`). Gate simulation of the synthesized top passes all twelve runs from random starts (review rows VR-04, VR-05 fixed). |
 | Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top of commit bb4ce12. Flat timing and the hierarchy clock check ran on the clock-tree database of run cts-11 with estimated top parasitics (`runs/tad_top_flat_cts9.rst`): setup and hold met, hierarchy clock passes, 60 to 169 partition pin checks over their budgets. The IR sum and the Vt and hold-buffer checks wait for the routed top. The scan flush (`make top-flush`) passes on the placed top's 21 chains. |
 
 The design is not signed off: only the partition level has passed. The RTL is not frozen.

@@ -555,10 +555,14 @@ given for it.
 3. Trees are built on ``core_clk_top``, on the ring clock's net and on every gated net behind a
    clock gate on either, with ``BUFx12_ASAP7_75t_L`` buffers, a ``BUFx16f_ASAP7_75t_L`` root and
    clusters of at most 16 sinks within 20 um.
-4. Each gated branch is compared at SS with the mean latency of the register tree. A branch more
-   than 12 ps early gets ``BUFx2_ASAP7_75t_L`` delay buffers ahead of its clock gate, and a branch
-   more than 12 ps late gets a larger clock gate (``ICGx2``, ``ICGx3``, then ``ICGx5``) while that
-   makes it earlier.
+4. The tree builder's buffers below every clock gate are removed. A gate with at most 16 flops
+   within 12 um drives them itself; a wider one is split into one copy per leaf cluster, placed at
+   that leaf buffer's place on the same clock, enable and test enable. Each gate is sized by its
+   load (``ICGx2``, ``ICGx3`` or ``ICGx5``, LVT). Each gated branch is then compared at SS with
+   the mean latency of the register tree, and a branch more than 8 ps early gets
+   ``BUFx2_ASAP7_75t_L`` delay buffers ahead of its clock gate while each one brings it closer,
+   each step timed on the nets it touched alone. Run cts-11 gave 98.3 ps of skew through the
+   hierarchy at SS on placement estimates (``runs/tad_top_clock.rst``, section 6).
 5. The top's mean register latency is compared at SS with the taps' mean arrival plus the middle
    of the partition's Liberty latency. The earlier side gets ``BUFx2_ASAP7_75t_L`` delay buffers,
    one at a time and at most eight: ahead of ``htree_centre_buffer`` when the partitions are
@@ -586,8 +590,8 @@ ports. Its tree is built in the same step as the top's core trees, from its own 
 Clock gates are explicit ``prim_clock_gating`` instances, which hold an ``ICGx*`` cell, with
 ``scan_en_i`` on the test enable. Synthesis runs no clock-gate inference. In the partition, the
 tree builder balances the gated branches with the rest of the tree below the tap. In the top, each
-gated net gets its own tree, which the top's clock tree script balances against the register tree
-as section 3.3 states.
+gated net is driven by its gate or by copies of its gate, without buffers of its own, as section
+3.3 states.
 
 4. Power
 ========

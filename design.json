@@ -17,6 +17,7 @@
     "rtl/tad_evlog.sv",
     "rtl/tad_ring_node.sv",
     "rtl/tad_bridge.sv",
+    "rtl/tad_rdmux.sv",
     "rtl/tad_regs.sv",
     "rtl/tad_top.sv"
   ],

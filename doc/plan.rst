@@ -149,7 +149,7 @@ channel and its clock pin faces the band, as the following sketch shows (not to 
      +--------------+------------------------+--------------+
      | u_part_0  NW |                        | u_part_2  NE |
      |    MX       t|                        |t   R180      |
-     |== staging == W channel ==  C  == E channel ==========|
+     |=== W channel ========  C  ======== E channel ========|
      | u_part_1  SW |[keep-out]              | u_part_3  SE |
      |    R0       t|                        |t   MY        |
      |              |[SRAM 0]      [SRAM 1]  |              |
@@ -202,10 +202,10 @@ the west copies 0.024 um east of the core edge and leaves the east copies 0.042 
      - 128.925, 98.685
      - 4.32 x 4.32
 
-The samples enter on the west edge around the west channel. Their staging registers, and the reset
-gates before them, are set on a grid in the west 35.9 um (40% of a partition's width) of the west
-channel, 2 um clear of both partitions, and held there through global placement, so that the input
-paths stay short. From there the staged samples run along the channels to the partitions' pins.
+The samples enter on the west edge around the west channel. Each reader's staging registers, and
+the reset gates before them, stand beside its own partition copy's ``smp_i`` pins, so that the
+register-to-partition paths are short and the long wires of the east readers' samples run from
+the west edge's ports, inside the top's input budget for ``smp_i`` (400 ps of the cycle outside).
 
 The two SRAMs stand on the south edge of the core, 1 um from the band-facing edge of the
 partition on their side, with their pins facing each other across the 45.2 um of band between
@@ -218,12 +218,34 @@ the pins on M5 and run along the channel on M2, M4 and M6, which offer about 740
 (estimate from the track pitches), and on M6 and M7 over the partitions. With the configuration
 registers in the band, the first global-route probe of the placed top overflowed at the west
 channel's mouth, where all 508 configuration wires of the west copies crossed into the band
-(run ``grt-probe-3``, ``runs/tad_top_congestion.rst``). Each reader's configuration registers and
-their clock gates (``u_regs.gen_reader[R]``, about 100 um2) therefore stand in the half of the
-channel beside their partition copy, over the x range of its ``cfg_i`` pins and clear of the
-staging registers (x = 38.9 to 88.7 um in the west channel, about 52 um wide in the east one),
-set on a grid and held there through global placement like the staging registers. Only the
-register block's write bus and read data cross the channels' mouths.
+(run ``grt-probe-3``, ``runs/tad_top_congestion.rst``). Moving the registers into the channels in
+name order did not help: synthesis had mapped the register read multiplexer over all four
+readers at once, its first gates each took one east and one west register and stood in the
+band, so every configuration bit still crossed a mouth.
+
+2.2.1 Channel Cells
+~~~~~~~~~~~~~~~~~~~
+
+The channel holds the cells that drive the partitions' pins, in the half beside each copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells
+     - Placement (``flow/tad_top/gpl.tcl``)
+   * - staging registers and reset gates of reader *r* (82 cells)
+     - a grid centred on copy *r*'s ``smp_i`` pins, in the 12 rows nearest the copy, filled to 70%,
+       fixed through global placement
+   * - configuration registers of reader *r* (254 flip-flops)
+     - in the order of the ``cfg_i`` pins that they drive, over those pins' x range clear of the
+       staging grid, in the same 12 rows, fixed through global placement
+   * - read multiplexer (``tad_rdmux``), clock gates and write logic of reader *r*
+     - free; the placer draws them to the registers
+
+Each reader's read multiplexer is a unit of its own in synthesis (``tad_rdmux``), so that only its
+16-bit result, the write data and the word enables cross the mouth. The rows stop 0.54 um (two
+rows) short of a partition instead of the SRAMs' 2 um, which gives a channel 39 rows instead of 28.
 
 2.3 Keep-Out and Partition Margin
 ---------------------------------

@@ -165,6 +165,17 @@ the partitions directly. They hold the inverted value, so that the partition pin
 flip-flops' inverted outputs without an inverter. The per-actuator registers drive the pair units
 and LLR buffers.
 
+Each reader's words are read through a multiplexer of its own (``tad_rdmux``, ``u_rdmux`` in
+``gen_reader[r]``), which selects the word by the address offset and masks the bits that no
+register holds, and registers its result in the access cycle; in the next cycle the read data
+selects among the four readers' results and the other registers' read value, registered in the
+same cycle. Synthesis keeps
+``tad_rdmux`` as a unit, so that its logic takes only that reader's registers: those registers
+stand in the channel beside the partition copy that they configure, and only the 16-bit result
+crosses into the centre band. (Mapped as one multiplexer over all readers, its first gates paired
+registers of an east and a west reader and stood in the band, and every configuration bit crossed
+a channel's mouth.)
+
 4. Hardware Interfaces
 ======================
 
@@ -241,6 +252,9 @@ The top's own units are listed in the following table.
    * - ``tad_regs``
      - 1
      - register file and ``cfg_i`` output registers
+   * - ``tad_rdmux``
+     - 4
+     - read multiplexer of one reader's configuration words, inside ``tad_regs``
 
 5. Design Details
 =================
@@ -366,8 +380,9 @@ programming rule an entry always closes before the marker reaches its end.
 
 The bridge uses a two-phase handshake. The ring side toggles a request flag and holds the address,
 the write data and the operation in registers. The core side sees the toggle through a
-``prim_flop_2sync``, performs the access in one cycle, holds the read data and toggles an
-acknowledge flag, which returns through another ``prim_flop_2sync``. The held registers are read in
+``prim_flop_2sync``, performs the access in one cycle, loads the read data in the next (the
+register block registers it in the access cycle), holds it and then toggles an acknowledge flag,
+which returns through another ``prim_flop_2sync``. The held registers are read in
 the other domain only after the synchronized flag has changed, so the crossing is qualified.
 
 The access is launched when byte 7 of the frame arrives, and byte 3 leaves the node

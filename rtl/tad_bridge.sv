@@ -4,8 +4,9 @@
 
 // Two-phase handshake: the ring side toggles the request and holds address, data and direction
 // until the acknowledge toggle returns. The core side performs the access in the cycle after its
-// synchronized request differs from its acknowledge, and returns read data and error in flops
-// that stay stable until the next request. Both sides reset together from rst_ni, so the request
+// synchronized request differs from its acknowledge, loads the read data (which the register block
+// registers in the access cycle) and error in the cycle after that into flops that stay stable
+// until the next request, and then toggles the acknowledge. Both sides reset together from rst_ni, so the request
 // and acknowledge levels agree after any reset.
 
 module tad_bridge (
@@ -82,16 +83,24 @@ module tad_bridge (
     .q_o    (req_core)
   );
 
+  // The access takes one cycle (reg_req_o) and the response the next (resp_q), at the end of which
+  // the acknowledge follows the request.
+  logic resp_q;
+
   always_ff @(posedge clk_core_i) begin
     if (!rst_core_ni) begin
-      ack_q <= 1'b0;
+      ack_q  <= 1'b0;
+      resp_q <= 1'b0;
     end else begin
-      ack_q <= req_core;
+      resp_q <= reg_req_o;
+      if (resp_q) begin
+        ack_q <= req_core;
+      end
     end
   end
 
   // Address, data and direction are ring flops held while the request is up
-  assign reg_req_o   = req_core ^ ack_q;
+  assign reg_req_o   = (req_core ^ ack_q) & ~resp_q;
   assign reg_write_o = write_q;
   assign reg_addr_o  = addr_q;
   assign reg_wdata_o = wdata_q;
@@ -102,7 +111,7 @@ module tad_bridge (
 
   prim_clock_gating u_cg_resp (
     .clk_i     (clk_core_i),
-    .en_i      (reg_req_o | ~rst_core_ni),
+    .en_i      (resp_q | ~rst_core_ni),
     .test_en_i (scan_en_i),
     .clk_o     (clk_resp)
   );
@@ -127,5 +136,9 @@ module tad_bridge (
   // The held flops load only on a launch, so they are stable while a request is up
   HeldWhileRequest_A: assert property (@(posedge clk_ring_i) disable iff (!rst_ring_ni)
     !(launch_i && pending_o));
+
+  // Each request is performed exactly once: the access cycle is followed by the response cycle
+  OneAccessPerRequest_A: assert property (@(posedge clk_core_i) disable iff (!rst_core_ni)
+    reg_req_o |=> resp_q && !reg_req_o);
 
 endmodule

@@ -87,6 +87,17 @@ module tad_regs
     endcase
   endfunction
 
+  // Masks of all reader words, for the read multiplexers
+  function automatic logic [ReaderWords-1:0][15:0] reader_masks();
+    logic [ReaderWords-1:0][15:0] masks;
+    for (int unsigned o = 0; o < ReaderWords; o++) begin
+      masks[o] = reader_mask(o);
+    end
+    return masks;
+  endfunction
+
+  localparam logic [ReaderWords-1:0][15:0] ReaderMasks = reader_masks();
+
   // ----------------------------------------------------------------------------------------------
   // Address decode
   // ----------------------------------------------------------------------------------------------
@@ -147,6 +158,7 @@ module tad_regs
   // ----------------------------------------------------------------------------------------------
 
   logic [NumReaders-1:0][ReaderWords-1:0][15:0] reader_q;
+  logic [NumReaders-1:0][15:0]                  reader_rdata;
 
   for (genvar r = 0; r < NumReaders; r++) begin : gen_reader
     for (genvar o = 0; o < ReaderWords; o++) begin : gen_word
@@ -191,6 +203,18 @@ module tad_regs
         assign reader_q[r][o] = '0;
       end
     end
+
+    // The reader's own read multiplexer and read register (see tad_rdmux)
+    tad_rdmux #(
+      .Words (ReaderWords),
+      .Mask  (ReaderMasks)
+    ) u_rdmux (
+      .clk_i    (clk_i),
+      .rst_ni   (rst_ni),
+      .words_i  (reader_q[r]),
+      .offset_i (offset),
+      .rdata_o  (reader_rdata[r])
+    );
 
     always_comb begin
       for (int k = 0; k < NumFirTaps; k++) begin
@@ -297,30 +321,43 @@ module tad_regs
   assign log_idx   = addr_i[5:1];
   assign log_entry = log_entries_i[log_idx];
 
+  // Read data is taken in the access cycle and registered: each reader's in its read multiplexer,
+  // the rest here. The bridge loads it in the next cycle, while the ring side still holds the
+  // address.
+  logic [31:0] rdata_other;
+  logic [31:0] rdata_other_q;
+
   always_comb begin
-    rdata_o = '0;
+    rdata_other = '0;
     if (sel_id) begin
-      rdata_o = TadIdValue;
-    end
-    if (sel_reader) begin
-      rdata_o = 32'(reader_q[reader][offset]);
+      rdata_other = TadIdValue;
     end
     if (sel_act) begin
-      rdata_o = 32'(act_q[act][offset]);
+      rdata_other = 32'(act_q[act][offset]);
     end
     if (sel_pair_status) begin
-      rdata_o = {17'd0, in_use_i[act][1], 1'b0, in_use_i[act][0], 7'd0, overflow_q[act]};
+      rdata_other = {17'd0, in_use_i[act][1], 1'b0, in_use_i[act][0], 7'd0, overflow_q[act]};
     end
     if (sel_log_ctrl) begin
-      rdata_o = {log_count_i, 11'd0, log_head_i};
+      rdata_other = {log_count_i, 11'd0, log_head_i};
     end
     if (sel_log_entry && !addr_i[0]) begin
-      rdata_o = {log_valid_i[log_idx], log_entry.reader, log_entry.evt_type, log_entry.erase,
-                 log_entry.sev, 10'd0, log_entry.start};
+      rdata_other = {log_valid_i[log_idx], log_entry.reader, log_entry.evt_type, log_entry.erase,
+                     log_entry.sev, 10'd0, log_entry.start};
     end
     if (sel_log_entry && addr_i[0]) begin
-      rdata_o = {18'd0, log_entry.length};
+      rdata_other = {18'd0, log_entry.length};
     end
   end
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      rdata_other_q <= '0;
+    end else begin
+      rdata_other_q <= rdata_other;
+    end
+  end
+
+  assign rdata_o = sel_reader ? 32'(reader_rdata[reader]) : rdata_other_q;
 
 endmodule

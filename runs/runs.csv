@@ -42,3 +42,15 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,cts-11,cts,0.9,0.0,9.9,,,4976.7,gated trees flattened (105 gates drive their flops; 120 split into 198 copies; 962 tree buffers removed) and early branches delayed (129 buffers); 3283 hold buffers (4.81%); taps 179.0 to 179.1 ps SS; hierarchy skew 98.3 ps SS 74.5 FF (estimate); 7 min
 2026-12-21,tad_top,grt-5,grt,-470.6,-103824.7,-185.2,2119,,,on cts-11; first route 20 iterations (30 min): M6 1296 M2 237 M7 203 M4 160 M3 139 M5 84; figures before repair on global-route parasitics; repair_design still running at landing
 2026-12-21,tad_top,grt-5,grt,,,,,,,stopped during repair_design on the global-route parasitics (over 20 minutes): detailed routing on this route is not worth its time
+2026-12-21,tad_top,place-3,place,0.0,0.0,31.2,,,,per-reader read multiplexer kept as a unit in synthesis (27100 cells); staging and configuration registers beside each copy's pins in pin order; rows 0.54 um from the partitions; 27789 cells; nets across the west mouth 327 (was 937)
+2026-12-21,tad_top,grt-probe-6,grt,,,,1320,,,probe on place-3 (flow layer settings; 10 iterations; 1.5 min): demand 482796 (was 946366 in grt-5); M6 1311 in layer assignment with the two-dimensional route nearly clear; restored-sample wires ran along the north edge on M6 to ports spread over the partitions
+2026-12-21,tad_top,cts-12,cts,-1.8,-1.8,9.7,,,4834.6,on place-3: taps 174.5 to 174.6 ps SS; hierarchy skew 80.6 ps SS 57.8 FF (estimate); insertion 355.5 ps; hold buffers 2260 (3.41%); worst path an rsmp_o port; 6 min
+2026-12-21,tad_top,place-4,place,0.5,0.0,30.9,,,,restored-sample and partition scan ports placed across from their copies' pins (3 tracks apart); 27754 cells
+2026-12-21,tad_top,grt-probe-7,grt,,,,659,,,probe on place-4: M6 658; the restored-sample wires still jog along the north edge's last gcell row on M6 (pins 16 um wide against 6 um of copy pins)
+2026-12-21,tad_top,grt-probe-8,grt,,,,659,,,as grt-probe-7 with M2 to M5 taken off the die margin (region adjustment 1.0): the same result; the margin was not where the jogs ran
+2026-12-21,tad_top,cts-13,cts,0.2,0.0,9.5,,,4824.1,on place-4: taps 174.5 to 174.6 ps SS; hierarchy skew 87.9 ps SS 63.9 FF (estimate); insertion 350.9 ps; hold buffers 2316 (3.50%); 6 min
+2026-12-21,tad_top,place-5,place,-1.1,-2.1,31.0,,,,restored-sample ports one track apart in the order of their copies' pins (0.1 um from each pin's x); 27752 cells
+2026-12-21,tad_top,grt-probe-9,grt,,,,572,,,probe on place-5: M6 572 in layer assignment; about 85 gcells over the copies' north rows where 82 wires leave a 6 um window of pins on M7, and about 70 in the west channel over the staging and configuration registers
+2026-12-21,tad_top,cts-14,cts,-0.7,-0.7,10.0,,,4817.6,on place-5: taps 174.5 to 174.6 ps SS; hierarchy skew 72.9 ps SS 50.3 FF (estimate); insertion 360.2 ps; hold buffers 2256 (3.41%); worst path in the pair unit; 6 min
+2026-12-21,tad_top,grt-probe-10,grt,,,,6279,,,probe on place-5 with global_route -use_cugr: 6279 wire overflows (10 s); not used
+2026-12-21,tad_top,grt-6,grt,-491.1,-25639.5,-111.9,709,,,on cts-14; first route 20 iterations (13 min): M6 366 M7 140 M4 97 M2 72 M5 30, left in both channels over the registers; figures before repair; after repair_design -361.6 ps at the bridge's read data (ring-held address to the channel's read multiplexers and back, bounded to 889 ps); stopped in repair_timing after 25 min without progress

@@ -116,3 +116,56 @@ at SS and -185.2 ps at FF, against +0.9 ps and +9.9 ps on placement estimates: t
 the channels' mouths lengthen data and clock nets alike. Repair on these parasitics was still
 running when this was written. Detailed routing on this route is not worth its time; the
 placement has to take the traffic off the channels' mouths first (section 5).
+
+7. Cause and Fix: the Read Multiplexer and the Channel Cells
+============================================================
+
+The nets that crossed the west mouth (x = 90.7 um) were traced back through buffers to the cell
+that drives them, on the database of run cts-11:
+
+::
+
+  part_cfg[*] <SDFHx1>       493     configuration registers
+  anon <tad_part>            180     partition outputs, first buffer placed in the band
+  anon <SDFHx1>              104     other registers
+  total                      937
+
+Every configuration bit had a second load besides its partition pin: the register block's read
+multiplexer. Synthesis had mapped ``reader_q[reader][offset]`` as one multiplexer over all four
+readers, and its first-level AO22 gates each took one register of a west reader and one of an east
+reader, so the placer set them in the band (x = 100 to 180 um) and every configuration bit crossed
+a mouth, wherever its register stood. The west channel was also 63% full (428 of 677 um2 of rows)
+with all four readers' staging registers in it, so legalization pushed the partitions' output
+buffers into the band.
+
+The fix, in one run:
+
+- RTL: each reader's words go through a read multiplexer of their own (``tad_rdmux``), kept as a
+  unit in synthesis; the read data then selects among the four results. Top cells 27,100 (was
+  26,464).
+- Floorplan: rows stop 0.54 um from a partition (2 um before), so a channel has 39 rows, not 28.
+- Placement (``gpl.tcl``): each reader's staging registers stand beside its own copy's ``smp_i``
+  pins, and its 254 configuration registers over its ``cfg_i`` pins in pin order, both in the 12
+  rows of the channel half nearest the copy; the multiplexer, clock gates and write logic are free.
+
+On the placement of that run (place-3) the same trace gave 327 nets across the west mouth, none of
+them configuration bits. A probe with the flow's layer settings (grt-probe-6, ten iterations, 1.5
+minutes) took demand from 946,366 to 482,796 and left a nearly clear two-dimensional route, but
+1,311 overflows on M6 in layer assignment. M6 route guides counted per gcell showed them along the
+copies' north rows, where the restored samples ran on M6 to ports spread over 82 um of the north
+edge. Those ports, and the partitions' scan ports on the south edge, were then placed straight
+across from their copies' pins (place-4 at three tracks apart, place-5 at one track apart in pin
+order):
+
+::
+
+  run            ports                          M6 overflow   total
+  grt-probe-6    spread over the edge           1311          1320
+  grt-probe-7    across the pins, 3 tracks      658           659
+  grt-probe-8    as 7, M2-M5 off the die margin 658           659
+  grt-probe-9    across the pins, 1 track       572           572
+
+What is left is M6 in layer assignment only: about 85 gcells over the copies' north rows, where the
+82 restored-sample wires of two copies leave a 6 um window of pins and must spread over more M7
+columns than the window holds, and about 70 in the west channel over the registers. The flow's
+global route (grt-6, on the tree of run cts-14) goes on with that.

@@ -61,12 +61,17 @@ set keepout_halo 3.0
 # Area kept free for the clock tree's root buffers at the die centre (um, square)
 set clock_root_size 4.32
 
-# SRAMs: their distance from each partition's band-facing edge, and the rows' halo around macros
+# SRAMs: their distance from each partition's band-facing edge, and the rows' halo around them.
+# The rows stop 2 rows short of a partition: the channel between two copies holds their
+# configuration registers and sample staging, and a 2 um halo there took 4 of its 11.6 um.
 set sram_gap       1.0
 set macro_row_halo 2.0
+set part_row_halo  0.54
 
-# Sample staging registers: the west part of the west channel, as a share of a partition's width
-set staging_share 0.40
+# Channel cells (sample staging and configuration registers, see gpl.tcl): the rows of a channel
+# half that they take, counted from the partition's edge, and their fill of those rows
+set channel_near_rows 12
+set channel_fill      0.70
 
 # --------------------------------------------------------------------------------------------------
 # Routing layers

@@ -179,37 +179,51 @@ puts "floorplan: actuator 0 SRAM $sram_act0 (MY), actuator 1 SRAM $sram_act1 (R0
 # Rows and taps
 # --------------------------------------------------------------------------------------------------
 
-# Rows end short of every macro by the halo. cut_rows does not see placement blockages, so the
-# rows that cross the keep-out and its 3 um margin are split here.
+# Rows end short of every macro by the partitions' halo (cut_rows takes one halo for all macros);
+# the SRAMs' wider halo and the keep-out with its 3 um margin are cut out here, since cut_rows sees
+# neither.
 foreach name [list $sram_act0 $sram_act1] {
   [$block findInst $name] setPlacementStatus FIRM
 }
-cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+cut_rows -halo_width_x $part_row_halo -halo_width_y $part_row_halo
 
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $halo_y1 || [$box yMin] >= $halo_y2} continue
-  if {[$box xMax] <= $halo_x1 || [$box xMin] >= $halo_x2} continue
-  set site       [$row getSite]
-  set site_w     [$site getWidth]
-  set row_name   [$row getName]
-  set row_orient [$row getOrient]
-  set row_x1     [$box xMin]
-  set row_x2     [$box xMax]
-  set row_y      [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($halo_x1 - $row_x1) / $site_w}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${row_name}_w $site $row_x1 $row_y $row_orient HORIZONTAL \
-      $west_sites $site_w
-  }
-  set east_x     [expr {$row_x1 + int(ceil(double($halo_x2 - $row_x1) / $site_w)) * $site_w}]
-  set east_sites [expr {($row_x2 - $east_x) / $site_w}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${row_name}_e $site $east_x $row_y $row_orient HORIZONTAL \
-      $east_sites $site_w
+# Splits every row that crosses the box (x1 y1 x2 y2, database units) into the parts west and east
+# of it.
+proc split_rows {x1 y1 x2 y2} {
+  global block
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+    set site       [$row getSite]
+    set site_w     [$site getWidth]
+    set row_name   [$row getName]
+    set row_orient [$row getOrient]
+    set row_x1     [$box xMin]
+    set row_x2     [$box xMax]
+    set row_y      [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x1) / $site_w}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${row_name}_w $site $row_x1 $row_y $row_orient HORIZONTAL \
+        $west_sites $site_w
+    }
+    set east_x     [expr {$row_x1 + int(ceil(double($x2 - $row_x1) / $site_w)) * $site_w}]
+    set east_sites [expr {($row_x2 - $east_x) / $site_w}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${row_name}_e $site $east_x $row_y $row_orient HORIZONTAL \
+        $east_sites $site_w
+    }
   }
 }
+
+foreach name [list $sram_act0 $sram_act1] {
+  set box [[$block findInst $name] getBBox]
+  set sram_halo [um $macro_row_halo]
+  split_rows [expr {[$box xMin] - $sram_halo}] [expr {[$box yMin] - $sram_halo}] \
+    [expr {[$box xMax] + $sram_halo}] [expr {[$box yMax] + $sram_halo}]
+}
+split_rows $halo_x1 $halo_y1 $halo_x2 $halo_y2
 
 tapcell -distance $tap_spacing -tapcell_master $tap_cell -endcap_master $tap_cell
 
@@ -233,11 +247,11 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
-proc spread_pins {names edge from to} {
+proc spread_pins {names edge from to {min_tracks 2}} {
   global die_w die_h track track_offset
   set count [llength $names]
   set step  [expr {($to - $from) / double(max($count, 1))}]
-  if {$step < 2 * $track} {
+  if {$step < $min_tracks * $track - 1e-6} {
     error "floorplan: $count pins do not fit $from to $to um on the $edge edge"
   }
   set index 0
@@ -263,8 +277,42 @@ set centre_y [expr {$die_h / 2.0}]
 spread_pins [concat [port_bits smp_i*] [port_bits smp_valid_i*]] west \
   [expr {$centre_y - 40.0}] [expr {$centre_y + 40.0}]
 
+# Returns the arguments of spread_pins for ports that stand straight across the partitions from
+# the copies' pins that they connect to: in the order of those pins along the edge, centred on
+# their mean x, the given number of tracks apart. Spread over the whole edge, the restored samples'
+# wires ran along the north edge on M6 to their ports and overflowed it there (run grt-probe-6);
+# at one track apart, the two copies' bits alternate and each wire runs straight up on M7.
+proc pins_over {names edge copies tracks} {
+  global block track
+  set sum    0.0
+  set placed {}
+  foreach name $names {
+    set net [[$block findBTerm $name] getNet]
+    set pin_x ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $copies} {
+        set box   [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    if {$pin_x eq ""} {
+      error "floorplan: port $name does not connect to a pin of $copies"
+    }
+    set sum [expr {$sum + $pin_x}]
+    lappend placed [list $pin_x $name]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $placed] {
+    lappend ordered [lindex $entry 1]
+  }
+  set centre [to_um [expr {$sum / [llength $names]}]]
+  set width  [expr {[llength $names] * $tracks * $track}]
+  return [list $ordered $edge [expr {$centre - $width / 2.0}] [expr {$centre + $width / 2.0}] \
+    $tracks]
+}
+
 # North: the core clock at the band's centre, the LLRs in either side of it, and the restored
-# samples of readers 0 and 1 over the west half, of readers 2 and 3 over the east half
+# samples of readers 0 and 1 straight north of their copies' pins, those of readers 2 and 3 likewise
 spread_pins [port_bits clk_i] north [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]
 set llr_in_act0 {}
 set llr_in_act1 {}
@@ -289,15 +337,15 @@ foreach name [port_bits rsmp_valid_o*] {
   regexp {\[(\d+)\]} $name -> bit
   if {$bit < 2} { lappend rsmp_west $name } else { lappend rsmp_east $name }
 }
-spread_pins $rsmp_west north 4.0 [expr {$band_west - 4.0}]
-spread_pins $rsmp_east north [expr {$band_east + 4.0}] [expr {$die_w - 4.0}]
+spread_pins {*}[pins_over $rsmp_west north {u_part_0 u_part_1} 1]
+spread_pins {*}[pins_over $rsmp_east north {u_part_2 u_part_3} 1]
 
 # East: marked LLRs around the east channel
 spread_pins [concat [port_bits llr_out_o*] [port_bits llr_out_valid_o*]] east \
   [expr {$centre_y - 25.0}] [expr {$centre_y + 25.0}]
 
 # South: the ring, its clock and the reset in the middle of the band, the top's scan chains either
-# side of them, and each partition's chains towards its own side
+# side of them, and each partition's chains straight south of its copies' scan pins
 set ring_pins [concat [port_bits ring_data_i*] [port_bits ring_frame_i*] [port_bits clk_ring_i] \
   [port_bits rst_ni] [port_bits ring_data_o*] [port_bits ring_frame_o*]]
 spread_pins $ring_pins south [expr {$centre_x - 8.0}] [expr {$centre_x + 8.0}]
@@ -320,8 +368,8 @@ foreach name [concat [port_bits scan_in_i*] [port_bits scan_out_o*]] {
 }
 spread_pins $scan_west south [expr {$centre_x - 16.0}] [expr {$centre_x - 9.0}]
 spread_pins $scan_east south [expr {$centre_x + 9.0}] [expr {$centre_x + 16.0}]
-spread_pins $scan_part_west south [expr {$band_west - 40.0}] [expr {$band_west - 4.0}]
-spread_pins $scan_part_east south [expr {$band_east + 4.0}] [expr {$band_east + 40.0}]
+spread_pins {*}[pins_over $scan_part_west south {u_part_0 u_part_1} 4]
+spread_pins {*}[pins_over $scan_part_east south {u_part_2 u_part_3} 4]
 
 # --------------------------------------------------------------------------------------------------
 # Checks

@@ -26,152 +26,190 @@ require_supplies_connected
 require_constrained
 
 # --------------------------------------------------------------------------------------------------
-# Sample staging registers
+# Channel cells: sample staging and configuration registers beside their partition copy
 # --------------------------------------------------------------------------------------------------
 
-# The registers behind smp_i and smp_valid_i, and the reset gates before them, stand in the west
-# part of the west channel, near the sample pins. They are set there on a grid in name order and
-# held fixed through global placement; detailed placement legalizes them with the rest. (A fence
-# region stops the global placer here: it counts the fixed cells of the whole core against the
-# region's area.) The fan-out search also returns the top instance, which has no name.
-set block    [ord::get_db_block]
-set dbu      [$block getDbUnitsPerMicron]
-set sw_box   [[$block findInst u_part_1] getBBox]
-set nw_box   [[$block findInst u_part_0] getBBox]
-set halo     [expr {round($macro_row_halo * $dbu)}]
-set stage_x1 [[$block getCoreArea] xMin]
-set stage_x2 [expr {$stage_x1 + round([$sw_box getDX] * $staging_share)}]
-set stage_y1 [expr {[$sw_box yMax] + $halo}]
-set stage_y2 [expr {[$nw_box yMin] - $halo}]
-
-set staging {}
-foreach cell [get_fanout -flat -only_cells -from [get_ports {smp_i* smp_valid_i*}]] {
-  if {[get_full_name $cell] eq ""} continue
-  set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock]} continue
-  lappend staging [list [$inst getName] $inst]
-}
-set staging [lsort -dictionary -index 0 $staging]
-if {[llength $staging] < 164} {
-  error "gpl: found [llength $staging] staging cells, fewer than the 164 sample bits"
-}
-
+# Every signal pin of a partition copy lies on its channel-facing edge (cfg_i, then smp_i, rsmp_o
+# and evt_o from west to east in the SW copy). The cells that drive those pins stand in the half of
+# the channel beside their copy, in the rows nearest its edge, over the x range of the pins that
+# they drive, and are held fixed through global placement; detailed placement legalizes them with
+# the rest. (A fence region stops the global placer here: it counts the fixed cells of the whole
+# core against the region's area.)
+#
+# The configuration registers drive their pins directly (a flop's QN is the pin's value), so they
+# are set in the order of the cfg_i pins; each reader's read multiplexer, clock gates and write
+# logic are left to the placer, which draws them to the registers. Before this, the registers
+# stood in the band (or in the channel in name order) and all 254 wires of each reader crossed the
+# channel's mouth to a read multiplexer that synthesis had built across the readers; global routing
+# overflowed there (runs/tad_top_congestion.rst).
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set halo      [expr {round($part_row_halo * $dbu)}]
 set row_pitch [expr {round($row_height * $dbu)}]
-set rows      [expr {($stage_y2 - $stage_y1) / $row_pitch}]
-set columns   [expr {int(ceil(double([llength $staging]) / $rows))}]
-set column_w  [expr {($stage_x2 - $stage_x1) / $columns}]
-set index 0
-foreach entry $staging {
-  set inst [lindex $entry 1]
-  set x [expr {$stage_x1 + ($index / $rows) * $column_w}]
-  set y [expr {$stage_y1 + ($index % $rows) * $row_pitch}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  incr index
-}
-puts [format "gpl: %d staging cells set in x %.3f to %.3f um of the west channel" \
-  [llength $staging] [expr {double($stage_x1) / $dbu}] [expr {double($stage_x2) / $dbu}]]
 
-# --------------------------------------------------------------------------------------------------
-# Partition configuration registers
-# --------------------------------------------------------------------------------------------------
-
-# Each reader's configuration registers (u_regs.gen_reader[R] with their clock gates) drive the 254
-# cfg_i pins of partition copy R, which all lie on its channel-facing edge. Placed in the band, all
-# those wires crossed into the band at the channel's mouth, and global routing overflowed there
-# (3,504 overflows, most within 10 um of the west channel's mouth). The registers stand in the half
-# of the channel beside their copy, over the x range of its cfg_i pins and clear of the staging
-# registers, on a grid in name order, fixed through global placement like the staging registers.
-set cfg_fill 0.5
-set channel_boxes [dict create]
-dict set channel_boxes u_part_0 [list [$sw_box yMax] [$nw_box yMin] upper]
-dict set channel_boxes u_part_1 [list [$sw_box yMax] [$nw_box yMin] lower]
+# Rows of the channel half beside each copy, nearest the copy first
+set sw_box [[$block findInst u_part_1] getBBox]
+set nw_box [[$block findInst u_part_0] getBBox]
 set se_box [[$block findInst u_part_3] getBBox]
 set ne_box [[$block findInst u_part_2] getBBox]
-dict set channel_boxes u_part_2 [list [$se_box yMax] [$ne_box yMin] upper]
-dict set channel_boxes u_part_3 [list [$se_box yMax] [$ne_box yMin] lower]
+set channel_halves [dict create]
+dict set channel_halves u_part_0 [list [$sw_box yMax] [$nw_box yMin] upper]
+dict set channel_halves u_part_1 [list [$sw_box yMax] [$nw_box yMin] lower]
+dict set channel_halves u_part_2 [list [$se_box yMax] [$ne_box yMin] upper]
+dict set channel_halves u_part_3 [list [$se_box yMax] [$ne_box yMin] lower]
 
-set cfg_fixed {}
+proc half_rows {copy} {
+  global channel_halves halo row_pitch
+  lassign [dict get $channel_halves $copy] channel_y1 channel_y2 half
+  set first_row [expr {($channel_y1 + $halo + $row_pitch - 1) / $row_pitch}]
+  set last_row  [expr {($channel_y2 - $halo) / $row_pitch - 1}]
+  set middle    [expr {($first_row + $last_row + 1) / 2}]
+  set rows {}
+  if {$half eq "lower"} {
+    for {set row $first_row} {$row < $middle} {incr row} {
+      lappend rows $row
+    }
+  } else {
+    for {set row $last_row} {$row >= $middle} {incr row -1} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+# x range of a copy's pins whose names match the pattern (database units)
+proc pin_span {copy pattern} {
+  global block
+  set x1 ""
+  set x2 ""
+  foreach iterm [[$block findInst $copy] getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$x1 eq "" || [$box xMin] < $x1} {
+      set x1 [$box xMin]
+    }
+    if {$x2 eq "" || [$box xMax] > $x2} {
+      set x2 [$box xMax]
+    }
+  }
+  if {$x1 eq ""} {
+    error "gpl: $copy has no pin matching $pattern"
+  }
+  return [list $x1 $x2]
+}
+
+# Sets the instances, in the order given, on a grid of columns over x1 to x2 in the given rows
+# (row indices, the first filled first in each column) and fixes them.
+proc set_grid {insts x1 x2 rows} {
+  global row_pitch
+  set count    [llength $insts]
+  set columns  [expr {int(ceil(double($count) / [llength $rows]))}]
+  set column_w [expr {($x2 - $x1) / $columns}]
+  set index 0
+  foreach inst $insts {
+    set x [expr {$x1 + ($index / [llength $rows]) * $column_w}]
+    set y [expr {[lindex $rows [expr {$index % [llength $rows]}]] * $row_pitch}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+proc inst_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+set fixed_cells {}
+set beat_w 40
 for {set reader 0} {$reader < 4} {incr reader} {
   set copy u_part_$reader
   set copy_box [[$block findInst $copy] getBBox]
+  set low_x  [expr {[$copy_box xMin] + $halo}]
+  set high_x [expr {[$copy_box xMax] - $halo}]
+  set rows   [half_rows $copy]
+  set near_rows [lrange $rows 0 [expr {$channel_near_rows - 1}]]
 
-  # Cells of the reader's registers, in name order
-  # (The database keeps the backslashes of the escaped brackets in the names.)
-  set prefix "u_regs.gen_reader\\\[${reader}\\\]."
-  set cells {}
-  set cell_area 0
-  foreach inst [$block getInsts] {
-    if {![string equal -length [string length $prefix] $prefix [$inst getName]]} {
-      continue
-    }
-    lappend cells [list [$inst getName] $inst]
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  # Sample staging: the registers behind this reader's smp_i and smp_valid_i bits and the reset
+  # gates before them (the fan-out search also returns the top instance, which has no name).
+  set ports {}
+  for {set bit 0} {$bit < $beat_w} {incr bit} {
+    lappend ports "smp_i\[[expr {$reader * $beat_w + $bit}]\]"
   }
-  set cells [lsort -dictionary -index 0 $cells]
-  if {[llength $cells] < 254} {
-    error "gpl: found [llength $cells] cells of reader $reader's registers, fewer than its 254 bits"
+  lappend ports "smp_valid_i\[$reader\]"
+  set staging {}
+  foreach cell [get_fanout -flat -only_cells -from [get_ports $ports]] {
+    if {[get_full_name $cell] eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend staging [list [$inst getName] $inst]
   }
+  if {[llength $staging] < $beat_w + 1} {
+    error "gpl: found [llength $staging] staging cells of reader $reader, fewer than its 41 bits"
+  }
+  set staging_insts {}
+  foreach entry [lsort -dictionary -index 0 $staging] {
+    lappend staging_insts [lindex $entry 1]
+  }
+  lassign [pin_span $copy {smp*}] smp_x1 smp_x2
+  set width   [expr {round([inst_area $staging_insts] / ([llength $near_rows] * $row_pitch) \
+    / $channel_fill)}]
+  set stage_x1 [expr {max(($smp_x1 + $smp_x2 - $width) / 2, $low_x)}]
+  set stage_x2 [expr {min($stage_x1 + $width, $high_x)}]
+  set_grid $staging_insts $stage_x1 $stage_x2 $near_rows
+  lappend fixed_cells {*}$staging_insts
+  puts [format "gpl: reader %d's %d staging cells set in x %.3f to %.3f um" $reader \
+    [llength $staging_insts] [expr {double($stage_x1) / $dbu}] [expr {double($stage_x2) / $dbu}]]
 
-  # x range of the copy's cfg_i pins
-  set pin_x1 ""
-  set pin_x2 ""
+  # Configuration registers in the order of the cfg_i pins that they drive. The scan swap has
+  # made them scan flops; each pin's net has the register's QN as its driver.
+  set registers {}
   foreach iterm [[$block findInst $copy] getITerms] {
     if {![string match {cfg_i*} [[$iterm getMTerm] getName]]} {
       continue
     }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "gpl: $copy/[[$iterm getMTerm] getName] has no net"
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+      error "gpl: $copy/[[$iterm getMTerm] getName] is not driven by a register"
+    }
     set box [$iterm getBBox]
-    if {$pin_x1 eq "" || [$box xMin] < $pin_x1} {
-      set pin_x1 [$box xMin]
-    }
-    if {$pin_x2 eq "" || [$box xMax] > $pin_x2} {
-      set pin_x2 [$box xMax]
-    }
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] $driver]
   }
-
-  # Rows: the channel between the copies, less the row halo, split in two halves
-  lassign [dict get $channel_boxes $copy] channel_y1 channel_y2 half
-  set row_pitch [expr {round($row_height * $dbu)}]
-  set first_row [expr {($channel_y1 + $halo + $row_pitch - 1) / $row_pitch}]
-  set last_row  [expr {($channel_y2 - $halo) / $row_pitch - 1}]
-  set middle    [expr {($first_row + $last_row + 1) / 2}]
-  if {$half eq "lower"} {
-    set row1 $first_row
-    set row2 [expr {$middle - 1}]
-  } else {
-    set row1 $middle
-    set row2 $last_row
+  if {[llength $registers] != 254} {
+    error "gpl: $copy has [llength $registers] cfg_i pins driven by registers, not 254"
   }
-  set rows [expr {$row2 - $row1 + 1}]
-
-  # Width for the fill, centred on the pins and kept inside the copy's span, clear of the staging
-  # registers; where that span is short, the fill rises.
-  set low_x [expr {[$copy_box xMin] + $halo}]
+  set register_insts {}
+  foreach entry [lsort -integer -index 0 $registers] {
+    lappend register_insts [lindex $entry 1]
+  }
+  lassign [pin_span $copy {cfg_i*}] cfg_x1 cfg_x2
   if {$reader < 2} {
-    set low_x [expr {max($low_x, $stage_x2 + $halo)}]
+    set cfg_x1 [expr {max($cfg_x1, $low_x)}]
+    set cfg_x2 [expr {min($cfg_x2, $stage_x1 - $row_pitch)}]
+  } else {
+    set cfg_x1 [expr {max($cfg_x1, $stage_x2 + $row_pitch)}]
+    set cfg_x2 [expr {min($cfg_x2, $high_x)}]
   }
-  set high_x [expr {[$copy_box xMax] - $halo}]
-  set width  [expr {round($cell_area / ($rows * $row_pitch) / $cfg_fill)}]
-  set box_x1 [expr {max(($pin_x1 + $pin_x2 - $width) / 2, $low_x)}]
-  set box_x2 [expr {min($box_x1 + $width, $high_x)}]
-  set box_x1 [expr {max($box_x2 - $width, $low_x)}]
-
-  set columns  [expr {int(ceil(double([llength $cells]) / $rows))}]
-  set column_w [expr {($box_x2 - $box_x1) / $columns}]
-  set index 0
-  foreach entry $cells {
-    set inst [lindex $entry 1]
-    set x [expr {$box_x1 + ($index / $rows) * $column_w}]
-    set y [expr {($row1 + $index % $rows) * $row_pitch}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    lappend cfg_fixed $inst
-    incr index
-  }
-  puts [format "gpl: reader %d's %d register cells set in x %.3f to %.3f um, rows %d to %d" \
-    $reader [llength $cells] [expr {double($box_x1) / $dbu}] [expr {double($box_x2) / $dbu}] \
-    $row1 $row2]
+  set_grid $register_insts $cfg_x1 $cfg_x2 $near_rows
+  lappend fixed_cells {*}$register_insts
+  puts [format "gpl: reader %d's %d configuration registers set in x %.3f to %.3f um, %d rows" \
+    $reader [llength $register_insts] [expr {double($cfg_x1) / $dbu}] \
+    [expr {double($cfg_x2) / $dbu}] [llength $near_rows]]
 }
 
 # --------------------------------------------------------------------------------------------------
@@ -181,10 +219,7 @@ for {set reader 0} {$reader < 4} {incr reader} {
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
-foreach entry $staging {
-  [lindex $entry 1] setPlacementStatus PLACED
-}
-foreach inst $cfg_fixed {
+foreach inst $fixed_cells {
   $inst setPlacementStatus PLACED
 }
 

@@ -12,7 +12,9 @@ TOP_SDC    := constraints/tad_top.sdc
 
 # The partition is a black box in synthesis and a macro in layout. Its regfiles' Liberty is read
 # only so that the RTL elaborates; the reset synchronizers take DFFASRHQNx1 back from dont_use.
-TOP_KEEP     := tad_bridge
+# Each reader's read multiplexer stays a unit through mapping, so that its first levels take the
+# reader's own registers and can stand beside them in the channel.
+TOP_KEEP     := tad_bridge tad_rdmux
 TOP_MACROS   := fakeram_256x64 fakeregfile_128x64
 TOP_ALLOW    := DFFASRHQN*
 # ABC maps against a delay target tighter than the 889 ps clock: at 889 it spends every spare

@@ -202,10 +202,13 @@ the west copies 0.024 um east of the core edge and leaves the east copies 0.042 
      - 128.925, 98.685
      - 4.32 x 4.32
 
-The samples enter on the west edge around the west channel. Each reader's staging registers, and
-the reset gates before them, stand beside its own partition copy's ``smp_i`` pins, so that the
-register-to-partition paths are short and the long wires of the east readers' samples run from
-the west edge's ports, inside the top's input budget for ``smp_i`` (400 ps of the cycle outside).
+The samples enter on the west edge around the west channel. The staging registers of readers 0
+and 1, and the reset gates before them, stand beside their own partition copies' ``smp_i`` pins.
+The samples of readers 2 and 3 cross the die, and their staging registers stand in the band just
+past the west channel's mouth, above the keep-out's margin: the port's wire, which runs over a
+west copy where no repeater can stand, and the staged wire to the east copy's pins then each take
+about half of the way. (Beside the east copies, the port paths failed by up to 353.5 ps on the
+global route's parasitics, run grt-7.)
 
 The two SRAMs stand on the south edge of the core, 1 um from the band-facing edge of the
 partition on their side, with their pins facing each other across the 45.2 um of band between
@@ -234,9 +237,12 @@ The channel holds the cells that drive the partitions' pins, in the half beside 
 
    * - Cells
      - Placement (``flow/tad_top/gpl.tcl``)
-   * - staging registers and reset gates of reader *r* (82 cells)
-     - a grid centred on copy *r*'s ``smp_i`` pins, in the 12 rows nearest the copy, filled to 70%,
+   * - staging registers and reset gates of readers 0 and 1 (82 cells each)
+     - a grid centred on the copy's ``smp_i`` pins, in the 12 rows nearest the copy, filled to 70%,
        fixed through global placement
+   * - staging registers and reset gates of readers 2 and 3
+     - a grid of 12 rows each in the band, from the SW copy's halo eastwards, above the keep-out's
+       margin, fixed through global placement
    * - configuration registers of reader *r* (254 flip-flops)
      - in the order of the ``cfg_i`` pins that they drive, over those pins' x range clear of the
        staging grid, in the same 12 rows, fixed through global placement

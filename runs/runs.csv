@@ -54,3 +54,8 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,cts-14,cts,-0.7,-0.7,10.0,,,4817.6,on place-5: taps 174.5 to 174.6 ps SS; hierarchy skew 72.9 ps SS 50.3 FF (estimate); insertion 360.2 ps; hold buffers 2256 (3.41%); worst path in the pair unit; 6 min
 2026-12-21,tad_top,grt-probe-10,grt,,,,6279,,,probe on place-5 with global_route -use_cugr: 6279 wire overflows (10 s); not used
 2026-12-21,tad_top,grt-6,grt,-491.1,-25639.5,-111.9,709,,,on cts-14; first route 20 iterations (13 min): M6 366 M7 140 M4 97 M2 72 M5 30, left in both channels over the registers; figures before repair; after repair_design -361.6 ps at the bridge's read data (ring-held address to the channel's read multiplexers and back, bounded to 889 ps); stopped in repair_timing after 25 min without progress
+2026-12-21,tad_top,cts-15,cts,-0.6,-1.2,10.0,,,4954.0,on place-6 (read register in the channel): taps 174.5 ps SS; hierarchy skew 98.4 ps SS (estimate); insertion 355.9 ps; hold buffers 2318 (3.41%)
+2026-12-21,tad_top,grt-7,grt,-486.2,-32442.5,-108.0,923,,,on cts-15; first route 20 iterations: M6 526 M7 141 M4 83 M2 74 M5 73; figures before repair; after repair_design -353.5 ps on the east readers' sample inputs (west-edge port to staging beside the east copies); stopped in repair_timing after 10 min at its first iteration
+2026-12-21,tad_top,place-7,place,0.8,0.0,30.7,,,,east readers' staging in the band past the west mouth (port wire and staged wire each half the way); 27744 cells
+2026-12-21,tad_top,cts-16,cts,0.7,0.0,10.0,,,4817.9,on place-7: taps 174.5 to 174.6 ps SS; hierarchy skew 78.6 ps SS (estimate); insertion 346.1 ps; hold buffers 2112 (3.20%)
+2026-12-21,tad_top,grt-8,grt,-511.1,-12442.9,-116.9,132,,,on cts-16; first route 20 iterations (13 min): M6 100 M7 29 M4 3; after repair_design (368 buffers on 172 nets with slew violations from routes over the partitions) setup -511.1 ps on the read multiplexers (buffers legalized up to 85 um away) and hold -116.9 ps at FF on the configuration registers' scan inputs; sizing-only setup repair reached -289.2 ps; hold repair stopped after 12 min in its first iteration; detailed routing started from the checkpoint after repair_design

@@ -169,3 +169,49 @@ What is left is M6 in layer assignment only: about 85 gcells over the copies' no
 82 restored-sample wires of two copies leave a 6 um window of pins and must spread over more M7
 columns than the window holds, and about 70 in the west channel over the registers. The flow's
 global route (grt-6, on the tree of run cts-14) goes on with that.
+
+8. Flow Routes on the New Channels (grt-7, grt-8)
+=================================================
+
+With the read register in the channel (commit a9ef459) the flow's global route on the tree of run
+cts-15 (grt-7) left 923 overflows, most of them in the east channel at x = 190 to 200 um, where
+the east readers' 82 sample wires, arriving from the west edge, met their staging registers beside
+the east copies. After repair_design the worst setup paths were those sample inputs (-353.5 ps):
+the port's wire crossed a west copy, where no repeater can stand, and then the band. The east
+readers' staging registers were moved into the band just past the west channel's mouth, above the
+keep-out's margin (place-7), so that the port's wire and the staged wire each take about half of
+the way.
+
+The global route on that placement (grt-8, on the tree of run cts-16) left 132 overflows after
+its first route and none after the incremental route that follows repair_design:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              436163        120909           27.72%             0 /  0 /  0
+  M4              427684         97132           22.71%             1 /  0 /  3
+  M6              603657         80796           13.38%             2 /  1 / 100
+  M7             1110188        105686            9.52%             0 /  2 / 29
+  Total          3521389        633425           17.99%             3 /  3 / 132
+
+  run      overflow   setup before repair   after repair_design
+  grt-5    2119       -470.6 ps             (stopped)
+  grt-6    709        -491.1 ps             -361.6 ps
+  grt-7    923        -486.2 ps             -353.5 ps
+  grt-8    132        -532.5 ps             -511.1 ps
+
+Timing on the global route's parasitics is the open problem. repair_design found 172 nets with
+slew violations, most of them nets inside a channel that the router had taken over a partition,
+and inserted 368 buffers; those that it set over a partition were legalized up to 85 um away, in
+the band. The worst path after it ran from a configuration register at (32.1, 104.2) um through
+such a buffer at (92.9, 165.5) um to the read multiplexer beside it (-511.1 ps, the path read
+from the checkpoint after repair_design with placement estimates shows the same detour). Hold
+fell to -116.9 ps at FF on the configuration registers' scan inputs: their gated clock nets run
+through the same channels. Setup repair by sizing only reached -289.2 ps; hold repair had not
+finished its first iteration after 12 minutes and was stopped. The routed database was made from
+the checkpoint after repair_design, and ``grt.tcl`` now ends there; setup is left to Vt swaps on
+the routed database (``eco.tcl``).
+
+Not run yet: keeping repair_design's buffers off the partitions (a larger wire-length limit, or
+no repair on nets whose pins all lie in one channel), and routing the gated clock nets of the
+configuration registers before the signals.

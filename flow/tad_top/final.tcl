@@ -11,7 +11,7 @@ read_corner_libraries $corners $macros
 foreach corner $corners {
   read_liberty -corner $corner [part_lib $corner]
 }
-read_db $top_dir/drt.odb
+read_db $top_dir/eco.odb
 set ::clock_tree_built 1
 read_strict_sdc $sdc_file
 require_constrained

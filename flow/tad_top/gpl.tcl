@@ -126,6 +126,9 @@ proc inst_area {insts} {
   return $area
 }
 
+# Top of the keep-out's 3 um margin, where the band's full rows begin beside the SW copy
+set keepout_top [expr {[$sw_box yMax] + round($keepout_halo * $dbu)}]
+
 set fixed_cells {}
 set beat_w 40
 for {set reader 0} {$reader < 4} {incr reader} {
@@ -157,15 +160,34 @@ for {set reader 0} {$reader < 4} {incr reader} {
   foreach entry [lsort -dictionary -index 0 $staging] {
     lappend staging_insts [lindex $entry 1]
   }
+  # The west readers' staging stands beside their copies' smp_i pins. The samples of the east
+  # readers enter at the west edge too and cross the die: their staging stands in the band just
+  # past the west channel's mouth, above the keep-out's margin, so that the port's wire (over a
+  # west copy, where no repeater can stand) and the staged wire to the east copy's pins each take
+  # about half the way. With the staging beside the east copies, the port paths failed by up to
+  # 353.5 ps on global-route parasitics (run grt-7).
   lassign [pin_span $copy {smp*}] smp_x1 smp_x2
-  set width   [expr {round([inst_area $staging_insts] / ([llength $near_rows] * $row_pitch) \
+  set width [expr {round([inst_area $staging_insts] / ([llength $near_rows] * $row_pitch) \
     / $channel_fill)}]
-  set stage_x1 [expr {max(($smp_x1 + $smp_x2 - $width) / 2, $low_x)}]
-  set stage_x2 [expr {min($stage_x1 + $width, $high_x)}]
-  set_grid $staging_insts $stage_x1 $stage_x2 $near_rows
+  if {$reader < 2} {
+    set stage_x1    [expr {max(($smp_x1 + $smp_x2 - $width) / 2, $low_x)}]
+    set stage_x2    [expr {min($stage_x1 + $width, $high_x)}]
+    set stage_rows  $near_rows
+  } else {
+    set stage_x1    [expr {[$sw_box xMax] + $halo}]
+    set stage_x2    [expr {$stage_x1 + $width}]
+    set first_row   [expr {($keepout_top + $row_pitch - 1) / $row_pitch}]
+    set first_row   [expr {$first_row + (3 - $reader) * $channel_near_rows}]
+    set stage_rows  {}
+    for {set row $first_row} {$row < $first_row + $channel_near_rows} {incr row} {
+      lappend stage_rows $row
+    }
+  }
+  set_grid $staging_insts $stage_x1 $stage_x2 $stage_rows
   lappend fixed_cells {*}$staging_insts
-  puts [format "gpl: reader %d's %d staging cells set in x %.3f to %.3f um" $reader \
-    [llength $staging_insts] [expr {double($stage_x1) / $dbu}] [expr {double($stage_x2) / $dbu}]]
+  puts [format "gpl: reader %d's %d staging cells set in x %.3f to %.3f um, rows %d to %d" \
+    $reader [llength $staging_insts] [expr {double($stage_x1) / $dbu}] \
+    [expr {double($stage_x2) / $dbu}] [lindex $stage_rows 0] [lindex $stage_rows end]]
 
   # Configuration registers in the order of the cfg_i pins that they drive. The scan swap has
   # made them scan flops; each pin's net has the register's QN as its driver.
@@ -202,7 +224,7 @@ for {set reader 0} {$reader < 4} {incr reader} {
     set cfg_x1 [expr {max($cfg_x1, $low_x)}]
     set cfg_x2 [expr {min($cfg_x2, $stage_x1 - $row_pitch)}]
   } else {
-    set cfg_x1 [expr {max($cfg_x1, $stage_x2 + $row_pitch)}]
+    set cfg_x1 [expr {max($cfg_x1, $low_x)}]
     set cfg_x2 [expr {min($cfg_x2, $high_x)}]
   }
   set_grid $register_insts $cfg_x1 $cfg_x2 $near_rows

@@ -67,7 +67,7 @@ puts "grt: non-default rule taken off $ndr_cleared clock nets"
 set_global_routing_layer_adjustment M6-$max_routing_layer 0.10
 
 # The router writes a congestion report only where congestion is left, so old ones go first.
-foreach name {grt_congestion grt_congestion_design grt_congestion_timing} {
+foreach name {grt_congestion grt_congestion_design} {
   file delete -force $reports/$name.rpt
 }
 
@@ -91,13 +91,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 20 -max_iterations 300
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-  -congestion_report_file $reports/grt_congestion_timing.rpt
+# No timing repair here: on global-route parasitics every move reroutes its nets, and runs grt-6,
+# grt-7 and grt-8 spent 10 to 25 minutes in repair_timing without finishing one iteration (setup
+# by sizing only finished in grt-8, but hold repair did not). Setup is repaired by Vt swaps on the
+# routed database's extracted parasitics (eco.tcl); hold rests on the clock-tree stage's repair.
 check_placement -verbose
 
 connect_supplies
@@ -147,8 +144,8 @@ report_corner_slacks $figures SS FF
 
 # Congested regions left by the last incremental route
 set congested 0
-if {[file exists $reports/grt_congestion_timing.rpt]} {
-  set handle [open $reports/grt_congestion_timing.rpt]
+if {[file exists $reports/grt_congestion_design.rpt]} {
+  set handle [open $reports/grt_congestion_design.rpt]
   foreach line [split [read $handle] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr congested

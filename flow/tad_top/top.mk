@@ -114,12 +114,13 @@ TOP_PART_GDS   ?= $(PART)/views/tad_part.gds
 TOP_FINAL      := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds \
                   $(TOP)/final.spef
 
-.PHONY: top-htree top-cts top-grt top-drt top-final
+.PHONY: top-htree top-cts top-grt top-drt top-eco top-final
 
 top-htree: $(TOP)/htree.odb
 top-cts:   $(TOP)/cts.odb
 top-grt:   $(TOP)/grt.odb
 top-drt:   $(TOP)/drt.odb
+top-eco:   $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 
 # H-tree of core_clk from clk_i to the four taps and the root of the top's tree
@@ -157,9 +158,18 @@ $(TOP)/drt.odb: $(TOP_STAMPS)/drt.sha
 	$(OPENROAD) -log $(TOP_LOGS)/drt.log flow/tad_top/drt.tcl > $(TOP_LOGS)/drt.out 2>&1 \
 	  || (tail -n 3 $(TOP_LOGS)/drt.out; false)
 
-# Fill, final checks, netlist, DEF, the GDS with the partitions' layout, extracted timing
-$(TOP_STAMPS)/final.sha: $(TOP)/drt.odb FORCE
+# Timing ECO on the routed database: Vt swaps on extracted parasitics
+$(TOP_STAMPS)/eco.sha: $(TOP)/drt.odb FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/eco.tcl
+
+$(TOP)/eco.odb: $(TOP_STAMPS)/eco.sha
+	$(OPENROAD) -log $(TOP_LOGS)/eco.log flow/tad_top/eco.tcl > $(TOP_LOGS)/eco.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/eco.out; false)
+
+# Fill, final checks, netlist, DEF, the GDS with the partitions' layout, extracted timing
+$(TOP_STAMPS)/final.sha: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/eco.odb $(TOP_SDC) $(TOP_CONFIG) \
 	  $(TOP_PART_LIBS) $(TOP_PART_GDS) $(TOP_CLOCK_TCL) flow/tad_top/final.tcl \
 	  flow/common/stream_gds.py flow/tad_top/merge_gds.py
 

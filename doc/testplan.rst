@@ -59,7 +59,8 @@ tad_top_tb   ``queue``     overflow merges: start moved earlier, end at the late
                            merged events, a DO and a TA onset in one cycle with two, one and no
                            entry free, a merged onset against later onsets, log order, log clear
                            keeping the fields, a merged onset before the start of an entry that
-                           the marker has passed
+                           the marker has passed, ``LOG_CTRL`` and ``PAIR_STATUS`` read while
+                           intervals are logged every few cycles
 tad_top_tb   ``windows``   windows of 16 beats and each entry point of the window line, beat
                            sums above 1024 and full-scale beats, TA and DO intervals of one
                            reader over the same positions in several entries, pairing against
@@ -430,3 +431,12 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - 3.4
      - ``queue``
      - passed
+   * - TP-57
+     - A register read over the ring returns a value that the register held in a core cycle from
+       the arrival of the frame's byte 7 to three ring cycles later. Byte 3 leaves the node five
+       ring edges after that arrival, and the acknowledge needs two of them in its synchronizer
+       first. ``LOG_CTRL`` and ``PAIR_STATUS`` are read while an interval is logged every fourth
+       cycle on average, and each value is looked up in the model's timeline of the register.
+     - 3.6, 3.7
+     - ``queue``
+     - passed; ``PAIR_STATUS`` repeats its values every 16 cycles, so ``LOG_CTRL`` decides

@@ -598,20 +598,28 @@ RING_LINE_W = 112
 FLAG_READ_DATA = 0x01
 FLAG_CUT = 0x02
 FLAG_STATUS = 0x04
+FLAG_WINDOW = 0x08
 OP_READ = 0x40 | 0x01
 OP_WRITE = 0x80 | 0x01
 
 
 class RingOp:
-    def __init__(self, byte0, addr, data=0, status_in=0x00, cut=False):
+    def __init__(self, byte0, addr, data=0, status_in=0x00, cut=False, window=False):
         self.byte0 = byte0
         self.addr = addr
         self.data = data
         self.status_in = status_in
         self.cut = cut
+        self.window = window
 
     def apply(self, regs, core_in_reset):
         """Expected reply: (flags, status, data) from the model's registers."""
+        # The data of a read in mid-traffic is judged by the bench against the register's timeline
+        if self.window:
+            status, _ = regs.read(self.addr)
+            if core_in_reset or self.cut or self.byte0 != OP_READ or status != tm.STAT_OK:
+                raise RuntimeError(f"read of {self.addr:04x} cannot be judged by its timeline")
+            return FLAG_STATUS | FLAG_READ_DATA | FLAG_WINDOW, status, 0
         node = self.byte0 & 0x3F
         op = self.byte0 >> 6
         if self.cut or node != 0x01 or op == 0:
@@ -634,6 +642,10 @@ def ring_reads(addrs):
     return [RingOp(OP_READ, addr) for addr in addrs]
 
 
+def ring_window_reads(addrs):
+    return [RingOp(OP_READ, addr, window=True) for addr in addrs]
+
+
 # ------------------------------------------------------------------------------------------------
 # Top cases
 # ------------------------------------------------------------------------------------------------
@@ -641,6 +653,7 @@ def ring_reads(addrs):
 TOP_STIM_W = 2 + 48 + 4 + 160
 TOP_EXP_W = 2 + 1 + 2 + 56 + 4 + 160
 CORE_PER_RING_OP = 120
+MAX_WINDOW_LINES = 16384
 STEP = {"reset": 1, "ring": 2, "traffic": 3, "wait_traffic": 4, "stop_core": 5,
         "start_core": 6, "stop_ring": 7, "start_ring": 8, "wait_core": 9, "quiet_ring": 11,
         "end": 12, "pulse_frame": 13}
@@ -671,10 +684,13 @@ class Segment:
         self.k = 0
         self.actions = []
         self.phases = []
+        self.watch = []
+        self.windows = []
 
     def run(self, variant, part_cache=None):
         regs = tm.Registers()
         top = tm.Top(regs, variant, part_cache)
+        timeline = {addr: [] for addr in self.watch}
         inputs = {}
         for phase in self.phases:
             for j, beat in enumerate(phase.stim):
@@ -690,12 +706,18 @@ class Segment:
                 _, index, ops, core_in_reset = actions[next_action]
                 replies[index] = [op.apply(regs, core_in_reset) for op in ops]
                 next_action += 1
+
+            # Value that a read performed in this cycle returns
+            for addr in self.watch:
+                value = regs.read(addr)[1]
+                if not timeline[addr] or timeline[addr][-1][1] != value:
+                    timeline[addr].append((k, value))
             for phase in self.phases:
                 if phase.start == k:
                     phase.delays = [tm.effective_delay(regs.part[r]) for r in range(4)]
                     phase.hold = list(regs.hold)
             outputs.append(top.step(inputs.get(k, tm.idle_input())))
-        return top, outputs, replies, regs
+        return top, outputs, replies, regs, timeline
 
 
 class TopCase:
@@ -723,6 +745,13 @@ class TopCase:
     def ring(self, ops, core_in_reset=False, pulse=0):
         index = len(self.rings)
         self.rings.append(ops)
+        if any(op.window for op in ops):
+            if not all(op.window for op in ops) or pulse:
+                raise RuntimeError(f"{self.name}: ring list {index} mixes timeline reads")
+            self.seg.windows.append(index)
+            for op in ops:
+                if op.addr not in self.seg.watch:
+                    self.seg.watch.append(op.addr)
         self.seg.actions.append((self.seg.k, index, ops, core_in_reset))
         if pulse:
             self.step("pulse_frame", index, pulse)
@@ -766,16 +795,19 @@ class TopCase:
             if not segment.phases and not segment.actions:
                 continue
             base = segment.run(tm.Variant())
+            timelines = [base[4]]
             for variant in (tm.Variant(sev_offset=1), tm.Variant(sev_offset=-1),
                             tm.Variant(marker_offset=1, retire_lag=3),
                             tm.Variant(marker_offset=-1, retire_lag=1),
                             tm.Variant(retire_skew=1)):
                 other = segment.run(variant, base[0].part_outs)
                 self.compare_variant(segment, base, other, variant)
+                timelines.append(other[4])
             if self.check is not None and segment.phases:
                 self.check(base[0])
             replies.update(base[2])
             self.write_phases(folder, segment, base)
+            self.write_windows(folder, segment, timelines, len(base[1]) - 1)
         self.write_rings(folder, replies)
         write_hex(folder / "steps.hex",
                   [pack_fields([(op, 8), (a, 24), (b, 32)]) for op, a, b in self.steps], 64)
@@ -791,6 +823,28 @@ class TopCase:
         for index in base[2]:
             if base[2][index] != other[2][index]:
                 raise RuntimeError(f"{self.name}: ring list {index} depends on {variant}")
+
+    # The variants can order the changes of one register differently, so each reading of the
+    # model has its own timeline. Header: number of changes, number of readings, last modelled
+    # cycle; then each change.
+    def write_windows(self, folder, segment, timelines, last):
+        for index in segment.windows:
+            addrs = []
+            for op in self.rings[index]:
+                if op.addr not in addrs:
+                    addrs.append(op.addr)
+            changes = []
+            for reading, timeline in enumerate(timelines):
+                changes += sorted((reading, k, addr, value)
+                                  for addr in addrs for k, value in timeline[addr])
+            if len(changes) + 1 > MAX_WINDOW_LINES:
+                raise RuntimeError(f"{self.name}: timelines of ring list {index} too long")
+            lines = [pack_fields([(len(changes), 24), (len(timelines), 8), (0, 16), (last, 32)])]
+            lines += [pack_fields([(reading, 8), (k, 24), (addr, 16), (value, 32)])
+                      for reading, k, addr, value in changes]
+            write_hex(folder / f"r{index}_window.hex", lines, 80)
+            self.notes.append(f"r{index}: {len(changes)} register changes in "
+                              f"{len(timelines)} readings")
 
     @staticmethod
     def out_word(out, free_mark=False):
@@ -821,7 +875,7 @@ class TopCase:
         return pack_fields([(valid_l, 2), (llr, 48), (valid_r, 4), (smp, 160)])
 
     def write_phases(self, folder, segment, base):
-        top, outputs, _, _ = base
+        top, outputs, _, _, _ = base
         spans = top.event_spans()
         for phase in segment.phases:
             n_exp = phase.check_len if phase.check_len is not None else len(phase.stim) + phase.drain
@@ -1279,8 +1333,8 @@ class BeatScript:
 
 
 def top_queue():
-    """Overflow merges: start, end, a DO onset that takes the last entry, pairing, log clear, and
-    a merged onset before a start that the marker has passed."""
+    """Overflow merges: start, end, a DO onset that takes the last entry, pairing, log clear, a
+    merged onset before a start that the marker has passed, and reads while entries are logged."""
     case = TopCase("queue")
     case.reset()
     delays = [20, 16, 20, 16]
@@ -1333,6 +1387,7 @@ def top_queue():
     case.ring(log_reads(12) + ring_reads(status))
     case.ring(ring_writes([(LOG_CTRL, 1)]) + log_reads(12))
     queue_behind_marker(case, delays[1])
+    reads_while_logging(case)
     return case
 
 
@@ -1377,6 +1432,38 @@ def queue_behind_marker(case, delay):
     case.ring(log_reads(5))
     start = (phase.start + 360 + delay + 8 - 40) % tm.POS_MOD
     case.check = lambda top: check_behind_marker(top, start)
+
+
+def reads_while_logging(case):
+    """Reads of LOG_CTRL and PAIR_STATUS while short events on all four readers are logged every
+    few cycles, so that the value returned shows when the access was performed."""
+    acts = {0: (2, 16, 0, 4, 20), 1: (2, 16, 0, 4, 20)}
+    check_rule(acts)
+    writes = []
+    for a, (tol, sev_win, guard, hold, lat) in acts.items():
+        writes += [(actuator_reg(a, PAIR_TOL), tol), (actuator_reg(a, SEV_WIN), sev_win),
+                   (actuator_reg(a, GUARD), guard), (actuator_reg(a, LLR_HOLD), hold),
+                   (actuator_reg(a, LLR_LAT), lat)]
+    case.ring(ring_writes(writes))
+
+    # A TA event of two cycles on each reader every 16 beats, the readers staggered, so that an
+    # interval is logged every fourth cycle on average and no onset finds its queue full.
+    # Actuator 1's onsets lie within T of each other and pair; actuator 0's stay single.
+    count = 1700
+    scripts = [BeatScript(count) for _ in range(4)]
+    for r, offset in enumerate((0, 8, 4, 9)):
+        for beat in range(40 + offset, count - 40, 16):
+            scripts[r].put(beat, 250, 2)
+    beats = top_beats(scripts, count, random.Random(1003))
+    phase = case.traffic(beats, TRAFFIC_INSIDE, wait=False)
+    case.wait_core(phase.start + 150)
+    status = [actuator_reg(0, PAIR_STATUS), actuator_reg(1, PAIR_STATUS)]
+    # PAIR_STATUS repeats its values every 16 cycles, so LOG_CTRL carries most of the check
+    case.ring(ring_window_reads([LOG_CTRL, LOG_CTRL, status[0], LOG_CTRL, LOG_CTRL, status[1]] * 2))
+    case.step("wait_traffic")
+    case.wait_core(phase.start + count + phase.drain)
+    case.settle(100)
+    case.ring(ring_reads([LOG_CTRL] + status))
 
 
 def check_behind_marker(top, start):

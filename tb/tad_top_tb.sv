@@ -9,19 +9,23 @@ module tad_top_tb;
   // Case files
   // ---------------------------------------------------------------------------------------------
 
-  localparam int unsigned MaxCycles  = 12288;
-  localparam int unsigned MaxSteps   = 64;
-  localparam int unsigned MaxRingOps = 512;
-  localparam int unsigned SmpBusW    = NumReaders * BeatW;
-  localparam int unsigned LlrInW     = NumActuators * LlrBeatW;
-  localparam int unsigned LlrOutBusW = NumActuators * LlrOutW;
-  localparam int unsigned StimW      = NumActuators + LlrInW + NumReaders + SmpBusW;
-  localparam int unsigned ExpW       = NumActuators + 1 + NumActuators + LlrOutBusW + NumReaders
-                                       + SmpBusW;
-  localparam int unsigned RingLineW  = 112;
-  localparam int unsigned LoopBound  = 11;
-  localparam real         RingPeriod = 5.0;
-  localparam real         RingPhase  = 1.3;
+  localparam int unsigned MaxCycles   = 12288;
+  localparam int unsigned MaxSteps    = 64;
+  localparam int unsigned MaxRingOps  = 512;
+  localparam int unsigned MaxChanges  = 16384;
+  localparam int unsigned MaxOnsets   = 1024;
+  localparam int unsigned MaxReadings = 8;
+  localparam int unsigned SmpBusW     = NumReaders * BeatW;
+  localparam int unsigned LlrInW      = NumActuators * LlrBeatW;
+  localparam int unsigned LlrOutBusW  = NumActuators * LlrOutW;
+  localparam int unsigned StimW       = NumActuators + LlrInW + NumReaders + SmpBusW;
+  localparam int unsigned ExpW        = NumActuators + 1 + NumActuators + LlrOutBusW + NumReaders
+                                        + SmpBusW;
+  localparam int unsigned RingLineW   = 112;
+  localparam int unsigned ChangeW     = 80;
+  localparam int unsigned LoopBound   = 11;
+  localparam real         RingPeriod  = 5.0;
+  localparam real         RingPhase   = 1.3;
 
   // Steps of a case
   localparam logic [7:0] StepReset       = 8'd1;
@@ -46,13 +50,15 @@ module tad_top_tb;
   localparam int unsigned RingReadData      = 1;
   localparam int unsigned RingCut           = 2;
   localparam int unsigned RingStatus        = 4;
+  localparam int unsigned RingWindow        = 8;
 
-  logic [63:0]          step_mem [MaxSteps];
-  logic [StimW-1:0]     stim_mem [MaxCycles];
-  logic [ExpW-1:0]      exp_mem  [MaxCycles];
-  logic [31:0]          par_mem  [20];
-  logic [31:0]          ons_mem  [256];
-  logic [RingLineW-1:0] ring_mem [MaxRingOps];
+  logic [63:0]          step_mem   [MaxSteps];
+  logic [StimW-1:0]     stim_mem   [MaxCycles];
+  logic [ExpW-1:0]      exp_mem    [MaxCycles];
+  logic [31:0]          par_mem    [20];
+  logic [31:0]          ons_mem    [MaxOnsets];
+  logic [RingLineW-1:0] ring_mem   [MaxRingOps];
+  logic [ChangeW-1:0]   change_mem [MaxChanges];
 
   string test_name;
   string folder;
@@ -112,6 +118,7 @@ module tad_top_tb;
   int   cc;
   int   rc;
   real  ring_edge_time;
+  int   ring_position [64];
 
   initial begin
     clk_i = 1'b0;
@@ -147,9 +154,11 @@ module tad_top_tb;
     cc <= cc + 1;
   end
 
+  // Core cycle in progress at the ring edge that ends ring cycle rc
   always @(posedge clk_ring_i) begin
     rc <= rc + 1;
     ring_edge_time = $realtime;
+    ring_position[rc % 64] = position_now();
   end
 
   initial begin
@@ -215,12 +224,15 @@ module tad_top_tb;
     logic [7:0]  exp_data;
     logic [15:0] addr;
     logic [2:0]  index;
+    logic        window;
   } ring_byte_t;
 
-  ring_byte_t ring_tx [$];
-  ring_byte_t ring_hist [64];
-  int         ring_frames;
-  logic       ring_quiet;
+  ring_byte_t  ring_tx [$];
+  ring_byte_t  ring_hist [64];
+  int          ring_frames;
+  logic        ring_quiet;
+  logic [31:0] window_data;
+  int          window_reads;
 
   // One byte per ring cycle: compare what left, then drive the next
   always @(negedge clk_ring_i) begin
@@ -230,7 +242,17 @@ module tad_top_tb;
     source = rc - RingNodeLat;
     if (source >= ring_live_from && source >= 0) begin
       sent = ring_hist[source % 64];
-      if (ring_frame_o !== sent.exp_frame || ring_data_o !== sent.exp_data) begin
+      if (sent.window && sent.index >= 3 && sent.index <= 6) begin
+        if (ring_frame_o !== 1'b1) begin
+          errors++;
+          $display("MISMATCH ring cycle %0d: frame to %04h byte %0d left without its frame bit",
+                   rc, sent.addr, sent.index);
+        end
+        window_data = {window_data[23:0], ring_data_o};
+        if (sent.index == 6) begin
+          check_window(sent.addr, window_data, source + 1);
+        end
+      end else if (ring_frame_o !== sent.exp_frame || ring_data_o !== sent.exp_data) begin
         errors++;
         $display("MISMATCH ring cycle %0d: frame to %04h byte %0d expected %0b/%02h seen %0b/%02h",
                  rc, sent.addr, sent.index, sent.exp_frame, sent.exp_data, ring_frame_o,
@@ -251,6 +273,7 @@ module tad_top_tb;
       next.exp_data = next.data;
       next.addr = '0;
       next.index = '0;
+      next.window = 1'b0;
     end
     ring_frame_i = next.frame;
     ring_data_i = next.data;
@@ -266,7 +289,8 @@ module tad_top_tb;
   end
 
   function automatic ring_byte_t frame_byte(input logic [7:0] data, input logic [7:0] expected,
-                                            input logic [15:0] addr, input int index);
+                                            input logic [15:0] addr, input int index,
+                                            input logic window);
     ring_byte_t item;
     item.addr = addr;
     item.index = 3'(index);
@@ -274,8 +298,73 @@ module tad_top_tb;
     item.data = data;
     item.exp_frame = 1'b1;
     item.exp_data = expected;
+    item.window = window;
     return item;
   endfunction
+
+  // A read in mid-traffic returns a value that the register held in a core cycle from the
+  // arrival of byte 7 (the end of ring cycle arrival) to the end of ring cycle arrival + 3.
+  // Byte 3 leaves the node in ring cycle arrival + 6, so the node takes the data by the end of
+  // arrival + 5, once the acknowledge has passed the two ring edges of its synchronizer. Each
+  // reading of the model has its own timeline of the register.
+  task automatic check_window(input logic [15:0] addr, input logic [31:0] seen, input int arrival);
+    int          first;
+    int          last;
+    int          changes;
+    int          readings;
+    int          model_last;
+    logic [7:0]  reading;
+    logic [23:0] cycle;
+    logic [15:0] changed;
+    logic [31:0] value;
+    logic        known [MaxReadings];
+    logic [31:0] held [MaxReadings];
+    logic        found;
+    first = ring_position[arrival % 64];
+    last = ring_position[(arrival + 3) % 64];
+    changes = int'(change_mem[0][79:56]);
+    readings = int'(change_mem[0][55:48]);
+    model_last = int'(change_mem[0][31:0]);
+    window_reads++;
+    if (last > model_last) begin
+      errors++;
+      $display("MISMATCH read of %04h in N %0d to %0d: beyond the modelled cycles", addr, first,
+               last);
+      return;
+    end
+    for (int i = 0; i < readings; i++) begin
+      known[i] = 1'b0;
+    end
+    found = 1'b0;
+    for (int i = 1; i <= changes; i++) begin
+      {reading, cycle, changed, value} = change_mem[i];
+      if (changed != addr) begin
+        continue;
+      end
+      if (int'(cycle) <= first) begin
+        known[reading] = 1'b1;
+        held[reading] = value;
+      end else if (int'(cycle) <= last && value == seen) begin
+        found = 1'b1;
+      end
+    end
+    for (int i = 0; i < readings; i++) begin
+      if (!known[i]) begin
+        errors++;
+        $display("MISMATCH read of %04h in N %0d to %0d: before its timeline", addr, first, last);
+        return;
+      end
+      if (held[i] == seen) begin
+        found = 1'b1;
+      end
+    end
+    $display("WINDOW read of %04h in N %0d to %0d: %08h", addr, first, last, seen);
+    if (!found) begin
+      errors++;
+      $display("MISMATCH read of %04h returned %08h, which it did not hold in N %0d to %0d",
+               addr, seen, first, last);
+    end
+  endtask
 
   // One frame; the reply is checked by the monitor as it passes
   task automatic queue_frame(input logic [RingLineW-1:0] line, input int bytes);
@@ -302,7 +391,8 @@ module tad_top_tb;
       out_bytes[7] = status;
     end
     for (int i = 0; i < bytes; i++) begin
-      ring_tx.push_back(frame_byte(in_bytes[i], out_bytes[i], addr, i));
+      ring_tx.push_back(frame_byte(in_bytes[i], out_bytes[i], addr, i,
+                                   (flags & RingWindow) != 0));
     end
   endtask
 
@@ -313,6 +403,15 @@ module tad_top_tb;
   task automatic run_ring(input int index, input int count);
     logic [RingLineW-1:0] line;
     $readmemh($sformatf("%s/r%0d.hex", folder, index), ring_mem);
+    if ((ring_mem[0][RingLineW-1 -: 8] & RingWindow) != 0) begin
+      change_mem[0] = '0;
+      $readmemh($sformatf("%s/r%0d_window.hex", folder, index), change_mem);
+      if (change_mem[0][79:56] == '0 || change_mem[0][55:48] == '0
+          || change_mem[0][55:48] > 8'(MaxReadings)) begin
+        $display("BENCH FAIL register timelines of ring list %0d not readable", index);
+        $finish;
+      end
+    end
     ring_wait_ready();
     for (int i = 0; i < count; i++) begin
       line = ring_mem[i];
@@ -672,6 +771,7 @@ module tad_top_tb;
     ring_edge_time = 0.0;
     errors = 0;
     ring_frames = 0;
+    window_reads = 0;
     traffic_running = 0;
     loops_seen = 0;
     loop_worst = 0;
@@ -747,7 +847,8 @@ module tad_top_tb;
     end
 
     repeat (4) @(negedge clk_i);
-    $display("ring frames %0d, errors %0d", ring_frames, errors);
+    $display("ring frames %0d, reads judged by timeline %0d, errors %0d", ring_frames,
+             window_reads, errors);
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
     end else begin

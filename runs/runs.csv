@@ -59,3 +59,6 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,place-7,place,0.8,0.0,30.7,,,,east readers' staging in the band past the west mouth (port wire and staged wire each half the way); 27744 cells
 2026-12-21,tad_top,cts-16,cts,0.7,0.0,10.0,,,4817.9,on place-7: taps 174.5 to 174.6 ps SS; hierarchy skew 78.6 ps SS (estimate); insertion 346.1 ps; hold buffers 2112 (3.20%)
 2026-12-21,tad_top,grt-8,grt,-511.1,-12442.9,-116.9,132,,,on cts-16; first route 20 iterations (13 min): M6 100 M7 29 M4 3; after repair_design (368 buffers on 172 nets with slew violations from routes over the partitions) setup -511.1 ps on the read multiplexers (buffers legalized up to 85 um away) and hold -116.9 ps at FF on the configuration registers' scan inputs; sizing-only setup repair reached -289.2 ps; hold repair stopped after 12 min in its first iteration; detailed routing started from the checkpoint after repair_design
+2026-12-21,tad_top,drt-1,grt,,,,,20313,,on grt-8 (checkpoint after repair_design): first pass 25 min at 8 threads left 20313 violations; the second pass ran at the same pace; stopped at 30% of it; drt.tcl now takes three passes
+2026-12-21,tad_top,drt-2,drt,,,,,1214,,on grt-8 (checkpoint after repair_design) with four passes: 20313 5661 4108 1214 violations (about 60 min at 8 threads); 1178 of the 1214 in the channels on M2 to M5: EOL keep-out 433 short 262 spacing 258; shorts of partition pins with the top's M5 straps
+2026-12-21,tad_top,eco-1,drt,-559.6,-11247.2,-105.1,,1214,,extracted parasitics of drt-2: setup -559.6 ps on the read multiplexers, hold -77.0 ps SS -105.1 ps FF; the resizer's Vt swap crashed (signal 11 in replaceCell) twice; eco.tcl now only reports

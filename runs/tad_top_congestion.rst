@@ -215,3 +215,28 @@ the routed database (``eco.tcl``).
 Not run yet: keeping repair_design's buffers off the partitions (a larger wire-length limit, or
 no repair on nets whose pins all lie in one channel), and routing the gated clock nets of the
 configuration registers before the signals.
+
+9. Detailed Route (drt-2)
+=========================
+
+Detailed routing of grt-8's checkpoint after repair_design, bounded at four passes (about 60
+minutes at 8 threads; the first pass alone took 25), left 1,214 violations:
+
+::
+
+  pass                  0        1       2       3
+  violations        20313     5661    4108    1214
+
+  Lef58EolKeepOut 433, Short 262, Metal Spacing 258, Lef58SpacingEndOfLine 98,
+  Lef58CutSpacingTable 78, Recheck 76, Cut Short 9
+  M2 356, M3 313, M4 288, M5 168, V3 44, V4 33, V2 8, M6 1
+  west channel 606, east channel 572, band 36
+
+Almost all lie in the channels. Among the shorts are partition pins on M5 against the top's own
+M5 power straps, which run through the channels every 2.16 um across the rows of partition pins
+(for example ``part_cfg[216]`` against VDD at (22.27, 106.50) um), and the dense rows of the
+configuration registers. The next floorplan should keep the top's M5 straps out of a band along
+each partition's pin edge, and give the registers more rows or fewer neighbours.
+
+On the routed database's extracted parasitics (eco-1) setup is -559.6 ps, on the read multiplexers
+(section 8), and hold -105.1 ps at FF on the registers' scan inputs.

@@ -14,10 +14,12 @@ if {![grt::have_routes]} {
 # Detailed route
 # --------------------------------------------------------------------------------------------------
 
-# Twenty iterations bound the run time on a congested route; what they leave is counted below.
+# Three iterations bound the run time: on the route of grt-8 the first left 20,313 violations
+# after 25 minutes at 8 threads and the second ran at the same pace, so twenty would take most of
+# a day. What they leave is counted below and judged by sign-off.
 set drc_report $reports/drt_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $top_dir/logs/drt_maze.log \
-  -droute_end_iter 20 -verbose 1
+  -droute_end_iter 3 -verbose 1
 
 # Every marker of the router's last iteration is a violation in its report.
 set violations 0

@@ -41,11 +41,10 @@ report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_cou
 # --------------------------------------------------------------------------------------------------
 
 # A detailed reroute here is a full one (the router reroutes every net of a routed database), so
-# the ECO makes only changes that keep every pin where the router left it: a cell's other-Vt
-# twin has the same footprint and pins. Hold misses and what the swaps cannot close stay in the
-# report.
-repair_timing -setup -sequence "vt_swap" -match_cell_footprint -skip_last_gasp -max_iterations 300
-
+# the ECO may only make changes that keep every pin where the router left it, such as swaps to a
+# cell's other-Vt twin. The resizer's Vt swap crashed on this database twice (signal 11 in
+# replaceCell, with and without placement estimates as its parasitics source), so the stage
+# reports the routed timing and changes nothing until the swaps are done another way.
 set figures $reports/eco.figures
 file delete -force $figures
 report_corner_slacks $figures SS FF

@@ -62,3 +62,7 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,drt-1,grt,,,,,20313,,on grt-8 (checkpoint after repair_design): first pass 25 min at 8 threads left 20313 violations; the second pass ran at the same pace; stopped at 30% of it; drt.tcl now takes three passes
 2026-12-21,tad_top,drt-2,drt,,,,,1214,,on grt-8 (checkpoint after repair_design) with four passes: 20313 5661 4108 1214 violations (about 60 min at 8 threads); 1178 of the 1214 in the channels on M2 to M5: EOL keep-out 433 short 262 spacing 258; shorts of partition pins with the top's M5 straps
 2026-12-21,tad_top,eco-1,drt,-559.6,-11247.2,-105.1,,1214,,extracted parasitics of drt-2: setup -559.6 ps on the read multiplexers, hold -77.0 ps SS -105.1 ps FF; the resizer's Vt swap crashed (signal 11 in replaceCell) twice; eco.tcl now only reports
+2026-12-21,tad_top,final-1,final,-559.6,-11247.2,-105.1,,1214,4817.6,on drt-2 through the report-only ECO: fill; GDS with the partitions merged (first use of merge_gds.py); extracted tap spread 16.5 ps, hierarchy skew 274.0 ps SS (configuration registers' gated clocks at 525.3 ps)
+2026-12-21,tad_top,signoff-1,final,-559.6,-11247.2,-105.1,,1214,4817.6,full signoff run on final-1 (33 min at -j 8): SIGNOFF FAIL, 20 checks pass (gatesim of the final netlist, equiv, bench, mutants 29 of 30, coverage, sdc, placement, grid, power); slack, electrical, clocks, crossings, routing, drc, lvs, ir fail; runs/tad_top_signoff.txt
+2026-12-21,tad_top,flat-1,final,-559.6,-11257.3,-105.6,,,,flat timing across both levels on final-1 with extracted parasitics: 93 (func SS) 99 (FF) 243 (shift SS) partition pin checks over budget; hierarchy skew 274.0 ps SS 218.1 ps FF; runs/tad_top_flat_drt2
+2026-12-22,tad_top,signoff-2,final,-559.6,-11247.2,-105.1,,1214,4817.6,the same database with --record and the drc row: SIGNOFF OPEN, 21 passed; open (listed in signoff/pending): crossings routing ir drc lvs slack clocks electrical

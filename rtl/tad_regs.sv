@@ -139,7 +139,7 @@ module tad_regs
   // Partition registers are written one cycle after the access, so that a write reaches cfg_i
   // two cycles after it. The bridge still holds the address in that cycle. The write data is
   // registered here, so that it drives only these registers and the actuator registers keep a net
-  // of their own.
+  // of their own. It is loaded only by the access, because it takes the ring side's held data.
   logic        part_we_q;
   logic [15:0] part_wdata_q;
 
@@ -149,7 +149,9 @@ module tad_regs
       part_wdata_q <= '0;
     end else begin
       part_we_q    <= we & sel_reader;
-      part_wdata_q <= wdata_i[15:0];
+      if (we & sel_reader) begin
+        part_wdata_q <= wdata_i[15:0];
+      end
     end
   end
 

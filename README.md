@@ -48,7 +48,7 @@ passes), with timing on the routed database's extracted parasitics; flat figures
 | `tad_top` | Routed to a first, dirty database and GDS (commit of this README): the register read multiplexer is now one unit per reader beside its configuration registers in the channel, so the configuration bits no longer cross the channels' mouths (global-route demand 946,366 to 633,425, overflow 2,119 to 132 after the first route and none after the incremental one; `runs/tad_top_congestion.rst` sections 7 and 8). Detailed routing, bounded at four passes, left 1,214 violations, 1,178 of them in the two channels on M2 to M5 (shorts and spacing at the partitions' M5 pins and the top's M5 straps, and in the register rows). Timing on the extracted parasitics fails: setup -559.6 ps on the read multiplexers, where repair_design's buffers were legalized up to 85 um away from nets routed over the partitions, and hold -105.1 ps at FF on the configuration registers' scan inputs. The Vt-swap ECO crashed in the resizer and now only reports. `signoff run` of this database (make top-signoff): lock, size, design, structure, parasitics, corners, equiv, placement, grid, bench, constrained, exceptions, coverage, sdc, macros, power, rtl and gatesim (the final netlist, all runs) pass; slack, electrical, clocks, crossings (the write-data register loads ring-held data every cycle), lvs (route shorts), routing and ir (3.47%, over the top's 2% budget) fail and stand in `signoff/pending` with their reasons. Flat timing across both levels and the project's own checks ran on it (`runs/tad_top_flat_drt2`, `runs/tad_top_final_drt2`): keep-out, channels, Vt mix (SLVT 5.0%) and hold buffers (3.20%) pass; skew through the hierarchy (274.0 ps), the IR sum (3.92%) and 93 to 243 partition pin checks fail. The scan flush passes on the final netlist (13,492 scan flops). |
 | Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`): flat timing in both modes with `scan_en_i` free in shift, hierarchy insertion, skew and tap spread, keep-out, channels, Vt mix, hold-buffer share, IR summed across levels. Keep-out and channel checks pass on the placed top of commit bb4ce12. Flat timing and the hierarchy clock check ran on the clock-tree database of run cts-11 with estimated top parasitics (`runs/tad_top_flat_cts9.rst`): setup and hold met, hierarchy clock passes, 60 to 169 partition pin checks over their budgets. The IR sum and the Vt and hold-buffer checks wait for the routed top. The scan flush (`make top-flush`) passes on the placed top's 21 chains. |
 
-The design is not signed off: only the partition level has passed. The RTL is not frozen: the register block (`tad_rdmux`, registered read data) and the bridge (response cycle) changed in commit a9ef459, and the register block's write-data register is loaded only by the access since the commit after 92e3cd5 (a crossing that signoff found on the routed top; bench, coverage and mutants pass on it, and no layout has been built from it yet).
+The design is not signed off: only the partition level has passed. The RTL is not frozen: the register block (`tad_rdmux`, registered read data) and the bridge (response cycle) changed in commit a9ef459, and the register block's write-data register is loaded only by the access since commit 6ccde24 (a crossing that signoff found on the routed top; bench, coverage and mutants pass on it, and no layout has been built from it yet).
 
 The top's own cell count (27,266 at synthesis) is almost twice the 14,000 estimate, though under the
 ceiling of 28,000. The interval queues with their pairing and cover comparators, the register block

@@ -14,12 +14,14 @@ if {![grt::have_routes]} {
 # Detailed route
 # --------------------------------------------------------------------------------------------------
 
-# Three iterations bound the run time: on the route of grt-8 the first left 20,313 violations
+# Six iterations bound the run time: on the route of grt-8 the first left 20,313 violations
 # after 25 minutes at 8 threads and the second ran at the same pace, so twenty would take most of
-# a day. What they leave is counted below and judged by sign-off.
+# a day; the fourth left 1,214 (run drt-2). Later iterations repair only around what is left, and
+# take minutes once few violations remain. What they leave is counted below and judged by
+# sign-off.
 set drc_report $reports/drt_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $top_dir/logs/drt_maze.log \
-  -droute_end_iter 3 -verbose 1
+  -droute_end_iter 5 -verbose 1
 
 # Every marker of the router's last iteration is a violation in its report.
 set violations 0

@@ -225,7 +225,12 @@ foreach name [list $sram_act0 $sram_act1] {
 }
 split_rows $halo_x1 $halo_y1 $halo_x2 $halo_y2
 
-tapcell -distance $tap_spacing -tapcell_master $tap_cell -endcap_master $tap_cell
+# tapcell cuts the rows around every macro again, by its own halo (2 um unless given): until run
+# place-8 that took the channel from the 39 rows that cut_rows leaves down to 28, 2.16 um short of
+# each partition. It is given the partitions' halo; the SRAMs' and the keep-out's cuts above are
+# wider and stay.
+tapcell -distance $tap_spacing -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $part_row_halo -halo_width_y $part_row_halo
 
 # --------------------------------------------------------------------------------------------------
 # Pins

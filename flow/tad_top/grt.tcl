@@ -71,9 +71,13 @@ foreach name {grt_congestion grt_congestion_design} {
   file delete -force $reports/$name.rpt
 }
 
+# The 10% of nets with the least slack on placement parasitics are routed first and keep their
+# straight routes in the congestion iterations: the crossings from the bridge's held address to
+# the read multiplexers in the channels (limit 0.889 ns) were taken round the channels' mouths and
+# failed by up to 559.6 ps after routing (run eco-1).
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 20 \
-  -allow_congestion -verbose
+  -critical_nets_percentage 10 -allow_congestion -verbose
 
 set figures $reports/grt.figures
 file delete -force $figures

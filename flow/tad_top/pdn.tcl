@@ -49,7 +49,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # --------------------------------------------------------------------------------------------------
 
 # Each copy's supply pins are M5 straps; the top's M6 straps cross them and drop vias.
-define_pdn_grid -name partition -macro -cells tad_part -voltage_domains CORE -grid_over_boundary
+#
+# The copies' signal pins are M5 stubs on the channel-facing edge, every third M5 track over some
+# 63 um. The core grid's M5 straps ran up to that edge, so that about two pins at every strap pair
+# had no way out on M5, and detailed routing shorted them with the strap (run drt-2: 262 shorts,
+# most of them there). The halo stops the core grid's straps 0.45 um short of each copy, just past
+# the channel's outer rail (the rows stop 0.54 um from a copy): a pin under a strap then leaves on
+# M4 in the gap and turns into the channel beside the strap.
+define_pdn_grid -name partition -macro -cells tad_part -voltage_domains CORE -grid_over_boundary \
+  -halo {0.45 0.45 0.45 0.45}
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # --------------------------------------------------------------------------------------------------

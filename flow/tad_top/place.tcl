@@ -24,7 +24,11 @@ repair_tie_fanout -separation 5 [lindex $tie_hi 0]/[lindex $tie_hi 1]
 repair_tie_fanout -separation 5 [lindex $tie_lo 0]/[lindex $tie_lo 1]
 estimate_parasitics -placement
 require_constrained
-repair_design
+# With margins of 20% on slew and load: nets that global routing later takes round a channel's
+# mouth then keep their limits, and repair_design on global-route parasitics (grt.tcl) has less to
+# do. Its buffers there follow the routed wires and, where a wire runs over a partition, were
+# legalized up to 85 um away (run grt-8).
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # --------------------------------------------------------------------------------------------------

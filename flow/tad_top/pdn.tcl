@@ -25,7 +25,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, M5 straps in the band and the channels, and a mesh of M6 and M7 over the
 # whole die; the partitions keep M1 to M5 for themselves. M8 and M9 carry only power and take the
-# current from the bumps. The M6-M7 and M8-M9 vias get a wider cut pitch than pdngen's default,
+# current from the bumps.
+#
+# The four copies draw 31.15 mW each, all of it through the top's M6 to M9. At a pitch of 10.8 um
+# on M7, M8 and M9 the top dropped 3.47% at u_part_3 (sign-off of the first routed top, limit 3%,
+# the project's top budget 2%). M7 to M9 now run at 5.4 um: the widths are the widest that the
+# kit's rules allow (M7's width table ends at 0.544 um, M8 and M9 allow 2.0 um) and 1.1 um keeps
+# the wide-metal spacing of 1.0 um. An exploratory drop analysis on the empty floorplan, with only
+# the copies' and SRAMs' power, put the new grid's drop at 0.62 of the old one's; M6 keeps its
+# pitch, since the top's signals over the partitions run on it. The M6-M7 and M8-M9 vias get a wider cut pitch than pdngen's default,
 # which breaks the rule deck's cut spacing.
 define_pdn_grid -name core -voltage_domains CORE
 
@@ -33,9 +41,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 5.4   -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4   -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4   -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -68,6 +68,7 @@ write_verilog $top_dir/final.v
 # The top streams with the partition as an empty cell, which its hand-off GDS then fills. The
 # SRAMs and the partitions' regfiles have a LEF and no layout and stay empty cells.
 set gds_dir $top_dir/gds
+file delete -force $gds_dir
 file mkdir $gds_dir
 set part_gds build/tad_part/views/tad_part.gds
 if {[info exists ::env(TOP_PART_GDS)]} {
@@ -84,8 +85,18 @@ exec klayout -zz -r flow/common/stream_gds.py \
   -rd lef_files=$lef_files \
   -rd gds_files=$gds_files \
   -rd allow_empty=fake.*|tad_part \
-  -rd out_file=$gds_dir/top_only.gds \
+  -rd out_file=$gds_dir/top_streamed.gds \
   > $top_dir/logs/stream_gds.log 2>@1
+
+# KLayout's DEF reader shortens some wire ends (see restore_wire_ends.py)
+exec klayout -zz -r flow/tad_top/restore_wire_ends.py \
+  -rd design=$design \
+  -rd gds_file=$gds_dir/top_streamed.gds \
+  -rd def_file=$top_dir/final.def \
+  -rd tech_lef=$tech_lef \
+  -rd layer_lyt=$kit_dir/KLayout/asap7.lyt \
+  -rd out_file=$gds_dir/top_only.gds \
+  >> $top_dir/logs/stream_gds.log 2>@1
 
 exec klayout -zz -r flow/tad_top/merge_gds.py \
   -rd top_gds=$gds_dir/top_only.gds \

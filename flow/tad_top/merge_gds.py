@@ -10,28 +10,34 @@
 
 import os
 import re
-import sys
 
 import pya
 
+
+# KLayout ends a script that calls sys.exit with a message with status 0 and prints nothing
+def stop(message):
+    print(f"[ERROR] merge_gds.py: {message}")
+    raise SystemExit(1)
+
+
 for path in (top_gds, block_gds):
     if not os.path.isfile(path):
-        sys.exit(f"merge_gds.py: missing input {path}")
+        stop(f"missing input {path}")
 
 top_layout = pya.Layout()
 top_layout.read(top_gds)
 top_cells = {cell.name: cell for cell in top_layout.each_cell()}
 if block not in top_cells:
-    sys.exit(f"merge_gds.py: {top_gds} has no cell {block}")
+    stop(f"{top_gds} has no cell {block}")
 if not top_cells[block].is_empty():
-    sys.exit(f"merge_gds.py: the cell {block} in {top_gds} is not empty")
+    stop(f"the cell {block} in {top_gds} is not empty")
 
 block_layout = pya.Layout()
 block_layout.read(block_gds)
 if block_layout.cell(block) is None:
-    sys.exit(f"merge_gds.py: {block_gds} has no cell {block}")
+    stop(f"{block_gds} has no cell {block}")
 if abs(block_layout.dbu - top_layout.dbu) > 1e-12:
-    sys.exit(f"merge_gds.py: database units differ ({block_layout.dbu}, {top_layout.dbu})")
+    stop(f"database units differ ({block_layout.dbu}, {top_layout.dbu})")
 
 # --------------------------------------------------------------------------------------------------
 # Names
@@ -71,7 +77,7 @@ if len(tops) != 1:
     print(f"[ERROR] {len(tops)} top cells: {' '.join(tops[:5])}")
     errors += 1
 if errors:
-    sys.exit(f"merge_gds.py: {errors} errors")
+    stop(f"{errors} errors")
 
 top_layout.write(out_file)
 print(f"merge_gds: {block} merged, {renamed} of its cells renamed, wrote {out_file}")

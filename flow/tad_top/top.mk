@@ -171,7 +171,7 @@ $(TOP)/eco.odb: $(TOP_STAMPS)/eco.sha
 $(TOP_STAMPS)/final.sha: $(TOP)/eco.odb FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/eco.odb $(TOP_SDC) $(TOP_CONFIG) \
 	  $(TOP_PART_LIBS) $(TOP_PART_GDS) $(TOP_CLOCK_TCL) flow/tad_top/final.tcl \
-	  flow/common/stream_gds.py flow/tad_top/merge_gds.py
+	  flow/common/stream_gds.py flow/tad_top/restore_wire_ends.py flow/tad_top/merge_gds.py
 
 $(TOP)/final.odb: $(TOP_STAMPS)/final.sha
 	$(OPENROAD) -log $(TOP_LOGS)/final.log flow/tad_top/final.tcl > $(TOP_LOGS)/final.out 2>&1 \

@@ -252,6 +252,14 @@ The channel holds the cells that drive the partitions' pins, in the half beside 
 Each reader's read multiplexer is a unit of its own in synthesis (``tad_rdmux``), so that only its
 16-bit result, the write data and the word enables cross the mouth. The rows stop 0.54 um (two
 rows) short of a partition instead of the SRAMs' 2 um, which gives a channel 39 rows instead of 28.
+Both row cuts must take that halo: ``tapcell`` cuts the rows around every macro again by its own
+halo (2 um unless given), and until run place-8 it had left the channels at 28 rows.
+
+The core grid's M5 straps stop 0.45 um short of each partition (the halo of the partitions' macro
+grid, section 4.1). The partitions' signal pins are M5 stubs on the channel-facing edge, every
+third M5 track, so a strap that ran up to the edge covered about two pins, which then had no way
+out on M5; in run drt-2 most of the 262 shorts were such pins against a strap. With the gap, a pin
+under a strap leaves on M4 and turns into the channel beside it.
 
 2.3 Keep-Out and Partition Margin
 ---------------------------------
@@ -638,12 +646,22 @@ the top's M6 straps join each copy's M5 supply pins by vias.
 Layer      Width (um)  Pitch (um)        Extent
 =========  ==========  ================  =============================================
 M1, M2     0.018       0.54              follow-pin rails in the band and channels
-M5         0.12        2.16              straps in the band and channels, and over the
-                                         SRAMs, joining their M4 supply pins
+M5         0.12        2.16              straps in the band and channels, ending 0.45 um
+                                         short of each partition, and over the SRAMs,
+                                         joining their M4 supply pins
 M6         0.288       4.32              across the die
-M7         0.544       10.8              across the die
-M8, M9     1.6         10.8              across the die, power only
+M7         0.544       5.4               across the die
+M8, M9     1.6         5.4               across the die, power only
 =========  ==========  ================  =============================================
+
+Each pitch holds one VDD and one VSS strap. The four copies draw their whole supply current
+(31.15 mW each) through the top's M6 to M9. With M7, M8 and M9 at a pitch of 10.8 um, the first
+routed top dropped 3.47% at ``u_part_3`` in sign-off; the pitch of those three layers was then
+halved. The widths are the widest that the kit's rules allow (M7's width table ends at 0.544 um;
+M8 and M9 allow 2.0 um, and a spacing of 1.1 um keeps the wide-metal spacing of 1.0 um). An
+exploratory drop analysis on the empty floorplan, with only the copies' and the SRAMs' power,
+put the new grid's drop at 0.62 of the old grid's. M6 keeps its pitch, since the top's signals
+over the partitions run on it.
 
 4.2 IR Drop Budget
 ------------------
@@ -680,10 +698,11 @@ left corner, so the bumps of each rail stand about 46 um apart. On the 262.17 x 
 top's grid run placed 8 columns and 6 rows, 48 bumps, 24 for each rail, with their rows at
 y = 16.2, 48.6, 81.0, 113.4, 145.8 and 178.2 um.
 
-Each pad is centred on the nearest M9 strap of the other rail, so that it covers two M9 straps of
-its own rail, and each of those straps under the pad becomes a pin of the rail, 48 pins a rail in
-all. Each bump enters the IR analysis as six feed points, three spread along each of its two
-straps under the pad, not as one point and not as the whole strap.
+Each pad is centred on the nearest M9 strap of the other rail. With the M9 straps at 5.4 um
+(section 4.1), a pad covers four M9 straps of its own rail, the outer two in part, and each of
+those straps under the pad becomes a pin of the rail: 96 pins a rail in the grid run of commit
+9a47805. Each bump enters the IR analysis as twelve feed points, three spread along each of its
+four straps under the pad, not as one point and not as the whole strap.
 
 5. Design for Test
 ==================

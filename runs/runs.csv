@@ -66,3 +66,6 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-21,tad_top,signoff-1,final,-559.6,-11247.2,-105.1,,1214,4817.6,full signoff run on final-1 (33 min at -j 8): SIGNOFF FAIL, 20 checks pass (gatesim of the final netlist, equiv, bench, mutants 29 of 30, coverage, sdc, placement, grid, power); slack, electrical, clocks, crossings, routing, drc, lvs, ir fail; runs/tad_top_signoff.txt
 2026-12-21,tad_top,flat-1,final,-559.6,-11257.3,-105.6,,,,flat timing across both levels on final-1 with extracted parasitics: 93 (func SS) 99 (FF) 243 (shift SS) partition pin checks over budget; hierarchy skew 274.0 ps SS 218.1 ps FF; runs/tad_top_flat_drt2
 2026-12-22,tad_top,signoff-2,final,-559.6,-11247.2,-105.1,,1214,4817.6,the same database with --record and the drc row: SIGNOFF OPEN, 21 passed; open (listed in signoff/pending): crossings routing ir drc lvs slack clocks electrical
+2026-12-22,tad_top,place-8,place,2.3,0.0,26.8,,,,commit 9a47805 on the RTL of 6ccde24: channels 39 rows (tapcell given the partitions' halo); core M5 straps end 0.45 um short of each partition; M7 to M9 straps at 5.4 um; repair_design with 20% slew and load margins; 28200 top cells; band utilization 27.3%
+2026-12-22,tad_top,cts-17,cts,-1.0,-1.0,10.0,,,4939.7,on place-8: taps 174.6 to 174.7 ps SS; hierarchy skew 80.2 ps SS (estimate); insertion 386.1 ps; gated branches 296.4 to 365.3 ps; hold buffers 1866 (2.75%)
+2026-12-22,tad_top,grt-9,grt,-144.1,-6699.3,-5.8,163,,,on cts-17 with the 10% most critical nets routed first: M7 73 M6 50 M4 24 M2 16; before repair setup -135.5 ps; repair_design 104 buffers on 52 nets; worst a pair-unit flop in the west channel driving the band behind the keep-out; read multiplexers +117.4 ps; a probe then took setup to +0.1 ps (Vt swap and sizing) and hold to +13.8 ps (1229 hold buffers)

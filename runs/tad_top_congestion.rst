@@ -240,3 +240,53 @@ each partition's pin edge, and give the registers more rows or fewer neighbours.
 
 On the routed database's extracted parasitics (eco-1) setup is -559.6 ps, on the read multiplexers
 (section 8), and hold -105.1 ps at FF on the registers' scan inputs.
+
+10. Rows, Straps and Repair at Global Route (place-8, grt-9, grt-10)
+====================================================================
+
+Three causes of section 9 were traced on the databases of commit 281f163 and its successors:
+
+- The channels had 28 rows, not 39. ``cut_rows`` had cut them 0.54 um short of each partition, but
+  ``tapcell`` then cut them again around every macro by its own default halo of 2 um (its log:
+  "739 rows ... cut with 6 shapes" twice). ``tapcell`` now takes the partitions' halo (commit
+  8246e8d); the rows of each channel run from y = 95.58 to 106.11 um.
+- The core grid's M5 straps ran up to each partition's edge, where the copies' signal pins stand
+  every third M5 track (0.144 um) over 63 um: each strap pair covered about two pins, which had no
+  way out on M5. The partitions' macro grid now has a halo of 0.45 um, which ends the core grid's
+  straps that far short of each copy.
+- On eco-1's extracted parasitics, the read multiplexers' paths lost their time in long wires:
+  the first stages from the bridge's held address drove long M2 and M3 routes (a BUFx16f took
+  233 ps into one), and the paths from the configuration registers started 250 ps late, on
+  gated clocks routed round the full channel (launch at 504.8 ps, capture at 255.0 ps).
+
+Run place-8 (floorplan, grid, placement and tree of commits 8246e8d and 9a47805; the grid change
+of 9a47805 is section 4.1 of the implementation plan) and its first global route, grt-9, with the
+10% most critical nets routed first (``-critical_nets_percentage 10``):
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              431623        117269           27.17%             2 /  0 / 16
+  M4              426554         94241           22.09%             2 /  0 / 24
+  M6              603541         64699           10.72%             1 /  0 / 50
+  M7              961081         48998            5.10%             1 /  2 / 73
+  Total          3363728        539607           16.04%             6 /  2 / 163
+
+  run      overflow   setup before repair   after repair_design   hold (FF)
+  grt-8    132        -532.5 ps             -511.1 ps             -116.9 ps
+  grt-9    163        -135.5 ps             -144.1 ps             -5.8 ps
+
+repair_design found 52 nets with slew violations (172 in grt-8) and inserted 104 buffers. The
+read multiplexers' paths from the bridge's held address now have 117.4 ps to spare. The worst
+path was a flop of the pair unit placed in the west channel beside its partition's ``evt_o`` pins,
+whose loads lie in the band south of the keep-out: its QN drove 34.4 fF at a slew of 448 ps.
+
+With so few violations, timing repair on the global route's parasitics became quick. A probe on
+grt-9's checkpoint (6 threads) took setup from -144.1 to +0.1 ps by Vt swaps and sizing alone
+(36 s, then an incremental route), and hold from -5.8 to +13.8 ps with a margin of 15 ps (1,229
+hold buffers at 1,185 endpoints, 79 s). Both now run in a stage of their own,
+``grt_repair.tcl``, each followed by detailed placement and an incremental route. Run inside the
+global route's own session (the first try of grt-10), the same setup repair had not finished its
+first iteration after five minutes: there the router keeps every route in memory and reroutes a
+move's nets at once, while from the checkpoint they are rerouted together by the incremental
+route that ends each repair. Run grt-10 is ``grt_repair.tcl`` on grt-9's checkpoint.

@@ -4,10 +4,10 @@
 
 source flow/tad_top/config.tcl
 
-read_db $top_dir/grt.odb
+read_db $top_dir/grt_repair.odb
 set_top_layers
 if {![grt::have_routes]} {
-  error "grt.odb holds no global route"
+  error "grt_repair.odb holds no global route"
 }
 
 # --------------------------------------------------------------------------------------------------

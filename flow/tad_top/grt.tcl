@@ -89,40 +89,16 @@ report_corner_slacks $reports/grt_before_repair.figures SS FF
 # Repair on global-route parasitics
 # --------------------------------------------------------------------------------------------------
 
-# Each repair is followed by detailed placement and an incremental route of the nets that it
-# touched. The router writes its congestion report only where congestion is left, so each round's
-# old report goes first; the last round's report is counted below.
-proc route_incremental {report} {
-  file delete -force $report
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-    -congestion_report_file $report
-  estimate_parasitics -global_routing
-}
-
 repair_design
 global_route -start_incremental
-route_incremental $reports/grt_congestion_design.rpt
-file delete -force $reports/grt_after_design.figures
-report_corner_slacks $reports/grt_after_design.figures SS FF
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $reports/grt_congestion_design.rpt
 
-# Setup by Vt swaps and sizing only: these keep every net and move few cells, so the incremental
-# route that follows is short. Buffering is left out, since a buffer on a net that the router took
-# over a partition is legalized far from it (run grt-8). With the routes and placement of runs
-# place-8 to grt-9, setup went from -144.1 to +0.1 ps in under a minute at 6 threads (probe on
-# grt-9); on the crowded channels of grt-6 to grt-8 timing repair here did not finish one
-# iteration in 10 to 25 minutes.
-global_route -start_incremental
-repair_timing -setup -sequence "vt_swap sizeup" -skip_last_gasp -max_passes 3 -repair_tns 100
-route_incremental $reports/grt_congestion_setup.rpt
-
-# Hold at both corners with 15 ps of margin for the detailed route, whose parasitics differ from
-# the global route's. The hold buffers stand beside the pins that they delay. The probe on grt-9
-# took 1,229 buffers at 1,185 endpoints, and hold went from -5.8 to +13.8 ps.
-global_route -start_incremental
-repair_timing -hold -hold_margin 15
-route_incremental $reports/grt_congestion_hold.rpt
-
+# No timing repair here: on global-route parasitics every move reroutes its nets, and runs grt-6,
+# grt-7 and grt-8 spent 10 to 25 minutes in repair_timing without finishing one iteration (setup
+# by sizing only finished in grt-8, but hold repair did not). Setup is repaired by Vt swaps on the
+# routed database's extracted parasitics (eco.tcl); hold rests on the clock-tree stage's repair.
 check_placement -verbose
 
 connect_supplies
@@ -172,8 +148,8 @@ report_corner_slacks $figures SS FF
 
 # Congested regions left by the last incremental route
 set congested 0
-if {[file exists $reports/grt_congestion_hold.rpt]} {
-  set handle [open $reports/grt_congestion_hold.rpt]
+if {[file exists $reports/grt_congestion_design.rpt]} {
+  set handle [open $reports/grt_congestion_design.rpt]
   foreach line [split [read $handle] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr congested

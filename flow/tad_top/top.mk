@@ -114,11 +114,12 @@ TOP_PART_GDS   ?= $(PART)/views/tad_part.gds
 TOP_FINAL      := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds \
                   $(TOP)/final.spef
 
-.PHONY: top-htree top-cts top-grt top-drt top-eco top-final
+.PHONY: top-htree top-cts top-grt top-grt-repair top-drt top-eco top-final
 
 top-htree: $(TOP)/htree.odb
 top-cts:   $(TOP)/cts.odb
 top-grt:   $(TOP)/grt.odb
+top-grt-repair: $(TOP)/grt_repair.odb
 top-drt:   $(TOP)/drt.odb
 top-eco:   $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
@@ -150,9 +151,18 @@ $(TOP)/grt.odb: $(TOP_STAMPS)/grt.sha
 	$(OPENROAD) -log $(TOP_LOGS)/grt.log flow/tad_top/grt.tcl > $(TOP_LOGS)/grt.out 2>&1 \
 	  || (tail -n 3 $(TOP_LOGS)/grt.out; false)
 
+# Setup and hold repair on the global route's parasitics, in a session of its own
+$(TOP_STAMPS)/grt_repair.sha: $(TOP)/grt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/grt.odb $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/grt_repair.tcl
+
+$(TOP)/grt_repair.odb: $(TOP_STAMPS)/grt_repair.sha
+	$(OPENROAD) -log $(TOP_LOGS)/grt_repair.log flow/tad_top/grt_repair.tcl \
+	  > $(TOP_LOGS)/grt_repair.out 2>&1 || (tail -n 3 $(TOP_LOGS)/grt_repair.out; false)
+
 # Detailed route
-$(TOP_STAMPS)/drt.sha: $(TOP)/grt.odb FORCE
-	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/grt.odb $(TOP_CONFIG) flow/tad_top/drt.tcl
+$(TOP_STAMPS)/drt.sha: $(TOP)/grt_repair.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/grt_repair.odb $(TOP_CONFIG) flow/tad_top/drt.tcl
 
 $(TOP)/drt.odb: $(TOP_STAMPS)/drt.sha
 	$(OPENROAD) -log $(TOP_LOGS)/drt.log flow/tad_top/drt.tcl > $(TOP_LOGS)/drt.out 2>&1 \

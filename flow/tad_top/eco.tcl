@@ -10,7 +10,7 @@ read_corner_libraries $corners $macros
 foreach corner $corners {
   read_liberty -corner $corner [part_lib $corner]
 }
-read_db $top_dir/drt.odb
+read_db $top_dir/drt_eco.odb
 set ::clock_tree_built 1
 read_strict_sdc $sdc_file
 set_top_parasitics
@@ -37,17 +37,168 @@ report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_cou
   -format summary -digits 1 >> $reports/eco_before_paths.rpt
 
 # --------------------------------------------------------------------------------------------------
-# Setup by Vt swaps
+# Vt swaps
 # --------------------------------------------------------------------------------------------------
 
-# A detailed reroute here is a full one (the router reroutes every net of a routed database), so
-# the ECO may only make changes that keep every pin where the router left it, such as swaps to a
-# cell's other-Vt twin. The resizer's Vt swap crashed on this database twice (signal 11 in
-# replaceCell, with and without placement estimates as its parasitics source), so the stage
-# reports the routed timing and changes nothing until the swaps are done another way.
+# A detailed reroute here would be a full one (the router reroutes every net of a routed
+# database), so the ECO makes only changes that keep every pin where the router left it: swaps of
+# a cell to its twin of another Vt. The kit's three flavours of a cell share one layout apart from
+# the implant layers, so a swap needs no new routing, only a new GDS. The resizer's own Vt swap
+# crashed on such a database (signal 11 in replaceCell, run eco-1), so the swaps are made here by
+# odb's swapMaster, which the timer follows.
+
+# The faster or slower twin of a kit cell, or "" if there is none
+proc vt_twin {master_name direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  if {$direction eq "faster"} {
+    set map {R L L SL}
+  } else {
+    set map {SL L L R}
+  }
+  if {![dict exists $map $flavour]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_[dict get $map $flavour]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Worst slack (ps) at any pin of a cell (an STA instance) over every scene: min for hold, max for
+# setup
+proc cell_slack {cell min_max} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$min_max]
+    if {![string is double -strict $slack]} continue
+    set slack [sta::time_sta_ui $slack]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Every cell on the failing paths of the given check (max or min) at a scene, each once. The
+# names are taken before any swap: a swap updates the timing and frees the path objects.
+proc failing_path_cells {min_max scene path_count} {
+  set paths [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count $path_count \
+    -endpoint_path_count 1 -slack_max 0]
+  set cells {}
+  set seen [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Whether an instance drives a clock net (a clock buffer or a clock gate). These are never
+# swapped: the timer does not bring the clock arrivals below a changed clock cell up to date at
+# once, so the check after the swap would read old arrivals.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst slack (ps) of the other check, which a swap must keep: hold at both corners for a setup
+# swap, setup at the slow corner for a hold swap. It is read from a path search: the timer's
+# running worst and total negative slack (worst_slack_scene and the like) were seen to lag behind
+# swaps on this database, by hundreds of picoseconds.
+proc other_wns {check} {
+  if {$check eq "setup"} {
+    return [expr {min([corner_worst_slack SS min], [corner_worst_slack FF min])}]
+  }
+  return [corner_worst_slack SS max]
+}
+
+# Rounds of swaps on the failing paths of one check: to the faster twin for setup, where the cell
+# keeps guard_ps of hold slack, or to the slower twin for hold, where it keeps guard_ps of setup
+# slack. A faster twin also loads its drivers more, so a swap is kept only if the cell's own worst
+# slack of the check improves, the check's worst slack at the scene does not fall, and the other
+# check's worst slack stays at or above the lesser of zero and its value before; otherwise the
+# cell goes back. Each round lists the paths again. Returns the number of swaps kept.
+proc vt_swap_rounds {check scene rounds path_count guard_ps} {
+  if {$check eq "setup"} {
+    set min_max max
+    set other min
+    set direction faster
+  } else {
+    set min_max min
+    set other max
+    set direction slower
+  }
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells [failing_path_cells $min_max $scene $path_count]
+    if {![llength $cells]} {
+      break
+    }
+    set kept 0
+    set undone 0
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [drives_clock $inst]} continue
+      set master [$inst getMaster]
+      set twin [vt_twin [$master getName] $direction]
+      if {$twin eq ""} continue
+      if {[cell_slack $cell $other] < $guard_ps} continue
+      set wns [corner_worst_slack $scene $min_max]
+      set own [cell_slack $cell $min_max]
+      set before_other [other_wns $check]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set new_wns [corner_worst_slack $scene $min_max]
+      set new_own [cell_slack $cell $min_max]
+      set after_other [other_wns $check]
+      if {$new_own > $own + 0.05 && $new_wns >= $wns - 0.05 \
+          && $after_other >= min(0.0, $before_other) - 0.05} {
+        incr kept
+      } else {
+        $inst swapMaster $master
+        incr undone
+      }
+    }
+    puts [format "eco: %s at %s, round %d: %d cells on failing paths, %d swapped to the %s twin and kept, %d undone; setup %.1f ps at SS, hold %.1f ps at %s" \
+      $check $scene $round [llength $cells] $kept $direction $undone \
+      [corner_worst_slack SS max] [corner_worst_slack $scene min] $scene]
+    incr total $kept
+    if {$kept == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Setup first, keeping 20 ps of hold slack at each swapped cell; then hold at each corner, keeping
+# 30 ps of setup slack, since a slower cell adds some 5 to 20 ps at SS.
+set setup_swaps [vt_swap_rounds setup SS 8 500 20]
+set hold_swaps 0
+foreach corner {FF SS} {
+  incr hold_swaps [vt_swap_rounds hold $corner 8 500 30]
+}
+puts "eco: $setup_swaps swaps for setup, $hold_swaps for hold"
+
 set figures $reports/eco.figures
 file delete -force $figures
 report_corner_slacks $figures SS FF
+set handle [open $figures a]
+puts $handle "setup_swaps $setup_swaps"
+puts $handle "hold_swaps $hold_swaps"
+close $handle
 report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
   -format summary -digits 1 > $reports/eco_paths.rpt
 report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 \

@@ -114,13 +114,14 @@ TOP_PART_GDS   ?= $(PART)/views/tad_part.gds
 TOP_FINAL      := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds \
                   $(TOP)/final.spef
 
-.PHONY: top-htree top-cts top-grt top-grt-repair top-drt top-eco top-final
+.PHONY: top-htree top-cts top-grt top-grt-repair top-drt top-drt-eco top-eco top-final
 
 top-htree: $(TOP)/htree.odb
 top-cts:   $(TOP)/cts.odb
 top-grt:   $(TOP)/grt.odb
 top-grt-repair: $(TOP)/grt_repair.odb
 top-drt:   $(TOP)/drt.odb
+top-drt-eco: $(TOP)/drt_eco.odb
 top-eco:   $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 
@@ -168,9 +169,18 @@ $(TOP)/drt.odb: $(TOP_STAMPS)/drt.sha
 	$(OPENROAD) -log $(TOP_LOGS)/drt.log flow/tad_top/drt.tcl > $(TOP_LOGS)/drt.out 2>&1 \
 	  || (tail -n 3 $(TOP_LOGS)/drt.out; false)
 
+# Route repair: the nets of the detailed route's last violations are routed again
+$(TOP_STAMPS)/drt_eco.sha: $(TOP)/drt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP)/reports/drt_drc.rpt $(TOP_CONFIG) \
+	  flow/tad_top/drt_eco.tcl
+
+$(TOP)/drt_eco.odb: $(TOP_STAMPS)/drt_eco.sha
+	$(OPENROAD) -log $(TOP_LOGS)/drt_eco.log flow/tad_top/drt_eco.tcl > $(TOP_LOGS)/drt_eco.out 2>&1 \
+	  || (tail -n 3 $(TOP_LOGS)/drt_eco.out; false)
+
 # Timing ECO on the routed database: Vt swaps on extracted parasitics
-$(TOP_STAMPS)/eco.sha: $(TOP)/drt.odb FORCE
-	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP_SDC) $(TOP_CONFIG) \
+$(TOP_STAMPS)/eco.sha: $(TOP)/drt_eco.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt_eco.odb $(TOP_SDC) $(TOP_CONFIG) \
 	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/eco.tcl
 
 $(TOP)/eco.odb: $(TOP_STAMPS)/eco.sha

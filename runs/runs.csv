@@ -69,3 +69,7 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,place-8,place,2.3,0.0,26.8,,,,commit 9a47805 on the RTL of 6ccde24: channels 39 rows (tapcell given the partitions' halo); core M5 straps end 0.45 um short of each partition; M7 to M9 straps at 5.4 um; repair_design with 20% slew and load margins; 28200 top cells; band utilization 27.3%
 2026-12-22,tad_top,cts-17,cts,-1.0,-1.0,10.0,,,4939.7,on place-8: taps 174.6 to 174.7 ps SS; hierarchy skew 80.2 ps SS (estimate); insertion 386.1 ps; gated branches 296.4 to 365.3 ps; hold buffers 1866 (2.75%)
 2026-12-22,tad_top,grt-9,grt,-144.1,-6699.3,-5.8,163,,,on cts-17 with the 10% most critical nets routed first: M7 73 M6 50 M4 24 M2 16; before repair setup -135.5 ps; repair_design 104 buffers on 52 nets; worst a pair-unit flop in the west channel driving the band behind the keep-out; read multiplexers +117.4 ps; a probe then took setup to +0.1 ps (Vt swap and sizing) and hold to +13.8 ps (1229 hold buffers)
+2026-12-22,tad_top,grt-10,grt,0.1,0.0,13.8,0,,,grt_repair.tcl on grt-9's checkpoint (a session of its own): setup by Vt swap and sizing -144.1 to +0.1 ps; hold repair with 15 ps margin 1229 buffers at 1185 endpoints: hold +28.4 SS +13.8 FF; no congestion left; under 4 minutes at 8 threads; a first try inside grt.tcl's session had not finished one setup iteration after 5 minutes and was stopped
+2026-12-22,tad_top,drt-3,drt,,,,,7,,on grt-10 with six iterations: 16805 3603 2640 157 19 7 violations (59 min at 8 threads; first pass 21 min); left: M7 spacing to the keep-out's obstruction, M3 spacing to VDD, one M2 short, M2 end-of-line at a part_cfg pin net
+2026-12-22,tad_top,eco-2,drt,4.3,0.0,7.3,,7,,extracted parasitics of drt-3: setup -69.1 ps TNS -1188.5 ps, hold +26.7 SS +7.3 FF; eco.tcl's odb Vt swaps kept 4 of 159 tried (setup +4.3 ps); no hold swap needed
+2026-12-22,tad_top,final-2,final,4.3,0.0,7.3,,7,,on eco-2: extracted tap spread 4.1 ps; hierarchy skew 109.9 ps SS (top latency 298.9 to 405.3 ps: the event log's gated clocks last) 72.5 ps FF; insertion 405.3 ps; GDS with restored wire ends (462 wires)

@@ -124,105 +124,203 @@ reason = "asynchronous reset, asserted asynchronously and released through a syn
 # --------------------------------------------------------------------------------------------------
 
 # Feed points on the M9 straps under each bump pad (flow/tad_top/pdn.tcl, build/tad_top/reports/
-# bumps.txt): three points on each of the two straps of the pad's net.
+# bumps.txt): three points on each strap of the pad's net under the pad.
 [power]
+# BEGIN power sources: written by scripts/power_sources.py from the grid's bump report
 sources.VDD = [
-  ["M9", 19.280, 11.400], ["M9", 19.280, 16.200], ["M9", 19.280, 21.000],
-  ["M9", 8.480, 11.400], ["M9", 8.480, 16.200], ["M9", 8.480, 21.000],
-  ["M9", 84.080, 11.400], ["M9", 84.080, 16.200], ["M9", 84.080, 21.000],
-  ["M9", 73.280, 11.400], ["M9", 73.280, 16.200], ["M9", 73.280, 21.000],
-  ["M9", 148.880, 11.400], ["M9", 148.880, 16.200], ["M9", 148.880, 21.000],
-  ["M9", 138.080, 11.400], ["M9", 138.080, 16.200], ["M9", 138.080, 21.000],
-  ["M9", 213.680, 11.400], ["M9", 213.680, 16.200], ["M9", 213.680, 21.000],
-  ["M9", 202.880, 11.400], ["M9", 202.880, 16.200], ["M9", 202.880, 21.000],
-  ["M9", 51.680, 43.800], ["M9", 51.680, 48.600], ["M9", 51.680, 53.400],
-  ["M9", 40.880, 43.800], ["M9", 40.880, 48.600], ["M9", 40.880, 53.400],
-  ["M9", 116.480, 43.800], ["M9", 116.480, 48.600], ["M9", 116.480, 53.400],
-  ["M9", 105.680, 43.800], ["M9", 105.680, 48.600], ["M9", 105.680, 53.400],
-  ["M9", 181.280, 43.800], ["M9", 181.280, 48.600], ["M9", 181.280, 53.400],
-  ["M9", 170.480, 43.800], ["M9", 170.480, 48.600], ["M9", 170.480, 53.400],
-  ["M9", 246.080, 43.800], ["M9", 246.080, 48.600], ["M9", 246.080, 53.400],
-  ["M9", 235.280, 43.800], ["M9", 235.280, 48.600], ["M9", 235.280, 53.400],
-  ["M9", 19.280, 76.200], ["M9", 19.280, 81.000], ["M9", 19.280, 85.800],
-  ["M9", 8.480, 76.200], ["M9", 8.480, 81.000], ["M9", 8.480, 85.800],
-  ["M9", 84.080, 76.200], ["M9", 84.080, 81.000], ["M9", 84.080, 85.800],
-  ["M9", 73.280, 76.200], ["M9", 73.280, 81.000], ["M9", 73.280, 85.800],
-  ["M9", 148.880, 76.200], ["M9", 148.880, 81.000], ["M9", 148.880, 85.800],
-  ["M9", 138.080, 76.200], ["M9", 138.080, 81.000], ["M9", 138.080, 85.800],
-  ["M9", 213.680, 76.200], ["M9", 213.680, 81.000], ["M9", 213.680, 85.800],
-  ["M9", 202.880, 76.200], ["M9", 202.880, 81.000], ["M9", 202.880, 85.800],
-  ["M9", 51.680, 108.600], ["M9", 51.680, 113.400], ["M9", 51.680, 118.200],
-  ["M9", 40.880, 108.600], ["M9", 40.880, 113.400], ["M9", 40.880, 118.200],
-  ["M9", 116.480, 108.600], ["M9", 116.480, 113.400], ["M9", 116.480, 118.200],
-  ["M9", 105.680, 108.600], ["M9", 105.680, 113.400], ["M9", 105.680, 118.200],
-  ["M9", 181.280, 108.600], ["M9", 181.280, 113.400], ["M9", 181.280, 118.200],
-  ["M9", 170.480, 108.600], ["M9", 170.480, 113.400], ["M9", 170.480, 118.200],
-  ["M9", 246.080, 108.600], ["M9", 246.080, 113.400], ["M9", 246.080, 118.200],
-  ["M9", 235.280, 108.600], ["M9", 235.280, 113.400], ["M9", 235.280, 118.200],
-  ["M9", 19.280, 141.000], ["M9", 19.280, 145.800], ["M9", 19.280, 150.600],
-  ["M9", 8.480, 141.000], ["M9", 8.480, 145.800], ["M9", 8.480, 150.600],
-  ["M9", 84.080, 141.000], ["M9", 84.080, 145.800], ["M9", 84.080, 150.600],
-  ["M9", 73.280, 141.000], ["M9", 73.280, 145.800], ["M9", 73.280, 150.600],
-  ["M9", 148.880, 141.000], ["M9", 148.880, 145.800], ["M9", 148.880, 150.600],
-  ["M9", 138.080, 141.000], ["M9", 138.080, 145.800], ["M9", 138.080, 150.600],
-  ["M9", 213.680, 141.000], ["M9", 213.680, 145.800], ["M9", 213.680, 150.600],
-  ["M9", 202.880, 141.000], ["M9", 202.880, 145.800], ["M9", 202.880, 150.600],
-  ["M9", 51.680, 173.400], ["M9", 51.680, 178.200], ["M9", 51.680, 183.000],
-  ["M9", 40.880, 173.400], ["M9", 40.880, 178.200], ["M9", 40.880, 183.000],
-  ["M9", 116.480, 173.400], ["M9", 116.480, 178.200], ["M9", 116.480, 183.000],
-  ["M9", 105.680, 173.400], ["M9", 105.680, 178.200], ["M9", 105.680, 183.000],
-  ["M9", 181.280, 173.400], ["M9", 181.280, 178.200], ["M9", 181.280, 183.000],
-  ["M9", 170.480, 173.400], ["M9", 170.480, 178.200], ["M9", 170.480, 183.000],
-  ["M9", 246.080, 173.400], ["M9", 246.080, 178.200], ["M9", 246.080, 183.000],
-  ["M9", 235.280, 173.400], ["M9", 235.280, 178.200], ["M9", 235.280, 183.000],
+  ["M9", 21.530, 11.400], ["M9", 21.530, 16.200], ["M9", 21.530, 21.000],
+  ["M9", 16.580, 11.400], ["M9", 16.580, 16.200], ["M9", 16.580, 21.000],
+  ["M9", 11.180, 11.400], ["M9", 11.180, 16.200], ["M9", 11.180, 21.000],
+  ["M9", 6.230, 11.400], ["M9", 6.230, 16.200], ["M9", 6.230, 21.000],
+  ["M9", 86.330, 11.400], ["M9", 86.330, 16.200], ["M9", 86.330, 21.000],
+  ["M9", 81.380, 11.400], ["M9", 81.380, 16.200], ["M9", 81.380, 21.000],
+  ["M9", 75.980, 11.400], ["M9", 75.980, 16.200], ["M9", 75.980, 21.000],
+  ["M9", 71.030, 11.400], ["M9", 71.030, 16.200], ["M9", 71.030, 21.000],
+  ["M9", 151.130, 11.400], ["M9", 151.130, 16.200], ["M9", 151.130, 21.000],
+  ["M9", 146.180, 11.400], ["M9", 146.180, 16.200], ["M9", 146.180, 21.000],
+  ["M9", 140.780, 11.400], ["M9", 140.780, 16.200], ["M9", 140.780, 21.000],
+  ["M9", 135.830, 11.400], ["M9", 135.830, 16.200], ["M9", 135.830, 21.000],
+  ["M9", 215.930, 11.400], ["M9", 215.930, 16.200], ["M9", 215.930, 21.000],
+  ["M9", 210.980, 11.400], ["M9", 210.980, 16.200], ["M9", 210.980, 21.000],
+  ["M9", 205.580, 11.400], ["M9", 205.580, 16.200], ["M9", 205.580, 21.000],
+  ["M9", 200.630, 11.400], ["M9", 200.630, 16.200], ["M9", 200.630, 21.000],
+  ["M9", 53.930, 43.800], ["M9", 53.930, 48.600], ["M9", 53.930, 53.400],
+  ["M9", 48.980, 43.800], ["M9", 48.980, 48.600], ["M9", 48.980, 53.400],
+  ["M9", 43.580, 43.800], ["M9", 43.580, 48.600], ["M9", 43.580, 53.400],
+  ["M9", 38.630, 43.800], ["M9", 38.630, 48.600], ["M9", 38.630, 53.400],
+  ["M9", 118.730, 43.800], ["M9", 118.730, 48.600], ["M9", 118.730, 53.400],
+  ["M9", 113.780, 43.800], ["M9", 113.780, 48.600], ["M9", 113.780, 53.400],
+  ["M9", 108.380, 43.800], ["M9", 108.380, 48.600], ["M9", 108.380, 53.400],
+  ["M9", 103.430, 43.800], ["M9", 103.430, 48.600], ["M9", 103.430, 53.400],
+  ["M9", 183.530, 43.800], ["M9", 183.530, 48.600], ["M9", 183.530, 53.400],
+  ["M9", 178.580, 43.800], ["M9", 178.580, 48.600], ["M9", 178.580, 53.400],
+  ["M9", 173.180, 43.800], ["M9", 173.180, 48.600], ["M9", 173.180, 53.400],
+  ["M9", 168.230, 43.800], ["M9", 168.230, 48.600], ["M9", 168.230, 53.400],
+  ["M9", 248.330, 43.800], ["M9", 248.330, 48.600], ["M9", 248.330, 53.400],
+  ["M9", 243.380, 43.800], ["M9", 243.380, 48.600], ["M9", 243.380, 53.400],
+  ["M9", 237.980, 43.800], ["M9", 237.980, 48.600], ["M9", 237.980, 53.400],
+  ["M9", 233.030, 43.800], ["M9", 233.030, 48.600], ["M9", 233.030, 53.400],
+  ["M9", 21.530, 76.200], ["M9", 21.530, 81.000], ["M9", 21.530, 85.800],
+  ["M9", 16.580, 76.200], ["M9", 16.580, 81.000], ["M9", 16.580, 85.800],
+  ["M9", 11.180, 76.200], ["M9", 11.180, 81.000], ["M9", 11.180, 85.800],
+  ["M9", 6.230, 76.200], ["M9", 6.230, 81.000], ["M9", 6.230, 85.800],
+  ["M9", 86.330, 76.200], ["M9", 86.330, 81.000], ["M9", 86.330, 85.800],
+  ["M9", 81.380, 76.200], ["M9", 81.380, 81.000], ["M9", 81.380, 85.800],
+  ["M9", 75.980, 76.200], ["M9", 75.980, 81.000], ["M9", 75.980, 85.800],
+  ["M9", 71.030, 76.200], ["M9", 71.030, 81.000], ["M9", 71.030, 85.800],
+  ["M9", 151.130, 76.200], ["M9", 151.130, 81.000], ["M9", 151.130, 85.800],
+  ["M9", 146.180, 76.200], ["M9", 146.180, 81.000], ["M9", 146.180, 85.800],
+  ["M9", 140.780, 76.200], ["M9", 140.780, 81.000], ["M9", 140.780, 85.800],
+  ["M9", 135.830, 76.200], ["M9", 135.830, 81.000], ["M9", 135.830, 85.800],
+  ["M9", 215.930, 76.200], ["M9", 215.930, 81.000], ["M9", 215.930, 85.800],
+  ["M9", 210.980, 76.200], ["M9", 210.980, 81.000], ["M9", 210.980, 85.800],
+  ["M9", 205.580, 76.200], ["M9", 205.580, 81.000], ["M9", 205.580, 85.800],
+  ["M9", 200.630, 76.200], ["M9", 200.630, 81.000], ["M9", 200.630, 85.800],
+  ["M9", 53.930, 108.600], ["M9", 53.930, 113.400], ["M9", 53.930, 118.200],
+  ["M9", 48.980, 108.600], ["M9", 48.980, 113.400], ["M9", 48.980, 118.200],
+  ["M9", 43.580, 108.600], ["M9", 43.580, 113.400], ["M9", 43.580, 118.200],
+  ["M9", 38.630, 108.600], ["M9", 38.630, 113.400], ["M9", 38.630, 118.200],
+  ["M9", 118.730, 108.600], ["M9", 118.730, 113.400], ["M9", 118.730, 118.200],
+  ["M9", 113.780, 108.600], ["M9", 113.780, 113.400], ["M9", 113.780, 118.200],
+  ["M9", 108.380, 108.600], ["M9", 108.380, 113.400], ["M9", 108.380, 118.200],
+  ["M9", 103.430, 108.600], ["M9", 103.430, 113.400], ["M9", 103.430, 118.200],
+  ["M9", 183.530, 108.600], ["M9", 183.530, 113.400], ["M9", 183.530, 118.200],
+  ["M9", 178.580, 108.600], ["M9", 178.580, 113.400], ["M9", 178.580, 118.200],
+  ["M9", 173.180, 108.600], ["M9", 173.180, 113.400], ["M9", 173.180, 118.200],
+  ["M9", 168.230, 108.600], ["M9", 168.230, 113.400], ["M9", 168.230, 118.200],
+  ["M9", 248.330, 108.600], ["M9", 248.330, 113.400], ["M9", 248.330, 118.200],
+  ["M9", 243.380, 108.600], ["M9", 243.380, 113.400], ["M9", 243.380, 118.200],
+  ["M9", 237.980, 108.600], ["M9", 237.980, 113.400], ["M9", 237.980, 118.200],
+  ["M9", 233.030, 108.600], ["M9", 233.030, 113.400], ["M9", 233.030, 118.200],
+  ["M9", 21.530, 141.000], ["M9", 21.530, 145.800], ["M9", 21.530, 150.600],
+  ["M9", 16.580, 141.000], ["M9", 16.580, 145.800], ["M9", 16.580, 150.600],
+  ["M9", 11.180, 141.000], ["M9", 11.180, 145.800], ["M9", 11.180, 150.600],
+  ["M9", 6.230, 141.000], ["M9", 6.230, 145.800], ["M9", 6.230, 150.600],
+  ["M9", 86.330, 141.000], ["M9", 86.330, 145.800], ["M9", 86.330, 150.600],
+  ["M9", 81.380, 141.000], ["M9", 81.380, 145.800], ["M9", 81.380, 150.600],
+  ["M9", 75.980, 141.000], ["M9", 75.980, 145.800], ["M9", 75.980, 150.600],
+  ["M9", 71.030, 141.000], ["M9", 71.030, 145.800], ["M9", 71.030, 150.600],
+  ["M9", 151.130, 141.000], ["M9", 151.130, 145.800], ["M9", 151.130, 150.600],
+  ["M9", 146.180, 141.000], ["M9", 146.180, 145.800], ["M9", 146.180, 150.600],
+  ["M9", 140.780, 141.000], ["M9", 140.780, 145.800], ["M9", 140.780, 150.600],
+  ["M9", 135.830, 141.000], ["M9", 135.830, 145.800], ["M9", 135.830, 150.600],
+  ["M9", 215.930, 141.000], ["M9", 215.930, 145.800], ["M9", 215.930, 150.600],
+  ["M9", 210.980, 141.000], ["M9", 210.980, 145.800], ["M9", 210.980, 150.600],
+  ["M9", 205.580, 141.000], ["M9", 205.580, 145.800], ["M9", 205.580, 150.600],
+  ["M9", 200.630, 141.000], ["M9", 200.630, 145.800], ["M9", 200.630, 150.600],
+  ["M9", 53.930, 173.400], ["M9", 53.930, 178.200], ["M9", 53.930, 183.000],
+  ["M9", 48.980, 173.400], ["M9", 48.980, 178.200], ["M9", 48.980, 183.000],
+  ["M9", 43.580, 173.400], ["M9", 43.580, 178.200], ["M9", 43.580, 183.000],
+  ["M9", 38.630, 173.400], ["M9", 38.630, 178.200], ["M9", 38.630, 183.000],
+  ["M9", 118.730, 173.400], ["M9", 118.730, 178.200], ["M9", 118.730, 183.000],
+  ["M9", 113.780, 173.400], ["M9", 113.780, 178.200], ["M9", 113.780, 183.000],
+  ["M9", 108.380, 173.400], ["M9", 108.380, 178.200], ["M9", 108.380, 183.000],
+  ["M9", 103.430, 173.400], ["M9", 103.430, 178.200], ["M9", 103.430, 183.000],
+  ["M9", 183.530, 173.400], ["M9", 183.530, 178.200], ["M9", 183.530, 183.000],
+  ["M9", 178.580, 173.400], ["M9", 178.580, 178.200], ["M9", 178.580, 183.000],
+  ["M9", 173.180, 173.400], ["M9", 173.180, 178.200], ["M9", 173.180, 183.000],
+  ["M9", 168.230, 173.400], ["M9", 168.230, 178.200], ["M9", 168.230, 183.000],
+  ["M9", 248.330, 173.400], ["M9", 248.330, 178.200], ["M9", 248.330, 183.000],
+  ["M9", 243.380, 173.400], ["M9", 243.380, 178.200], ["M9", 243.380, 183.000],
+  ["M9", 237.980, 173.400], ["M9", 237.980, 178.200], ["M9", 237.980, 183.000],
+  ["M9", 233.030, 173.400], ["M9", 233.030, 178.200], ["M9", 233.030, 183.000],
 ]
 sources.VSS = [
-  ["M9", 57.080, 11.400], ["M9", 57.080, 16.200], ["M9", 57.080, 21.000],
+  ["M9", 56.630, 11.400], ["M9", 56.630, 16.200], ["M9", 56.630, 21.000],
+  ["M9", 51.680, 11.400], ["M9", 51.680, 16.200], ["M9", 51.680, 21.000],
   ["M9", 46.280, 11.400], ["M9", 46.280, 16.200], ["M9", 46.280, 21.000],
-  ["M9", 121.880, 11.400], ["M9", 121.880, 16.200], ["M9", 121.880, 21.000],
+  ["M9", 41.330, 11.400], ["M9", 41.330, 16.200], ["M9", 41.330, 21.000],
+  ["M9", 121.430, 11.400], ["M9", 121.430, 16.200], ["M9", 121.430, 21.000],
+  ["M9", 116.480, 11.400], ["M9", 116.480, 16.200], ["M9", 116.480, 21.000],
   ["M9", 111.080, 11.400], ["M9", 111.080, 16.200], ["M9", 111.080, 21.000],
-  ["M9", 186.680, 11.400], ["M9", 186.680, 16.200], ["M9", 186.680, 21.000],
+  ["M9", 106.130, 11.400], ["M9", 106.130, 16.200], ["M9", 106.130, 21.000],
+  ["M9", 186.230, 11.400], ["M9", 186.230, 16.200], ["M9", 186.230, 21.000],
+  ["M9", 181.280, 11.400], ["M9", 181.280, 16.200], ["M9", 181.280, 21.000],
   ["M9", 175.880, 11.400], ["M9", 175.880, 16.200], ["M9", 175.880, 21.000],
-  ["M9", 251.480, 11.400], ["M9", 251.480, 16.200], ["M9", 251.480, 21.000],
+  ["M9", 170.930, 11.400], ["M9", 170.930, 16.200], ["M9", 170.930, 21.000],
+  ["M9", 251.030, 11.400], ["M9", 251.030, 16.200], ["M9", 251.030, 21.000],
+  ["M9", 246.080, 11.400], ["M9", 246.080, 16.200], ["M9", 246.080, 21.000],
   ["M9", 240.680, 11.400], ["M9", 240.680, 16.200], ["M9", 240.680, 21.000],
-  ["M9", 24.680, 43.800], ["M9", 24.680, 48.600], ["M9", 24.680, 53.400],
+  ["M9", 235.730, 11.400], ["M9", 235.730, 16.200], ["M9", 235.730, 21.000],
+  ["M9", 24.230, 43.800], ["M9", 24.230, 48.600], ["M9", 24.230, 53.400],
+  ["M9", 19.280, 43.800], ["M9", 19.280, 48.600], ["M9", 19.280, 53.400],
   ["M9", 13.880, 43.800], ["M9", 13.880, 48.600], ["M9", 13.880, 53.400],
-  ["M9", 89.480, 43.800], ["M9", 89.480, 48.600], ["M9", 89.480, 53.400],
+  ["M9", 8.930, 43.800], ["M9", 8.930, 48.600], ["M9", 8.930, 53.400],
+  ["M9", 89.030, 43.800], ["M9", 89.030, 48.600], ["M9", 89.030, 53.400],
+  ["M9", 84.080, 43.800], ["M9", 84.080, 48.600], ["M9", 84.080, 53.400],
   ["M9", 78.680, 43.800], ["M9", 78.680, 48.600], ["M9", 78.680, 53.400],
-  ["M9", 154.280, 43.800], ["M9", 154.280, 48.600], ["M9", 154.280, 53.400],
+  ["M9", 73.730, 43.800], ["M9", 73.730, 48.600], ["M9", 73.730, 53.400],
+  ["M9", 153.830, 43.800], ["M9", 153.830, 48.600], ["M9", 153.830, 53.400],
+  ["M9", 148.880, 43.800], ["M9", 148.880, 48.600], ["M9", 148.880, 53.400],
   ["M9", 143.480, 43.800], ["M9", 143.480, 48.600], ["M9", 143.480, 53.400],
-  ["M9", 219.080, 43.800], ["M9", 219.080, 48.600], ["M9", 219.080, 53.400],
+  ["M9", 138.530, 43.800], ["M9", 138.530, 48.600], ["M9", 138.530, 53.400],
+  ["M9", 218.630, 43.800], ["M9", 218.630, 48.600], ["M9", 218.630, 53.400],
+  ["M9", 213.680, 43.800], ["M9", 213.680, 48.600], ["M9", 213.680, 53.400],
   ["M9", 208.280, 43.800], ["M9", 208.280, 48.600], ["M9", 208.280, 53.400],
-  ["M9", 57.080, 76.200], ["M9", 57.080, 81.000], ["M9", 57.080, 85.800],
+  ["M9", 203.330, 43.800], ["M9", 203.330, 48.600], ["M9", 203.330, 53.400],
+  ["M9", 56.630, 76.200], ["M9", 56.630, 81.000], ["M9", 56.630, 85.800],
+  ["M9", 51.680, 76.200], ["M9", 51.680, 81.000], ["M9", 51.680, 85.800],
   ["M9", 46.280, 76.200], ["M9", 46.280, 81.000], ["M9", 46.280, 85.800],
-  ["M9", 121.880, 76.200], ["M9", 121.880, 81.000], ["M9", 121.880, 85.800],
+  ["M9", 41.330, 76.200], ["M9", 41.330, 81.000], ["M9", 41.330, 85.800],
+  ["M9", 121.430, 76.200], ["M9", 121.430, 81.000], ["M9", 121.430, 85.800],
+  ["M9", 116.480, 76.200], ["M9", 116.480, 81.000], ["M9", 116.480, 85.800],
   ["M9", 111.080, 76.200], ["M9", 111.080, 81.000], ["M9", 111.080, 85.800],
-  ["M9", 186.680, 76.200], ["M9", 186.680, 81.000], ["M9", 186.680, 85.800],
+  ["M9", 106.130, 76.200], ["M9", 106.130, 81.000], ["M9", 106.130, 85.800],
+  ["M9", 186.230, 76.200], ["M9", 186.230, 81.000], ["M9", 186.230, 85.800],
+  ["M9", 181.280, 76.200], ["M9", 181.280, 81.000], ["M9", 181.280, 85.800],
   ["M9", 175.880, 76.200], ["M9", 175.880, 81.000], ["M9", 175.880, 85.800],
-  ["M9", 251.480, 76.200], ["M9", 251.480, 81.000], ["M9", 251.480, 85.800],
+  ["M9", 170.930, 76.200], ["M9", 170.930, 81.000], ["M9", 170.930, 85.800],
+  ["M9", 251.030, 76.200], ["M9", 251.030, 81.000], ["M9", 251.030, 85.800],
+  ["M9", 246.080, 76.200], ["M9", 246.080, 81.000], ["M9", 246.080, 85.800],
   ["M9", 240.680, 76.200], ["M9", 240.680, 81.000], ["M9", 240.680, 85.800],
-  ["M9", 24.680, 108.600], ["M9", 24.680, 113.400], ["M9", 24.680, 118.200],
+  ["M9", 235.730, 76.200], ["M9", 235.730, 81.000], ["M9", 235.730, 85.800],
+  ["M9", 24.230, 108.600], ["M9", 24.230, 113.400], ["M9", 24.230, 118.200],
+  ["M9", 19.280, 108.600], ["M9", 19.280, 113.400], ["M9", 19.280, 118.200],
   ["M9", 13.880, 108.600], ["M9", 13.880, 113.400], ["M9", 13.880, 118.200],
-  ["M9", 89.480, 108.600], ["M9", 89.480, 113.400], ["M9", 89.480, 118.200],
+  ["M9", 8.930, 108.600], ["M9", 8.930, 113.400], ["M9", 8.930, 118.200],
+  ["M9", 89.030, 108.600], ["M9", 89.030, 113.400], ["M9", 89.030, 118.200],
+  ["M9", 84.080, 108.600], ["M9", 84.080, 113.400], ["M9", 84.080, 118.200],
   ["M9", 78.680, 108.600], ["M9", 78.680, 113.400], ["M9", 78.680, 118.200],
-  ["M9", 154.280, 108.600], ["M9", 154.280, 113.400], ["M9", 154.280, 118.200],
+  ["M9", 73.730, 108.600], ["M9", 73.730, 113.400], ["M9", 73.730, 118.200],
+  ["M9", 153.830, 108.600], ["M9", 153.830, 113.400], ["M9", 153.830, 118.200],
+  ["M9", 148.880, 108.600], ["M9", 148.880, 113.400], ["M9", 148.880, 118.200],
   ["M9", 143.480, 108.600], ["M9", 143.480, 113.400], ["M9", 143.480, 118.200],
-  ["M9", 219.080, 108.600], ["M9", 219.080, 113.400], ["M9", 219.080, 118.200],
+  ["M9", 138.530, 108.600], ["M9", 138.530, 113.400], ["M9", 138.530, 118.200],
+  ["M9", 218.630, 108.600], ["M9", 218.630, 113.400], ["M9", 218.630, 118.200],
+  ["M9", 213.680, 108.600], ["M9", 213.680, 113.400], ["M9", 213.680, 118.200],
   ["M9", 208.280, 108.600], ["M9", 208.280, 113.400], ["M9", 208.280, 118.200],
-  ["M9", 57.080, 141.000], ["M9", 57.080, 145.800], ["M9", 57.080, 150.600],
+  ["M9", 203.330, 108.600], ["M9", 203.330, 113.400], ["M9", 203.330, 118.200],
+  ["M9", 56.630, 141.000], ["M9", 56.630, 145.800], ["M9", 56.630, 150.600],
+  ["M9", 51.680, 141.000], ["M9", 51.680, 145.800], ["M9", 51.680, 150.600],
   ["M9", 46.280, 141.000], ["M9", 46.280, 145.800], ["M9", 46.280, 150.600],
-  ["M9", 121.880, 141.000], ["M9", 121.880, 145.800], ["M9", 121.880, 150.600],
+  ["M9", 41.330, 141.000], ["M9", 41.330, 145.800], ["M9", 41.330, 150.600],
+  ["M9", 121.430, 141.000], ["M9", 121.430, 145.800], ["M9", 121.430, 150.600],
+  ["M9", 116.480, 141.000], ["M9", 116.480, 145.800], ["M9", 116.480, 150.600],
   ["M9", 111.080, 141.000], ["M9", 111.080, 145.800], ["M9", 111.080, 150.600],
-  ["M9", 186.680, 141.000], ["M9", 186.680, 145.800], ["M9", 186.680, 150.600],
+  ["M9", 106.130, 141.000], ["M9", 106.130, 145.800], ["M9", 106.130, 150.600],
+  ["M9", 186.230, 141.000], ["M9", 186.230, 145.800], ["M9", 186.230, 150.600],
+  ["M9", 181.280, 141.000], ["M9", 181.280, 145.800], ["M9", 181.280, 150.600],
   ["M9", 175.880, 141.000], ["M9", 175.880, 145.800], ["M9", 175.880, 150.600],
-  ["M9", 251.480, 141.000], ["M9", 251.480, 145.800], ["M9", 251.480, 150.600],
+  ["M9", 170.930, 141.000], ["M9", 170.930, 145.800], ["M9", 170.930, 150.600],
+  ["M9", 251.030, 141.000], ["M9", 251.030, 145.800], ["M9", 251.030, 150.600],
+  ["M9", 246.080, 141.000], ["M9", 246.080, 145.800], ["M9", 246.080, 150.600],
   ["M9", 240.680, 141.000], ["M9", 240.680, 145.800], ["M9", 240.680, 150.600],
-  ["M9", 24.680, 173.400], ["M9", 24.680, 178.200], ["M9", 24.680, 183.000],
+  ["M9", 235.730, 141.000], ["M9", 235.730, 145.800], ["M9", 235.730, 150.600],
+  ["M9", 24.230, 173.400], ["M9", 24.230, 178.200], ["M9", 24.230, 183.000],
+  ["M9", 19.280, 173.400], ["M9", 19.280, 178.200], ["M9", 19.280, 183.000],
   ["M9", 13.880, 173.400], ["M9", 13.880, 178.200], ["M9", 13.880, 183.000],
-  ["M9", 89.480, 173.400], ["M9", 89.480, 178.200], ["M9", 89.480, 183.000],
+  ["M9", 8.930, 173.400], ["M9", 8.930, 178.200], ["M9", 8.930, 183.000],
+  ["M9", 89.030, 173.400], ["M9", 89.030, 178.200], ["M9", 89.030, 183.000],
+  ["M9", 84.080, 173.400], ["M9", 84.080, 178.200], ["M9", 84.080, 183.000],
   ["M9", 78.680, 173.400], ["M9", 78.680, 178.200], ["M9", 78.680, 183.000],
-  ["M9", 154.280, 173.400], ["M9", 154.280, 178.200], ["M9", 154.280, 183.000],
+  ["M9", 73.730, 173.400], ["M9", 73.730, 178.200], ["M9", 73.730, 183.000],
+  ["M9", 153.830, 173.400], ["M9", 153.830, 178.200], ["M9", 153.830, 183.000],
+  ["M9", 148.880, 173.400], ["M9", 148.880, 178.200], ["M9", 148.880, 183.000],
   ["M9", 143.480, 173.400], ["M9", 143.480, 178.200], ["M9", 143.480, 183.000],
-  ["M9", 219.080, 173.400], ["M9", 219.080, 178.200], ["M9", 219.080, 183.000],
+  ["M9", 138.530, 173.400], ["M9", 138.530, 178.200], ["M9", 138.530, 183.000],
+  ["M9", 218.630, 173.400], ["M9", 218.630, 178.200], ["M9", 218.630, 183.000],
+  ["M9", 213.680, 173.400], ["M9", 213.680, 178.200], ["M9", 213.680, 183.000],
   ["M9", 208.280, 173.400], ["M9", 208.280, 178.200], ["M9", 208.280, 183.000],
+  ["M9", 203.330, 173.400], ["M9", 203.330, 178.200], ["M9", 203.330, 183.000],
 ]
+# END power sources

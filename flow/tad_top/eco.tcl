@@ -21,12 +21,10 @@ require_constrained
 # Extracted parasitics
 # --------------------------------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $top_dir/eco_routed.spef
+# The parasitics come from rcx.tcl's session: extract_parasitics here would drop the router's
+# patches from the database that this stage writes.
 foreach corner $corners {
-  read_spef -corner $corner $top_dir/eco_routed.spef
+  read_spef -corner $corner $top_dir/drt_eco.spef
 }
 
 file delete -force $reports/eco_before.figures

@@ -169,18 +169,35 @@ $(TOP)/drt.odb: $(TOP_STAMPS)/drt.sha
 	$(OPENROAD) -log $(TOP_LOGS)/drt.log flow/tad_top/drt.tcl > $(TOP_LOGS)/drt.out 2>&1 \
 	  || (tail -n 3 $(TOP_LOGS)/drt.out; false)
 
-# Route repair: the nets of the detailed route's last violations are routed again
-$(TOP_STAMPS)/drt_eco.sha: $(TOP)/drt.odb FORCE
-	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP)/reports/drt_drc.rpt $(TOP_CONFIG) \
-	  flow/tad_top/drt_eco.tcl
+# Extracted parasitics of a routed checkpoint, in a session of its own (rcx.tcl)
+$(TOP_STAMPS)/drt_rcx.sha: $(TOP)/drt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP_CONFIG) flow/tad_top/rcx.tcl
+
+$(TOP)/drt.spef: $(TOP_STAMPS)/drt_rcx.sha
+	RCX_STAGE=drt $(OPENROAD) -log $(TOP_LOGS)/drt_rcx.log flow/tad_top/rcx.tcl \
+	  > $(TOP_LOGS)/drt_rcx.out 2>&1 || (tail -n 3 $(TOP_LOGS)/drt_rcx.out; false)
+
+$(TOP_STAMPS)/drt_eco_rcx.sha: $(TOP)/drt_eco.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt_eco.odb $(TOP_CONFIG) flow/tad_top/rcx.tcl
+
+$(TOP)/drt_eco.spef: $(TOP_STAMPS)/drt_eco_rcx.sha
+	RCX_STAGE=drt_eco $(OPENROAD) -log $(TOP_LOGS)/drt_eco_rcx.log flow/tad_top/rcx.tcl \
+	  > $(TOP_LOGS)/drt_eco_rcx.out 2>&1 || (tail -n 3 $(TOP_LOGS)/drt_eco_rcx.out; false)
+
+# Slew repair on extracted parasitics and the route's last violations: the changed nets are routed again
+$(TOP_STAMPS)/drt_eco.sha: $(TOP)/drt.odb $(TOP)/drt.spef FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP)/drt.spef $(TOP)/reports/drt_drc.rpt \
+	  $(TOP_SDC) \
+	  $(TOP_CONFIG) $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/drt_eco.tcl
 
 $(TOP)/drt_eco.odb: $(TOP_STAMPS)/drt_eco.sha
 	$(OPENROAD) -log $(TOP_LOGS)/drt_eco.log flow/tad_top/drt_eco.tcl > $(TOP_LOGS)/drt_eco.out 2>&1 \
 	  || (tail -n 3 $(TOP_LOGS)/drt_eco.out; false)
 
 # Timing ECO on the routed database: Vt swaps on extracted parasitics
-$(TOP_STAMPS)/eco.sha: $(TOP)/drt_eco.odb FORCE
-	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt_eco.odb $(TOP_SDC) $(TOP_CONFIG) \
+$(TOP_STAMPS)/eco.sha: $(TOP)/drt_eco.odb $(TOP)/drt_eco.spef FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt_eco.odb $(TOP)/drt_eco.spef $(TOP_SDC) \
+	  $(TOP_CONFIG) \
 	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/eco.tcl
 
 $(TOP)/eco.odb: $(TOP_STAMPS)/eco.sha

@@ -40,6 +40,21 @@ on the damaged input given in the following table.
      - ``scripts/ir_sum.py``
      - a top IR folder in which ``u_part_2`` has no power; a top folder with no IR run
 
+Two flow scripts stop on bad input in the same way, since their output feeds sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Failing case run
+   * - ``flow/tad_top/restore_wire_ends.py``
+     - the routed top's DEF with one ``VIA12`` renamed ``VIAXX``: "cannot read 'VIAXX' in a
+       route", status 1
+   * - ``scripts/power_sources.py``
+     - a bump report with an unreadable point; one with no VSS bump; a TOML file without the
+       BEGIN marker: each status 1
+
 1. Figures on the Present Databases
 ===================================
 

@@ -290,3 +290,42 @@ global route's own session (the first try of grt-10), the same setup repair had 
 first iteration after five minutes: there the router keeps every route in memory and reroutes a
 move's nets at once, while from the checkpoint they are rerouted together by the incremental
 route that ends each repair. Run grt-10 is ``grt_repair.tcl`` on grt-9's checkpoint.
+
+11. Detailed Route and ECO (drt-3, eco-2, final-2, signoff-3)
+=============================================================
+
+Detailed routing of grt-10's checkpoint with six iterations (59 minutes at 8 threads) left 7
+violations, against 1,214 after four iterations in drt-2:
+
+::
+
+  iteration             0       1       2      3     4     5
+  violations (drt-2)  20313    5661    4108   1214
+  violations (drt-3)  16805    3603    2640    157    19     7
+
+The seven lay at the west channel's mouth beside the keep-out (an M7 wire against the keep-out's
+obstruction, an M3 wire against VDD, one M2 short) and at one ``part_cfg`` pin (M2 end of line).
+On the extracted parasitics setup was -69.1 ps (TNS -1,188.5 ps) and hold +26.7 ps at SS and
++7.3 ps at FF; the Vt swaps of ``eco.tcl`` kept 4 of the 159 that they tried and brought setup to
++4.3 ps (eco-2). The final stage (final-2) measured a tap spread of 4.1 ps, insertion 405.3 ps and
+skew through the hierarchy 109.9 ps at SS: the top's latest registers are the event log's, on
+their gated clocks at 405.3 ps, and the partitions' earliest flops stand at 295.5 ps.
+
+A sign-off run of final-2 (signoff-3, not recorded) passed slack, clocks (clock slew and port
+register skew) and crossings, which had failed on drt-2, and found:
+
+- electrical: 59 pins over the 320 ps slew limit at SS, most on nets of pair-unit flops beside the
+  west channel's mouth whose loads lie south of the keep-out, and on the east readers' sample nets
+  across the band;
+- lvs: the M2 short of the router's report;
+- routing: thousands of corner-spacing and end-of-line markers, with the note that no wire had a
+  patch. ``eco.tcl`` had extracted parasitics and then written ``eco.odb``, and extraction drops
+  the router's patches from the database in memory;
+- ir: a feed point of the configuration that no longer lay on an M9 strap, since the grid of
+  commit 9a47805 moved the straps.
+
+The fixes, in one pass on drt-3's database: extraction in a session of its own (``rcx.tcl``),
+whose SPEF the ECO stages read; ``drt_eco.tcl``, which runs repair_design on the extracted
+parasitics (23 slew violations: 8 buffers, 1 resized cell) and routes again every net of a new,
+resized or moved cell together with the nets of the router's last violations; and the feed points
+written from the grid's bump report by ``scripts/power_sources.py``.

@@ -37,12 +37,12 @@ check_placement -verbose
 # Final checks
 # --------------------------------------------------------------------------------------------------
 
-# The router's own count, carried into the final report
-set handle [open $reports/drt.figures]
+# The router's own count after the route repair of drt_eco.tcl, carried into the final report
+set handle [open $reports/drt_eco.figures]
 set drt_figures [read $handle]
 close $handle
 if {![regexp {drc_violations (\d+)} $drt_figures -> violations]} {
-  error "drt.figures has no violation count"
+  error "drt_eco.figures has no violation count"
 }
 if {$violations != 0} {
   puts "final: detailed route left $violations violations"

@@ -684,8 +684,10 @@ Level                      Budget    Static drop
 =========================  ========  =================================================
 partition                  1.0%      0.58% (4.04 mV), in the sign-off of the third routed
                                      partition run
-top                        2.0%      not run
-sum across levels          3.0%      not run
+top                        2.0%      2.23% on VDD, 2.21% on VSS at the copies' pins (15.6 mV),
+                                     in the sign-off probe of the routed top final-3; over
+                                     budget
+sum across levels          3.0%      2.79% at ``u_part_3`` (VSS) on final-3 (``make ir-sum``)
 =========================  ========  =================================================
 
 4.3 Bumps

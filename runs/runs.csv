@@ -73,3 +73,8 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,drt-3,drt,,,,,7,,on grt-10 with six iterations: 16805 3603 2640 157 19 7 violations (59 min at 8 threads; first pass 21 min); left: M7 spacing to the keep-out's obstruction, M3 spacing to VDD, one M2 short, M2 end-of-line at a part_cfg pin net
 2026-12-22,tad_top,eco-2,drt,4.3,0.0,7.3,,7,,extracted parasitics of drt-3: setup -69.1 ps TNS -1188.5 ps, hold +26.7 SS +7.3 FF; eco.tcl's odb Vt swaps kept 4 of 159 tried (setup +4.3 ps); no hold swap needed
 2026-12-22,tad_top,final-2,final,4.3,0.0,7.3,,7,,on eco-2: extracted tap spread 4.1 ps; hierarchy skew 109.9 ps SS (top latency 298.9 to 405.3 ps: the event log's gated clocks last) 72.5 ps FF; insertion 405.3 ps; GDS with restored wire ends (462 wires)
+2026-12-22,tad_top,drt-eco-1,drt,,,,,1,,drt_eco.tcl on drt-3 with drt.spef from rcx.tcl: repair_design on extracted parasitics 23 slew violations (8 buffers in 22 nets and 1 resized cell; 10 instances changed or moved); 26 nets rerouted with the nets of drt-3's 7 violations; detailed route 688 92 46 24 24 1 ... 1 violations in ten iterations (about 55 min at 8 threads); left one M5 wire within spacing of the keep-out's obstruction; a first try that extracted in the same session was stopped
+2026-12-22,tad_top,eco-3,drt,4.2,0.0,7.3,,1,,eco.tcl on drt-eco-1 with drt_eco.spef (no extraction in the session, so the router's patches stay): setup -3.6 ps TNS -12.9 ps before; 2 Vt swaps kept of 34 tried; hold +26.7 SS +7.3 FF
+2026-12-22,tad_top,final-3,final,4.2,0.0,7.3,,1,,on eco-3: tap spread 4.1 ps; hierarchy skew 109.9 ps SS from the final stage's figures (106.5 ps in check-hierarchy-clock); insertion 405.4 ps; flow of commit a5001e9
+2026-12-22,tad_top,signoff-4,final,4.2,,2.6,,1,,signoff run --only electrical slack clocks crossings lvs ir routing on final-3 (12 min): slack clocks crossings lvs ir pass (IR 2.23% VDD 2.21% VSS); electrical 40 pins over slew at SS; routing one marker (net4942 against the keep-out's obstruction); not recorded
+2026-12-22,tad_top,flat-2,final,0.8,0.0,2.2,,,,flat timing of final-3: func SS setup +0.8 hold +2.2 ps; FF hold +4.0 ps; shift SS hold -2.5 ps on one path; 7 (func SS) 216 (FF) 166 (shift SS) partition pin checks over budget; runs/tad_top_flat_final3

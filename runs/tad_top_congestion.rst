@@ -329,3 +329,24 @@ whose SPEF the ECO stages read; ``drt_eco.tcl``, which runs repair_design on the
 parasitics (23 slew violations: 8 buffers, 1 resized cell) and routes again every net of a new,
 resized or moved cell together with the nets of the router's last violations; and the feed points
 written from the grid's bump report by ``scripts/power_sources.py``.
+
+The ECO pass on drt-3 (runs drt-eco-1 and eco-3, final-3; flow of commit a5001e9):
+
+::
+
+  run          what                                                    result
+  drt-eco-1    repair_design on drt.spef: 8 buffers in 22 nets,          26 nets rerouted;
+               1 resized cell; the nets of drt-3's 7 violations          688 92 46 24 24 1 ... 1
+  eco-3        Vt swaps on drt_eco.spef: 2 of 34 kept                    setup -3.6 to +4.2 ps
+  final-3      extracted: hold +26.7 ps SS, +7.3 ps FF; tap spread 4.1 ps; insertion 405.4 ps
+
+A sign-off probe of final-3 (signoff-4: electrical, slack, clocks, crossings, lvs, ir and routing
+only) passed slack, clocks, crossings, lvs (the short is gone, and no shape of the database is
+missing from the GDS) and ir (2.23% on VDD, 2.21% on VSS, against 3.47% and 3.09% on the old grid).
+Routing kept one marker: an M5 wire of ``net4942`` within spacing of the keep-out's routing
+obstruction at (91.88, 98.04) um, where the route repair left it after ten iterations. The corner
+spacing and end-of-line markers of signoff-3 are gone with the patches. Electrical kept 40 pins
+over the slew limit at SS (worst 536 ps at ``_32311_/A1``): repair_design on the extracted
+parasitics buffered 22 nets, but not these, which leave pair-unit flops beside the west channel's
+mouth for loads south of the keep-out. A placement that keeps the pair unit's flops out of the
+channel, or a route repair that buffers these nets by name, has not been run.

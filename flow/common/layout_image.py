@@ -8,13 +8,19 @@
 # wiring at this scale.
 
 import os
-import sys
 
 import pya
 
+
+# KLayout ends a script that calls sys.exit with a message with status 0 and prints nothing, so
+# every error here prints its message and raises SystemExit(1).
+def stop(message):
+    print(f"[ERROR] {message}")
+    raise SystemExit(1)
+
 for path in (gds_file, layer_file):
     if not os.path.isfile(path):
-        sys.exit(f"layout_image.py: missing input {path}")
+        stop(f"layout_image.py: missing input {path}")
 
 view = pya.LayoutView()
 view.load_layout(gds_file, False)
@@ -37,7 +43,7 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 if drawn == 0:
-    sys.exit(f"layout_image.py: none of the layers {show} is in {layer_file}")
+    stop(f"layout_image.py: none of the layers {show} is in {layer_file}")
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -11,9 +11,15 @@
 
 import os
 import re
-import sys
 
 import pya
+
+
+# KLayout ends a script that calls sys.exit with a message with status 0 and prints nothing, so
+# every error here prints its message and raises SystemExit(1).
+def stop(message):
+    print(f"[ERROR] {message}")
+    raise SystemExit(1)
 
 errors = 0
 
@@ -26,7 +32,7 @@ def fail(message):
 
 for path in [def_file, platform_lyt] + lef_files.split() + gds_files.split():
     if not os.path.isfile(path):
-        sys.exit(f"stream_gds.py: missing input {path}")
+        stop(f"stream_gds.py: missing input {path}")
 
 # --------------------------------------------------------------------------------------------------
 # Run-time technology
@@ -37,14 +43,14 @@ def_folder = os.path.dirname(os.path.realpath(def_file))
 relative = [os.path.relpath(os.path.realpath(path), def_folder) for path in lef_files.split()]
 for path in relative:
     if not os.path.isfile(os.path.join(def_folder, path)):
-        sys.exit(f"stream_gds.py: {path} is not found from {def_folder}")
+        stop(f"stream_gds.py: {path} is not found from {def_folder}")
 with open(platform_lyt) as handle:
     technology_text = handle.read()
 lef_entries = "".join(f"<lef-files>{path}</lef-files>" for path in relative)
 technology_text, count = re.subn(r"<lef-files>.*?</lef-files>", lef_entries, technology_text,
                                  count=1)
 if count != 1:
-    sys.exit(f"stream_gds.py: {platform_lyt} has no lef-files entry")
+    stop(f"stream_gds.py: {platform_lyt} has no lef-files entry")
 os.makedirs(os.path.dirname(os.path.abspath(run_lyt)), exist_ok=True)
 with open(run_lyt, "w") as handle:
     handle.write(technology_text)
@@ -61,7 +67,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"stream_gds.py: {def_file} has no cell {design}")
+    stop(f"stream_gds.py: {def_file} has no cell {design}")
 
 # Every cell of the DEF must come from a LEF: KLayout makes an empty stand-in for one that it
 # did not find, with a warning only.
@@ -75,7 +81,7 @@ for cell in layout.each_cell():
     if cell.name not in macros:
         fail(f"cell {cell.name} is in no LEF")
 if errors:
-    sys.exit(f"stream_gds.py: {errors} errors")
+    stop(f"stream_gds.py: {errors} errors")
 
 # Cells read from LEF carry only abstracts: empty them for the GDS, keeping the vias.
 for cell in layout.each_cell():
@@ -114,6 +120,6 @@ if vias == 0:
     fail("no via cell: the LEF paths were not resolved")
 
 if errors:
-    sys.exit(f"stream_gds.py: {errors} errors")
+    stop(f"stream_gds.py: {errors} errors")
 merged.write(out_file)
 print(f"stream_gds: wrote {out_file}")

@@ -95,10 +95,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/grt_congestion_design.rpt
 
-# No timing repair here: on global-route parasitics every move reroutes its nets, and runs grt-6,
-# grt-7 and grt-8 spent 10 to 25 minutes in repair_timing without finishing one iteration (setup
-# by sizing only finished in grt-8, but hold repair did not). Setup is repaired by Vt swaps on the
-# routed database's extracted parasitics (eco.tcl); hold rests on the clock-tree stage's repair.
+# No timing repair here: in this session the routes are in memory and every move reroutes its
+# nets, which took 10 to 25 minutes an iteration in runs grt-6 to grt-8. Setup and hold are
+# repaired from the saved global route in a session of its own (grt_repair.tcl), and the last
+# setup misses by Vt swaps on the routed database's extracted parasitics (eco.tcl).
 check_placement -verbose
 
 connect_supplies

@@ -102,7 +102,8 @@ set columns    [expr {int(floor(($die_w - $first_x - $bump_pad / 2.0) / $bump_pi
 set rows       [expr {int(floor(($die_h - $first_y - $bump_pad / 2.0) / $bump_pitch)) + 1}]
 set m9         [[ord::get_db_tech] findLayer M9]
 
-# Each pad is centred on a strap of the other rail, so that it covers two straps of its own.
+# Each pad is centred on a strap of the other rail. With the M9 straps at 5.4 um it covers four
+# straps of its own, the outer two in part; each becomes a pin of the rail under the pad.
 proc strap_centre {x net_name} {
   global block dbu m9
   set best ""

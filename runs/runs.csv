@@ -78,3 +78,5 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,final-3,final,4.2,0.0,7.3,,1,,on eco-3: tap spread 4.1 ps; hierarchy skew 109.9 ps SS from the final stage's figures (106.5 ps in check-hierarchy-clock); insertion 405.4 ps; flow of commit a5001e9
 2026-12-22,tad_top,signoff-4,final,4.2,,2.6,,1,,signoff run --only electrical slack clocks crossings lvs ir routing on final-3 (12 min): slack clocks crossings lvs ir pass (IR 2.23% VDD 2.21% VSS); electrical 40 pins over slew at SS; routing one marker (net4942 against the keep-out's obstruction); not recorded
 2026-12-22,tad_top,flat-2,final,0.8,0.0,2.2,,,,flat timing of final-3: func SS setup +0.8 hold +2.2 ps; FF hold +4.0 ps; shift SS hold -2.5 ps on one path; 7 (func SS) 216 (FF) 166 (shift SS) partition pin checks over budget; runs/tad_top_flat_final3
+2026-12-22,tad_part,rebuild-1,final,0.8,0.0,6.0,0,0,,make part-views from an empty build folder at commit 8f9bb30: the same figures as run3-final (setup +0.8 ps; hold +18.2 ps SS and +6.0 ps FF; 0 route violations); views written per corner each in a session of its own
+2026-12-22,tad_top,rebuild-1,drt,0.1,0.0,13.8,,7,,make top-final from an empty build folder at commit 8f9bb30 at 8 threads: grt_repair figures as grt-10 (setup +0.1 ps; hold +28.4 ps SS and +13.8 ps FF) and detailed route as drt-3 (16805 3603 2640 157 19 7 violations); drt_eco and later stages still running at this landing

@@ -80,3 +80,4 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,flat-2,final,0.8,0.0,2.2,,,,flat timing of final-3: func SS setup +0.8 hold +2.2 ps; FF hold +4.0 ps; shift SS hold -2.5 ps on one path; 7 (func SS) 216 (FF) 166 (shift SS) partition pin checks over budget; runs/tad_top_flat_final3
 2026-12-22,tad_part,rebuild-1,final,0.8,0.0,6.0,0,0,,make part-views from an empty build folder at commit 8f9bb30: the same figures as run3-final (setup +0.8 ps; hold +18.2 ps SS and +6.0 ps FF; 0 route violations); views written per corner each in a session of its own
 2026-12-22,tad_top,rebuild-1,drt,0.1,0.0,13.8,,7,,make top-final from an empty build folder at commit 8f9bb30 at 8 threads: grt_repair figures as grt-10 (setup +0.1 ps; hold +28.4 ps SS and +13.8 ps FF) and detailed route as drt-3 (16805 3603 2640 157 19 7 violations); drt_eco and later stages still running at this landing
+2026-12-22,tad_part,signoff-4,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record on rebuild-1 (commit 8f9bb30): SIGNOFF PASS (28 passed); figures identical to signoff-3, so runs/signoff.csv is unchanged

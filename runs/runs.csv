@@ -81,3 +81,5 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_part,rebuild-1,final,0.8,0.0,6.0,0,0,,make part-views from an empty build folder at commit 8f9bb30: the same figures as run3-final (setup +0.8 ps; hold +18.2 ps SS and +6.0 ps FF; 0 route violations); views written per corner each in a session of its own
 2026-12-22,tad_top,rebuild-1,drt,0.1,0.0,13.8,,7,,make top-final from an empty build folder at commit 8f9bb30 at 8 threads: grt_repair figures as grt-10 (setup +0.1 ps; hold +28.4 ps SS and +13.8 ps FF) and detailed route as drt-3 (16805 3603 2640 157 19 7 violations); drt_eco and later stages still running at this landing
 2026-12-22,tad_part,signoff-4,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record on rebuild-1 (commit 8f9bb30): SIGNOFF PASS (28 passed); figures identical to signoff-3, so runs/signoff.csv is unchanged
+2026-12-22,tad_top,probe-eco-1,grt_repair,,,,,,,probe of drt_eco.tcl's repair steps on grt_repair.odb with global-route parasitics (no routing): 87 load pins over 280 ps and 18 over 320 ps; the worst (_32311_/A1 518 ps and its three neighbours) on a net driven by an SDFHx1 scan flop whose own output slew was 481 ps; with SDFHx2-4 freed for resizing and a 15% slew margin repair_design upsized 14 flops and buffered 31 nets; 5 clock cells of log entry 29 to SLVT took the hierarchy skew estimate from 112.2 to 85.1 ps; hold repair then took hold from -27.4/-18.8 to +6.1/+5.5 ps (SS/FF) with 73 buffers
+2026-12-22,tad_part,signoff-5,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record on a second rebuild from an empty folder (commit 66fe1c7 content): SIGNOFF PASS (28 passed); figures identical; runs/signoff.csv unchanged

@@ -4,6 +4,7 @@
 
 source flow/tad_top/config.tcl
 source flow/tad_top/clock.tcl
+source flow/tad_top/skew.tcl
 
 set corners {SS FF}
 read_corner_libraries $corners $macros
@@ -45,34 +46,14 @@ report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_cou
 # crashed on such a database (signal 11 in replaceCell, run eco-1), so the swaps are made here by
 # odb's swapMaster, which the timer follows.
 
-# The faster or slower twin of a kit cell, or "" if there is none
-proc vt_twin {master_name direction} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} {
-    return ""
-  }
-  if {$direction eq "faster"} {
-    set map {R L L SL}
-  } else {
-    set map {SL L L R}
-  }
-  if {![dict exists $map $flavour]} {
-    return ""
-  }
-  set twin ${base}_ASAP7_75t_[dict get $map $flavour]
-  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
-    return ""
-  }
-  return $twin
-}
-
 # Worst slack (ps) at any pin of a cell (an STA instance) over every scene: min for hold, max for
-# setup
+# setup. get_property gives it in the user's unit (ps) already: up to final-3 this procedure
+# scaled it again by sta::time_sta_ui, which put the 20 and 30 ps guards out of use.
 proc cell_slack {cell min_max} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell] {
     set slack [get_property $pin slack_$min_max]
     if {![string is double -strict $slack]} continue
-    set slack [sta::time_sta_ui $slack]
     if {$slack < $worst} {
       set worst $slack
     }
@@ -82,9 +63,9 @@ proc cell_slack {cell min_max} {
 
 # Every cell on the failing paths of the given check (max or min) at a scene, each once. The
 # names are taken before any swap: a swap updates the timing and frees the path objects.
-proc failing_path_cells {min_max scene path_count} {
+proc failing_path_cells {min_max scene path_count slack_max_ps} {
   set paths [find_timing_paths -path_delay $min_max -scenes $scene -group_path_count $path_count \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max $slack_max_ps]
   set cells {}
   set seen [dict create]
   foreach path $paths {
@@ -97,20 +78,6 @@ proc failing_path_cells {min_max scene path_count} {
     }
   }
   return $cells
-}
-
-# Whether an instance drives a clock net (a clock buffer or a clock gate). These are never
-# swapped: the timer does not bring the clock arrivals below a changed clock cell up to date at
-# once, so the check after the swap would read old arrivals.
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Worst slack (ps) of the other check, which a swap must keep: hold at both corners for a setup
@@ -129,8 +96,9 @@ proc other_wns {check} {
 # slack. A faster twin also loads its drivers more, so a swap is kept only if the cell's own worst
 # slack of the check improves, the check's worst slack at the scene does not fall, and the other
 # check's worst slack stays at or above the lesser of zero and its value before; otherwise the
-# cell goes back. Each round lists the paths again. Returns the number of swaps kept.
-proc vt_swap_rounds {check scene rounds path_count guard_ps} {
+# cell goes back. Each round lists the paths again, those under target_ps of slack. Returns the
+# number of swaps kept.
+proc vt_swap_rounds {check scene rounds path_count guard_ps target_ps} {
   if {$check eq "setup"} {
     set min_max max
     set other min
@@ -142,7 +110,7 @@ proc vt_swap_rounds {check scene rounds path_count guard_ps} {
   }
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set cells [failing_path_cells $min_max $scene $path_count]
+    set cells [failing_path_cells $min_max $scene $path_count $target_ps]
     if {![llength $cells]} {
       break
     }
@@ -150,6 +118,8 @@ proc vt_swap_rounds {check scene rounds path_count guard_ps} {
     set undone 0
     foreach cell $cells {
       set inst [sta::sta_to_db_inst $cell]
+      # Clock cells are never swapped here: the timer does not bring the clock arrivals below a
+      # changed clock cell up to date at once, so the check after the swap would read old ones.
       if {$inst eq "NULL" || [$inst isDoNotTouch] || [drives_clock $inst]} continue
       set master [$inst getMaster]
       set twin [vt_twin [$master getName] $direction]
@@ -181,12 +151,21 @@ proc vt_swap_rounds {check scene rounds path_count guard_ps} {
   return $total
 }
 
+# The hierarchy skew as this stage finds it before its swaps (drt_eco.tcl balanced it)
+set part_range [partition_arrival_range]
+lassign [hierarchy_skew [top_sink_arrivals] $part_range] lo hi skew_before
+puts [format "eco: core_clk at SS: %.1f to %.1f ps, skew %.1f ps through the hierarchy" \
+  $lo $hi $skew_before]
+
 # Setup first, keeping 20 ps of hold slack at each swapped cell; then hold at each corner, keeping
-# 30 ps of setup slack, since a slower cell adds some 5 to 20 ps at SS.
-set setup_swaps [vt_swap_rounds setup SS 8 500 20]
+# 30 ps of setup slack, since a slower cell adds some 5 to 20 ps at SS. Hold paths under 5 ps are
+# taken too: flat timing of final-3, with the partitions' own parasitics, read one shift hold path
+# at -2.5 ps where this stage's view of the partitions read it as met.
+set hold_target_ps 5.0
+set setup_swaps [vt_swap_rounds setup SS 8 500 20 0.0]
 set hold_swaps 0
 foreach corner {FF SS} {
-  incr hold_swaps [vt_swap_rounds hold $corner 8 500 30]
+  incr hold_swaps [vt_swap_rounds hold $corner 8 500 30 $hold_target_ps]
 }
 puts "eco: $setup_swaps swaps for setup, $hold_swaps for hold"
 
@@ -194,6 +173,9 @@ set figures $reports/eco.figures
 file delete -force $figures
 report_corner_slacks $figures SS FF
 set handle [open $figures a]
+lassign [hierarchy_skew [top_sink_arrivals] $part_range] lo hi skew_after
+puts $handle [format "hierarchy_skew_before_ps %.1f" $skew_before]
+puts $handle [format "hierarchy_skew_after_ps %.1f" $skew_after]
 puts $handle "setup_swaps $setup_swaps"
 puts $handle "hold_swaps $hold_swaps"
 close $handle

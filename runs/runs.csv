@@ -83,3 +83,8 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_part,signoff-4,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record on rebuild-1 (commit 8f9bb30): SIGNOFF PASS (28 passed); figures identical to signoff-3, so runs/signoff.csv is unchanged
 2026-12-22,tad_top,probe-eco-1,grt_repair,,,,,,,probe of drt_eco.tcl's repair steps on grt_repair.odb with global-route parasitics (no routing): 87 load pins over 280 ps and 18 over 320 ps; the worst (_32311_/A1 518 ps and its three neighbours) on a net driven by an SDFHx1 scan flop whose own output slew was 481 ps; with SDFHx2-4 freed for resizing and a 15% slew margin repair_design upsized 14 flops and buffered 31 nets; 5 clock cells of log entry 29 to SLVT took the hierarchy skew estimate from 112.2 to 85.1 ps; hold repair then took hold from -27.4/-18.8 to +6.1/+5.5 ps (SS/FF) with 73 buffers
 2026-12-22,tad_part,signoff-5,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record on a second rebuild from an empty folder (commit 66fe1c7 content): SIGNOFF PASS (28 passed); figures identical; runs/signoff.csv unchanged
+2026-12-22,tad_top,drt-eco-2,drt_eco,-64.1,-369.0,3.7,,1,,route repair of commit 5255465 on drt-3 (reproduced: 7 violations): 197 load pins over 280 ps on drt.spef; SDFHx2-4 freed and repair_design with a 15% slew margin: 64 violations found, 21 resized, 34 buffers on 54 nets; 5 clock cells of log entry 29 to SLVT (hierarchy skew 109.9 to 89.5 ps at SS); hold repair found nothing; 182 nets rerouted in 20 iterations: 1 violation left (net4942, M7, against the keep-out obstruction); slacks are eco_before's
+2026-12-22,tad_top,eco-4,eco,9.8,0.0,6.5,,1,,Vt swaps on drt_eco.spef with the slack guards read in ps: 51 cells to the faster twin for setup (-64.1 to +9.8 ps), 2 to the slower twin for hold (FF +4.8 to +6.5 ps); hold SS +20.8 ps
+2026-12-22,tad_top,final-4,final,9.8,0.0,6.5,,1,4981.2,final stage of eco-4: hierarchy skew 88.7 ps at SS (top 298.2 to 385.9 ps), tap spread 2.4 ps; 47 pins over the slew limit at SS, worst 674 ps at u_regs value_nq[13]/D behind repeaters that legalization had moved to the keep-out halo's edge; runs/tad_top_final4
+2026-12-22,tad_top,signoff-5,final,9.8,,7.7,,1,4981.2,full signoff run --record on final-4 (36 min at -j 8): SIGNOFF OPEN, 27 passed; open electrical (47 slew pins at SS) and routing (the M7 marker); drc passes on 114 of 567 windows; runs/tad_top_signoff.txt
+2026-12-22,tad_top,flat-3,final,0.8,0.0,4.0,,,,flat timing of final-4: func SS setup +0.8 hold +17.9 ps; FF hold +4.0 ps; shift SS setup +89.1 hold +16.4 ps; 9 (func SS) 308 (FF) 166 (shift SS) partition pin checks over budget; hierarchy clock 87.7 ps at SS (pass); runs/tad_top_flat_final4

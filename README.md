@@ -13,51 +13,55 @@ south end, and the keep-out at the south-west partition's inner corner](doc/imag
 ## Targets and results
 
 The table compares each target of the Turin-TAD requirements (Targets) with what has been measured.
-Partition figures come from the signed-off partition (`make part-signoff`, the partition rebuilt at
-commit bec3a50, `runs/tad_part_signoff.txt`; the same figures as the recorded run of commit
-09cb9a8 in `runs/signoff.csv`). Top figures come from the flow of commit a5001e9 on the RTL of
-commit 6ccde24: placement place-8, clock tree cts-17, global route grt-9 with its repair grt-10,
-detailed route drt-3, route and slew repair drt-eco-1, Vt-swap ECO eco-3 and final stage final-3,
-with timing on the routed database's extracted parasitics (`runs/tad_top_final3`). Flat figures
-come from `make flat-timing` on that database with the partition's extracted parasitics in every
-copy (`runs/tad_top_flat_final3`). Runs are listed in `runs/runs.csv`; the top's congestion and
-closure work is recorded in `runs/tad_top_congestion.rst`. A dash means not measured yet.
+Partition figures come from the signed-off partition (`make part-signoff`; the recorded run of
+commit 09cb9a8 in `runs/signoff.csv`, reproduced on two rebuilds from an empty build folder, the
+last one signoff-5 in `runs/runs.csv`). Top figures come from run final-4, the flow of commit
+5255465 on the RTL of commit 6ccde24: placement place-8, clock tree cts-17, global route grt-9
+with its repair grt-10, detailed route drt-3, route repair drt-eco-2 (slew repair, clock Vt swaps
+of the late gated branch, hold repair, 20 router iterations), Vt-swap ECO eco-4 and the final
+stage, with timing on the routed database's extracted parasitics (`runs/tad_top_final4`) and the
+full `signoff run` signoff-5 (`runs/tad_top_signoff.txt`). Flat figures come from `make
+flat-timing` on that database with the partition's extracted parasitics in every copy
+(`runs/tad_top_flat_final4`). Runs are listed in `runs/runs.csv`; the top's congestion and closure
+work is recorded in `runs/tad_top_congestion.rst`. A dash means not measured yet.
 
 | Target | Limit | Partition (routed) | Top | Flat |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +4.2 ps routed (final-3, extracted; -3.6 ps before the Vt-swap ECO) | +0.8 ps (routed, extracted) |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +26.7 / +7.3 ps routed (final-3, extracted) | +2.2 / +4.0 ps in func; -2.5 ps on one shift path at SS |
-| Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | - | setup +90.1 ps, hold -2.5 ps at SS in the shift mode's constraints |
-| Ring clock, 200 MHz | 5 ns | n/a | met: timed in the SDC, and sign-off's slack check of final-3 passes | - |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +9.8 ps routed (final-4, extracted; -64.1 ps before the Vt-swap ECO); signoff's slack check passes | +0.8 ps (routed, extracted; inside the partition) |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +20.8 / +6.5 ps routed (final-4, extracted) | +17.9 / +4.0 ps in func; +16.4 ps in shift at SS |
+| Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | signoff's shift-mode slack passes | setup +89.1 ps, hold +16.4 ps at SS in the shift mode's constraints |
+| Ring clock, 200 MHz | 5 ns | n/a | met: timed in the SDC, and signoff's slack check of final-4 passes | - |
 | Throughput | 4.5 GS/s per reader | 4.0 samples/cycle = 4.499 GS/s (bench) | 4.0 samples/cycle (bench) | n/a |
 | Utilization | 52% | 46.0% | n/a | n/a |
 | Plain channels | <= 12 um | n/a | 11.61 um (routed, `check-channels`), 39 rows each | n/a |
-| Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | M2-M7; drt-3 left 7 violations after six iterations, the route repair 1 (an M5 wire against the keep-out's routing obstruction) | n/a |
+| Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | M2-M7; drt-3 left 7 violations after six iterations, the route repair 1 (a via landing on M7 against the keep-out's routing obstruction) | n/a |
 | SLVT share of cells | <= 32% | 3.1% | 6.1% (routed, `check-vt-hold`) | n/a |
-| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | 2.23% VDD, 2.21% VSS (routed top, `signoff run`); over the top's 2.0% budget | 2.79% summed at u_part_3 (`ir-sum`) |
-| Insertion delay | <= 595 ps | 177 ps (partition tree) | 405.4 ps at SS (routed, extracted) | 405.4 ps at SS (`check-hierarchy-clock`) |
-| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 80.2 ps at SS after the tree (cts-17, estimate) | 106.5 ps at SS (over), 72.5 ps at FF (routed, extracted) |
-| Tap spread | <= 20 ps | n/a | 0.2 ps after the tree (cts-17, estimate) | 4.2 ps at SS (routed, extracted) |
+| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | 2.23% VDD, 2.21% VSS (final-4, `signoff run`); over the top's 2.0% budget | 2.79% summed at u_part_3 (`ir-sum`) |
+| Insertion delay | <= 595 ps | 177 ps (partition tree) | 385.9 ps at SS (final-4, extracted) | 385.9 ps at SS (`check-hierarchy-clock`) |
+| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 88.7 ps at SS (final-4; 109.9 ps before the route repair's clock Vt swaps) | 87.7 ps at SS, 68.2 ps at FF (final-4, extracted) |
+| Tap spread | <= 20 ps | n/a | 2.4 ps at SS (final-4, extracted) | 2.4 ps at SS, 3.6 ps at FF (final-4, extracted) |
 | Hold buffers | < 8% of cell area | 2.44% | 4.53% (3,095 buffers, routed, `check-vt-hold`) | - |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (ceiling 28,000) | n/a |
 | Die and core | outline to become a die-area goal | die 89.64 x 93.96 um (8,422.6 um2), core 89.64 x 92.88 um, routed | die 262.17 x 201.69 um (52,877 um2), core 4 rows in from each edge, routed | n/a |
 
-![Routed top (final-3): the partitions' M5 pins and the top's M6 and M7 over them, the power mesh
+![Routed top (final-4): the partitions' M5 pins and the top's M6 and M7 over them, the power mesh
 of M7 to M9 at 5.4 um](doc/images/tad_top_routed.png)
 
 ## Status
 
 | Level | State |
 |---|---|
-| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (29 checks, none open) on the partition rebuilt at commit bec3a50 from this RTL. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
-| `tad_top` | Routed to GDS from the current RTL (final-3, flow of commit a5001e9). The channels now have 39 rows (`tapcell` had cut them to 28), the core grid's M5 straps stop short of the partitions' pin edges, M7 to M9 run at 5.4 um, the 10% most critical nets are routed first, and setup and hold are repaired on the global route's parasitics in a stage of their own (`grt_repair.tcl`): setup -144.1 to +0.1 ps, hold -5.8 to +13.8 ps. Detailed routing left 7 violations after six iterations (1,214 after four in drt-2); `drt_eco.tcl` repaired slew on the extracted parasitics and routed the changed nets again (1 violation left), and `eco.tcl` swapped two cells to their faster twin (setup -3.6 to +4.2 ps). The recorded `signoff run` of final-3 was cut off with its machine; the probe run of the same database (`--only`, signoff-4 in `runs/runs.csv`) passed slack, clocks, crossings, lvs and ir. Open in `signoff/pending`: electrical (40 pins over the 320 ps slew limit at SS, on long nets of pair-unit flops beside the west channel's mouth) and routing (the one M5 marker). |
-| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`). On final-3 (`runs/tad_top_flat_final3`, `runs/tad_top_final3`): keep-out, channels, Vt mix (SLVT 6.1%) and hold buffers (4.53%) pass; flat timing meets setup and hold in func at SS and FF, misses hold by 2.5 ps on one shift path at SS, and 7 to 216 partition pin checks take more than their budget outside the partition; skew through the hierarchy is 106.5 ps at SS (limit 100: the event log's gated registers are last at 405.4 ps); the IR sum stays under 3% (2.79%) but the top's own drop of 2.23% is over its 2.0% budget. The scan flush runs on the final netlist (`make top-flush`). |
+| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (28 checks passed, none open), recorded at commit 09cb9a8 and reproduced with the same figures on two rebuilds from an empty build folder (signoff-4 and signoff-5). Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
+| `tad_top` | Routed to GDS (final-4, flow of commit 5255465). The full `signoff run` (signoff-5) gives `SIGNOFF OPEN`: 27 checks pass, among them slack in both modes at every corner, clocks, drc, lvs, ir, crossings, bench, coverage, mutants and gatesim; two are open in `signoff/pending`. electrical: 47 pins over the 320 ps slew limit at SS, behind repeaters that the route repair's `repair_design` (with a 15% slew margin) set on straight lines across the keep-out and that legalization moved to the halo's edge, up to 65 um from their loads. routing: one via landing on M7 within spacing of the keep-out's routing obstruction (net4942). The 40 slew misses of final-3 are gone: they were SDFHx1 scan flops that the platform's dont_use list kept from being upsized; the route repair now frees SDFHx2-4 for it. |
+| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`). On final-4 (`runs/tad_top_flat_final4`, `runs/tad_top_final4`): keep-out, channels, Vt mix (SLVT 6.1%), hold buffers (4.53%) and the clock through the hierarchy (skew 87.7 ps, insertion 385.9 ps, tap spread 2.4 ps at SS) pass; flat timing meets setup and hold in both modes at SS and FF; 9 to 308 partition pin checks take more than their budget outside the partition; the IR sum stays under 3% (2.79%) but the top's own drop of 2.23% is over its 2.0% budget. The scan flush passes through all 21 chains of the final netlist (`make top-flush`, `runs/tad_top_final4/scan_flush.txt`). |
 
-Rebuild from committed files: the build folder was lost with its machine, and `make part-views` and `make top-final` were run again from an empty one at commit 8f9bb30 with 8 threads. The partition reproduced its recorded figures (setup +0.8 ps, hold +18.2 / +6.0 ps, no route violation), and the top reproduced grt-10 and drt-3 (the same violation counts after each of the six iterations); the partition's full `signoff run --record` on the rebuild gave SIGNOFF PASS with the same figures (signoff-4); the top's route repair, ECO and final stages and its signoff run had not finished when these results landed (rows rebuild-1 in `runs/runs.csv`). The figures above stay those of the flow of commit a5001e9, whose stage scripts differ from the current ones only in comments and in the exit status of the two KLayout scripts.
+This session's build began from an empty build folder at commit 66fe1c7 with 8 threads; the partition and the top up to detailed route reproduced their earlier figures (drt-3: 7 violations). A `make` of the flush and check targets with 4 threads then rebuilt the partition's stages up to its clock tree, since every stage's stamp names its thread count; the partition's routed database, views and signoff that the top uses were not touched, and a later `make` at 8 threads redoes those stages to the same results. Pin the thread count, as `make signoff` does.
 
-The design is not signed off: only the partition level has passed. The RTL is not frozen: the register block (`tad_rdmux`, registered read data) and the bridge (response cycle) changed in commit a9ef459, and the register block's write-data register is loaded only by the access since commit 6ccde24; the top is now built from that RTL, and signoff's crossing check passes on it.
+RTL freeze: the RTL is frozen at commit 6ccde24, the last commit that changed `rtl/`. No run since has called for an RTL change: both levels' signoff runs pass bench, coverage (limit 90%: lines and branches 100% in the partition, 99.6% and 98.8% at the top), mutants, gatesim from random starts, equivalence and crossings on it. Routed areas at the freeze: the partition's die 89.64 x 93.96 um (8,422.6 um2) and core 89.64 x 92.88 um (8,325.8 um2); the top's die 262.17 x 201.69 um (52,877.1 um2), its core 4 rows in from each edge (51,879.8 um2). The top's outline of 262.17 x 201.69 um can become the die-area goal.
 
-Known weaknesses of the flow: mutant 14 of the top (the log entry's gated clock) still survives: the contract leaves a read in the entry's write cycle open. `flow/common/stream_gds.py` and `flow/common/layout_image.py` used to exit with status 0 on their own errors (KLayout returns 0 from `sys.exit` with a message); they now print the error and exit with status 1.
+The design is not signed off: only the partition level has passed.
+
+Known weaknesses of the flow: mutant 14 of the top (the log entry's gated clock) still survives: the contract leaves a read in the entry's write cycle open. The route repair's `repair_design` places repeaters without regard to the keep-out's placement blockage, and legalization can then move them far from their loads (final-4). The keep-out's routing obstruction on M1 to M7 covers the halo exactly, so the router's spacing to it, not the 3 um rule itself, leaves the last marker.
 
 The top's own cell count (27,266 at synthesis) is almost twice the 14,000 estimate, though under the
 ceiling of 28,000. The interval queues with their pairing and cover comparators, the register block

@@ -88,3 +88,8 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,final-4,final,9.8,0.0,6.5,,1,4981.2,final stage of eco-4: hierarchy skew 88.7 ps at SS (top 298.2 to 385.9 ps), tap spread 2.4 ps; 47 pins over the slew limit at SS, worst 674 ps at u_regs value_nq[13]/D behind repeaters that legalization had moved to the keep-out halo's edge; runs/tad_top_final4
 2026-12-22,tad_top,signoff-5,final,9.8,,7.7,,1,4981.2,full signoff run --record on final-4 (36 min at -j 8): SIGNOFF OPEN, 27 passed; open electrical (47 slew pins at SS) and routing (the M7 marker); drc passes on 114 of 567 windows; runs/tad_top_signoff.txt
 2026-12-22,tad_top,flat-3,final,0.8,0.0,4.0,,,,flat timing of final-4: func SS setup +0.8 hold +17.9 ps; FF hold +4.0 ps; shift SS setup +89.1 hold +16.4 ps; 9 (func SS) 308 (FF) 166 (shift SS) partition pin checks over budget; hierarchy clock 87.7 ps at SS (pass); runs/tad_top_flat_final4
+2026-12-22,tad_top,drt-eco-3,drt_eco,-24.6,-127.0,3.2,,2,,route repair as drt-eco-2 but repair_design without a slew margin (probe on drt.odb: 23 nets, 9 resized, 6 buffers): 16 instances changed on 52 nets; the same 5 clock Vt swaps (skew 109.9 to 89.5 ps); 58 nets rerouted in 20 iterations: 2 violations left (net4942 on M5 against the keep-out obstruction; VSS and net437 on M3); run directly, outside make, since a 4-thread make had rebuilt the partition's early stages; slacks are eco_before's
+2026-12-22,tad_top,eco-5,eco,12.2,0.0,6.0,,2,,Vt swaps on drt_eco.spef: 60 cells to the faster twin for setup (-24.6 to +12.2 ps), 2 to the slower twin for hold; hold SS +20.2 ps
+2026-12-22,tad_top,final-5,final,12.2,0.0,6.0,,2,4978.5,final stage of eco-5: hierarchy skew 92.3 ps at SS in the top's view (88.9 ps flat), insertion 387.7 ps, tap spread 4.1 ps; 24 pins over the slew limit at SS, worst 387 ps; runs/tad_top_final5
+2026-12-22,tad_top,signoff-6,final,12.2,,7.3,,2,4978.5,full signoff run --record on final-5 (38 min at -j 8): SIGNOFF OPEN, 27 passed; open electrical (24 slew pins at SS, 2 at TT, 1 at FF) and routing (2 markers); runs/tad_top_signoff.txt
+2026-12-22,tad_top,flat-4,final,0.8,0.0,4.0,,,,flat timing of final-5: func SS setup +0.8 hold +15.5 ps; FF hold +4.0 ps; shift SS setup +89.6 hold +13.7 ps; 7 (func SS) 216 (FF) 166 (shift SS) partition pin checks over budget; hierarchy clock 88.9 ps at SS (pass); runs/tad_top_flat_final5

@@ -76,12 +76,15 @@ puts "drt_eco: $slow_pins load pins over $slew_target_ps ps before repair_design
 # output. The output pin has no slew limit of its own, and the platform list keeps every SDF*
 # cell from the resizer, so repair_design could neither upsize the flop nor cure the slew by
 # buffering behind it. Here the larger scan flops are freed for resizing only (synthesis and
-# the scan swap are done), and the repair keeps 15% under the limit, for the difference between
-# this stage's parasitics of the nets that it changes and sign-off's extraction. In the probe
-# this upsized 14 flops to SDFHx2 and buffered 31 nets.
+# the scan swap are done). The repair keeps no margin under the limit: these parasitics gave the
+# same 536 ps as sign-off at _32311_/A1. With a 15% margin (run drt-eco-2) it took 64 nets, and
+# the repeaters that it set on straight lines across the keep-out were legalized at the halo's
+# edge, up to 65 um from their loads, which left 47 pins over the limit; without the margin a
+# probe on drt.odb took 23 nets (9 resized, 6 buffers) and left 4 partition scan inputs over the
+# limit on placement estimates.
 unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 global_route -start_incremental
-repair_design -slew_margin 15
+repair_design
 set_dont_use $dont_use
 
 # --------------------------------------------------------------------------------------------------

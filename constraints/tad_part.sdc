@@ -22,6 +22,7 @@ set evt_out_max    160
 set scan_func_max  220
 set rsmp_out_max   550
 set shift_scan_max 3300
+set shift_rsmp_max 3190
 
 # --------------------------------------------------------------------------------------------------
 # Clock core_clk
@@ -98,7 +99,11 @@ set_input_delay {*}$outside -min 0 $band_ports
 set_output_delay {*}$outside -max $evt_out_max [get_ports {evt_o[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {evt_o[*]}]
 
-# Restored samples out, straight to the top's north ports
+# Restored samples out, straight to the top's north ports, whose own output delay is 3.0 ns in shift
+# mode (Turin-TAD partition budgets, section 2)
+if {$mode eq "shift"} {
+  set rsmp_out_max $shift_rsmp_max
+}
 set rsmp_ports [get_ports {rsmp_o[*] rsmp_valid_o}]
 set_output_delay {*}$outside -max $rsmp_out_max $rsmp_ports
 set_output_delay {*}$outside -min 0 $rsmp_ports

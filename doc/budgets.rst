@@ -98,7 +98,9 @@ Ports                       Dir    Worst copy  Distance     Computation   Budget
 ``cfg_i``, ``fr_i``,        in     any         114 um       90+114+60     270 ps     all
 ``rst_ni``, ``scan_en_i``
 ``evt_o``                   out    any         54 um        54+40+60      160 ps     all
-``rsmp_o``,                 out    SW, SE      130 um       360+130+60    550 ps     all
+``rsmp_o``,                 out    SW, SE      130 um       360+130+60    550 ps     func
+``rsmp_valid_o``
+``rsmp_o``,                 out    SW, SE      130 um       3000+130+60   3190 ps    shift
 ``rsmp_valid_o``
 ``scan_in_i``               in     any         114 um       90+114+60     270 ps     func
 ``scan_out_o``              out    any         114 um       114+40+60     220 ps     func
@@ -106,9 +108,17 @@ Ports                       Dir    Worst copy  Distance     Computation   Budget
 ``scan_out_o``              out    NW, NE      183 um       3000+183+60   3300 ps    shift
 ==========================  =====  ==========  ===========  ============  =========  ========
 
-In shift mode the data ports keep their functional budgets against the 10 ns clock, and the scan
-ports take the top's 3.0 ns at its own scan pins plus the wire to the partition. In functional
-mode the scan ports are timed as control inputs and outputs of the centre band.
+In shift mode the data ports that run between registers keep their functional budgets against the
+10 ns clock. The restored samples leave the top at its ports, whose output delay is 3.0 ns in
+shift mode, so their shift budget is that delay plus the wire and the margin; the scan ports take
+the top's 3.0 ns at its own scan pins plus the wire to the partition. In functional mode the scan
+ports are timed as control inputs and outputs of the centre band.
+
+Up to run final-5 the restored samples kept their functional 550 ps in shift mode too. Flat timing
+of final-5 then found 166 shift-mode checks over budget, nearly all on these pins, which take the
+top's 3.0 ns output delay in shift mode (``rsmp_o[10]`` of ``u_part_1``: 3241 ps outside). The
+budget was a misderivation, not a property of the layout: the partition's flow writes its views
+and builds its layout in the flow's own mode, which the shift budget does not enter.
 
 3. Drivers and Loads
 ====================

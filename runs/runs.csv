@@ -93,3 +93,4 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,final-5,final,12.2,0.0,6.0,,2,4978.5,final stage of eco-5: hierarchy skew 92.3 ps at SS in the top's view (88.9 ps flat), insertion 387.7 ps, tap spread 4.1 ps; 24 pins over the slew limit at SS, worst 387 ps; runs/tad_top_final5
 2026-12-22,tad_top,signoff-6,final,12.2,,7.3,,2,4978.5,full signoff run --record on final-5 (38 min at -j 8): SIGNOFF OPEN, 27 passed; open electrical (24 slew pins at SS, 2 at TT, 1 at FF) and routing (2 markers); runs/tad_top_signoff.txt
 2026-12-22,tad_top,flat-4,final,0.8,0.0,4.0,,,,flat timing of final-5: func SS setup +0.8 hold +15.5 ps; FF hold +4.0 ps; shift SS setup +89.6 hold +13.7 ps; 7 (func SS) 216 (FF) 166 (shift SS) partition pin checks over budget; hierarchy clock 88.9 ps at SS (pass); runs/tad_top_flat_final5
+2026-12-23,tad_part,signoff-6,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record after the shift-mode budget of rsmp_o became 3190 ps (Turin-TAD partition budgets section 2); rebuild at 8 threads from synthesis: final.def final.v LEF and the three Liberty views byte-identical to signoff-5; SIGNOFF PASS (28 passed); runs/signoff.csv unchanged

@@ -817,21 +817,23 @@ are checked, and fails on any miss.
 In the shift mode the flat run leaves ``scan_en_i`` free. With ``scan_en_i`` held at 1 by case
 analysis, the sign-off shift session passes no clock edge through a clock gate, so the scan paths
 of gated flops are not timed there. The shift run fails on any violated shift path and on any scan
-flop without a clock. The flat run has been run only on the placed top, with estimated parasitics
-and no clock tree, where it fails and judges nothing (Own Checks Across Levels, section 1). It has
-not been run on the routed top.
+flop without a clock. On the routed top of run final-7 (``runs/tad_top_flat_final7``) it meets
+setup and hold in both modes at SS and FF, and finds partition pins whose outside paths take more
+than their budgets: the reset and scan inputs of two copies at SS, and configuration inputs of two
+copies at FF, which arrive up to 8.3 ps before the copy's mean clock (section 7).
 
 7. Sign-off Checklist
 =====================
 
-The sign-off of each level and of the flat design is tracked in the following table. The partition
-column gives the sign-off of the third routed partition run (``runs/tad_part_signoff.txt``), which
-passed as a whole, with the section of the sign-off report in parentheses. The top has had no
-sign-off run, and its column gives only the own checks on the placed top.
+The sign-off of each level and of the flat design is tracked in the following table, with the
+section of the sign-off report in parentheses. The partition column gives run signoff-6 of the
+rebuilt partition (``runs/tad_part_signoff.txt``), the top column run signoff-9 of the routed top
+final-7 (``runs/tad_top_signoff.txt``) with the records of ``runs/tad_top_final7``, and the flat
+column run flat-5 on final-7 (``runs/tad_top_flat_final7``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 20 16
+   :widths: 34 22 24 20
 
    * - Item
      - ``tad_part``
@@ -839,69 +841,69 @@ sign-off run, and its column gives only the own checks on the placed top.
      - flat
    * - Bench on RTL, gate simulation, coverage, mutants
      - pass (bench, gatesim, coverage, mutants)
-     - not run
+     - pass (bench, gatesim, coverage, mutants)
      -
    * - Equivalence and RTL comparison
      - pass (equiv, rtl)
-     - not run
+     - pass (equiv, rtl)
      -
    * - Clock-domain crossings
      - pass (crossings)
-     - not run
+     - pass (crossings)
      -
    * - Setup and hold, func and shift, SS and FF, extracted parasitics
      - pass (slack): setup +0.8 ps, hold +6.0 ps at FF
-     - not run
-     - not run
+     - pass (slack): setup +3.6 ps, hold +6.0 ps at FF
+     - met: setup +0.8 ps, hold +4.0 ps at FF
    * - Shift timing with ``scan_en_i`` free
-     - not run
-     - not run
-     - not run on the routed top
+     - the flow's sessions leave it free; shift-mode slack passes (slack)
+     - the flow's sessions leave it free; shift-mode slack passes (slack)
+     - met: setup +91.3 ps, hold +16.5 ps at SS
    * - Port budgets and skew at port registers
      - pass (slack), port skew 10.3 ps
-     - not run
-     - not run
+     - pass (slack)
+     - open: 7 (func SS), 338 (FF) and 3 (shift SS) partition pin checks over budget
    * - Slew, capacitance and fanout
      - pass (electrical)
-     - not run
+     - pass (electrical)
      -
    * - Placement, routing, antennas, power grid
      - pass (placement, routing, grid); antenna not applicable
-     - not run
+     - pass (placement, routing, grid); antenna not applicable
      -
    * - Static IR drop of the level
      - pass (ir): 0.58%
-     - not run
+     - pass (ir): 2.23%, over the project's top budget of 2.0%
      -
    * - IR drop summed across levels, partition currents at the top
      -
      -
-     - not run
+     - under 3%: 2.79% at ``u_part_3``
    * - DRC and LVS
      - pass (drc, lvs)
-     - not run
+     - pass (drc, lvs)
      -
    * - Scan flush through every chain
      - pass on the placed database: 4 chains of 479 and 480 flops
-     - not run
+     - pass on the final netlist: 21 chains
      -
    * - Four-state reset simulation
      - pass on the RTL
-     - not run
+     - pass on the RTL (``make top-xcheck``)
      -
    * - Insertion delay, skew, tap spread
      - pass (clocks): skew 26.0 ps
-     - not run
-     - not run
+     - pass (clocks): skew 87.1 ps, tap spread 1.7 ps
+     - pass: insertion 385.0 ps, skew 86.1 ps, tap spread 1.8 ps at SS
    * - Utilization, keep-out, pin sides, macros, chains, layers
      - utilization 46.0%, keep-out pass; pass (macros, structure)
-     - keep-out and channels pass on the placed top
+     - keep-out and channels pass; pass (macros, structure)
      -
    * - Vt mix and hold-buffer share
      - SLVT 3.1%, hold buffers 2.44%
-     - not run
+     - SLVT 6.1%, hold buffers 4.53%
      -
    * - Throughput figure
      - pass (goals): 4.50 GS/s
-     - not run
+     - 4.0 samples per cycle on the bench
      -

@@ -94,3 +94,13 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-22,tad_top,signoff-6,final,12.2,,7.3,,2,4978.5,full signoff run --record on final-5 (38 min at -j 8): SIGNOFF OPEN, 27 passed; open electrical (24 slew pins at SS, 2 at TT, 1 at FF) and routing (2 markers); runs/tad_top_signoff.txt
 2026-12-22,tad_top,flat-4,final,0.8,0.0,4.0,,,,flat timing of final-5: func SS setup +0.8 hold +15.5 ps; FF hold +4.0 ps; shift SS setup +89.6 hold +13.7 ps; 7 (func SS) 216 (FF) 166 (shift SS) partition pin checks over budget; hierarchy clock 88.9 ps at SS (pass); runs/tad_top_flat_final5
 2026-12-23,tad_part,signoff-6,final,0.8,0.0,6.0,,0,3232.3,full signoff with --record after the shift-mode budget of rsmp_o became 3190 ps (Turin-TAD partition budgets section 2); rebuild at 8 threads from synthesis: final.def final.v LEF and the three Liberty views byte-identical to signoff-5; SIGNOFF PASS (28 passed); runs/signoff.csv unchanged
+2026-12-23,tad_top,drt-eco-4,drt_eco,,,7.3,,1,,route repair with slew.tcl on drt.spef in place of repair_design: 60 nets over 280 ps; 46 drivers resized and 14 repeaters at row points halfway to the slow loads; the same 5 clock Vt swaps (skew 109.9 to 89.5 ps); hold repair; 113 instances changed on 265 nets; 269 nets rerouted in 20 iterations: 1 violation (net4942 on M7 against the keep-out obstruction); run directly outside make while the partition was rebuilt
+2026-12-23,tad_top,eco-6,eco,12.0,0.0,6.0,,1,,Vt swaps on drt_eco.spef of drt-eco-4: 34 to the faster twin for setup
+2026-12-23,tad_top,final-6,final,12.0,0.0,6.0,,1,,4 pins over the slew limit at SS: place5221/A 489 ps on net _01925_; legalization had moved place5221 by 0.6 um beside a resized cell and the net's new global route ran around the whole keep-out; hierarchy skew 88.1 ps
+2026-12-23,tad_top,signoff-7,final,12.0,,,,1,,full signoff run on final-6 without --record: SIGNOFF OPEN with 28 passed; open electrical (4 pins at SS and 2 at TT; worst place5221/A 489 ps) and routing (net4942 on M7 at (91.66 98.07) um against the keep-out obstruction)
+2026-12-23,tad_top,drt-eco-5,drt_eco,-3.5,-6.5,3.5,,0,,as drt-eco-4 with only new and resized cells legalized (32329 cells held in place); a second slew pass on the changed nets' global-route estimates (2 drivers resized); the keep-out's M6 obstruction half an M6 pitch wider at its top and bottom edges; 61 instances changed on 162 nets; 167 nets rerouted: 0 violations; slacks are eco_before's
+2026-12-23,tad_top,eco-7,eco,3.6,0.0,6.0,,0,,Vt swaps on drt_eco.spef of drt-eco-5: 13 to the faster twin for setup and 2 to the slower twin for hold; hold SS +20.6 ps
+2026-12-23,tad_top,final-7,final,3.6,0.0,6.0,,0,4981.9,final stage of eco-7: no pin over the slew limit; no routing violation; hierarchy skew 87.1 ps at SS in the top's view (86.1 ps flat); insertion 385.0 ps; tap spread 1.7 ps; runs/tad_top_final7
+2026-12-23,tad_top,signoff-8,final,3.6,,,,0,,full signoff run --record on final-7 stopped after 4 minutes: electrical passed and so failed its pending row; the electrical and routing rows were removed and the run started again as signoff-9
+2026-12-23,tad_top,flat-5,final,0.8,0.0,4.0,,,,flat timing of final-7: func SS setup +0.8 hold +17.9 ps; FF hold +4.0 ps; shift SS setup +91.3 hold +16.5 ps; partition pin checks over budget 7 (func SS) 338 (FF) 3 (shift SS); hierarchy clock 86.1 ps at SS (pass); runs/tad_top_flat_final7
+2026-12-23,tad_top,signoff-9,final,3.6,,6.0,,0,4981.9,full signoff run --record on final-7 (37 min at -j 8) with the electrical and routing rows removed from signoff/pending: SIGNOFF PASS with 29 passed; runs/tad_top_signoff.txt

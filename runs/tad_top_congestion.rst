@@ -350,3 +350,42 @@ over the slew limit at SS (worst 536 ps at ``_32311_/A1``): repair_design on the
 parasitics buffered 22 nets, but not these, which leave pair-unit flops beside the west channel's
 mouth for loads south of the keep-out. A placement that keeps the pair unit's flops out of the
 channel, or a route repair that buffers these nets by name, has not been run.
+
+12. Slew and the Last Marker in the Route Repair (drt-eco-4 and 5, final-6 and 7, signoff-7 to 9)
+==================================================================================================
+
+Probes on drt-3 (``drt.odb`` with ``drt.spef``) read one D pin of the LLR buffer,
+``gen_act[0].u_llrbuf.llr_nq[22]``, and the input of repeater ``wire7842`` three ways:
+
+::
+
+  parasitics                          llr_nq[22]/D    wire7842/A
+  extracted (drt.spef)                345.5 ps        529.8 ps
+  global route estimate               302.3 ps        493.9 ps
+  placement (Steiner) estimate        158.5 ps        134.6 ps
+
+``repair_design`` estimates every net again from a Steiner tree of its pins before it repairs, so
+the route repair of final-3 to final-5 judged these nets on the last line and left them. On global
+route estimates it stops on a net whose global route does not reach every pin (RSZ-0074). The
+route repair now uses ``flow/tad_top/slew.tcl``, which judges each net on the extracted parasitics
+and mends it where it is; the keep-out obstruction's effective width and minimum spacing were
+also tried on final-5 with the router's rule check, and neither removed the marker.
+
+::
+
+  run          what                                                     result
+  drt-eco-4    slew.tcl on drt.spef: 60 nets over 280 ps, 46 drivers      1 marker (net4942, M7)
+               resized, 14 repeaters; legalization of all cells
+  final-6      extracted                                                 4 pins over 320 ps at SS,
+                                                                         worst 489 ps
+  drt-eco-5    as drt-eco-4, only new and resized cells legalized,        0 markers
+               a second pass on the changed nets' global routes
+               (2 drivers), M6 obstruction half a pitch wider
+  final-7      extracted: setup +3.6 ps, hold +20.6 / +6.0 ps             no pin over the limit
+
+In final-6 the legalization had moved ``place5221`` by 0.6 um beside a resized cell; its net
+``_01925_`` was routed again, around the whole keep-out, and reached 489 ps. The marker on
+``net4942`` in every run from drt-3 on was a via on the first M6 track above the obstruction
+(y = 98.128 um): the M6 wire cleared the obstruction by exactly the 72 nm wide-metal spacing, but
+the via's M5 and M7 enclosures stood 61 nm from it. Signoff-7 on final-6 gave SIGNOFF OPEN with
+those two items open; signoff-9 on final-7 is recorded in ``runs/tad_top_signoff.txt``.

@@ -5,6 +5,7 @@
 source flow/tad_top/config.tcl
 source flow/tad_top/clock.tcl
 source flow/tad_top/skew.tcl
+source flow/tad_top/slew.tcl
 
 set corners {SS FF}
 read_corner_libraries $corners $macros
@@ -28,15 +29,13 @@ if {![grt::have_routes]} {
 }
 
 # --------------------------------------------------------------------------------------------------
-# Slew and load repair on extracted parasitics
+# Slew repair on extracted parasitics
 # --------------------------------------------------------------------------------------------------
 
 # Sign-off of the route of run drt-3 found 59 pins over the 320 ps slew limit at SS. Most were
 # driven by flops of the pair unit that the placer had set beside the west channel's mouth and
 # whose loads lie south of the keep-out, and by the east readers' sample nets across the band; the
-# global route's estimates had put them under the limit. repair_design sizes and buffers them on
-# the routed wires' extracted parasitics; its cells are legalized, and every net of a new, resized
-# or moved cell loses its wires and is routed again below.
+# global route's estimates had put them under the limit.
 # The parasitics come from rcx.tcl's session: extract_parasitics here would drop the router's
 # patches from the database that this stage writes.
 foreach corner $corners {
@@ -51,41 +50,30 @@ foreach inst [$block getInsts] {
     [$inst getLocation] [$inst getOrient]]
 }
 
-# Load pins over the slew target before the repair, for the report: on the extracted parasitics
-# of drt.spef. (Read after repair_design, the nets that it changed showed slews that had not been
-# brought up to date, so they are not judged here; sign-off judges them.)
+# Up to final-5 this stage ran repair_design here, first with a 15% margin and then without one.
+# Both left pins over the limit (47 and 24): the resizer estimates every net again from a Steiner
+# tree of its pins before it repairs, so it judged the nets that run around the keep-out, the
+# partitions and the SRAMs far too fast (on drt-3, gen_act[0].u_llrbuf.llr_nq[22]/D read 158 ps
+# estimated and 345 ps extracted), and set its repeaters on straight lines across the keep-out.
+# slew.tcl judges each net on the extracted parasitics instead and mends it where it is: the
+# smallest stronger driver of its family that brings it under the goal, or else a repeater about
+# halfway along its path to the slow loads, on a placement row. The nets taken are those over
+# 280 ps, and the goal is 260 ps, so that the routing of the changed nets and the extraction of the
+# final database can add some 20% before the 320 ps limit. A probe of this repair on drt.odb took
+# 61 nets in 8 s. The scan flops SDFHx2 to SDFHx4 are freed for it (the platform's list bars every
+# SDF* cell; synthesis and the scan swap are done): on drt-3 a scan flop SDFHx1 drove the worst
+# net, _01967_, at 536 ps.
 set slew_target_ps 280.0
-set slow_report [open $reports/drt_eco_slew.rpt w]
-puts $slow_report "# drt_eco.tcl: load pins over $slew_target_ps ps at SS or FF on drt.spef, before\
-  repair_design"
-set slow_pins 0
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= $slew_target_ps} continue
-  incr slow_pins
-  puts $slow_report [format "%s %.1f" [get_full_name $pin] $slew]
-}
-close $slow_report
-puts "drt_eco: $slow_pins load pins over $slew_target_ps ps before repair_design"
-
-# In final-3, sign-off found 40 load pins over the 320 ps limit at SS after this stage (worst
-# _32311_/A1, 536 ps). A probe on the global route's parasitics (grt_repair.odb) found the cause:
-# the nets are driven by SDFHx1 scan flops of the pair unit, whose QN drives a large buffer that
-# an earlier repair had added and four gates 15 um away, at a slew of 481 ps at the flop's own
-# output. The output pin has no slew limit of its own, and the platform list keeps every SDF*
-# cell from the resizer, so repair_design could neither upsize the flop nor cure the slew by
-# buffering behind it. Here the larger scan flops are freed for resizing only (synthesis and
-# the scan swap are done). The repair keeps no margin under the limit: these parasitics gave the
-# same 536 ps as sign-off at _32311_/A1. With a 15% margin (run drt-eco-2) it took 64 nets, and
-# the repeaters that it set on straight lines across the keep-out were legalized at the halo's
-# edge, up to 65 um from their loads, which left 47 pins over the limit; without the margin a
-# probe on drt.odb took 23 nets (9 resized, 6 buffers) and left 4 partition scan inputs over the
-# limit on placement estimates.
-unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+set slew_goal_ps   260.0
+# The incremental global route follows every change from here on, and routes the changed nets below
 global_route -start_incremental
-repair_design
-set_dont_use $dont_use
+set slew_repair [repair_slow_nets $slew_target_ps $slew_goal_ps BUFx6f_ASAP7_75t_L \
+  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*} $reports/drt_eco_slew.rpt]
+set slow_nets_before [expr {[dict get $slew_repair resized] + [dict get $slew_repair repeaters] \
+  + [dict get $slew_repair left]}]
+puts [format "drt_eco: %d nets over %.0f ps: %d drivers resized, %d repeaters, %d left" \
+  $slow_nets_before $slew_target_ps [dict get $slew_repair resized] \
+  [dict get $slew_repair repeaters] [dict get $slew_repair left]]
 
 # --------------------------------------------------------------------------------------------------
 # Clock skew through the hierarchy, then hold
@@ -114,7 +102,12 @@ repair_timing -hold -hold_margin 5
 puts [format "drt_eco: hold %.1f / %.1f ps at SS / FF before the repair, %.1f / %.1f after" \
   $hold_before_ss $hold_before_ff [corner_worst_slack SS min] [corner_worst_slack FF min]]
 
-detailed_placement
+# Only the new and resized cells are legalized; every other cell keeps its place and its route. In
+# final-6 the legalization also moved the neighbours of the resized cells, whose nets were routed
+# again: one of them, _01925_, which had been under 280 ps, was given a global route around the
+# whole keep-out and reached 489 ps at place5221/A.
+set locked_insts [legalize_changed_only $block $before]
+puts "drt_eco: $locked_insts cells held in place while the changed ones were legalized"
 connect_supplies
 require_supplies_connected
 
@@ -135,7 +128,7 @@ foreach inst [$block getInsts] {
     dict set changed_nets [$net getName] 1
   }
 }
-puts "drt_eco: repair_design changed or moved $changed_insts instances on\
+puts "drt_eco: the repairs changed or moved $changed_insts instances on\
   [dict size $changed_nets] nets"
 
 # --------------------------------------------------------------------------------------------------
@@ -194,6 +187,84 @@ if {$violations > 0 && $rerouted == 0} {
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/drt_eco_congestion.rpt
 
+# --------------------------------------------------------------------------------------------------
+# The changed nets on their new global routes
+# --------------------------------------------------------------------------------------------------
+
+# A net routed again may not take its old path. Before the detailed route, the changed nets are
+# judged on estimates from their new global routes, which follow detours (on drt-3 they read
+# 302 ps at the D pin of gen_act[0].u_llrbuf.llr_nq[22] and 494 ps at wire7842/A, where
+# extraction gave 345 and 530 ps, and Steiner estimates 158 and 135 ps), and mended in the same
+# way. Since these estimates read up to some 17% under extraction, nets over 270 ps are taken and
+# brought under 240 ps.
+estimate_parasitics -global_routing
+set placed_first [placement_snapshot $block]
+global_route -start_incremental
+set second_repair [repair_slow_nets 270.0 240.0 BUFx6f_ASAP7_75t_L \
+  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*} $reports/drt_eco_slew2.rpt \
+  [dict keys $changed_nets]]
+set second_changed [expr {[dict get $second_repair resized] + [dict get $second_repair repeaters]}]
+puts [format "drt_eco: on the new global routes, %d drivers resized, %d repeaters, %d left" \
+  [dict get $second_repair resized] [dict get $second_repair repeaters] \
+  [dict get $second_repair left]]
+set second_nets {}
+if {$second_changed > 0} {
+  legalize_changed_only $block $placed_first
+  connect_supplies
+  require_supplies_connected
+  set second_nets [nets_of_changed $block $placed_first]
+  foreach name $second_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    dict set changed_nets $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "drt_eco: [llength $second_nets] nets of the second repair routed again"
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $reports/drt_eco_congestion2.rpt
+set rerouted [dict size $changed_nets]
+
+# --------------------------------------------------------------------------------------------------
+# The keep-out's M6 obstruction, half an M6 pitch wider at its horizontal edges
+# --------------------------------------------------------------------------------------------------
+
+# The keep-out's routing obstruction covers the keep-out and its 3 um margin on M1 to M7. Every
+# run from drt-3 on left one marker at its top edge (y = 98.040 um), on net4942, whose route runs
+# along the margin: on M5 in final-5 and on M7 in final-6, both at y = 98.101 um. Both were the
+# landing of a via on the first M6 track above the edge (y = 98.128 um): the M6 wire there clears
+# the obstruction by exactly the wide-metal spacing of 72 nm, so the router takes the track, but
+# the via's M5 and M7 enclosures reach 27 nm below the track and stand 61 nm from the obstruction
+# on their own layers. The obstruction's own effective width and minimum spacing were tried on the
+# routed final-5 and do not change the router's check. Moving the M6 obstruction's top and bottom
+# edges out by half an M6 pitch (32 nm) closes that track to M6, and the next one (98.192 um)
+# keeps every enclosure over 100 nm away. The bottom edge's first usable track is already 96 nm
+# clear and stays so. The 3 um rule is only made stricter: no shape may stand in the wider box.
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_half_pitch [expr {[$m6 getPitch] / 2}]
+set widened 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m6} continue
+  set x1 [$box xMin]
+  set y1 [expr {[$box yMin] - $m6_half_pitch}]
+  set x2 [$box xMax]
+  set y2 [expr {[$box yMax] + $m6_half_pitch}]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $m6 $x1 $y1 $x2 $y2
+  incr widened
+  puts [format "drt_eco: M6 obstruction widened to (%.3f %.3f) - (%.3f %.3f) um" \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+if {$widened != 1} {
+  error "drt_eco: expected one M6 obstruction (the keep-out's), found $widened"
+}
+
 set drc_report $reports/drt_eco_drc.rpt
 file delete -force $drc_report
 # Run final-3 ended its ten iterations with one M5 marker against the keep-out's obstruction. The
@@ -217,7 +288,13 @@ require_constrained
 
 set handle [open $reports/drt_eco.figures w]
 puts $handle "drc_violations_before $violations"
-puts $handle "slow_load_pins_before $slow_pins"
+puts $handle "slow_nets_before $slow_nets_before"
+puts $handle "slew_drivers_resized [dict get $slew_repair resized]"
+puts $handle "slew_repeaters [dict get $slew_repair repeaters]"
+puts $handle "slow_nets_left [dict get $slew_repair left]"
+puts $handle "second_drivers_resized [dict get $second_repair resized]"
+puts $handle "second_repeaters [dict get $second_repair repeaters]"
+puts $handle "second_nets_left [dict get $second_repair left]"
 puts $handle "instances_changed $changed_insts"
 puts $handle [format "hierarchy_skew_before_ps %.1f" $skew_before]
 puts $handle [format "hierarchy_skew_after_ps %.1f" $skew_after]

@@ -184,13 +184,13 @@ $(TOP)/drt_eco.spef: $(TOP_STAMPS)/drt_eco_rcx.sha
 	RCX_STAGE=drt_eco $(OPENROAD) -log $(TOP_LOGS)/drt_eco_rcx.log flow/tad_top/rcx.tcl \
 	  > $(TOP_LOGS)/drt_eco_rcx.out 2>&1 || (tail -n 3 $(TOP_LOGS)/drt_eco_rcx.out; false)
 
-# Slew repair on extracted parasitics, clock skew through the hierarchy by Vt swaps of the late
+# Slew repair on extracted parasitics (slew.tcl), clock skew through the hierarchy by Vt swaps of the late
 # branches' clock cells, hold repair, and the route's last violations: the changed nets are routed
 # again
 $(TOP_STAMPS)/drt_eco.sha: $(TOP)/drt.odb $(TOP)/drt.spef FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP)/drt.spef $(TOP)/reports/drt_drc.rpt \
 	  $(TOP_SDC) \
-	  $(TOP_CONFIG) $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/skew.tcl \
+	  $(TOP_CONFIG) $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/skew.tcl flow/tad_top/slew.tcl \
 	  flow/tad_top/drt_eco.tcl
 
 $(TOP)/drt_eco.odb: $(TOP_STAMPS)/drt_eco.sha

@@ -14,55 +14,56 @@ south end, and the keep-out at the south-west partition's inner corner](doc/imag
 
 The table compares each target of the Turin-TAD requirements (Targets) with what has been measured.
 Partition figures come from the signed-off partition (`make part-signoff`; the recorded run of
-commit 09cb9a8 in `runs/signoff.csv`, reproduced on two rebuilds from an empty build folder, the
-last one signoff-5 in `runs/runs.csv`). Top figures come from run final-5, the flow of this commit
-(RTL of commit 6ccde24): placement place-8, clock tree cts-17, global route grt-9 with its repair
-grt-10, detailed route drt-3, route repair drt-eco-3 (slew repair with the larger scan flops
-freed, clock Vt swaps of the late gated branch, hold repair, 20 router iterations), Vt-swap ECO
-eco-5 and the final stage, with timing on the routed database's extracted parasitics
-(`runs/tad_top_final5`) and the full `signoff run` signoff-6 (`runs/tad_top_signoff.txt`). Run
-final-4 (`runs/tad_top_final4`) differs only in a 15% slew margin of the route repair. Flat
-figures come from `make flat-timing` on final-5 with the partition's extracted parasitics in every
-copy (`runs/tad_top_flat_final5`). Runs are listed in `runs/runs.csv`; the top's congestion and
-closure work is recorded in `runs/tad_top_congestion.rst`. A dash means not measured yet.
+commit 09cb9a8 in `runs/signoff.csv`, reproduced on three rebuilds, the last one signoff-6 of
+`runs/runs.csv`, `runs/tad_part_signoff.txt`). Top figures come from run final-7, the flow of this
+commit (RTL of commit 6ccde24): placement place-8, clock tree cts-17, global route grt-9 with its
+repair grt-10, detailed route drt-3, route repair drt-eco-5 (slew repair judged on extracted
+parasitics and then on the changed nets' new global routes, legalization of the changed cells
+only, clock Vt swaps of the late gated branch, hold repair, the keep-out's M6 obstruction half a
+pitch wider, 20 router iterations), Vt-swap ECO eco-7 and the final stage, with timing on the
+routed database's extracted parasitics (`runs/tad_top_final7`) and the full `signoff run`
+signoff-9 (`runs/tad_top_signoff.txt`). Flat figures come from `make flat-timing` on final-7 with
+the partition's extracted parasitics in every copy (`runs/tad_top_flat_final7`). Runs are listed in
+`runs/runs.csv`; the top's congestion and closure work is recorded in `runs/tad_top_congestion.rst`.
+A dash means not measured yet.
 
 | Target | Limit | Partition (routed) | Top | Flat |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +12.2 ps routed (final-5, extracted; -24.6 ps before the Vt-swap ECO); signoff's slack check passes | +0.8 ps (routed, extracted; inside the partition) |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +20.2 / +6.0 ps routed (final-5, extracted) | +15.5 / +4.0 ps in func; +13.7 ps in shift at SS |
-| Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | signoff's shift-mode slack passes | setup +89.6 ps, hold +13.7 ps at SS in the shift mode's constraints |
-| Ring clock, 200 MHz | 5 ns | n/a | met: timed in the SDC, and signoff's slack check of final-5 passes | - |
+| Core clock, setup at SS with 5% OCV and 27 ps uncertainty | 889 ps | +0.8 ps slack | +3.6 ps routed (final-7, extracted; -3.5 ps before the Vt-swap ECO); signoff's slack check passes | +0.8 ps (routed, extracted; inside the partition) |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +18.2 / +6.0 ps | +20.6 / +6.0 ps routed (final-7, extracted) | +17.9 / +4.0 ps in func; +16.5 ps in shift at SS |
+| Scan shift, 100 MHz | 10 ns | +6.46 ns setup at SS | signoff's shift-mode slack passes | setup +91.3 ps, hold +16.5 ps at SS in the shift mode's constraints |
+| Ring clock, 200 MHz | 5 ns | n/a | met: timed in the SDC, and signoff's slack check of final-7 passes | - |
 | Throughput | 4.5 GS/s per reader | 4.0 samples/cycle = 4.499 GS/s (bench) | 4.0 samples/cycle (bench) | n/a |
 | Utilization | 52% | 46.0% | n/a | n/a |
 | Plain channels | <= 12 um | n/a | 11.61 um (routed, `check-channels`), 39 rows each | n/a |
-| Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | M2-M7; drt-3 left 7 violations after six iterations, the route repair 2 (an M5 wire against the keep-out's routing obstruction, and an M3 spacing to VSS) | n/a |
+| Routing layers | partition M1-M5, top M1-M7 | M2-M5 used | M2-M7; drt-3 left 7 violations after six iterations, the route repair none (final-7); signoff's routing check passes | n/a |
 | SLVT share of cells | <= 32% | 3.1% | 6.1% (routed, `check-vt-hold`) | n/a |
-| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | 2.23% VDD, 2.21% VSS (final-5, `signoff run`); over the top's 2.0% budget | 2.79% summed at u_part_3 (`ir-sum`) |
-| Insertion delay | <= 595 ps | 177 ps (partition tree) | 387.7 ps at SS (final-5, extracted) | 387.7 ps at SS (`check-hierarchy-clock`) |
-| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 92.3 ps at SS (final-5; 109.9 ps before the route repair's clock Vt swaps) | 88.9 ps at SS, 69.3 ps at FF (final-5, extracted) |
-| Tap spread | <= 20 ps | n/a | 4.1 ps at SS (final-5, extracted) | 4.2 ps at SS, 5.0 ps at FF (final-5, extracted) |
-| Hold buffers | < 8% of cell area | 2.44% | 4.53% (3,095 buffers, routed, `check-vt-hold`) | - |
+| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.58% | 2.23% VDD, 2.21% VSS (final-7, `signoff run`); over the top's 2.0% budget | 2.79% summed at u_part_3 (`ir-sum`) |
+| Insertion delay | <= 595 ps | 177 ps (partition tree) | 385.0 ps at SS (final-7, extracted) | 385.0 ps at SS (`check-hierarchy-clock`) |
+| Skew through the hierarchy | <= 100 ps | 26 ps (partition) | 87.1 ps at SS (final-7; 109.9 ps before the route repair's clock Vt swaps) | 86.1 ps at SS, 67.1 ps at FF (final-7, extracted) |
+| Tap spread | <= 20 ps | n/a | 1.7 ps at SS (final-7, extracted) | 1.8 ps at SS, 3.6 ps at FF (final-7, extracted) |
+| Hold buffers | < 8% of cell area | 2.44% | 4.53% (3,096 buffers, routed, `check-vt-hold`) | - |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (ceiling 28,000) | n/a |
 | Die and core | outline to become a die-area goal | die 89.64 x 93.96 um (8,422.6 um2), core 89.64 x 92.88 um, routed | die 262.17 x 201.69 um (52,877 um2), core 4 rows in from each edge, routed | n/a |
 
-![Routed top (final-5): the partitions' M5 pins and the top's M6 and M7 over them, the power mesh
+![Routed top (final-7): the partitions' M5 pins and the top's M6 and M7 over them, the power mesh
 of M7 to M9 at 5.4 um](doc/images/tad_top_routed.png)
 
 ## Status
 
 | Level | State |
 |---|---|
-| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (28 checks passed, none open), recorded at commit 09cb9a8 and reproduced with the same figures on two rebuilds from an empty build folder (signoff-4 and signoff-5). Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
-| `tad_top` | Routed to GDS (final-5). The full `signoff run` (signoff-6) gives `SIGNOFF OPEN`: 27 checks pass, among them slack in both modes at every corner, clocks, drc, lvs, ir, crossings, bench, coverage, mutants and gatesim; two are open in `signoff/pending`. electrical: 24 pins over the 320 ps slew limit at SS (2 at TT, 1 at FF), worst 387 ps at a repeater input whose net crosses the keep-out, the rest 320.5 to 346 ps. routing: two markers, an M5 wire of net4942 within spacing of the keep-out's routing obstruction and an M3 spacing between VSS and net437. The 40 slew misses of final-3 (worst 536 ps) were SDFHx1 scan flops that the platform's dont_use list kept from being upsized; the route repair now frees SDFHx2-4. A 15% slew margin (final-4) made it worse: its repeaters were legalized at the keep-out halo's edge, up to 65 um from their loads, and 47 pins failed (worst 674 ps). |
-| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`). On final-5 (`runs/tad_top_flat_final5`, `runs/tad_top_final5`): keep-out, channels, Vt mix (SLVT 6.1%), hold buffers (4.53%) and the clock through the hierarchy (skew 88.9 ps, insertion 387.7 ps, tap spread 4.2 ps at SS) pass; flat timing meets setup and hold in both modes at SS and FF; 7 to 216 partition pin checks take more than their budget outside the partition; the IR sum stays under 3% (2.79%) but the top's own drop of 2.23% is over its 2.0% budget. The scan flush passes through all 21 chains of the final netlist (`make top-flush`, `runs/tad_top_final5/scan_flush.txt`). |
+| `tad_part` | Routed to GDS with LEF, GDS and Liberty views per corner, each Liberty written in a session of its own from an SDC without `set_driving_cell`. `SIGNOFF PASS` (28 checks passed, none open), recorded at commit 09cb9a8 and reproduced with the same figures on three rebuilds (signoff-4 to signoff-6); signoff-6 followed the correction of the restored samples' shift-mode budget, and its rebuild gave a layout, netlist and views byte-identical to the run before. Margins are thin: setup +0.8 ps, hold +6.0 ps at FF. Utilization is 46.0%, below the 52% target: the core is larger than it needs to be. |
+| `tad_top` | Routed to GDS (final-7). The full `signoff run` (signoff-9, recorded) gives `SIGNOFF PASS`: 29 checks pass, among them slack in both modes at every corner, electrical, routing, clocks, drc, lvs, ir, crossings, bench, coverage, mutants and gatesim, and none is open. The slew misses of final-3 to final-5 had one cause: `repair_design` estimates every net again from a Steiner tree of its pins, and judged the nets that run around the keep-out, the partitions and the SRAMs far too fast (158 ps estimated against 345 ps extracted at one D pin). The route repair now judges each net on the extracted parasitics (`flow/tad_top/slew.tcl`): 60 nets over 280 ps got a stronger driver of their family (46) or a repeater halfway to their slow loads (14), then the rerouted nets were judged again on their new global routes (2 more drivers). Final-6 showed why only the changed cells may move: a neighbour moved by 0.6 um, its net was routed around the whole keep-out and reached 489 ps. The router's recurring marker on net4942 was a via on the first M6 track above the keep-out's obstruction, legal for M6 but with its M5 and M7 enclosures too close; with the M6 obstruction half a pitch wider the route repair ends with no violation. |
+| Flat timing and the project's own checks | Scripts written and each shown failing on a damaged input (`runs/checks.rst`). On final-7 (`runs/tad_top_flat_final7`, `runs/tad_top_final7`): keep-out, channels, Vt mix (SLVT 6.1%), hold buffers (4.53%) and the clock through the hierarchy (skew 86.1 ps, insertion 385.0 ps, tap spread 1.8 ps at SS) pass; flat timing meets setup and hold in both modes at SS and FF. Open: partition pin checks over their budgets, 7 at func SS (reset and scan inputs), 338 at FF (configuration inputs of two copies, up to 8.3 ps early) and 3 at shift SS (166 on final-5, before the restored samples' shift budget was corrected); the IR sum stays under 3% (2.79%) but the top's own drop of 2.23% is over its 2.0% budget. The scan flush passes through all 21 chains of the final netlist (`make top-flush`). |
 
-The build of these results began from an empty build folder at commit 66fe1c7 with 8 threads; the partition and the top up to detailed route reproduced their earlier figures (drt-3: 7 violations). A `make` of the flush, check and picture targets with 4 threads then rebuilt the partition's stages up to its clock tree, since every stage's stamp names its thread count; the partition's routed database, views and signoff that the top uses were not touched, and final-5's route repair, ECO and final stages were run by their `openroad` commands outside make. A `make` at 8 threads from an empty folder rebuilds them all from the committed files. Pin the thread count, as `make signoff` does.
+The build of these results: the top up to detailed route (drt-3) was made at 8 threads from an empty build folder at the content of commit 66fe1c7, and no input of those stages has changed since. The partition was then rebuilt at 8 threads from synthesis after its SDC changed in the shift mode only; its layout, netlist, LEF and Liberty views came out byte-identical, so the top's earlier stages stand. Final-7's route repair, extraction, ECO and final stages ran under `make` at 8 threads; final-6's route repair ran by its `openroad` command outside make. A `make` at 8 threads from an empty folder rebuilds everything from the committed files. Pin the thread count, as `make signoff` does: every stage's stamp names it.
 
 RTL freeze: the RTL is frozen at commit 6ccde24, the last commit that changed `rtl/`. No run since has called for an RTL change: both levels' signoff runs pass bench, coverage (limit 90%: lines and branches 100% in the partition, 99.6% and 98.8% at the top), mutants, gatesim from random starts, equivalence and crossings on it. Routed areas at the freeze: the partition's die 89.64 x 93.96 um (8,422.6 um2) and core 89.64 x 92.88 um (8,325.8 um2); the top's die 262.17 x 201.69 um (52,877.1 um2), its core 4 rows in from each edge (51,879.8 um2). The top's outline of 262.17 x 201.69 um can become the die-area goal.
 
-The design is not signed off: only the partition level has passed.
+Both levels are signed off by `signoff run` (`SIGNOFF PASS` at `tad_part` and at `tad_top`). Two targets of the project's own are open in `signoff/pending`: the partition pin budgets in flat timing, and the top's own IR drop against its 2.0% share of the 3% limit.
 
-Known weaknesses of the flow: mutant 14 of the top (the log entry's gated clock) still survives: the contract leaves a read in the entry's write cycle open. The route repair's `repair_design` places repeaters without regard to the keep-out's placement blockage, and legalization can then move them far from their loads (final-4); without a margin, pins just over the limit stay (final-5). The keep-out's routing obstruction on M1 to M7 covers the halo exactly, so the router's spacing to it, not the 3 um rule itself, leaves the net4942 marker.
+Known weaknesses of the flow: mutant 14 of the top (the log entry's gated clock) still survives: the contract leaves a read in the entry's write cycle open. The slew repair (`slew.tcl`) sets a repeater on an L-shaped path from the driver to its slow loads, on a placement row, not on the routed path, and its second pass judges the changed nets on global-route estimates, which read up to some 17% under extraction; its goals (260 and 240 ps against the 320 ps limit) carry that margin. The second pass's report (`drt_eco_slew2.rpt`) has the same header as the first, which says extracted parasitics; it reads global-route estimates. The keep-out's M6 obstruction is widened by 32 nm in the route repair, on the routed database, not in the floorplan, so the two differ on M6. The top's repairs see each copy through its extracted Liberty views, which carry the partition's own margins and not its budgets; the flat run therefore finds pins over budget although every path is met. The grid under the copies (M6 straps at 4.32 um) leaves the top's own drop at 2.23%, over its 2.0% budget.
 
 The top's own cell count (27,266 at synthesis) is almost twice the 14,000 estimate, though under the
 ceiling of 28,000. The interval queues with their pairing and cover comparators, the register block

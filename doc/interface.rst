@@ -303,6 +303,11 @@ retired entry first. A clear sets ``LOG_HEAD`` and ``LOG_COUNT`` to 0 and the va
 entry to 0; the other fields keep their values. A clear and a new entry in the same cycle leave the
 new entry in slot 0 with a count of 1.
 
+A read of either word of an entry whose access (section 3.7) falls in the cycle in which that entry
+is written returns the entry as it stood before the write: the valid bit and every field come from
+before the write, and the new entry is returned from the next cycle on. A read of ``LOG_CTRL`` in
+the cycle of a write likewise returns ``LOG_HEAD`` and ``LOG_COUNT`` from before the write.
+
 3.7 Register ring
 -----------------
 
@@ -335,6 +340,11 @@ reset alone while ``clk_ring_i`` has not yet run three edges after ``rst_ni`` ri
 forwards nothing (``ring_frame_o`` = 0). The core domain is in reset alone while ``clk_i`` has not;
 accesses then return ``RingStatError``, and they go on doing so until the core domain's exit from
 reset has crossed into the ring domain, which takes up to three ``ring_clk`` cycles.
+
+The core cycle in which the bridge performs an access is the access's *access cycle*. The request
+is launched by the ``ring_clk`` edge that takes byte 7. When that edge does not coincide with a
+rising edge of ``clk_i`` and the synchronizers resolve at the first edge, as in a simulation without
+delays, the access cycle is the second core cycle after the one in which that ring edge falls.
 
 3.8 Registers
 -------------
@@ -379,7 +389,10 @@ read-only register or field changes nothing and returns ``RingStatOk``. ``LLR_HO
 written value with bit 0 cleared, and at least 4. The erase class of
 a log entry is 1 for a paired or forced-erase interval. When the overflow bit is set by hardware
 in the cycle in which it is written with 1, it stays set. A register write takes effect in the
-cycle after the bridge performs it, and reaches a partition's ``cfg_i`` one cycle later.
+cycle after the bridge performs it, and reaches a partition's ``cfg_i`` one cycle later. A read
+returns the register as it stands in the access cycle, with every field of the word from that one
+cycle: a change that the hardware makes in the access cycle, such as a log write (section 3.6), is
+returned by a read from the next cycle on.
 
 3.9 Scan
 --------

@@ -60,7 +60,8 @@ tad_top_tb   ``queue``     overflow merges: start moved earlier, end at the late
                            entry free, a merged onset against later onsets, log order, log clear
                            keeping the fields, a merged onset before the start of an entry that
                            the marker has passed, ``LOG_CTRL`` and ``PAIR_STATUS`` read while
-                           intervals are logged every few cycles
+                           intervals are logged every few cycles, a log entry and ``LOG_CTRL``
+                           read in cycles in which they are written
 tad_top_tb   ``windows``   windows of 16 beats and each entry point of the window line, beat
                            sums above 1024 and full-scale beats, TA and DO intervals of one
                            reader over the same positions in several entries, pairing against
@@ -290,8 +291,8 @@ Interface Definition, and findings to the Turin-TAD Design Review.
        later
      - 3.8
      - none
-     - not tested at the ports: the bench cannot place the core cycle in which the bridge performs
-       an access
+     - not tested at the ports: the reference model applies the writes of a ring list all in one
+       cycle, not in their access cycles
    * - TP-33
      - Core domain in reset alone (``clk_i`` started late), with ring accesses answered by an error
      - 1.1, 3.7
@@ -397,8 +398,8 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - A ``SCALE`` write applies from the sixth cycle after it
      - 3.5
      - none
-     - not tested at the ports: the bench cannot place the core cycle in which the bridge performs
-       an access
+     - not tested at the ports: the reference model applies the writes of a ring list all in one
+       cycle, not in their access cycles
    * - TP-52
      - Onsets of both readers seen in one cycle, four positions apart with *T* = 2, stay single
        and are rescaled
@@ -440,3 +441,17 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - 3.6, 3.7
      - ``queue``
      - passed; ``PAIR_STATUS`` repeats its values every 16 cycles, so ``LOG_CTRL`` decides
+   * - TP-58
+     - A read whose access falls in a cycle in which its register is written returns the value
+       from before the write, with every field from that cycle: word 0 of log entry 27 (valid bit,
+       fields and start) and ``LOG_CTRL``, each read in a cycle in which the model's first reading
+       writes it, while an interval is logged every fourth cycle. The bench queues each read at
+       a ring edge chosen so that the ring edge that takes byte 7 falls two core cycles before
+       such a cycle and at least 50 ps from a rising edge of ``clk_i``, and checks afterwards that
+       byte 7 was taken in that core cycle. Entry 27 is the one whose gate clock mutant 14 of the
+       sign-off mutant run inverts; that mutant loads the entry at the falling edge in the middle
+       of its write cycle, so the read returns the new entry.
+     - 3.6, 3.7, 3.8
+     - ``queue``
+     - passed (entry 27 read in N 24169, ``LOG_CTRL`` in N 23832); the ``queue`` run on a copy of
+       the RTL with mutant 14's change fails: entry 27 read in N 24169 returns the new entry

@@ -599,18 +599,21 @@ FLAG_READ_DATA = 0x01
 FLAG_CUT = 0x02
 FLAG_STATUS = 0x04
 FLAG_WINDOW = 0x08
+FLAG_EXACT = 0x10
 OP_READ = 0x40 | 0x01
 OP_WRITE = 0x80 | 0x01
 
 
 class RingOp:
-    def __init__(self, byte0, addr, data=0, status_in=0x00, cut=False, window=False):
+    def __init__(self, byte0, addr, data=0, status_in=0x00, cut=False, window=False,
+                 exact=False):
         self.byte0 = byte0
         self.addr = addr
         self.data = data
         self.status_in = status_in
         self.cut = cut
-        self.window = window
+        self.window = window or exact
+        self.exact = exact
 
     def apply(self, regs, core_in_reset):
         """Expected reply: (flags, status, data) from the model's registers."""
@@ -619,7 +622,10 @@ class RingOp:
             status, _ = regs.read(self.addr)
             if core_in_reset or self.cut or self.byte0 != OP_READ or status != tm.STAT_OK:
                 raise RuntimeError(f"read of {self.addr:04x} cannot be judged by its timeline")
-            return FLAG_STATUS | FLAG_READ_DATA | FLAG_WINDOW, status, 0
+            flags = FLAG_STATUS | FLAG_READ_DATA | FLAG_WINDOW
+            if self.exact:
+                flags |= FLAG_EXACT
+            return flags, status, 0
         node = self.byte0 & 0x3F
         op = self.byte0 >> 6
         if self.cut or node != 0x01 or op == 0:
@@ -644,6 +650,12 @@ def ring_reads(addrs):
 
 def ring_window_reads(addrs):
     return [RingOp(OP_READ, addr, window=True) for addr in addrs]
+
+
+def ring_exact_reads(addrs):
+    """Reads that the bench sends so that each access falls in a cycle in which the model's first
+    reading changes the register; the value must be the one from before the change."""
+    return [RingOp(OP_READ, addr, exact=True) for addr in addrs]
 
 
 # ------------------------------------------------------------------------------------------------
@@ -1436,7 +1448,8 @@ def queue_behind_marker(case, delay):
 
 def reads_while_logging(case):
     """Reads of LOG_CTRL and PAIR_STATUS while short events on all four readers are logged every
-    few cycles, so that the value returned shows when the access was performed."""
+    few cycles, so that the value returned shows when the access was performed; then reads of a
+    log entry and of LOG_CTRL performed in cycles in which they are written."""
     acts = {0: (2, 16, 0, 4, 20), 1: (2, 16, 0, 4, 20)}
     check_rule(acts)
     writes = []
@@ -1448,8 +1461,11 @@ def reads_while_logging(case):
 
     # A TA event of two cycles on each reader every 16 beats, the readers staggered, so that an
     # interval is logged every fourth cycle on average and no onset finds its queue full.
-    # Actuator 1's onsets lie within T of each other and pair; actuator 0's stay single.
-    count = 1700
+    # Actuator 1's onsets lie within T of each other and pair; actuator 0's stay single. Each
+    # log slot is written every 128 cycles. The events go on for some 400 cycles after the window
+    # reads, for the reads in write cycles; much later events would lie on the first phase's
+    # positions (modulo 2^14) and change what is expected there.
+    count = 1900
     scripts = [BeatScript(count) for _ in range(4)]
     for r, offset in enumerate((0, 8, 4, 9)):
         for beat in range(40 + offset, count - 40, 16):
@@ -1460,6 +1476,11 @@ def reads_while_logging(case):
     status = [actuator_reg(0, PAIR_STATUS), actuator_reg(1, PAIR_STATUS)]
     # PAIR_STATUS repeats its values every 16 cycles, so LOG_CTRL carries most of the check
     case.ring(ring_window_reads([LOG_CTRL, LOG_CTRL, status[0], LOG_CTRL, LOG_CTRL, status[1]] * 2))
+    # A read performed in the cycle in which its register is written returns the value from before
+    # the write (Interface Definition 3.6, 3.8). The bench sends each read when its access can fall
+    # in such a cycle. Word 0 of an entry changes at every write, as the start does. Each entry has
+    # a clock gate of its own; the sign-off mutant run had inverted the clock of entry 27's gate.
+    case.ring(ring_exact_reads([LOG_CTRL, LOG_ENTRY + 2 * 27]))
     case.step("wait_traffic")
     case.wait_core(phase.start + count + phase.drain)
     case.settle(100)

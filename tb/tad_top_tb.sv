@@ -51,6 +51,13 @@ module tad_top_tb;
   localparam int unsigned RingCut           = 2;
   localparam int unsigned RingStatus        = 4;
   localparam int unsigned RingWindow        = 8;
+  localparam int unsigned RingExact         = 16;
+
+  // The core performs an access in the second core cycle after the one in which the ring edge that
+  // takes byte 7 falls, when that edge is clear of the core's rising edges (Interface Definition
+  // 3.7). EdgeGuard is the clearance that the bench keeps, in ns.
+  localparam int unsigned AccessLag = 2;
+  localparam real         EdgeGuard = 0.05;
 
   logic [63:0]          step_mem   [MaxSteps];
   logic [StimW-1:0]     stim_mem   [MaxCycles];
@@ -150,8 +157,11 @@ module tad_top_tb;
     end
   end
 
+  real core_edge_time;
+
   always @(posedge clk_i) begin
     cc <= cc + 1;
+    core_edge_time = $realtime;
   end
 
   // Core cycle in progress at the ring edge that ends ring cycle rc
@@ -225,6 +235,7 @@ module tad_top_tb;
     logic [15:0] addr;
     logic [2:0]  index;
     logic        window;
+    logic        exact;
   } ring_byte_t;
 
   ring_byte_t  ring_tx [$];
@@ -249,7 +260,9 @@ module tad_top_tb;
                    rc, sent.addr, sent.index);
         end
         window_data = {window_data[23:0], ring_data_o};
-        if (sent.index == 6) begin
+        if (sent.index == 6 && sent.exact) begin
+          check_exact(sent.addr, window_data, source + 1);
+        end else if (sent.index == 6) begin
           check_window(sent.addr, window_data, source + 1);
         end
       end else if (ring_frame_o !== sent.exp_frame || ring_data_o !== sent.exp_data) begin
@@ -274,6 +287,7 @@ module tad_top_tb;
       next.addr = '0;
       next.index = '0;
       next.window = 1'b0;
+      next.exact = 1'b0;
     end
     ring_frame_i = next.frame;
     ring_data_i = next.data;
@@ -290,7 +304,7 @@ module tad_top_tb;
 
   function automatic ring_byte_t frame_byte(input logic [7:0] data, input logic [7:0] expected,
                                             input logic [15:0] addr, input int index,
-                                            input logic window);
+                                            input logic window, input logic exact);
     ring_byte_t item;
     item.addr = addr;
     item.index = 3'(index);
@@ -299,6 +313,7 @@ module tad_top_tb;
     item.exp_frame = 1'b1;
     item.exp_data = expected;
     item.window = window;
+    item.exact = exact;
     return item;
   endfunction
 
@@ -366,6 +381,136 @@ module tad_top_tb;
     end
   endtask
 
+  // Value of a register at the start of core cycle n in one reading of the model's timelines, that
+  // is, the value that a read performed in cycle n returns
+  function automatic logic [31:0] held_at(input int reading, input logic [15:0] addr, input int n);
+    int          changes;
+    logic [7:0]  line_reading;
+    logic [23:0] cycle;
+    logic [15:0] changed;
+    logic [31:0] value;
+    logic [31:0] held;
+    changes = int'(change_mem[0][79:56]);
+    held = '0;
+    for (int i = 1; i <= changes; i++) begin
+      {line_reading, cycle, changed, value} = change_mem[i];
+      if (int'(line_reading) == reading && changed == addr && int'(cycle) <= n) begin
+        held = value;
+      end
+    end
+    return held;
+  endfunction
+
+  // The first reading of the model writes the register in core cycle n: its timeline has a change
+  // in cycle n + 1, since it lists a value only when it differs from the one before
+  function automatic logic written_in(input logic [15:0] addr, input int n);
+    int          changes;
+    logic [7:0]  line_reading;
+    logic [23:0] cycle;
+    logic [15:0] changed;
+    logic [31:0] value;
+    changes = int'(change_mem[0][79:56]);
+    for (int i = 1; i <= changes; i++) begin
+      {line_reading, cycle, changed, value} = change_mem[i];
+      if (line_reading == 8'd0 && changed == addr && int'(cycle) == n + 1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Core cycle in progress at time t (now or later, the core clock running until then), or -1
+  // when t lies within EdgeGuard of a rising edge of clk_i
+  function automatic int position_at(input real t);
+    real period;
+    real since;
+    int  edges;
+    period = half_low + half_high;
+    since = t - core_edge_time;
+    edges = int'($floor(since / period));
+    since = since - real'(edges) * period;
+    if (since < EdgeGuard || period - since < EdgeGuard) begin
+      return -1;
+    end
+    return position_now() + edges;
+  endfunction
+
+  // Waits for the ring edge from which a frame queued at once has its access in a core cycle in
+  // which the model's first reading writes the register. The frame's byte 0 is driven from the
+  // next falling edge, and the ring edge that takes byte 7 comes RingFrameBytes ring cycles after
+  // this one. exact_first is the core cycle in which that later edge falls, or -1 when no write
+  // cycle is left in the modelled cycles.
+  int exact_first;
+
+  task automatic place_exact(input logic [15:0] addr);
+    int first;
+    int model_last;
+    model_last = int'(change_mem[0][31:0]);
+    forever begin
+      @(posedge clk_ring_i);
+      if (!core_run || position_at($realtime) < 0) begin
+        continue;
+      end
+      first = position_at($realtime + real'(RingFrameBytes) * RingPeriod);
+      if (first > model_last) begin
+        errors++;
+        $display("MISMATCH read of %04h: no cycle that writes it can be reached by N %0d", addr,
+                 model_last);
+        exact_first = -1;
+        return;
+      end
+      if (first >= 0 && written_in(addr, first + AccessLag)) begin
+        exact_first = first;
+        return;
+      end
+    end
+  endtask
+
+  // A read whose access falls in a cycle in which the register is written returns the value from
+  // before the write (Interface Definition 3.6, 3.8). Every reading of the model gives its value
+  // at the start of the access cycle; the first reading writes the register in that cycle, and the
+  // others write it no earlier.
+  task automatic check_exact(input logic [15:0] addr, input logic [31:0] seen, input int arrival);
+    int          first;
+    int          access;
+    int          readings;
+    int          model_last;
+    logic        found;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    first = ring_position[arrival % 64];
+    access = first + AccessLag;
+    readings = int'(change_mem[0][55:48]);
+    model_last = int'(change_mem[0][31:0]);
+    window_reads++;
+    if (first != exact_first) begin
+      errors++;
+      $display("MISMATCH read of %04h: placed for N %0d, byte 7 taken in N %0d", addr,
+               exact_first + AccessLag, access);
+      return;
+    end
+    if (access + 1 > model_last) begin
+      errors++;
+      $display("MISMATCH read of %04h in N %0d: beyond the modelled cycles", addr, access);
+      return;
+    end
+    found = 1'b0;
+    for (int i = 0; i < readings; i++) begin
+      if (held_at(i, addr, access) == seen) begin
+        found = 1'b1;
+      end
+    end
+    old_value = held_at(0, addr, access);
+    new_value = held_at(0, addr, access + 1);
+    $display("EXACT read of %04h in N %0d, a cycle that writes it: %08h (before %08h, after %08h)",
+             addr, access, seen, old_value, new_value);
+    if (!found) begin
+      errors++;
+      $display("MISMATCH read of %04h in N %0d returned %08h, not the value from before the write",
+               addr, access, seen);
+    end
+  endtask
+
   // One frame; the reply is checked by the monitor as it passes
   task automatic queue_frame(input logic [RingLineW-1:0] line, input int bytes);
     logic [7:0]  flags;
@@ -392,7 +537,7 @@ module tad_top_tb;
     end
     for (int i = 0; i < bytes; i++) begin
       ring_tx.push_back(frame_byte(in_bytes[i], out_bytes[i], addr, i,
-                                   (flags & RingWindow) != 0));
+                                   (flags & RingWindow) != 0, (flags & RingExact) != 0));
     end
   endtask
 
@@ -415,6 +560,9 @@ module tad_top_tb;
     ring_wait_ready();
     for (int i = 0; i < count; i++) begin
       line = ring_mem[i];
+      if ((line[RingLineW-1 -: 8] & RingExact) != 0) begin
+        place_exact(line[RingLineW-17 -: 16]);
+      end
       queue_frame(line, ((line[RingLineW-1 -: 8] & RingCut) != 0) ? 5 : RingFrameBytes);
       wait (ring_tx.size() == 0);
       repeat (RingNodeLat + 2) @(negedge clk_ring_i);

@@ -16,13 +16,13 @@ if {$mode ni {flow func shift}} {
 # Port budgets (Turin-TAD partition budgets, doc/budgets.rst), from the mean clock arrival
 # --------------------------------------------------------------------------------------------------
 
-set smp_in_max     350
+set smp_in_max     270
 set band_in_max    270
 set evt_out_max    160
 set scan_func_max  220
-set rsmp_out_max   550
-set shift_scan_max 3300
-set shift_rsmp_max 3190
+set rsmp_out_max   530
+set shift_scan_max 3170
+set shift_rsmp_max 3170
 
 # --------------------------------------------------------------------------------------------------
 # Clock core_clk
@@ -85,7 +85,8 @@ set_load 3 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Samples in, from the top's staging register at the west edge of the die
+# Samples in, from the top's staging registers in the channel beside the copy or at the band's
+# west channel mouth
 set smp_ports [get_ports {smp_i[*] smp_valid_i}]
 set_input_delay {*}$outside -max $smp_in_max $smp_ports
 set_input_delay {*}$outside -min 0 $smp_ports

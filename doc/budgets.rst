@@ -7,12 +7,13 @@ Turin-TAD Reader Partition Budgets
 ====================================
 
 The reader partition ``tad_part`` is hardened once and placed four times, so one set of port
-budgets must hold in every placement. The budgets are derived from the floorplan, before the first
-partition run, from the worst copy's distance between each pin and its partner in the top. Flat
-timing then checks every partition pin of all four copies against them. Every port except the scan
-ports is registered inside the partition on both sides, so each budget covers one top register,
-the wire to the pin and a margin, and the partition keeps the rest of the 889 ps cycle for the
-short path from the pin to its register.
+budgets must hold in every placement. Each budget is the time that the top may take outside a
+partition pin, counted from the mean clock arrival at the partition's registers. Every port except
+the scan ports is registered inside the partition on both sides, so an input budget covers one top
+register, the wire to the pin and a margin, and the partition keeps the rest of the 889 ps cycle
+for the short path from the pin to its register. The partition's SDC is its budget: it sets each
+budget as the port's input or output delay, in each mode. Flat timing checks every pin of all four
+copies against them.
 
 1. Basis
 ========
@@ -20,47 +21,40 @@ short path from the pin to its register.
 1.1 Geometry
 ------------
 
-The distances rest on the figures in the following table. Coordinates are those of the SW copy
-(R0), with the die's lower left corner as origin. The partition's own figures are those of its
-floorplan script at eight filter taps. The first synthesis, at six taps, gave 84.888 x 89.640 um
-and the same budgets. The die and band are estimates until the top's floorplan exists.
+The budgets are derived from the top's floorplan of the partition at 52% utilization, by
+``scripts/derive_budgets.py``, which reads the top's database and measures, for every pin of each
+copy, the Manhattan distance to its partner. The check ``make check-budgets`` runs the script on
+the final top and fails when a budget in the partition's SDC differs from the derived one. The
+figures of the floorplan are given in the following table.
 
 ==============================  =======================  ==========================================
 Figure                          Value                    Source
 ==============================  =======================  ==========================================
-partition (die)                 89.640 x 93.960 um       floorplan at eight filter taps
-channel between partitions      12 um                    Turin-TAD requirements, Targets
-die                             245 x 199.92 um          die width estimate, 2 x 93.96 + 12
-centre band                     65.7 um                  245 - 2 x 89.64
-die centre                      122.5, 99.96 um          band registers are assumed here
-sample staging registers        6, 99.96 um              west end of the west channel
-restored-sample ports           north edge, band         x from 89.6 to 155.4 um
-scan ports of the top           south edge, band         x from 89.6 to 155.4 um
+partition (die)                 85.320 x 87.480 um       partition floorplan at 52% utilization
+top die                         245.322 x 188.730 um     top floorplan, 1.3:1
+channel between partitions      11.610 um                top floorplan
+centre band                     x 86.424 to 158.880 um   top floorplan (72.456 um)
+die centre                      122.661, 94.365 um       band registers are taken here
+channel centre line             y = 94.365 um            midway between the copies
 ==============================  =======================  ==========================================
 
-The pins are placed from the band-facing corner westwards at a fixed pitch, so a later floorplan
-that is smaller keeps every distance at or below these figures, and the budgets stand until the
-partition grows beyond this size.
+Each pin's partner is given in the following table. The partners follow the top's floorplan and
+placement scripts: the sample staging registers of the west readers stand in the channel beside
+their copy's pins, and those of the east readers in the band at the west channel's mouth, so that
+the samples' long way across the die is split between the top's input ports and the staged wire.
 
-The mirrored copies (MX, MY, R180) keep every pin's distance to the die centre, so the worst copy
-differs from the SW copy only for the sample inputs, whose staging registers sit at the west edge,
-and for ports whose partner lies on one die edge.
-
-The pin groups lie on the channel-facing (north) edge, at the positions given in the following
-table (R0, x of the group's ends). The clock pin is alone on the band-facing (east) edge at
-y = 57.80 um.
-
-==============================  ===================  ===========================================
-Group                           x (um)               Partner in the top
-==============================  ===================  ===========================================
-``evt_o``                       74.75 to 75.76       pair decision, centre band
-``fr_i``                        73.45                pair decision, centre band
-``rsmp_o``, ``rsmp_valid_o``    65.92 to 72.16       top output ports, north edge
-``smp_i``, ``smp_valid_i``      58.43 to 64.62       staging register, west edge
-``rst_ni``                      57.13                reset register, centre band
-``cfg_i``                       15.37 to 55.84       configuration registers, centre band
-scan ports                      12.92 to 14.08       top scan ports, south edge
-==============================  ===================  ===========================================
+==============================  ===============================================================
+Pins                            Partner in the top
+==============================  ===============================================================
+``smp_i``, ``smp_valid_i``      staging register: the channel's centre line straight across from
+                                the pin (west copies), or the band's west edge on the channel's
+                                centre line (east copies)
+``cfg_i``, ``fr_i``, ``rst_ni`` registers of the centre band, at the die centre
+``evt_o``                       pair decision, at the die centre
+``rsmp_o``, ``rsmp_valid_o``    the top's output port on the pin's own net (north edge)
+``scan_in_i``, ``scan_out_o``   func: control registers of the centre band, at the die centre;
+                                shift: the top's scan port on the pin's own net (south edge)
+==============================  ===============================================================
 
 1.2 Delays
 ----------
@@ -82,43 +76,38 @@ margin                          60 ps       tap spread (20 ps), 5% OCV on each c
 
 An input budget is the top register's clock-to-output, plus the wire, plus the margin. An output
 budget is the wire, plus the top register's setup, plus the margin. The restored samples leave the
-top without a further register, so their budget is the top's own output delay of 360 ps plus the
-wire and the margin. Minimum delays are 0 ps on every port.
+top without a further register, so their budget is the top's own output delay (360 ps in func,
+3.0 ns in shift) plus the wire and the margin; the scan ports take the top's 3.0 ns at its scan
+pins in shift. Each budget is rounded up to 10 ps. Minimum delays are 0 ps on every port.
 
 2. Budgets
 ==========
 
-The budgets are given in the following table, from the mean clock arrival at the partition's
-registers. Distances are Manhattan distances for the worst copy.
+The budgets are given in the following table, one row per pin group and mode. The distance is the
+worst over all four copies (``check-budgets`` on the top floorplan of this rebuild). In shift mode
+the data ports that run between registers keep their functional budgets against the 10 ns clock.
+The last column gives the worst flat-timing slack over the group's pins for each copy, in the
+order u_part_0, u_part_1, u_part_2, u_part_3, from the run named in the README.
 
-==========================  =====  ==========  ===========  ============  =========  ========
-Ports                       Dir    Worst copy  Distance     Computation   Budget     Mode
-==========================  =====  ==========  ===========  ============  =========  ========
-``smp_i``, ``smp_valid_i``  in     SE, NE      187 um       90+187+60     350 ps     all
-``cfg_i``, ``fr_i``,        in     any         114 um       90+114+60     270 ps     all
+=============================  =====  ======  ========  ===============  ========  ==============
+Ports                          Dir    Mode    Distance  Computation      Budget    Flat slack (ps)
+=============================  =====  ======  ========  ===============  ========  ==============
+``smp_i``, ``smp_valid_i``     in     all     110 um    90+110+60        270 ps    see README
+``cfg_i``, ``fr_i``,           in     all     117 um    90+117+60        270 ps    see README
 ``rst_ni``, ``scan_en_i``
-``evt_o``                   out    any         54 um        54+40+60      160 ps     all
-``rsmp_o``,                 out    SW, SE      130 um       360+130+60    550 ps     func
-``rsmp_valid_o``
-``rsmp_o``,                 out    SW, SE      130 um       3000+130+60   3190 ps    shift
-``rsmp_valid_o``
-``scan_in_i``               in     any         114 um       90+114+60     270 ps     func
-``scan_out_o``              out    any         114 um       114+40+60     220 ps     func
-``scan_in_i``               in     NW, NE      183 um       3000+183+60   3300 ps    shift
-``scan_out_o``              out    NW, NE      183 um       3000+183+60   3300 ps    shift
-==========================  =====  ==========  ===========  ============  =========  ========
+``evt_o``                      out    all     57 um     40+57+60         160 ps    see README
+``rsmp_o``, ``rsmp_valid_o``   out    func    101 um    360+101+60       530 ps    see README
+``rsmp_o``, ``rsmp_valid_o``   out    shift   101 um    3000+101+60      3170 ps   see README
+``scan_in_i``                  in     func    119 um    90+119+60        270 ps    see README
+``scan_out_o``                 out    func    120 um    40+120+60        220 ps    see README
+``scan_in_i``, ``scan_out_o``  both   shift   102 um    3000+102+60      3170 ps   see README
+=============================  =====  ======  ========  ===============  ========  ==============
 
-In shift mode the data ports that run between registers keep their functional budgets against the
-10 ns clock. The restored samples leave the top at its ports, whose output delay is 3.0 ns in
-shift mode, so their shift budget is that delay plus the wire and the margin; the scan ports take
-the top's 3.0 ns at its own scan pins plus the wire to the partition. In functional mode the scan
-ports are timed as control inputs and outputs of the centre band.
-
-Up to run final-5 the restored samples kept their functional 550 ps in shift mode too. Flat timing
-of final-5 then found 166 shift-mode checks over budget, nearly all on these pins, which take the
-top's 3.0 ns output delay in shift mode (``rsmp_o[10]`` of ``u_part_1``: 3241 ps outside). The
-budget was a misderivation, not a property of the layout: the partition's flow writes its views
-and builds its layout in the flow's own mode, which the shift budget does not enter.
+The budgets of the first partition, derived for an estimated die of 245 x 199.92 um with the
+sample staging assumed at the die's west edge, were 350 ps for the samples, 550 ps and (in shift)
+3190 ps for the restored samples, and 3300 ps for the shift-mode scan ports. The measured
+distances of this floorplan give the values above; every changed budget is smaller, so the
+partition keeps more of the cycle and the top is held to less.
 
 3. Drivers and Loads
 ====================
@@ -128,3 +117,28 @@ DFFHQNx1 or the repeater that drives it in the top. The clock input is driven as
 BUFx4_ASAP7_75t_R, the last buffer of the top's H-tree. Each output sees 3 fF, one repeater input
 and a few microns of wire before the top's first repeater. These figures stand in
 ``constraints/tad_part.sdc`` and in the partition's sign-off configuration.
+
+4. Budget View
+==============
+
+The top's placement and repair sessions read a budget view of the partition in place of its own
+Liberty view (``flow/tad_part/budget_view.tcl``, one session per corner). Its arcs are set from
+the budgets and from the partition's mean clock latency *L* at that corner, measured over its
+1,920 registers from the clock pin, so that the top's own setup and hold checks at each pin fail
+exactly where flat timing would find the pin over its budget. The arcs are given in the following
+table, with *T* the flow's 889 ps period and the top's 27 ps setup and 8 ps hold uncertainty.
+
+==========================  ================================================================
+Arc                         Value
+==========================  ================================================================
+input setup constraint      *T* - 27 - *L* - max budget
+input hold constraint       *L* + min budget - 8
+output clock-to-output      (*T* + *L* - 27 - max budget) / 1.05, the top's late cell derate
+==========================  ================================================================
+
+The clock pin, its clock-tree arcs, ``scan_en_i`` (which flat timing does not judge), the pin
+capacitances and the output transitions stay as in the partition's own view. The output arcs'
+early delay is larger than the partition's real one, so the budget view is not used to judge hold
+at the top registers that partition outputs feed: the top's final report and sign-off read the
+partition's own view. The view is written for the functional budgets, which are tighter than the
+shift-mode ones for every pin.

@@ -15,9 +15,10 @@ CHECK_TOP_DB  ?= build/tad_top/final.odb
 CHECK_PART_DB ?= build/tad_part/final.odb
 
 .PHONY: checks flat-timing flat-timing-placed check-hierarchy-clock check-keepout check-channels \
-        check-vt-hold ir-sum
+        check-vt-hold ir-sum check-budgets
 
-checks: flat-timing check-hierarchy-clock check-keepout check-channels check-vt-hold ir-sum
+checks: flat-timing check-hierarchy-clock check-keepout check-channels check-vt-hold ir-sum \
+        check-budgets
 
 # --------------------------------------------------------------------------------------------------
 # Flat timing across both levels
@@ -87,6 +88,15 @@ check-keepout:
 check-channels:
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON) scripts/check_channels.py $(CHECK_TOP_DB) | tee $(CHECKS)/check_channels.txt
+
+# --------------------------------------------------------------------------------------------------
+# Partition port budgets against the top's distances in all four placements
+# --------------------------------------------------------------------------------------------------
+
+check-budgets:
+	@mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) scripts/derive_budgets.py $(CHECK_TOP_DB) constraints/tad_part.sdc \
+	  | tee $(CHECKS)/check_budgets.txt
 
 # --------------------------------------------------------------------------------------------------
 # Vt mix and hold-buffer share of each level

@@ -4,7 +4,8 @@
 # --------------------------------------------------------------------------------------------------
 
 # Usage: openroad -python -exit scripts/check_routed_partition.py DATABASE [part|top]
-# Targets: utilization at most 52% of the core (cells, taps and macros; fill aside), SLVT at most
+# Targets: utilization 52% of the core within 1 point on either side (cells, taps and macros; fill
+# aside), as the partition's core is sized for 52% from the measured growth, SLVT at most
 # 32% of the cells, hold buffers under 8% of the cell area (taps and fill aside). Hold buffers are
 # the cells that the resizer's hold repair names hold<N>. The level is part by default; at the top
 # the utilization target does not apply, and the partition copies count as macros, so the Vt mix
@@ -17,7 +18,8 @@ import sys
 
 import odb
 
-MAX_UTILIZATION_PCT = 52.0
+TARGET_UTILIZATION_PCT = 52.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_SLVT_PCT = 32.0
 MAX_HOLD_SHARE_PCT = 8.0
 
@@ -97,8 +99,9 @@ utilization = 100.0 * (cell_area + tap_area + macro_area) / core_area
 print(f"utilization {utilization:.1f}% (cells {cell_area:.1f} um2, taps {tap_area:.1f} um2, "
       f"macros {macro_area:.1f} um2, core {core_area:.1f} um2, {fill_count} fill cells aside)"
       + ("" if level == "part" else ", not judged at the top"))
-if level == "part" and utilization > MAX_UTILIZATION_PCT:
-    fail(f"utilization {utilization:.1f}% is over {MAX_UTILIZATION_PCT}%")
+if level == "part" and abs(utilization - TARGET_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+    fail(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE_PCT} points of "
+         f"{TARGET_UTILIZATION_PCT}%")
 
 slvt = 100.0 * flavours["SL"] / cells
 print(f"Vt mix: LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']} of {cells} cells "

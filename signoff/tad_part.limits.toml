@@ -34,3 +34,10 @@ min = 4.0
 figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
 min = 4.499                          # 4 samples at 1.125 GHz; the period is stated to the picosecond (889 ps)
+
+# Outline at the specification's 52% utilization, added at RTL freeze. The routed partition of the
+# freeze holds 3,831 um2 of cells, taps and regfiles, so its core is 3,831 / 0.52 = 7,368 um2. The
+# die adds two edge rows at the south and north (about 93 um2) and 1% for closure growth.
+[[goal]]
+figure = "die_area_um2"
+max = 7550

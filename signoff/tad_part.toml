@@ -37,26 +37,37 @@ reason = "scan flops are swapped in and stitched after placement"
 
 [[timing.port]]
 name = "clk_i"                            # last buffer of the top's H-tree
+modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["smp_i*", "smp_valid_i"]          # from the top's staging register at the west edge
-input_ns = [0.0, 0.350]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["cfg_i*", "fr_i", "rst_ni", "scan_en_i"]   # from registers in the top's centre band
+modes = ["func", "shift"]
 input_ns = [0.0, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "evt_o*"                           # to the pair decision in the centre band
+modes = ["func", "shift"]
 output_ns = [0.0, 0.160]
 load_ff = 3
 
 [[timing.port]]
 name = ["rsmp_o*", "rsmp_valid_o"]        # straight on to the top's north ports
-output_ns = [0.0, 0.550]
+modes = ["func"]
+output_ns = [0.0, 0.530]
+load_ff = 3
+
+[[timing.port]]
+name = ["rsmp_o*", "rsmp_valid_o"]        # to the top's north ports, 3.0 ns output delay in shift
+modes = ["shift"]
+output_ns = [0.0, 3.170]
 load_ff = 3
 
 [[timing.port]]
@@ -68,7 +79,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in_i*"                       # from the top's scan pins in shift
 modes = ["shift"]
-input_ns = [0.0, 3.300]
+input_ns = [0.0, 3.170]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -80,5 +91,5 @@ load_ff = 3
 [[timing.port]]
 name = "scan_out_o*"                      # to the top's scan pins in shift
 modes = ["shift"]
-output_ns = [0.0, 3.300]
+output_ns = [0.0, 3.170]
 load_ff = 3

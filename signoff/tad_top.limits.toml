@@ -85,3 +85,10 @@ min = 4.0
 figure = "throughput_gsps"
 value = "bench_samples_per_cycle / period_ns"
 min = 4.499                     # 4 samples at 1.125 GHz; the period is stated to the picosecond (889 ps)
+
+# Outline from the partitions at 52% utilization, added at RTL freeze: two partition dies of at
+# most 7,550 um2, near square, stacked with a channel of at most 12 um and the core's edge rows,
+# give a die height of about 191 um; at 1.3:1 the die is at most 48,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 48000

@@ -15,9 +15,11 @@ file mkdir $reports
 # Floorplan
 # --------------------------------------------------------------------------------------------------
 
-# Core = (synthesized cell area x 1.3 + regfile area) / 0.52 (scan, tree and repair add about 30%)
+# Core = (synthesized cell area x 1.13 + regfile area) / 0.52. The growth of 1.13 is the one
+# measured from synthesis to the routed partition of the 46% floorplan (cells and taps 3,269.3 um2
+# against 2,893.8 um2 synthesized; the plan had assumed 1.3).
 set target_utilization 0.52
-set growth             1.3
+set growth             1.13
 
 # The die is two rows taller than the core at the south and north edges, so that the outer rails
 # and their vias lie inside it, clear of the pins. Its height is 1.08 um past a multiple of

@@ -147,7 +147,8 @@ PART_FINAL    := $(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/fin
                  $(PART)/final.spef
 PART_VIEW_DIR := $(PART)/views
 PART_VIEWS    := $(PART_VIEW_DIR)/tad_part.lef $(PART_VIEW_DIR)/tad_part.gds \
-                 $(foreach corner,SS FF TT,$(PART_VIEW_DIR)/tad_part_$(corner).lib)
+                 $(foreach corner,SS FF TT,$(PART_VIEW_DIR)/tad_part_$(corner).lib) \
+                 $(foreach corner,SS FF TT,$(PART_VIEW_DIR)/tad_budget_$(corner).lib)
 
 .PHONY: part-cts part-grt part-drt part-final part-views part-signoff
 
@@ -209,6 +210,19 @@ $(PART_VIEW_DIR)/tad_part_%.lib: $(PART_STAMPS)/views.sha
 	@mkdir -p $(@D)
 	VIEW=$* $(OPENROAD) -log $(PART_LOGS)/views_$*.log flow/tad_part/views.tcl \
 	  > $(PART_LOGS)/views_$*.out 2>&1 || (tail -n 3 $(PART_LOGS)/views_$*.out; false)
+
+# Budget views for the top's placement and repair sessions: the Liberty of each corner with its
+# port arcs set from the port budgets (flow/tad_part/budget_view.tcl), one corner a session
+$(PART_STAMPS)/budget_%.sha: $(PART_VIEW_DIR)/tad_part_%.lib FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART_FINAL) $(PART_VIEW_DIR)/tad_part_$*.lib \
+	  $(PART_SDC) $(PART_CONFIG) flow/common/budgets.tcl flow/tad_part/budget_view.tcl
+
+# The stamps are made by a pattern rule, so make would delete them as intermediate files.
+.PRECIOUS: $(PART_STAMPS)/budget_%.sha
+
+$(PART_VIEW_DIR)/tad_budget_%.lib: $(PART_STAMPS)/budget_%.sha
+	VIEW=$* $(OPENROAD) -log $(PART_LOGS)/budget_$*.log flow/tad_part/budget_view.tcl \
+	  > $(PART_LOGS)/budget_$*.out 2>&1 || (tail -n 3 $(PART_LOGS)/budget_$*.out; false)
 
 $(PART_VIEW_DIR)/tad_part.gds: $(PART_STAMPS)/views.sha
 	@mkdir -p $(@D)
@@ -280,3 +294,9 @@ signoff:
 	$(MAKE) top-xcheck || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# --------------------------------------------------------------------------------------------------
+# Hand-off views of both levels for chip integration (make handoff HANDOFF_RUN=NAME)
+# --------------------------------------------------------------------------------------------------
+
+include flow/handoff.mk

@@ -7,6 +7,9 @@ source flow/common/openroad.tcl
 set design   tad_top
 set macros   {fakeram_256x64 fakeregfile_128x64}
 set top_dir  build/tad_top
+if {[info exists ::env(TOP_DIR)] && $::env(TOP_DIR) ne ""} {
+  set top_dir $::env(TOP_DIR)
+}
 set reports  $top_dir/reports
 set sdc_file constraints/tad_top.sdc
 file mkdir $reports
@@ -25,14 +28,30 @@ proc part_lib {corner} {
   return build/tad_part/views/tad_part_$corner.lib
 }
 
+# The partition's budget view of a corner (flow/tad_part/budget_view.tcl): its port arcs carry the
+# port budgets, counted from the partition's mean clock latency, so that the top's placement and
+# repair sessions meet each partition pin's budget, which flat timing judges. The H-tree, the final
+# report and sign-off read the partition's own view (part_lib). TOP_PART_BUDGET_LIB names another
+# view, CORNER standing for the corner.
+proc part_repair_lib {corner} {
+  if {[info exists ::env(TOP_PART_BUDGET_LIB)]} {
+    return [string map [list CORNER $corner] $::env(TOP_PART_BUDGET_LIB)]
+  }
+  return build/tad_part/views/tad_budget_$corner.lib
+}
+
 # Views of one corner: the kit's cells, the SRAMs, the regfiles (whose Liberty only the SDC's
-# derate names) and the partition
-proc read_top_views {corner} {
+# derate names) and the partition, through its own view or (kind budget) its budget view
+proc read_top_views {corner {kind own}} {
   global macros part_lef
   read_lefs {fakeram_256x64}
   read_lef $part_lef
   read_libraries $corner $macros
-  read_liberty [part_lib $corner]
+  if {$kind eq "budget"} {
+    read_liberty [part_repair_lib $corner]
+  } else {
+    read_liberty [part_lib $corner]
+  }
 }
 
 # M8 and M9 have no resistance in the platform, which stops the power grid analysis (PSM-0021):
@@ -61,9 +80,15 @@ set keepout_halo 3.0
 # Area kept free for the clock tree's root buffers at the die centre (um, square)
 set clock_root_size 4.32
 
-# SRAMs: their distance from each partition's band-facing edge, and the rows' halo around them.
+# SRAMs: the band's end that they stand at (north, where the LLRs enter, or south; TOP_SRAM_END
+# names the other for a comparison), their distance from each partition's band-facing edge, and
+# the rows' halo around them.
 # The rows stop 2 rows short of a partition: the channel between two copies holds their
 # configuration registers and sample staging, and a 2 um halo there took 4 of its 11.6 um.
+set sram_end       north
+if {[info exists ::env(TOP_SRAM_END)] && $::env(TOP_SRAM_END) ne ""} {
+  set sram_end $::env(TOP_SRAM_END)
+}
 set sram_gap       1.0
 set macro_row_halo 2.0
 set part_row_halo  0.54

@@ -10,7 +10,7 @@ source flow/tad_top/slew.tcl
 set corners {SS FF}
 read_corner_libraries $corners $macros
 foreach corner $corners {
-  read_liberty -corner $corner [part_lib $corner]
+  read_liberty -corner $corner [part_repair_lib $corner]
 }
 read_db $top_dir/drt.odb
 set ::clock_tree_built 1
@@ -68,7 +68,8 @@ set slew_goal_ps   260.0
 # The incremental global route follows every change from here on, and routes the changed nets below
 global_route -start_incremental
 set slew_repair [repair_slow_nets $slew_target_ps $slew_goal_ps BUFx6f_ASAP7_75t_L \
-  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*} $reports/drt_eco_slew.rpt]
+  {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*} $reports/drt_eco_slew.rpt \
+  "extracted parasitics"]
 set slow_nets_before [expr {[dict get $slew_repair resized] + [dict get $slew_repair repeaters] \
   + [dict get $slew_repair left]}]
 puts [format "drt_eco: %d nets over %.0f ps: %d drivers resized, %d repeaters, %d left" \
@@ -202,7 +203,7 @@ set placed_first [placement_snapshot $block]
 global_route -start_incremental
 set second_repair [repair_slow_nets 270.0 240.0 BUFx6f_ASAP7_75t_L \
   {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*} $reports/drt_eco_slew2.rpt \
-  [dict keys $changed_nets]]
+  "global-route estimates" [dict keys $changed_nets]]
 set second_changed [expr {[dict get $second_repair resized] + [dict get $second_repair repeaters]}]
 puts [format "drt_eco: on the new global routes, %d drivers resized, %d repeaters, %d left" \
   [dict get $second_repair resized] [dict get $second_repair repeaters] \
@@ -227,43 +228,6 @@ puts "drt_eco: [llength $second_nets] nets of the second repair routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $reports/drt_eco_congestion2.rpt
 set rerouted [dict size $changed_nets]
-
-# --------------------------------------------------------------------------------------------------
-# The keep-out's M6 obstruction, half an M6 pitch wider at its horizontal edges
-# --------------------------------------------------------------------------------------------------
-
-# The keep-out's routing obstruction covers the keep-out and its 3 um margin on M1 to M7. Every
-# run from drt-3 on left one marker at its top edge (y = 98.040 um), on net4942, whose route runs
-# along the margin: on M5 in final-5 and on M7 in final-6, both at y = 98.101 um. Both were the
-# landing of a via on the first M6 track above the edge (y = 98.128 um): the M6 wire there clears
-# the obstruction by exactly the wide-metal spacing of 72 nm, so the router takes the track, but
-# the via's M5 and M7 enclosures reach 27 nm below the track and stand 61 nm from the obstruction
-# on their own layers. The obstruction's own effective width and minimum spacing were tried on the
-# routed final-5 and do not change the router's check. Moving the M6 obstruction's top and bottom
-# edges out by half an M6 pitch (32 nm) closes that track to M6, and the next one (98.192 um)
-# keeps every enclosure over 100 nm away. The bottom edge's first usable track is already 96 nm
-# clear and stays so. The 3 um rule is only made stricter: no shape may stand in the wider box.
-set dbu [$block getDbUnitsPerMicron]
-set m6 [[ord::get_db_tech] findLayer M6]
-set m6_half_pitch [expr {[$m6 getPitch] / 2}]
-set widened 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne $m6} continue
-  set x1 [$box xMin]
-  set y1 [expr {[$box yMin] - $m6_half_pitch}]
-  set x2 [$box xMax]
-  set y2 [expr {[$box yMax] + $m6_half_pitch}]
-  odb::dbObstruction_destroy $obstruction
-  odb::dbObstruction_create $block $m6 $x1 $y1 $x2 $y2
-  incr widened
-  puts [format "drt_eco: M6 obstruction widened to (%.3f %.3f) - (%.3f %.3f) um" \
-    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
-}
-if {$widened != 1} {
-  error "drt_eco: expected one M6 obstruction (the keep-out's), found $widened"
-}
 
 set drc_report $reports/drt_eco_drc.rpt
 file delete -force $drc_report

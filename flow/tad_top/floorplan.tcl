@@ -125,10 +125,23 @@ set halo_x1 [um [expr {$keepout_x1 - $keepout_halo}]]
 set halo_y1 [um [expr {$keepout_y1 - $keepout_halo}]]
 set halo_x2 [um [expr {$keepout_x2 + $keepout_halo}]]
 set halo_y2 [um [expr {$keepout_y2 + $keepout_halo}]]
-foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer_name {M1 M2 M3 M4 M5 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $halo_x1 $halo_y1 $halo_x2 $halo_y2
 }
+
+# The M6 obstruction's south and north edges stand half an M6 pitch (32 nm) further out. With the
+# edge at the halo, the first M6 track beyond it clears the obstruction by exactly the wide-metal
+# spacing of 72 nm, so the router takes it, but a via landing there reaches 27 nm below the track
+# on M5 and M7 and stands 61 nm from those layers' obstructions: every routed run from drt-3 to
+# final-6 ended with that one marker (Turin-TAD congestion record, section 12). Half a pitch more
+# closes that track to M6, and the next one keeps every enclosure over 100 nm away. The DRT does
+# not honour an obstruction's effective width or minimum spacing, so the box itself is widened.
+# The 3 um rule is only made stricter.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_half_pitch [expr {[$m6 getPitch] / 2}]
+odb::dbObstruction_create $block $m6 $halo_x1 [expr {$halo_y1 - $m6_half_pitch}] \
+  $halo_x2 [expr {$halo_y2 + $m6_half_pitch}]
 
 puts [format "floorplan: keep-out (%.3f %.3f) to (%.3f %.3f) um" \
   $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
@@ -151,9 +164,9 @@ puts [format "floorplan: clock root area (%.3f %.3f) to (%.3f %.3f) um" \
 # LLR buffer SRAMs
 # --------------------------------------------------------------------------------------------------
 
-# One fakeram_256x64 per actuator, flush with the core's south edge. Actuator 0 (readers 0 and 1)
-# takes the west side of the band and is mirrored, actuator 1 the east side; the pins of both face
-# the logic in the middle of the band.
+# One fakeram_256x64 per actuator, flush with the core's north edge (or south, sram_end).
+# Actuator 0 (readers 0 and 1) takes the west side of the band and is mirrored, actuator 1 the
+# east side; the pins of both face the logic in the middle of the band.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -167,13 +180,35 @@ if {[llength $srams] != 2} {
 
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set sram_w      [to_um [$sram_master getWidth]]
+set sram_h      [to_um [$sram_master getHeight]]
+switch -- $sram_end {
+  north   { set sram_y [expr {$core_y2 - $sram_h}] }
+  south   { set sram_y $core_y1 }
+  default { error "floorplan: sram_end is $sram_end, not north or south" }
+}
+# place_macro puts the pins on the tracks, which can move an SRAM by part of a track pitch; one
+# that then stands out of the core is moved inwards one grid step at a time.
 lassign $srams sram_act0 sram_act1
-place_macro -macro_name $sram_act0 -location [list [expr {$band_west + $sram_gap}] $core_y1] \
-  -orientation MY
-place_macro -macro_name $sram_act1 \
-  -location [list [expr {$band_east - $sram_gap - $sram_w}] $core_y1] \
-  -orientation R0
-puts "floorplan: actuator 0 SRAM $sram_act0 (MY), actuator 1 SRAM $sram_act1 (R0)"
+set sram_places [list \
+  $sram_act0 [expr {$band_west + $sram_gap}] MY \
+  $sram_act1 [expr {$band_east - $sram_gap - $sram_w}] R0]
+foreach {name x orient} $sram_places {
+  set inst [$block findInst $name]
+  set y $sram_y
+  for {set step 0} {1} {incr step} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set box [$inst getBBox]
+    if {[$box yMax] <= [um $core_y2] && [$box yMin] >= [um $core_y1]} {
+      break
+    }
+    if {$step == 8} {
+      error "floorplan: SRAM $name does not fit the core on the track grid"
+    }
+    $inst setPlacementStatus UNPLACED
+    set y [expr {[$box yMax] > [um $core_y2] ? $y - 0.012 : $y + 0.012}]
+  }
+}
+puts "floorplan: actuator 0 SRAM $sram_act0 (MY), actuator 1 SRAM $sram_act1 (R0), $sram_end end"
 
 # --------------------------------------------------------------------------------------------------
 # Rows and taps

@@ -6,7 +6,7 @@ source flow/tad_top/config.tcl
 source flow/scan/swap.tcl
 source flow/scan/stitch.tcl
 
-read_top_views SS
+read_top_views SS budget
 read_db $top_dir/pdn.odb
 set_top_parasitics
 read_strict_sdc $sdc_file

@@ -8,7 +8,7 @@ source flow/tad_top/clock.tcl
 set corners {SS FF}
 read_corner_libraries $corners $macros
 foreach corner $corners {
-  read_liberty -corner $corner [part_lib $corner]
+  read_liberty -corner $corner [part_repair_lib $corner]
 }
 read_db $top_dir/cts.odb
 set ::clock_tree_built 1

@@ -75,18 +75,21 @@ if {[llength $taps] != 4} {
   error "htree: expected four partition taps on clk_i, found [llength $taps]"
 }
 
-# The keep-out's routing halo: the one obstruction on the tree's layers
+# The keep-out's routing halo: its obstruction on each of the tree's layers. The M6 box stands
+# half an M6 pitch further out at its south and north edges (floorplan.tcl), so the boxes share
+# their west and east edges, and the taller one is kept.
 set halo ""
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ni $tree_layers} {
     continue
   }
-  if {$halo ne "" && ([$box xMin] != [$halo xMin] || [$box yMin] != [$halo yMin] || \
-        [$box xMax] != [$halo xMax] || [$box yMax] != [$halo yMax])} {
+  if {$halo ne "" && ([$box xMin] != [$halo xMin] || [$box xMax] != [$halo xMax])} {
     error "htree: more than one obstruction on $tree_layers"
   }
-  set halo $box
+  if {$halo eq "" || [$box getDY] > [$halo getDY]} {
+    set halo $box
+  }
 }
 if {$halo eq ""} {
   error "htree: no keep-out obstruction on $tree_layers"

@@ -64,9 +64,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # most of them there). The halo stops the core grid's straps 0.45 um short of each copy, just past
 # the channel's outer rail (the rows stop 0.54 um from a copy): a pin under a strap then leaves on
 # M4 in the gap and turns into the channel beside the strap.
+#
+# Over each copy, M6 straps of its own at half the core grid's pitch (2.16 um) replace the core
+# grid's M6, with their own vias to M7. Sign-off's drop analysis loads each copy as one instance,
+# so all of its current enters the top's grid through the M5 to M6 vias on the copy's straps. With
+# the core grid's M6 at 4.32 um over the copies, the top's drop at the copies was 2.23% (final-7,
+# against a share of 2.0%). An exploratory analysis of the final-7 grid with only the copies and
+# SRAMs loaded read 2.37% at u_part_1; twice the M6 straps over the whole die read 1.37%, M6 straps
+# twice as wide 2.17%, and these straps over the copies alone 1.15%. The band keeps the core grid's
+# M6 pitch for its signals.
 define_pdn_grid -name partition -macro -cells tad_part -voltage_domains CORE -grid_over_boundary \
   -halo {0.45 0.45 0.45 0.45}
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid partition -layers {M5 M6}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # --------------------------------------------------------------------------------------------------
 # SRAMs

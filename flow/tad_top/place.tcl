@@ -4,7 +4,7 @@
 
 source flow/tad_top/config.tcl
 
-read_top_views SS
+read_top_views SS budget
 read_db $top_dir/gpl.odb
 set_top_parasitics
 read_strict_sdc $sdc_file

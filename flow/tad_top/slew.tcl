@@ -200,11 +200,12 @@ proc halfway_row_point {block x1 y1 x2 y2} {
   return ""
 }
 
-# Repair of the slow nets (of those named in only_nets, if it is given). Each line of the report
-# names the net, its worst slew before, and what was done. Returns a dict: resized, repeaters, left
-# (nets still over the goal that no step could take), changed (names of the resized and new
-# instances).
-proc repair_slow_nets {target_ps goal_ps repeater_master allowed_patterns report_path \
+# Repair of the slow nets (of those named in only_nets, if it is given). basis names the
+# parasitics that the session has annotated (such as "extracted parasitics" or "global-route
+# estimates"), for the report's header. Each line of the report names the net, its worst slew
+# before, and what was done. Returns a dict: resized, repeaters, left (nets still over the goal
+# that no step could take), changed (names of the resized and new instances).
+proc repair_slow_nets {target_ps goal_ps repeater_master allowed_patterns report_path basis \
     {only_nets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -213,7 +214,7 @@ proc repair_slow_nets {target_ps goal_ps repeater_master allowed_patterns report
     error "slew: no master $repeater_master"
   }
   set report [open $report_path w]
-  puts $report "# slew.tcl: nets with a pin over $target_ps ps on extracted parasitics at the\
+  puts $report "# slew.tcl: nets with a pin over $target_ps ps on $basis at the\
     session's scenes, and their repair (goal $goal_ps ps)"
   set resized 0
   set repeaters 0

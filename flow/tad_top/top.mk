@@ -2,7 +2,9 @@
 # top.mk: tad_top stages, included by the Makefile
 # --------------------------------------------------------------------------------------------------
 
-TOP        := build/tad_top
+TOP        ?= build/tad_top
+TOP_DIR    := $(TOP)
+export TOP_DIR TOP_SRAM_END
 TOP_LOGS   := $(TOP)/logs
 TOP_STAMPS := $(TOP)/stamps
 TOP_JSON   := design.json
@@ -26,8 +28,11 @@ TOP_CELL_MAX := 42000
 # for it; $(PART)/abstract/tad_part.lef with a Liberty of the same database serves an early top.
 TOP_PART_LEF ?= $(PART)/views/tad_part.lef
 TOP_PART_LIB ?= $(PART)/views/tad_part_CORNER.lib
-export TOP_PART_LEF TOP_PART_LIB
+# The budget views (flow/tad_part/budget_view.tcl) serve the placement and repair sessions.
+TOP_PART_BUDGET_LIB ?= $(PART)/views/tad_budget_CORNER.lib
+export TOP_PART_LEF TOP_PART_LIB TOP_PART_BUDGET_LIB
 TOP_PART_VIEWS := $(TOP_PART_LEF) $(subst CORNER,SS,$(TOP_PART_LIB))
+TOP_PART_BUDGET_SS := $(subst CORNER,SS,$(TOP_PART_BUDGET_LIB))
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-place top-early
 
@@ -56,7 +61,8 @@ $(TOP)/synth.v: $(TOP_STAMPS)/synth.sha
 
 # Floorplan: outline, partitions, SRAMs, keep-out, rows, taps, staging region, pins
 $(TOP_STAMPS)/floorplan.sha: $(TOP)/synth.v $(TOP_PART_VIEWS) FORCE
-	@$(STAMP) $@ --text "$(NUM_THREADS) $(TOP_PART_LEF) $(TOP_PART_LIB)" $(TOP)/synth.v \
+	@$(STAMP) $@ --text "$(NUM_THREADS) $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_SRAM_END)" \
+	  $(TOP)/synth.v \
 	  $(TOP_SDC) $(TOP_CONFIG) $(TOP_PART_VIEWS) flow/tad_top/floorplan.tcl
 
 $(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
@@ -73,18 +79,18 @@ $(TOP)/pdn.odb: $(TOP_STAMPS)/pdn.sha
 	  || (tail -n 3 $(TOP_LOGS)/pdn.out; false)
 
 # Scan flops, global placement, chains
-$(TOP_STAMPS)/gpl.sha: $(TOP)/pdn.odb FORCE
+$(TOP_STAMPS)/gpl.sha: $(TOP)/pdn.odb $(TOP_PART_BUDGET_SS) FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/pdn.odb $(TOP_SDC) $(TOP_CONFIG) $(SCAN_TCL) \
-	  flow/tad_top/gpl.tcl
+	  $(TOP_PART_BUDGET_SS) flow/tad_top/gpl.tcl
 
 $(TOP)/gpl.odb: $(TOP_STAMPS)/gpl.sha
 	$(OPENROAD) -log $(TOP_LOGS)/gpl.log flow/tad_top/gpl.tcl > $(TOP_LOGS)/gpl.out 2>&1 \
 	  || (tail -n 3 $(TOP_LOGS)/gpl.out; false)
 
 # Repair, detailed placement, timing repair and the placement report
-$(TOP_STAMPS)/place.sha: $(TOP)/gpl.odb FORCE
+$(TOP_STAMPS)/place.sha: $(TOP)/gpl.odb $(TOP_PART_BUDGET_SS) FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/gpl.odb $(TOP_SDC) $(TOP_CONFIG) \
-	  flow/tad_top/place.tcl
+	  $(TOP_PART_BUDGET_SS) flow/tad_top/place.tcl
 
 $(TOP)/place.odb: $(TOP_STAMPS)/place.sha
 	$(OPENROAD) -log $(TOP_LOGS)/place.log flow/tad_top/place.tcl > $(TOP_LOGS)/place.out 2>&1 \
@@ -108,7 +114,8 @@ top-xcheck: $(TOP_RTL) $(TOP_MODELS) tests/xcheck/tad_top_xcheck_tb.sv
 # Clock trees, routing and the final database
 # --------------------------------------------------------------------------------------------------
 
-TOP_PART_LIBS  := $(foreach corner,SS FF TT,$(subst CORNER,$(corner),$(TOP_PART_LIB)))
+TOP_PART_LIBS  := $(foreach corner,SS FF TT,$(subst CORNER,$(corner),$(TOP_PART_LIB))) \
+                  $(foreach corner,SS FF TT,$(subst CORNER,$(corner),$(TOP_PART_BUDGET_LIB)))
 TOP_CLOCK_TCL  := flow/tad_top/clock.tcl
 TOP_PART_GDS   ?= $(PART)/views/tad_part.gds
 TOP_FINAL      := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds \
@@ -126,7 +133,7 @@ top-eco:   $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 
 # H-tree of core_clk from clk_i to the four taps and the root of the top's tree
-$(TOP_STAMPS)/htree.sha: $(TOP)/place.odb FORCE
+$(TOP_STAMPS)/htree.sha: $(TOP)/place.odb $(TOP_PART_LIBS) FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/place.odb $(TOP_SDC) $(TOP_CONFIG) \
 	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/htree.tcl
 
@@ -135,7 +142,7 @@ $(TOP)/htree.odb: $(TOP_STAMPS)/htree.sha
 	  || (tail -n 3 $(TOP_LOGS)/htree.out; false)
 
 # Trees below the H-tree, SRAM clock pins, setup and hold repair at SS and FF
-$(TOP_STAMPS)/cts.sha: $(TOP)/htree.odb FORCE
+$(TOP_STAMPS)/cts.sha: $(TOP)/htree.odb $(TOP_PART_LIBS) FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/htree.odb $(TOP_SDC) $(TOP_CONFIG) \
 	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/cts.tcl
 

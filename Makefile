@@ -171,7 +171,7 @@ $(PART)/cts.odb: $(PART_STAMPS)/cts.sha
 # Global route, antennas and repair on global-route parasitics
 $(PART_STAMPS)/grt.sha: $(PART)/cts.odb FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/cts.odb $(PART_SDC) $(PART_CONFIG) \
-	  flow/tad_part/grt.tcl
+	  flow/common/slew.tcl flow/tad_part/grt.tcl
 
 $(PART)/grt.odb: $(PART_STAMPS)/grt.sha
 	$(OPENROAD) -log $(PART_LOGS)/grt.log flow/tad_part/grt.tcl > $(PART_LOGS)/grt.out 2>&1 \

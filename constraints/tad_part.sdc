@@ -24,6 +24,12 @@ set rsmp_out_max   530
 set shift_scan_max 3170
 set shift_rsmp_max 3170
 
+# Minimum input budgets: the partition's own hold arcs accept data up to 40 ps before its mean clock
+# arrival at FF, less a 15 ps margin, rounded up to 10 ps (Turin-TAD partition budgets, section 2)
+set smp_in_min     -20
+set band_in_min    -20
+set scan_in_min    -20
+
 # --------------------------------------------------------------------------------------------------
 # Clock core_clk
 # --------------------------------------------------------------------------------------------------
@@ -89,12 +95,12 @@ set outside [at_mean_arrival core_clk]
 # west channel mouth
 set smp_ports [get_ports {smp_i[*] smp_valid_i}]
 set_input_delay {*}$outside -max $smp_in_max $smp_ports
-set_input_delay {*}$outside -min 0 $smp_ports
+set_input_delay {*}$outside -min $smp_in_min $smp_ports
 
 # Control and configuration in, from registers in the top's centre band
 set band_ports [get_ports {cfg_i[*] fr_i rst_ni scan_en_i}]
 set_input_delay {*}$outside -max $band_in_max $band_ports
-set_input_delay {*}$outside -min 0 $band_ports
+set_input_delay {*}$outside -min $band_in_min $band_ports
 
 # Events out, to the pair decision in the centre band
 set_output_delay {*}$outside -max $evt_out_max [get_ports {evt_o[*]}]
@@ -117,6 +123,6 @@ if {$mode eq "shift"} {
   set scan_out_max $shift_scan_max
 }
 set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in_i[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in_i[*]}]
+set_input_delay {*}$outside -min $scan_in_min [get_ports {scan_in_i[*]}]
 set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out_o[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out_o[*]}]

@@ -78,7 +78,29 @@ An input budget is the top register's clock-to-output, plus the wire, plus the m
 budget is the wire, plus the top register's setup, plus the margin. The restored samples leave the
 top without a further register, so their budget is the top's own output delay (360 ps in func,
 3.0 ns in shift) plus the wire and the margin; the scan ports take the top's 3.0 ns at its scan
-pins in shift. Each budget is rounded up to 10 ps. Minimum delays are 0 ps on every port.
+pins in shift. Each budget is rounded up to 10 ps.
+
+The minimum budgets say how early the top may deliver an input. The partition's own Liberty view
+gives, for every input pin, the hold constraint that its internal paths set; less the partition's
+mean clock latency, that is the earliest arrival that the partition accepts, counted from its mean
+clock. ``scripts/min_budgets.py`` takes the latest such figure of each input group over SS and FF,
+adds a 15 ps margin (hold inside a block reads 4 to 6 ps worse in flat timing than alone, and the
+rest is spare) and rounds up to 10 ps. The figures are given in the following table. Every output
+keeps a minimum of 0 ps.
+
+==============================  ===========  =========  ========  ===========  ==============
+Inputs                          Hold arc     Latency    Earliest  Computation  Minimum budget
+==============================  ===========  =========  ========  ===========  ==============
+``smp_i``, ``smp_valid_i``      69.3 ps FF   108.0 ps   -38.7 ps  -38.7+15     -20 ps
+``cfg_i``, ``fr_i``, ``rst_ni`` 68.0 ps FF   108.0 ps   -40.0 ps  -40.0+15     -20 ps
+``scan_in_i``                   63.9 ps FF   108.0 ps   -44.0 ps  -44.0+15     -20 ps
+==============================  ===========  =========  ========  ===========  ==============
+
+The first partitions had a minimum of 0 ps on every port. Flat timing of final-7 found 338 hold
+checks of ``cfg_i`` of the east copies up to 8.3 ps before the mean clock, every path met, and the
+first run of the budget view on this floorplan put 1,893 hold buffers on the copies'
+``cfg_i`` pins at the clock-tree stage (7.87% of the top's cell area in hold buffers, against a
+limit of 8%). The partition's own arcs show that 0 ps was stricter than it needs.
 
 2. Budgets
 ==========

@@ -32,69 +32,64 @@ given its H-tree, and has not been routed.
 2.1 Partition Size
 ------------------
 
-The partition's core is sized for 52% utilization on its routed layout. The plan assumed that scan
-replacement, the clock tree and timing repair add about 30% to the synthesized cell area, and the
-two register files occupy 2 x 8.36 x 33.6 um = 561.8 um2. The core area is therefore::
+The partition's core is sized for 52% utilization on its routed layout, counting cells, taps and
+the two register files (2 x 8.36 x 33.6 um = 561.8 um2) and leaving fill aside. Scan replacement,
+the clock tree and timing repair add to the synthesized cell area *A_syn*, so the core area is::
 
-    A_core = (1.3 x A_syn + 561.8 um2) / 0.52
+    A_core = (g x A_syn + 561.8 um2) / 0.52
 
-*A_syn* is the synthesized cell area of the partition, which the floorplan script reads from the
-netlist. The synthesis behind the signed-off partition, at ``NumFirTaps`` = 8, the largest tap
-count allowed, has 21,935 cells and an *A_syn* of 2,893.8 um2 (``runs/signoff.csv``). The first
-synthesis, at six taps, had 19,867 cells. The estimate had been 3,070 um2, from 24,000 cells at an
-assumed 0.128 um2 a cell. The formula gives::
+The plan first assumed a growth *g* of 1.3. The first routed partition at that size (third routed
+run, ``runs/tad_part_route2.rst``) measured 3,232.3 um2 of cells and 37.0 um2 of taps against an
+*A_syn* of 2,893.8 um2, a growth of 1.13, and a utilization of 46.0% in a core of 8,325.8 um2.
+The core is therefore derived from the measured growth::
 
-    A_core = (1.3 x 2,893.8 um2 + 561.8 um2) / 0.52 = 8,314.9 um2
+    A_core = (1.13 x 2,893.8 um2 + 561.8 um2) / 0.52 = 7,368.8 um2
 
-The core is square unless the two register files and the gap for the clock pin need more height.
-They need a die height of 74.9 um, less than the 92.3 um of the square core with its edge rows,
-so the core is square before rounding. Two rows
-(0.54 um) are added at the south and north edges, the die height is rounded up to 1.08 um past a
-multiple of 2.16 um, and the width is *A_core* divided by the core height, rounded up to 0.216 um
+*A_syn* is read from the netlist by the floorplan script. The synthesis at ``NumFirTaps`` = 8, the
+largest tap count allowed, has 21,935 cells (``runs/signoff.csv``). The core is square unless the
+two register files and the gap for the clock pin need more height; they need a die height of
+74.9 um, less than the square core with its edge rows, so the core is square before rounding. Two
+rows (0.54 um) are added at the south and north edges, the die height is rounded up to 1.08 um past
+a multiple of 2.16 um, and the width is *A_core* divided by the core height, rounded up to 0.216 um
 past a multiple of 0.432 um. These steps keep whole rows and sites, and put every pin on the top's
 M4 and M5 tracks in each mirrored copy. The figures are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 22 22 26
 
    * - Figure
-     - Plan (estimate)
-     - As built
+     - First floorplan (g = 1.3)
+     - This floorplan (g = 1.13)
      - Run
-   * - Synthesized cells
-     - 24,000
-     - 21,935
-     - partition synthesis, ``runs/signoff.csv``
-   * - *A_syn*
-     - 3,070 um2
-     - 2,893.8 um2
-     - partition synthesis, ``runs/signoff.csv``
+   * - Synthesized cells, *A_syn*
+     - 21,935, 2,893.8 um2
+     - 21,935, 2,893.8 um2
+     - partition synthesis
    * - *A_core* from the formula
-     - 8,760 um2
      - 8,314.9 um2
+     - 7,368.8 um2
      - partition floorplan stage
    * - Die
-     - 88.3 x 100.44 um
-     - 89.64 x 93.96 um
-     - partition floorplan, ``runs/signoff.csv``
+     - 89.64 x 93.96 um (8,422.6 um2)
+     - 85.32 x 87.48 um (7,463.8 um2)
+     - partition floorplan
    * - Core
-     -
      - 89.64 x 92.88 um (8,325.8 um2)
-     - partition floorplan, ``runs/signoff.csv``
-   * - Cell area, routed
-     - 1.3 x *A_syn*
-     - 3,232.3 um2 (1.12 x *A_syn*)
-     - third routed partition run, ``runs/tad_part_route2.rst``
+     - 85.32 x 86.40 um (7,371.6 um2)
+     - partition floorplan
+   * - Cells and taps, routed
+     - 3,269.3 um2 (1.13 x *A_syn*)
+     - ROUTED_CELLS
+     - ROUTED_RUN
    * - Utilization, routed
-     - 52%
      - 46.0%
-     - third routed partition run, ``runs/tad_part_route2.rst``
+     - ROUTED_UTIL
+     - ROUTED_RUN
 
-The growth factor of 1.3 overestimated the growth. The cell area grew about 1.12 times from
-synthesis to the routed partition, including 1,081 hold buffers of 78.8 um2, so the routed
-utilization is 46.0% (cells 3,232.3 um2, taps 37.0 um2 and register files 561.8 um2 in a core of
-8,325.8 um2) and not 52%. The partition was signed off at this size.
+The die of 7,463.8 um2 is within the partition's outline goal of 7,550 um2, which its sign-off
+limits carry since RTL freeze. The project's own utilization check holds the routed
+partition to 52% within one point on either side.
 
 2.2 Die, Band and Channels
 --------------------------
@@ -104,8 +99,8 @@ twice the partition height plus the channel of at least 11.5 um, rounded up to w
 (0.27 um), and the core stands 1.08 um (four rows) inside the die on every side, so that the outer
 rails and straps lie inside the die. The die width is 1.3 times the die height, with the core width
 rounded down to whole sites (0.054 um). The centre band takes the width that the partitions leave.
-The figures of the top floorplan run are given in the following table, beside the plan's
-estimates.
+The figures of the top floorplan on the partition at 52% utilization are given in the following
+table, beside the plan's estimates.
 
 .. list-table::
    :header-rows: 1
@@ -121,24 +116,24 @@ estimates.
      - at least 11.5 and at most 12, rounding the core to rows
    * - core height
      -
-     - 199.53
-     - 2 x 93.96 + 11.5, rounded up to 0.27 um
+     - 186.57
+     - 2 x 87.48 + 11.5, rounded up to 0.27 um
    * - die height
      - 212.5 um
-     - 201.69
+     - 188.73
      - core height + 2 x 1.08
    * - core width
      -
-     - 260.01
+     - 243.162
      - 1.3 x die height - 2 x 1.08, rounded down to 0.054 um
    * - die width
      - 276.0 um
-     - 262.17
-     - core width + 2 x 1.08 (1.300:1)
+     - 245.322
+     - core width + 2 x 1.08 (1.300:1); die 46,300 um2 against the goal of 48,000 um2
    * - centre band
      - 99.4 um
-     - 80.66
-     - x = 90.74 to 171.41 um, between the partitions
+     - 72.456
+     - x = 86.424 to 158.880 um, between the partitions
 
 The partitions stand in the core's corners, two by two, each mirrored so that its pins face the
 channel and its clock pin faces the band, as the following sketch shows (not to scale).
@@ -147,19 +142,20 @@ channel and its clock pin faces the band, as the following sketch shows (not to 
 
      north: rsmp_o of readers 0, 1 | clk_i, llr_in_i | rsmp_o of readers 2, 3
      +--------------+------------------------+--------------+
-     | u_part_0  NW |                        | u_part_2  NE |
+     | u_part_0  NW |[SRAM 0]      [SRAM 1]  | u_part_2  NE |
      |    MX       t|                        |t   R180      |
      |=== W channel ========  C  ======== E channel ========|
      | u_part_1  SW |[keep-out]              | u_part_3  SE |
      |    R0       t|                        |t   MY        |
-     |              |[SRAM 0]      [SRAM 1]  |              |
+     |              |                        |              |
      +--------------+------------------------+--------------+
      west: smp_i    south: ring, clk_ring_i, rst_ni, scan_*    east: llr_out_o
      t: clock pin (tap) of a partition    C: centre of the H-tree
 
 The placements of the top floorplan run are given in the following table, with the die's lower
 left corner as origin. ``place_macro`` puts the pins of each copy on the top's tracks, which moves
-the west copies 0.024 um east of the core edge and leaves the east copies 0.042 um short of it.
+the west copies 0.024 um east of the core edge and leaves the east copies 0.042 um short of it,
+and the SRAMs 0.018 um below the core's north edge.
 
 .. list-table::
    :header-rows: 1
@@ -172,34 +168,34 @@ the west copies 0.024 um east of the core edge and leaves the east copies 0.042 
    * - ``u_part_1`` (reader 1, SW)
      - R0
      - 1.104, 1.080
-     - 89.64 x 93.96
+     - 85.32 x 87.48
    * - ``u_part_0`` (reader 0, NW)
      - MX
-     - 1.104, 106.650
-     - 89.64 x 93.96
+     - 1.104, 100.170
+     - 85.32 x 87.48
    * - ``u_part_3`` (reader 3, SE)
      - MY
-     - 171.408, 1.080
-     - 89.64 x 93.96
+     - 158.880, 1.080
+     - 85.32 x 87.48
    * - ``u_part_2`` (reader 2, NE)
      - R180
-     - 171.408, 106.650
-     - 89.64 x 93.96
+     - 158.880, 100.170
+     - 85.32 x 87.48
    * - keep-out
      -
-     - 90.744, 70.040
+     - 86.424, 63.560
      - 25 x 25
    * - LLR SRAM of actuator 0
      - MY
-     - 91.744, 1.104
+     - 87.424, 145.632
      - 16.72 x 42.0
    * - LLR SRAM of actuator 1
      - R0
-     - 153.688, 1.104
+     - 141.160, 145.632
      - 16.72 x 42.0
    * - area reserved for the H-tree's centre buffers
      -
-     - 128.925, 98.685
+     - 120.501, 92.205
      - 4.32 x 4.32
 
 The samples enter on the west edge around the west channel. The staging registers of readers 0
@@ -210,11 +206,20 @@ west copy where no repeater can stand, and the staged wire to the east copy's pi
 about half of the way. (Beside the east copies, the port paths failed by up to 353.5 ps on the
 global route's parasitics, run grt-7.)
 
-The two SRAMs stand on the south edge of the core, 1 um from the band-facing edge of the
-partition on their side, with their pins facing each other across the 45.2 um of band between
-them. That space holds the LLR buffer logic and the hold buffers of the SRAM inputs. The ASAP7 SRAM
-models need about 50 ps of hold on every input, about five buffers an input, or about 740 buffers
-for both SRAMs (estimate).
+The LLR buffer of each actuator takes its LLRs from the north edge (``llr_in_i``, in the band),
+packs two cycles into a word and writes it to its SRAM, reads it back a programmed hold later, and
+hands the word to the marker, whose output leaves on the east edge around the east channel. The
+write side is the wide one: 48 LLR bits, 2 valid bits and a 14-bit position a word, with address
+and enables, for each SRAM. The SRAMs therefore stand at the band's north end, flush with the
+core's north edge and 1 um from the band-facing edge of the partition on their side, below the
+``llr_in_i`` ports, with their pins facing each other across the 37.0 um of band between them.
+The write path is then a few microns long, and the read word travels about 60 um south to the
+marker at the channels, as it would from the south end. Until this floorplan the SRAMs stood at the
+band's south end, where the write words crossed some 145 um of the band from the north ports; the
+register ring, its bridge and the reset and scan ports, which enter on the south edge, keep the
+south end. The two ends were compared at global route on the same netlist, partition and grid
+(section 2.2.2). The ASAP7 SRAM models need about 50 ps of hold on every input, about five buffers
+an input, or about 740 buffers for both SRAMs (estimate).
 
 Each channel receives the pins of its two partitions, 710 signals at eight filter taps. They leave
 the pins on M5 and run along the channel on M2, M4 and M6, which offer about 740 tracks in 11.61 um
@@ -260,6 +265,47 @@ grid, section 4.1). The partitions' signal pins are M5 stubs on the channel-faci
 third M5 track, so a strap that ran up to the edge covered about two pins, which then had no way
 out on M5; in run drt-2 most of the 262 shorts were such pins against a strap. With the gap, a pin
 under a strap leaves on M4 and turns into the channel beside it.
+
+2.2.2 LLR SRAMs at the North or South End
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ends were built from the same synthesized netlist, partition views (before the partition's
+minimum input budgets) and grid, in build folders of their own (``TOP_SRAM_END``), up to the clock
+tree. Their figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - North end (grt-north-1)
+     - South end (grt-south-2)
+   * - Top cells after placement
+     - 27,683
+     - 28,222
+   * - Band utilization after placement
+     - 32.0%
+     - 33.4%
+   * - Setup WNS after placement (SS)
+     - +1.2 ps
+     - 0.0 ps
+   * - Hold buffers after the tree's repair
+     - 5,447 (7.87% of the cell area)
+     - 5,015 (7.09%)
+   * - Setup WNS after the tree's repair (SS)
+     - -43.9 ps, on a copy's ``scan_out_o`` to its port
+     - -1.4 ps
+   * - Hierarchy skew after the tree (SS)
+     - 73.3 ps
+     - 69.3 ps
+
+The north end saves 539 cells of buffering and 1.4 points of band utilization at placement, where
+the write words no longer cross the band. Its larger count of hold buffers at the tree stage came
+mostly from the copies' configuration inputs (1,893 buffers on ``cfg_i``), which the minimum input
+budgets of the partition have since relieved, and its worst setup path after the tree is a scan
+output's port path, which the SRAMs do not touch. The global routes of both runs were not
+compared: the copies' M6 straps then blocked the H-tree's jogs to some clock pins, and the legs
+were routed round through the band (section 4). The SRAMs stand at the north end.
 
 2.3 Keep-Out and Partition Margin
 ---------------------------------
@@ -507,7 +553,9 @@ The trunk, the split and the four legs carry the non-default rule ``htree_2w2s``
 the width and the spacing on M6 and M7 (0.064 um each). The script places the buffers and assigns
 the rule, and does not draw the wires. The routers route the tree's nets with the rule on M6 and
 M7, and the top's global route stage reports each H-tree net's routed length per layer and the
-length of H-tree wire below M6. The top has not been routed yet.
+length of H-tree wire below M6. The positions and lengths in this section are those of the H-tree
+run on the earlier outline of 262.17 x 201.69 um; section 3.6 states how the script finds its
+objects on another outline.
 
 On placement estimates with the clocks propagated, the H-tree run gave the tap arrivals in the
 following table (late, rising edge).
@@ -629,6 +677,179 @@ tree builder balances the gated branches with the rest of the tree below the tap
 gated net is driven by its gate or by copies of its gate, without buffers of its own, as section
 3.3 states.
 
+3.6 H-Tree as a Hand-Off
+------------------------
+
+The H-tree script (``flow/tad_top/htree.tcl``, run by ``make top-htree``) is handed over with the
+block, so that the tree can be built again on another outline. This section states what the
+script reads, what it builds, how the SW leg clears the keep-out while it matches the other three,
+and how the script is run on another outline. It rests on a reading of the script and of the
+procedures it takes from ``flow/tad_top/clock.tcl``, and on two runs of its keep-out query.
+
+3.6.1 Inputs
+~~~~~~~~~~~~
+
+The script reads the files in the following table. One session loads all three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Input
+     - Source
+   * - Database
+     - the placed top, ``place.odb`` in the top's build folder (``TOP_DIR``, by default
+       ``build/tad_top``)
+   * - Liberty
+     - the kit's cells at SS, FF and TT, the SRAMs' and register files' typical-only view at each
+       corner, and the partition's own view of each corner (``TOP_PART_LIB``, by default the views
+       that the partition flow writes); the budget views of the placement sessions are not read
+   * - Constraints
+     - ``constraints/tad_top.sdc`` in the flow's mode, read so that a query that finds nothing
+       stops the session; read again with the clocks propagated for the tap arrivals
+   * - Parasitics
+     - the platform's layer values with M8 and M9 added, and placement estimates for the tap
+       arrivals
+   * - Settings
+     - ``BUFx16f_ASAP7_75t_L`` for the trunk, centre and top root buffers, ``BUFx12f_ASAP7_75t_L``
+       for the legs, a clearance of 2.0 um from the keep-out's halo, and the layers M6 and M7 for
+       the rule of double width and spacing
+
+The script finds every object of the outline by query, as the following table lists, and stops
+when a query does not find what it expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Object
+     - Query
+     - Stops when
+   * - Clock port
+     - the port and net ``clk_i``; the port's centre gives the trunk's x
+     - either is missing
+   * - Taps
+     - the pins on ``clk_i`` of instances of the master ``tad_part``, in the order of their
+       instance names
+     - there are not four
+   * - Copies' rows
+     - each copy's box against half the die's height: south copies below, north copies above
+     - they are not two and two
+   * - Centre C
+     - x of the clock port; y midway between the south copies' north edge and the north copies'
+       south edge, that is the channels' centre line
+     -
+   * - Keep-out halo
+     - the obstructions on M6 and M7, which must share their west and east edges; the tallest
+       box, M6's, is kept
+     - there is none, or two differ in their west or east edge
+   * - M7 tracks
+     - the first M7 track and its pitch from the block's track grid
+     - the mirrored east leg falls off a track
+   * - Rows
+     - the row that holds each buffer's point, stepping one site at a time past fixed cells
+       (taps, macros and the tree's earlier buffers), 200 steps at most
+     - no row or no free site is found
+   * - Trunk row
+     - the row just below the core's north edge
+     - as for rows
+   * - Root area
+     - the placement blockage that contains C, which the floorplan kept free
+     - there is not exactly one
+
+3.6.2 What It Builds
+~~~~~~~~~~~~~~~~~~~~
+
+The script builds the tree in the following order.
+
+1. Every sink leaves ``clk_i``. The four taps go to the legs; the top's own flops, clock gates and
+   SRAMs go to ``core_clk_top``, the root net of the top's tree.
+2. ``htree_trunk_buffer`` stands in the core's top row under ``clk_i``, which then drives it
+   alone, and drives ``htree_trunk``.
+3. ``htree_centre_buffer`` stands at C and drives ``htree_split``; ``htree_top_buffer`` stands one
+   row above it and drives ``core_clk_top``. Both take ``htree_trunk``.
+4. Each tap gets ``htree_leg_buffer_NAME`` (NAME is the copy's instance name), one row south of C
+   for a south tap and one row north for a north tap, at the x of its leg. It takes
+   ``htree_split`` and drives ``htree_leg_NAME`` to the tap.
+5. The root area's blockage is removed, because a blockage under placed cells fails the placement
+   check. The rule ``htree_2w2s`` (twice the width and spacing of M6 and M7) is created and given
+   to the trunk, the split and the four legs. No wire is drawn: the routers route the nets with
+   the rule.
+6. The supplies are connected, the cells around the fixed buffers legalized, the placement
+   checked and the constraints required complete. The report ``htree.txt`` lists the halo, the
+   legs' x, C, each buffer, each segment planned from the placed pins, the spread of the legs'
+   lengths and the tap arrivals at each corner; the database is written as ``htree.odb``.
+
+3.6.3 The South-West Leg
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A straight leg to the SW tap would run down the band side of the SW copy's edge, through the
+keep-out's halo. The legs therefore run over the copies on M7. The west legs' x is the halo's west
+edge less the clearance, rounded down onto the M7 track grid, and the east legs' x its mirror image
+about C; the script stops if that falls off an M7 track. Every tap west of C takes the west x and
+every tap east of it the east x, so all four legs take the same shape although only the SW leg
+needs it: a stub from the leg buffer's output to the leg's x, the M7 leg from the centre line to
+the tap's row, and an M6 jog along that row to the tap.
+
+The script checks two things. The west legs' double-width edge must stand at least the clearance
+less one M7 pitch from the halo, and the sums of leg, jog and stub of the four taps must agree
+within 0.5 um; either failure stops it. On the earlier outline the sums differed by 0.008 um
+(section 3.1). The script does not check the jog against the halo: the jog runs along the tap's
+row, so the SW tap must stand south of the halo. The partition puts its clock pin just below
+register file bank 1, and on the earlier outline the jog passed 8.2 um below the halo.
+
+3.6.4 Running It on Another Outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script runs after the top's placement, as ``make top-htree``; ``TOP`` names another build folder
+(exported to the scripts as ``TOP_DIR``), and ``TOP_PART_LEF`` and ``TOP_PART_LIB`` another
+partition view. The floorplan script makes the outline that it expects: four copies of ``tad_part``
+on ``clk_i``, two south and two north of half the die's height; ``clk_i`` on the north edge over the
+band's middle, whose x becomes the trunk and the axis of the mirror; the root area at the die's
+centre, which contains C; the keep-out's halo on M6 and M7, with the same west and east edges on
+both; and rows under C, one row either side of it and under the legs' points. After the run, the
+report's leg spread, halo clearance and tap arrivals show whether the tree stands as planned; the
+clock tree stage and the flat run then measure the taps on the routed tree.
+
+The top's floorplan script now widens the keep-out's M6 obstruction by half an M6 pitch (32 nm) at
+its south and north edges, and the keep-out query keeps that taller box as the halo; the legs' x
+rests on the halo's west edge, which does not move. As written, the query asks each box for its
+height with ``dy``, a method that the database's boxes do not have (theirs is ``getDY``). Run
+unchanged on the database of final-7, whose route repair had widened its M6 obstruction in the
+same way, the query stopped at the second box with OpenROAD's "Invalid method" error; with
+``getDY`` in its place it kept the M6 box, (87.744, 67.008) to (118.744, 98.072) um.
+
+The values in the following table are written into the script or its procedures rather than
+found by query. None of them is a coordinate or a partition's instance name, but each ties the
+script to this design or kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Value
+     - Effect on another outline
+   * - ``clk_i``, the port and the partition's clock pin
+     - another clock port or pin name stops the script
+   * - ``tad_part``, the partition's master
+     - another master finds no taps
+   * - four taps, two south and two north of half the die's height
+     - another number of copies, or a die whose lower edge is not at y = 0, stops the script
+   * - C's x taken from the clock port
+     - a port away from the middle between the copies gives legs that are not mirror images,
+       which only the legs' length check may catch
+   * - M6 and M7, their obstructions with the same west and east edges
+     - a second keep-out, or any other obstruction on M6 or M7 with other west or east edges,
+       stops the script
+   * - the cells ``BUFx16f_ASAP7_75t_L`` and ``BUFx12f_ASAP7_75t_L``, and their pins ``A`` and
+       ``Y``
+     - ASAP7 cells, sized for legs of about 47 um and a 12 fF tap
+   * - clearance 2.0 um, leg spread 0.5 um, 200 site steps, the trunk row one database unit below
+       the core's north edge
+     - fixed limits
+   * - the corners SS, FF and TT
+     - fixed set
+
 4. Power
 ========
 
@@ -649,7 +870,10 @@ M1, M2     0.018       0.54              follow-pin rails in the band and channe
 M5         0.12        2.16              straps in the band and channels, ending 0.45 um
                                          short of each partition, and over the SRAMs,
                                          joining their M4 supply pins
-M6         0.288       4.32              across the die
+M6         0.288       4.32              across the band and channels, ending 0.45 um
+                                         short of each partition
+M6         0.288       3.24              over each copy, in a grid of its own, cut over
+                                         a 1 um corridor at the copy's clock pin
 M7         0.544       5.4               across the die
 M8, M9     1.6         5.4               across the die, power only
 =========  ==========  ================  =============================================
@@ -660,8 +884,30 @@ routed top dropped 3.47% at ``u_part_3`` in sign-off; the pitch of those three l
 halved. The widths are the widest that the kit's rules allow (M7's width table ends at 0.544 um;
 M8 and M9 allow 2.0 um, and a spacing of 1.1 um keeps the wide-metal spacing of 1.0 um). An
 exploratory drop analysis on the empty floorplan, with only the copies' and the SRAMs' power,
-put the new grid's drop at 0.62 of the old grid's. M6 keeps its pitch, since the top's signals
-over the partitions run on it.
+put the new grid's drop at 0.62 of the old grid's.
+
+Sign-off's drop analysis loads each copy as one instance, so a copy's whole current enters the
+top's grid through the M5 to M6 vias on its straps, and the number of those crossings sets the
+top's drop at the copy: with the core grid's M6 at 4.32 um over the copies, final-7 read 2.23%
+against the top's share of 2.0%. On the floorplan at 52% the project's exploratory analysis
+(``scripts/ir_explore.tcl``, only the copies and SRAMs loaded; it read 2.37% where sign-off read
+2.23% on the final-7 grid) gave the figures in the following table at the worst copy.
+
+==============================  ==========  ==========  ===============================
+M6 over the copies              VDD         VSS         M6 tracks taken over a copy
+==============================  ==========  ==========  ===============================
+core grid, 4.32 um              2.33%       -           19%
+copy grid, 2.16 um              1.67%       1.49%       39%
+copy grid, 3.24 um (chosen)     1.35%       1.75%       26%
+==============================  ==========  ==========  ===============================
+
+The figure also moves with the straps' places against the copy's centre, where the analysis
+loads it, so the denser grid is not better at every copy. At 2.16 um the first global route
+overflowed 1,117 times at the west channel's far end, where the configuration wires spill onto M6
+over the west copies, and the copies' straps blocked the H-tree's M6 jogs to two clock pins, whose
+legs were routed round through the band (tap spread 132.6 ps, run grt-south-1). The copy grid is
+therefore 3.24 um, and each copy's straps are cut over a 1 um corridor along its clock pin's row,
+9 um into the copy, where the H-tree's jog runs.
 
 4.2 IR Drop Budget
 ------------------
@@ -677,17 +923,17 @@ power, including the 8 mW of its two register files, taken from the partition's 
 two SRAMs of the top add their assumed power. The project script reads the top's current report and
 fails if any copy's pins draw no current.
 
-The figures so far are given in the following table.
+The figures are given in the following table; the README names the run of the current ones.
 
 =========================  ========  =================================================
 Level                      Budget    Static drop
 =========================  ========  =================================================
-partition                  1.0%      0.58% (4.04 mV), in the sign-off of the third routed
-                                     partition run
-top                        2.0%      2.23% on VDD, 2.21% on VSS at the copies' pins (15.6 mV),
-                                     in the sign-off probe of the routed top final-3; over
-                                     budget
-sum across levels          3.0%      2.79% at ``u_part_3`` (VSS) on final-3 (``make ir-sum``)
+partition                  1.0%      0.58% (4.04 mV) at 46% utilization (signoff-6);
+                                     0.45% at 52% (signoff of the 52% partition)
+top                        2.0%      2.23% on VDD, 2.21% on VSS at the copies' pins on
+                                     final-7, with the core grid's M6 over the copies;
+                                     see the README for the rebuilt top
+sum across levels          3.0%      2.79% at ``u_part_3`` (VSS) on final-7 (``make ir-sum``)
 =========================  ========  =================================================
 
 4.3 Bumps
@@ -696,14 +942,15 @@ sum across levels          3.0%      2.79% at ``u_part_3`` (VSS) on final-3 (``m
 The top is fed from flip-chip bumps on M9, whose positions the grid script
 (``flow/tad_top/pdn.tcl``) computes and writes to its report of bump positions. The pads are 16 um
 square on a checkerboard of 32.4 um pitch that starts half a pitch (16.2 um) from the die's lower
-left corner, so the bumps of each rail stand about 46 um apart. On the 262.17 x 201.69 um die the
-top's grid run placed 8 columns and 6 rows, 48 bumps, 24 for each rail, with their rows at
-y = 16.2, 48.6, 81.0, 113.4, 145.8 and 178.2 um.
+left corner, so the bumps of each rail stand about 46 um apart. On the 245.322 x 188.730 um die
+the top's grid run places 7 columns and 6 rows, 42 bumps, 21 for each rail, with their rows at
+y = 16.2, 48.6, 81.0, 113.4, 145.8 and 178.2 um (the die of final-7, 262.17 x 201.69 um, had 8
+columns).
 
 Each pad is centred on the nearest M9 strap of the other rail. With the M9 straps at 5.4 um
 (section 4.1), a pad covers four M9 straps of its own rail, the outer two in part, and each of
-those straps under the pad becomes a pin of the rail: 96 pins a rail in the grid run of commit
-9a47805. Each bump enters the IR analysis as twelve feed points, three spread along each of its
+those straps under the pad becomes a pin of the rail: 84 pins a rail on this die (96 on the die
+of final-7). Each bump enters the IR analysis as twelve feed points, three spread along each of its
 four straps under the pad, not as one point and not as the whole strap.
 
 5. Design for Test

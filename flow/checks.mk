@@ -97,6 +97,8 @@ check-budgets:
 	@mkdir -p $(CHECKS)
 	$(CHECK_PYTHON) scripts/derive_budgets.py $(CHECK_TOP_DB) constraints/tad_part.sdc \
 	  | tee $(CHECKS)/check_budgets.txt
+	$(PYTHON) scripts/min_budgets.py build/tad_part/views constraints/tad_part.sdc \
+	  | tee -a $(CHECKS)/check_budgets.txt
 
 # --------------------------------------------------------------------------------------------------
 # Vt mix and hold-buffer share of each level

@@ -43,13 +43,13 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["smp_i*", "smp_valid_i"]          # from the top's staging register at the west edge
 modes = ["func", "shift"]
-input_ns = [0.0, 0.270]
+input_ns = [-0.020, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["cfg_i*", "fr_i", "rst_ni", "scan_en_i"]   # from registers in the top's centre band
 modes = ["func", "shift"]
-input_ns = [0.0, 0.270]
+input_ns = [-0.020, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -73,13 +73,13 @@ load_ff = 3
 [[timing.port]]
 name = "scan_in_i*"
 modes = ["func"]
-input_ns = [0.0, 0.270]
+input_ns = [-0.020, 0.270]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_in_i*"                       # from the top's scan pins in shift
 modes = ["shift"]
-input_ns = [0.0, 3.170]
+input_ns = [-0.020, 3.170]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -44,14 +44,43 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
+# --------------------------------------------------------------------------------------------------
+# Timing on the global routes
+# --------------------------------------------------------------------------------------------------
+
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 # The margin covers the gap to extracted parasitics (7 to 8 ps at FF in the first two routed
-# runs) and leaves 5 ps for flat timing, where hold inside a block reads a few picoseconds worse.
-repair_timing -hold -hold_margin 14
+# runs, 9.5 ps at 52% utilization) and leaves some 8 ps for flat timing, where hold inside a block
+# reads a few picoseconds worse.
+repair_timing -hold -hold_margin 18
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# --------------------------------------------------------------------------------------------------
+# Slew on the global routes
+# --------------------------------------------------------------------------------------------------
+
+# repair_design estimates each net from a Steiner tree of its pins. At 52% utilization the scan
+# enable's buffer tree routed around the crowded rows, and 30 SE pins left the first routed run
+# at up to 422 ps at FF (limit 320), where the estimate had seen none over the limit. Each net
+# over 280 ps on its global route gets a stronger driver of its family or a repeater halfway to
+# its slow loads (slew.tcl), down to 250 ps; extraction added some 5% to the global route's figure.
+# Only the new and resized cells are legalized. (Run ahead of the timing repairs, the pass left
+# the parasitics in a state that repair_timing refused, EST-0104.)
+source flow/common/slew.tcl
+estimate_parasitics -global_routing
+set block  [ord::get_db_block]
+set before [placement_snapshot $block]
+global_route -start_incremental
+set slew_repair [repair_slow_nets 280.0 250.0 BUFx6f_ASAP7_75t_L {} $reports/grt_slew.rpt \
+  "global-route estimates"]
+legalize_changed_only $block $before
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_slew.rpt
+puts [format "grt: %d drivers resized, %d repeaters, %d nets left over the goal" \
+  [dict get $slew_repair resized] [dict get $slew_repair repeaters] [dict get $slew_repair left]]
+
 check_placement -verbose
 
 connect_supplies

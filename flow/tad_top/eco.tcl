@@ -5,6 +5,7 @@
 source flow/tad_top/config.tcl
 source flow/tad_top/clock.tcl
 source flow/tad_top/skew.tcl
+source flow/common/slew.tcl
 
 set corners {SS FF}
 read_corner_libraries $corners $macros

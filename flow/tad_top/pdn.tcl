@@ -65,17 +65,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the channel's outer rail (the rows stop 0.54 um from a copy): a pin under a strap then leaves on
 # M4 in the gap and turns into the channel beside the strap.
 #
-# Over each copy, M6 straps of its own at half the core grid's pitch (2.16 um) replace the core
-# grid's M6, with their own vias to M7. Sign-off's drop analysis loads each copy as one instance,
-# so all of its current enters the top's grid through the M5 to M6 vias on the copy's straps. With
-# the core grid's M6 at 4.32 um over the copies, the top's drop at the copies was 2.23% (final-7,
-# against a share of 2.0%). An exploratory analysis of the final-7 grid with only the copies and
-# SRAMs loaded read 2.37% at u_part_1; twice the M6 straps over the whole die read 1.37%, M6 straps
-# twice as wide 2.17%, and these straps over the copies alone 1.15%. The band keeps the core grid's
-# M6 pitch for its signals.
+#
+# Over each copy, M6 straps of its own at 3.24 um replace the core grid's M6 (4.32 um), with their
+# own vias to M7. Sign-off's drop analysis loads each copy as one instance, so all of its current
+# enters the top's grid through the M5 to M6 vias on the copy's straps, and the number of those
+# crossings sets the top's drop at the copy. With the core grid's M6 over the copies, the top's
+# drop was 2.23% (final-7, against a share of 2.0%). An exploratory analysis (ir_explore.tcl, only
+# the copies and SRAMs loaded) of this floorplan read, at the worst copy: 2.33% (VDD) with the core
+# grid's M6, 1.67% / 1.49% (VDD / VSS) with copy straps at 2.16 um, and 1.35% / 1.75% with copy
+# straps at 3.24 um. The figure moves with the straps' places against the copy's centre, where the
+# analysis loads it. Straps at 2.16 um took 39% of M6 over the copies, and the first global route
+# of this floorplan overflowed 1,117 times at the west channel's far end, where the configuration
+# wires spill onto M6 over the west copies (run grt-south-1); at 3.24 um the straps take 26% (19%
+# at 4.32 um). The band keeps the core grid's M6 pitch for its signals.
 define_pdn_grid -name partition -macro -cells tad_part -voltage_domains CORE -grid_over_boundary \
   -halo {0.45 0.45 0.45 0.45}
-add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 3.24 -offset 1.0
 add_pdn_connect -grid partition -layers {M5 M6}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
@@ -92,6 +97,83 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# --------------------------------------------------------------------------------------------------
+# Clock corridors
+# --------------------------------------------------------------------------------------------------
+
+# The H-tree reaches each copy's clock pin by a jog on M6 along the pin's row, from its leg on M7
+# over the copy (htree.tcl). Where one of the copy's own M6 straps lies on that row, the jog has no
+# way in, and the global route took the leg down to M3 and round through the band (run
+# grt-south-1: tap spread 132.6 ps). The copies' straps are therefore cut over a corridor of
+# 1.0 um along the pin's row, from the pin 9 um into the copy, and the vias in it removed; each
+# piece keeps its vias to M5 and M7 elsewhere.
+set corridor_depth [expr {round(9.0 * $dbu)}]
+set corridor_half  [expr {round(0.5 * $dbu)}]
+set corridors {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tad_part"} continue
+  set pin  [[$inst findITerm clk_i] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box  [$inst getBBox]
+  # The pin lies on the copy's band-facing edge; the corridor runs from it into the copy.
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x1 [expr {$pin_x - $corridor_depth}]
+    set x2 [$box xMax]
+  } else {
+    set x1 [$box xMin]
+    set x2 [expr {$pin_x + $corridor_depth}]
+  }
+  lappend corridors [list $x1 [expr {$pin_y - $corridor_half}] $x2 [expr {$pin_y + $corridor_half}]]
+}
+if {[llength $corridors] != 4} {
+  error "pdn: found [llength $corridors] partition clock pins, expected four"
+}
+
+set m6 [[ord::get_db_tech] findLayer M6]
+set cut_straps 0
+set cut_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach corridor $corridors {
+        lassign $corridor cx1 cy1 cx2 cy2
+        if {[$sbox xMax] <= $cx1 || [$sbox xMin] >= $cx2} continue
+        if {[$sbox yMax] <= $cy1 || [$sbox yMin] >= $cy2} continue
+        if {[$sbox isVia]} {
+          # Only the vias that land on M6: M5 to M6 and M6 to M7
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+          if {"M6" in $layers} {
+            odb::dbSBox_destroy $sbox
+            incr cut_vias
+          }
+          break
+        }
+        if {[$sbox getTechLayer] ne $m6} continue
+        set x1 [$sbox xMin]
+        set y1 [$sbox yMin]
+        set x2 [$sbox xMax]
+        set y2 [$sbox yMax]
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        if {$x1 < $cx1} {
+          odb::dbSBox_create $swire $m6 $x1 $y1 $cx1 $y2 $shape
+        }
+        if {$x2 > $cx2} {
+          odb::dbSBox_create $swire $m6 $cx2 $y1 $x2 $y2 $shape
+        }
+        incr cut_straps
+        break
+      }
+    }
+  }
+}
+puts "pdn: $cut_straps M6 straps and $cut_vias vias cut at the four clock corridors"
 
 # --------------------------------------------------------------------------------------------------
 # Bumps

@@ -26,12 +26,6 @@ proc vt_twin {master_name direction} {
   return $twin
 }
 
-# A master's name without its Vt flavour: equal for a cell and its twins
-proc footprint_name {master_name} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
-  return $base
-}
-
 # Whether an instance drives a clock net (a clock buffer or a clock gate)
 proc drives_clock {inst} {
   foreach iterm [$inst getITerms] {

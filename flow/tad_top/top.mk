@@ -197,7 +197,7 @@ $(TOP)/drt_eco.spef: $(TOP_STAMPS)/drt_eco_rcx.sha
 $(TOP_STAMPS)/drt_eco.sha: $(TOP)/drt.odb $(TOP)/drt.spef FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt.odb $(TOP)/drt.spef $(TOP)/reports/drt_drc.rpt \
 	  $(TOP_SDC) \
-	  $(TOP_CONFIG) $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/skew.tcl flow/tad_top/slew.tcl \
+	  $(TOP_CONFIG) $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/skew.tcl flow/common/slew.tcl \
 	  flow/tad_top/drt_eco.tcl
 
 $(TOP)/drt_eco.odb: $(TOP_STAMPS)/drt_eco.sha
@@ -208,7 +208,8 @@ $(TOP)/drt_eco.odb: $(TOP_STAMPS)/drt_eco.sha
 $(TOP_STAMPS)/eco.sha: $(TOP)/drt_eco.odb $(TOP)/drt_eco.spef FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/drt_eco.odb $(TOP)/drt_eco.spef $(TOP_SDC) \
 	  $(TOP_CONFIG) \
-	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/skew.tcl flow/tad_top/eco.tcl
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/skew.tcl flow/common/slew.tcl \
+	  flow/tad_top/eco.tcl
 
 $(TOP)/eco.odb: $(TOP_STAMPS)/eco.sha
 	$(OPENROAD) -log $(TOP_LOGS)/eco.log flow/tad_top/eco.tcl > $(TOP_LOGS)/eco.out 2>&1 \

@@ -1,9 +1,10 @@
 # --------------------------------------------------------------------------------------------------
-# slew.tcl: slew repair on the routed top, judged on extracted parasitics
+# slew.tcl: slew repair judged on the session's own parasitics
 # --------------------------------------------------------------------------------------------------
 
-# Sourced by drt_eco.tcl after config.tcl and skew.tcl, with the routed database read and its
-# extracted parasitics annotated at every scene.
+# Sourced by the top's route repair (drt_eco.tcl, extracted parasitics, then global-route
+# estimates), its timing ECO (eco.tcl, for footprint_name) and the partition's global-route stage
+# (grt.tcl, global-route estimates), after the level's config.tcl.
 #
 # Why not repair_design: the resizer estimates every net again before it repairs, from a Steiner
 # tree of the pins (placement estimates). On the routed top a long net runs around the keep-out,
@@ -20,6 +21,12 @@
 #      driver to its slow loads, and takes those loads.
 # Both leave the other nets' extracted parasitics valid: a resized cell keeps its nets, and only
 # the nets that a repeater splits lose theirs, to be routed again by the stage.
+
+# A master's name without its Vt flavour, which a swap of flavour keeps
+proc footprint_name {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
 
 # Drive strength from a kit cell name: x1 -> 1.0, x1p5 -> 1.5, xp33 -> 0.33, x6f -> 6.0
 proc cell_drive {master_name} {

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+# --------------------------------------------------------------------------------------------------
+# min_budgets.py: partition minimum input budgets from its own hold arcs
+# --------------------------------------------------------------------------------------------------
+
+# Usage: min_budgets.py VIEW_DIR PARTITION_SDC
+# For each input pin group, the earliest arrival that the partition accepts: the largest hold
+# constraint of the group's pins in the partition's own Liberty view (tad_part_CORNER.lib, written
+# with the minimum input delays of the SDC) less the partition's mean clock latency at that corner
+# (the budget view's log line, budget_CORNER.log beside the views' logs). That difference, plus the
+# 15 ps margin and rounded up to 10 ps, is the group's minimum budget: the top may deliver that much
+# before the mean clock arrival. The budget of each group is compared with the SDC's, and a
+# difference, a missing arc or a missing figure exits with 1.
+
+import math
+import os
+import re
+import sys
+
+MARGIN_PS = 15.0
+CORNERS = ["SS", "FF"]
+GROUPS = [
+    ("smp_i, smp_valid_i", r"^smp_(valid_)?i", "smp_in_min"),
+    ("cfg_i, fr_i, rst_ni", r"^(cfg_i|fr_i|rst_ni)", "band_in_min"),
+    ("scan_in_i", r"^scan_in_i", "scan_in_min"),
+]
+
+if len(sys.argv) != 3:
+    sys.exit("usage: min_budgets.py VIEW_DIR PARTITION_SDC")
+view_dir, sdc_path = sys.argv[1:]
+log_dir = os.path.join(os.path.dirname(os.path.normpath(view_dir)), "logs")
+
+failures = 0
+
+
+def fail(message):
+    global failures
+    failures += 1
+    print(f"FAIL {message}")
+
+
+def hold_arcs(path):
+    # pin name -> largest hold constraint (rise or fall), ps
+    arcs = {}
+    pin = None
+    kind = None
+    table = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            found = re.match(r'^pin\("([^"]+)"\)', text)
+            if found:
+                pin = found.group(1)
+                kind = None
+                continue
+            found = re.match(r"^timing_type : (\w+);", text)
+            if found:
+                kind = found.group(1)
+                continue
+            found = re.match(r"^(rise_constraint|fall_constraint|cell_rise|cell_fall|"
+                             r"rise_transition|fall_transition)\(", text)
+            if found:
+                table = found.group(1)
+                continue
+            found = re.match(r'^values\("([^"]*)"\);', text)
+            if found and kind == "hold_rising" and table in ("rise_constraint", "fall_constraint"):
+                value = max(float(v) for v in found.group(1).split(","))
+                arcs[pin] = max(arcs.get(pin, value), value)
+    return arcs
+
+
+def mean_latency(corner):
+    path = os.path.join(log_dir, f"budget_{corner}.log")
+    if not os.path.isfile(path):
+        sys.exit(f"min_budgets.py: no {path}")
+    with open(path) as handle:
+        for line in handle:
+            found = re.search(r"mean clock latency ([\d.]+) ps", line)
+            if found:
+                return float(found.group(1))
+    sys.exit(f"min_budgets.py: no mean clock latency in {path}")
+
+
+sdc_values = {}
+with open(sdc_path) as handle:
+    for line in handle:
+        found = re.match(r"^set (\w+_min)\s+(-?\d+)\s*$", line)
+        if found:
+            sdc_values[found.group(1)] = float(found.group(2))
+
+print(f"{'group':22} {'corner':6} {'pins':>5} {'hold arc':>9} {'latency':>8} {'earliest':>9}")
+for group, pattern, variable in GROUPS:
+    earliest = None
+    for corner in CORNERS:
+        lib = os.path.join(view_dir, f"tad_part_{corner}.lib")
+        if not os.path.isfile(lib):
+            sys.exit(f"min_budgets.py: no {lib}")
+        arcs = {pin: value for pin, value in hold_arcs(lib).items() if re.match(pattern, pin)}
+        if not arcs:
+            fail(f"{group}: no hold arc in {lib}")
+            continue
+        latency = mean_latency(corner)
+        worst = max(arcs.values())
+        figure = worst - latency
+        earliest = figure if earliest is None else max(earliest, figure)
+        print(f"{group:22} {corner:6} {len(arcs):5d} {worst:9.1f} {latency:8.1f} {figure:9.1f}")
+    if earliest is None:
+        continue
+    budget = math.ceil((earliest + MARGIN_PS) / 10.0) * 10.0
+    budget = min(budget, 0.0)
+    sdc = sdc_values.get(variable)
+    print(f"  {variable}: earliest {earliest:.1f} ps + {MARGIN_PS:.0f} ps -> {budget:.0f} ps "
+          f"(SDC {sdc if sdc is not None else 'none'})")
+    if sdc is None or sdc != budget:
+        fail(f"{variable} is {sdc} in the SDC, derived {budget:.0f}")
+
+if failures:
+    print(f"min_budgets: {failures} failures")
+    sys.exit(1)
+print("min_budgets: every minimum budget equals its derived value")

@@ -104,3 +104,14 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-23,tad_top,signoff-8,final,3.6,,,,0,,full signoff run --record on final-7 stopped after 4 minutes: electrical passed and so failed its pending row; the electrical and routing rows were removed and the run started again as signoff-9
 2026-12-23,tad_top,flat-5,final,0.8,0.0,4.0,,,,flat timing of final-7: func SS setup +0.8 hold +17.9 ps; FF hold +4.0 ps; shift SS setup +91.3 hold +16.5 ps; partition pin checks over budget 7 (func SS) 338 (FF) 3 (shift SS); hierarchy clock 86.1 ps at SS (pass); runs/tad_top_flat_final7
 2026-12-23,tad_top,signoff-9,final,3.6,,6.0,,0,4981.9,full signoff run --record on final-7 (37 min at -j 8) with the electrical and routing rows removed from signoff/pending: SIGNOFF PASS with 29 passed; runs/tad_top_signoff.txt
+2026-12-23,tad_part,part-52a,final,16.3,0.0,6.2,0,0,,floorplan at 52% (growth 1.13): die 85.32 x 87.48 um
+2026-12-23,tad_part,part-52b,final,16.3,0.0,6.2,0,0,,budgets re-derived from the top floorplan; signoff FAIL electrical: 30 SE pins at 390 to 422 ps
+2026-12-23,tad_part,part-52c,final,14.4,0.0,4.5,0,0,,slew pass on global routes after timing repair; hold FF +4.5 ps
+2026-12-23,tad_part,part-52d,grt,,,,,,,slew pass ahead of timing repair stopped repair_timing with EST-0104
+2026-12-23,tad_part,part-52e,final,12.5,0.0,8.5,0,0,,hold margin 18 ps and minimum input budgets -20 ps; repeaters on two tie nets at 711 and 545 ps
+2026-12-23,tad_part,part-52f,final,12.6,0.0,9.4,0,0,3349.1,tie nets left out of the slew pass; utilization 53.5% (own check fails); 2046 hold buffers
+2026-12-23,tad_part,signoff-10,final,12.6,,9.4,,0,3349.1,signoff run --record on part-52f: SIGNOFF PASS (28 checks)
+2026-12-23,tad_top,grt-south-1,grt,-455.8,-32875.4,-117.2,1117,,,SRAMs south; copy M6 2.16 um: overflow at the west channel's far end; H-tree legs off M6/M7 (tap spread 132.6 ps)
+2026-12-23,tad_top,cts-south-2,cts,-1.4,-2.1,9.8,,,5159.5,SRAMs south; copy M6 3.24 um: 5015 hold buffers (7.09%)
+2026-12-23,tad_top,cts-north-1,cts,-43.9,-1452.7,9.4,,,5048.0,SRAMs north: 5447 hold buffers (7.87%; 1893 on cfg_i)
+2026-12-23,tad_top,grt-north-2,grt,-320.9,-9648.8,-74.5,749,,4911.4,SRAMs north on part-52e: tree 3604 hold buffers (5.35%); global route overflow 749 and H-tree legs off M6/M7 (tap spread 84.3 ps)

@@ -156,10 +156,6 @@ sources.VDD = [
   ["M9", 178.580, 43.800], ["M9", 178.580, 48.600], ["M9", 178.580, 53.400],
   ["M9", 173.180, 43.800], ["M9", 173.180, 48.600], ["M9", 173.180, 53.400],
   ["M9", 168.230, 43.800], ["M9", 168.230, 48.600], ["M9", 168.230, 53.400],
-  ["M9", 248.330, 43.800], ["M9", 248.330, 48.600], ["M9", 248.330, 53.400],
-  ["M9", 243.380, 43.800], ["M9", 243.380, 48.600], ["M9", 243.380, 53.400],
-  ["M9", 237.980, 43.800], ["M9", 237.980, 48.600], ["M9", 237.980, 53.400],
-  ["M9", 233.030, 43.800], ["M9", 233.030, 48.600], ["M9", 233.030, 53.400],
   ["M9", 21.530, 76.200], ["M9", 21.530, 81.000], ["M9", 21.530, 85.800],
   ["M9", 16.580, 76.200], ["M9", 16.580, 81.000], ["M9", 16.580, 85.800],
   ["M9", 11.180, 76.200], ["M9", 11.180, 81.000], ["M9", 11.180, 85.800],
@@ -188,10 +184,6 @@ sources.VDD = [
   ["M9", 178.580, 108.600], ["M9", 178.580, 113.400], ["M9", 178.580, 118.200],
   ["M9", 173.180, 108.600], ["M9", 173.180, 113.400], ["M9", 173.180, 118.200],
   ["M9", 168.230, 108.600], ["M9", 168.230, 113.400], ["M9", 168.230, 118.200],
-  ["M9", 248.330, 108.600], ["M9", 248.330, 113.400], ["M9", 248.330, 118.200],
-  ["M9", 243.380, 108.600], ["M9", 243.380, 113.400], ["M9", 243.380, 118.200],
-  ["M9", 237.980, 108.600], ["M9", 237.980, 113.400], ["M9", 237.980, 118.200],
-  ["M9", 233.030, 108.600], ["M9", 233.030, 113.400], ["M9", 233.030, 118.200],
   ["M9", 21.530, 141.000], ["M9", 21.530, 145.800], ["M9", 21.530, 150.600],
   ["M9", 16.580, 141.000], ["M9", 16.580, 145.800], ["M9", 16.580, 150.600],
   ["M9", 11.180, 141.000], ["M9", 11.180, 145.800], ["M9", 11.180, 150.600],
@@ -208,22 +200,18 @@ sources.VDD = [
   ["M9", 210.980, 141.000], ["M9", 210.980, 145.800], ["M9", 210.980, 150.600],
   ["M9", 205.580, 141.000], ["M9", 205.580, 145.800], ["M9", 205.580, 150.600],
   ["M9", 200.630, 141.000], ["M9", 200.630, 145.800], ["M9", 200.630, 150.600],
-  ["M9", 53.930, 173.400], ["M9", 53.930, 178.200], ["M9", 53.930, 183.000],
-  ["M9", 48.980, 173.400], ["M9", 48.980, 178.200], ["M9", 48.980, 183.000],
-  ["M9", 43.580, 173.400], ["M9", 43.580, 178.200], ["M9", 43.580, 183.000],
-  ["M9", 38.630, 173.400], ["M9", 38.630, 178.200], ["M9", 38.630, 183.000],
-  ["M9", 118.730, 173.400], ["M9", 118.730, 178.200], ["M9", 118.730, 183.000],
-  ["M9", 113.780, 173.400], ["M9", 113.780, 178.200], ["M9", 113.780, 183.000],
-  ["M9", 108.380, 173.400], ["M9", 108.380, 178.200], ["M9", 108.380, 183.000],
-  ["M9", 103.430, 173.400], ["M9", 103.430, 178.200], ["M9", 103.430, 183.000],
-  ["M9", 183.530, 173.400], ["M9", 183.530, 178.200], ["M9", 183.530, 183.000],
-  ["M9", 178.580, 173.400], ["M9", 178.580, 178.200], ["M9", 178.580, 183.000],
-  ["M9", 173.180, 173.400], ["M9", 173.180, 178.200], ["M9", 173.180, 183.000],
-  ["M9", 168.230, 173.400], ["M9", 168.230, 178.200], ["M9", 168.230, 183.000],
-  ["M9", 248.330, 173.400], ["M9", 248.330, 178.200], ["M9", 248.330, 183.000],
-  ["M9", 243.380, 173.400], ["M9", 243.380, 178.200], ["M9", 243.380, 183.000],
-  ["M9", 237.980, 173.400], ["M9", 237.980, 178.200], ["M9", 237.980, 183.000],
-  ["M9", 233.030, 173.400], ["M9", 233.030, 178.200], ["M9", 233.030, 183.000],
+  ["M9", 53.930, 173.116], ["M9", 53.930, 177.490], ["M9", 53.930, 181.864],
+  ["M9", 48.980, 173.116], ["M9", 48.980, 177.490], ["M9", 48.980, 181.864],
+  ["M9", 43.580, 173.116], ["M9", 43.580, 177.490], ["M9", 43.580, 181.864],
+  ["M9", 38.630, 173.116], ["M9", 38.630, 177.490], ["M9", 38.630, 181.864],
+  ["M9", 118.730, 173.116], ["M9", 118.730, 177.490], ["M9", 118.730, 181.864],
+  ["M9", 113.780, 173.116], ["M9", 113.780, 177.490], ["M9", 113.780, 181.864],
+  ["M9", 108.380, 173.116], ["M9", 108.380, 177.490], ["M9", 108.380, 181.864],
+  ["M9", 103.430, 173.116], ["M9", 103.430, 177.490], ["M9", 103.430, 181.864],
+  ["M9", 183.530, 173.116], ["M9", 183.530, 177.490], ["M9", 183.530, 181.864],
+  ["M9", 178.580, 173.116], ["M9", 178.580, 177.490], ["M9", 178.580, 181.864],
+  ["M9", 173.180, 173.116], ["M9", 173.180, 177.490], ["M9", 173.180, 181.864],
+  ["M9", 168.230, 173.116], ["M9", 168.230, 177.490], ["M9", 168.230, 181.864],
 ]
 sources.VSS = [
   ["M9", 56.630, 11.400], ["M9", 56.630, 16.200], ["M9", 56.630, 21.000],
@@ -238,10 +226,6 @@ sources.VSS = [
   ["M9", 181.280, 11.400], ["M9", 181.280, 16.200], ["M9", 181.280, 21.000],
   ["M9", 175.880, 11.400], ["M9", 175.880, 16.200], ["M9", 175.880, 21.000],
   ["M9", 170.930, 11.400], ["M9", 170.930, 16.200], ["M9", 170.930, 21.000],
-  ["M9", 251.030, 11.400], ["M9", 251.030, 16.200], ["M9", 251.030, 21.000],
-  ["M9", 246.080, 11.400], ["M9", 246.080, 16.200], ["M9", 246.080, 21.000],
-  ["M9", 240.680, 11.400], ["M9", 240.680, 16.200], ["M9", 240.680, 21.000],
-  ["M9", 235.730, 11.400], ["M9", 235.730, 16.200], ["M9", 235.730, 21.000],
   ["M9", 24.230, 43.800], ["M9", 24.230, 48.600], ["M9", 24.230, 53.400],
   ["M9", 19.280, 43.800], ["M9", 19.280, 48.600], ["M9", 19.280, 53.400],
   ["M9", 13.880, 43.800], ["M9", 13.880, 48.600], ["M9", 13.880, 53.400],
@@ -270,10 +254,6 @@ sources.VSS = [
   ["M9", 181.280, 76.200], ["M9", 181.280, 81.000], ["M9", 181.280, 85.800],
   ["M9", 175.880, 76.200], ["M9", 175.880, 81.000], ["M9", 175.880, 85.800],
   ["M9", 170.930, 76.200], ["M9", 170.930, 81.000], ["M9", 170.930, 85.800],
-  ["M9", 251.030, 76.200], ["M9", 251.030, 81.000], ["M9", 251.030, 85.800],
-  ["M9", 246.080, 76.200], ["M9", 246.080, 81.000], ["M9", 246.080, 85.800],
-  ["M9", 240.680, 76.200], ["M9", 240.680, 81.000], ["M9", 240.680, 85.800],
-  ["M9", 235.730, 76.200], ["M9", 235.730, 81.000], ["M9", 235.730, 85.800],
   ["M9", 24.230, 108.600], ["M9", 24.230, 113.400], ["M9", 24.230, 118.200],
   ["M9", 19.280, 108.600], ["M9", 19.280, 113.400], ["M9", 19.280, 118.200],
   ["M9", 13.880, 108.600], ["M9", 13.880, 113.400], ["M9", 13.880, 118.200],
@@ -302,10 +282,6 @@ sources.VSS = [
   ["M9", 181.280, 141.000], ["M9", 181.280, 145.800], ["M9", 181.280, 150.600],
   ["M9", 175.880, 141.000], ["M9", 175.880, 145.800], ["M9", 175.880, 150.600],
   ["M9", 170.930, 141.000], ["M9", 170.930, 145.800], ["M9", 170.930, 150.600],
-  ["M9", 251.030, 141.000], ["M9", 251.030, 145.800], ["M9", 251.030, 150.600],
-  ["M9", 246.080, 141.000], ["M9", 246.080, 145.800], ["M9", 246.080, 150.600],
-  ["M9", 240.680, 141.000], ["M9", 240.680, 145.800], ["M9", 240.680, 150.600],
-  ["M9", 235.730, 141.000], ["M9", 235.730, 145.800], ["M9", 235.730, 150.600],
   ["M9", 24.230, 173.400], ["M9", 24.230, 178.200], ["M9", 24.230, 183.000],
   ["M9", 19.280, 173.400], ["M9", 19.280, 178.200], ["M9", 19.280, 183.000],
   ["M9", 13.880, 173.400], ["M9", 13.880, 178.200], ["M9", 13.880, 183.000],

@@ -255,6 +255,13 @@ proc repair_slow_nets {target_ps goal_ps repeater_master allowed_patterns report
     set inst [sta::sta_to_db_inst $cell]
     set worst [net_worst_slew $net]
 
+    # A tie cell's net holds a constant and never switches. The partition's run part-52e gave
+    # one such net (a TIEHI to 64 regfile mask pins) a repeater, whose output then read 711 ps.
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      puts $report "$line  skipped: constant, driven by [[$inst getMaster] getName]"
+      continue
+    }
+
     # Step 1: the smallest stronger driver that brings the net under the goal. If none does, the
     # net is RC-bound and gets a repeater with its driver as it was; the strongest improvement is
     # kept only where no repeater can be placed.

@@ -69,17 +69,29 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_ti
 # its slow loads (slew.tcl), down to 250 ps; extraction added some 5% to the global route's figure.
 # Only the new and resized cells are legalized. (Run ahead of the timing repairs, the pass left
 # the parasitics in a state that repair_timing refused, EST-0104.)
+# A repeater takes all the slow loads of its net, so its own net can be slow in turn (run
+# part-52e: a BUFx6f repeater drove 64 scan enables at 711 ps): the nets of the changed cells are
+# judged again on their new global routes, up to three passes.
 source flow/common/slew.tcl
-estimate_parasitics -global_routing
-set block  [ord::get_db_block]
-set before [placement_snapshot $block]
-global_route -start_incremental
-set slew_repair [repair_slow_nets 280.0 250.0 BUFx6f_ASAP7_75t_L {} $reports/grt_slew.rpt \
-  "global-route estimates"]
-legalize_changed_only $block $before
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_slew.rpt
-puts [format "grt: %d drivers resized, %d repeaters, %d nets left over the goal" \
-  [dict get $slew_repair resized] [dict get $slew_repair repeaters] [dict get $slew_repair left]]
+set block [ord::get_db_block]
+set only_nets {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set before [placement_snapshot $block]
+  global_route -start_incremental
+  set slew_repair [repair_slow_nets 280.0 250.0 BUFx6f_ASAP7_75t_L {} \
+    $reports/grt_slew_$pass.rpt "global-route estimates" $only_nets]
+  legalize_changed_only $block $before
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_slew.rpt
+  set changed [expr {[dict get $slew_repair resized] + [dict get $slew_repair repeaters]}]
+  puts [format "grt: slew pass %d: %d drivers resized, %d repeaters, %d nets left over the goal" \
+    $pass [dict get $slew_repair resized] [dict get $slew_repair repeaters] \
+    [dict get $slew_repair left]]
+  if {$changed == 0} {
+    break
+  }
+  set only_nets [nets_of_changed $block $before]
+}
 
 check_placement -verbose
 

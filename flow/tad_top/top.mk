@@ -245,3 +245,18 @@ top-image: $(TOP)/final.odb $(TOP)/final.gds
 	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd show="20/0=#c8c8c8 30/0=#7fb07f 40/0=#d06060 50/0=#5070d0 60/0=#d0a040 70/0=#a050c0" \
 	  -rd width=700 -rd out_file=doc/images/tad_top_routed.png
+
+# Picture for the README: the standard cells of the top and of the partitions, the SRAMs and
+# regfiles and the partitions' outlines, without the wiring and the power mesh. It reads the
+# merged GDS and has no prerequisite, so that it never starts a stage; the script stops when the
+# GDS is missing or holds no cells. The fakeram and fakeregfile streams are empty, so the macros'
+# outlines come from the kit's LEF.
+TOP_PICTURE_GDS ?= $(TOP)/final.gds
+TOP_PICTURE_OUT ?= doc/images/tad_top_layout.png
+TOP_PICTURE_LEF := $(foreach macro,$(TOP_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: top-picture
+top-picture:
+	klayout -zz -r flow/common/cells_image.py -rd gds_file=$(TOP_PICTURE_GDS) \
+	  -rd partitions=tad_part -rd macros="$(TOP_MACROS)" -rd macro_lefs="$(TOP_PICTURE_LEF)" \
+	  -rd width=700 -rd out_file=$(TOP_PICTURE_OUT)

@@ -57,8 +57,21 @@ The tool's own lines::
 
 The overflow lies at the west channel's far end, where the configuration wires of the west
 copies spill onto M6 over the copies. The H-tree's legs of u_part_0 and u_part_1 left M6 and M7
-for the band, although the clock corridors now keep the copies' M6 straps off the jogs' rows;
-the cause was not found in this session. Both must be cleared before detailed routing.
+for the band, although the clock corridors now keep the copies' M6 straps off the jogs' rows. The
+route guides of ``htree_leg_u_part_1`` (read from grt.odb) show the route::
+
+  M4 71.82 88.92 80.94 89.49     from the leg buffer in the channel, west on M4
+  M7 70.68 0.57 71.25 90.63      down on M7 at x = 70.7 um (the plan: x = 81.424 um)
+  M6 70.68 0.57 87.21 1.14       east along the die's south edge on M6
+  M5 86.64 0.57 87.21 52.44      up the band's west edge on M5
+  M4 86.07 51.87 87.21 52.44     into the clock pin from the band on M4
+
+So the global router found no way into the pin from above the copy: the M6 jog at the pin's row
+(y = 52.404 um) and its via stack down to the M4 pin at the copy's edge were not used, and the pin
+was reached from the band at the die's south end. Not yet examined: the capacity that the router
+gives the 0.57 um gcell rows at the pin's row over the copy (the corridor is 1 um tall and may not
+cover both rows), and the core grid's first M5 strap in the band beside the pin's via stack. Both
+must be cleared before detailed routing.
 
 3. Before and After
 ===================

@@ -150,11 +150,12 @@ PART_VIEWS    := $(PART_VIEW_DIR)/tad_part.lef $(PART_VIEW_DIR)/tad_part.gds \
                  $(foreach corner,SS FF TT,$(PART_VIEW_DIR)/tad_part_$(corner).lib) \
                  $(foreach corner,SS FF TT,$(PART_VIEW_DIR)/tad_budget_$(corner).lib)
 
-.PHONY: part-cts part-grt part-drt part-final part-views part-signoff
+.PHONY: part-cts part-grt part-drt part-drt-eco part-final part-views part-signoff
 
 part-cts:   $(PART)/cts.odb
 part-grt:   $(PART)/grt.odb
 part-drt:   $(PART)/drt.odb
+part-drt-eco: $(PART)/drt_eco.odb
 part-final: $(PART)/final.odb
 part-views: $(PART_VIEWS)
 
@@ -185,9 +186,26 @@ $(PART)/drt.odb: $(PART_STAMPS)/drt.sha
 	$(OPENROAD) -log $(PART_LOGS)/drt.log flow/tad_part/drt.tcl > $(PART_LOGS)/drt.out 2>&1 \
 	  || (tail -n 3 $(PART_LOGS)/drt.out; false)
 
+# Extracted parasitics of the route, in a session of its own (rcx.tcl)
+$(PART_STAMPS)/drt_rcx.sha: $(PART)/drt.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/drt.odb $(PART_CONFIG) flow/tad_part/rcx.tcl
+
+$(PART)/drt.spef: $(PART_STAMPS)/drt_rcx.sha
+	$(OPENROAD) -log $(PART_LOGS)/drt_rcx.log flow/tad_part/rcx.tcl > $(PART_LOGS)/drt_rcx.out \
+	  2>&1 || (tail -n 3 $(PART_LOGS)/drt_rcx.out; false)
+
+# Hold repair on the extracted parasitics and the route of the changed nets
+$(PART_STAMPS)/drt_eco.sha: $(PART)/drt.odb $(PART)/drt.spef FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/drt.odb $(PART)/drt.spef $(PART_SDC) \
+	  $(PART_CONFIG) flow/common/slew.tcl flow/tad_part/drt_eco.tcl
+
+$(PART)/drt_eco.odb: $(PART_STAMPS)/drt_eco.sha
+	$(OPENROAD) -log $(PART_LOGS)/drt_eco.log flow/tad_part/drt_eco.tcl \
+	  > $(PART_LOGS)/drt_eco.out 2>&1 || (tail -n 3 $(PART_LOGS)/drt_eco.out; false)
+
 # Fill, final checks, netlist, DEF and the GDS stream
-$(PART_STAMPS)/final.sha: $(PART)/drt.odb FORCE
-	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/drt.odb $(PART_SDC) $(PART_CONFIG) \
+$(PART_STAMPS)/final.sha: $(PART)/drt_eco.odb FORCE
+	@$(STAMP) $@ --text "$(NUM_THREADS)" $(PART)/drt_eco.odb $(PART_SDC) $(PART_CONFIG) \
 	  flow/tad_part/final.tcl flow/common/stream_gds.py
 
 $(PART)/final.odb: $(PART_STAMPS)/final.sha

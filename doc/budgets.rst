@@ -85,8 +85,16 @@ gives, for every input pin, the hold constraint that its internal paths set; les
 mean clock latency, that is the earliest arrival that the partition accepts, counted from its mean
 clock. ``scripts/min_budgets.py`` takes the latest such figure of each input group over SS and FF,
 adds a 15 ps margin (hold inside a block reads 4 to 6 ps worse in flat timing than alone, and the
-rest is spare) and rounds up to 10 ps. The figures are given in the following table. Every output
-keeps a minimum of 0 ps.
+rest is spare) and rounds up to 10 ps. The figures are given in the following table, from views
+built with minimum budgets of 0 ps (part-52c); they set the budgets of -20 ps. Every output keeps a
+minimum of 0 ps.
+
+The budget is the top's promise, and the check (``check-budgets``) holds it to a bound: the SDC's
+budget may not be earlier than the one that the current views support. It is not an equality,
+because the partition's hold repair meets the budget with its own margin (18 ps on the global
+routes): views repaired against -20 ps accept 60 to 70 ps before the mean clock, and the same
+computation then gives -40 to -50 ps (part-52f), so an equality would move the budget at every
+rebuild.
 
 ==============================  ===========  =========  ========  ===========  ==============
 Inputs                          Hold arc     Latency    Earliest  Computation  Minimum budget

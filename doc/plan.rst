@@ -552,8 +552,9 @@ the leg's x, and stops if the four sums differ by more than 0.5 um. They differ 
 The trunk, the split and the four legs carry the non-default rule ``htree_2w2s``, which doubles
 the width and the spacing on M6 and M7 (0.064 um each). The script places the buffers and assigns
 the rule, and does not draw the wires. The routers route the tree's nets with the rule on M6 and
-M7, and the top's global route stage reports each H-tree net's routed length per layer and the
-length of H-tree wire below M6. The positions and lengths in this section are those of the H-tree
+M7, and the top's global route stage sets the route guides of the split and the legs to the plan
+(section 3.6.4) and reports each H-tree net's guide length per layer and the length of H-tree
+wire below M6. The positions and lengths in this section are those of the H-tree
 run on the earlier outline of 262.17 x 201.69 um; section 3.6 states how the script finds its
 objects on another outline.
 
@@ -798,7 +799,33 @@ within 0.5 um; either failure stops it. On the earlier outline the sums differed
 row, so the SW tap must stand south of the halo. The partition puts its clock pin just below
 register file bank 1, and on the earlier outline the jog passed 8.2 um below the halo.
 
-3.6.4 Running It on Another Outline
+3.6.4 Route Guides of the Split and the Legs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script places the buffers and does not draw the wires. On the 52% partition the global router
+took the legs of the west copies off their planned path, where the west channel's mouth beside the
+keep-out's margin is full: the leg to u_part_1 ran down M7 at x = 70.7 um to the die's south edge,
+east along it on M6 and up the band's edge on M5 to the pin, and the split ran south round the
+keep-out to reach the west leg buffers (grt-north-2: tap spread 84.3 ps on the global routes).
+The global route stage (``flow/tad_top/grt.tcl``) therefore replaces the route guides of
+``htree_split`` and of the four ``htree_leg_*`` nets by the planned path
+(``flow/tad_top/htree_guides.tcl``), gcell by gcell and in the form that the router writes them:
+
+- the split: a via stack from each buffer's pin up to M6 in the gcell where the router reaches the
+  pin, and one M6 wire along the centre buffer's gcell row from the westmost to the eastmost
+  buffer; a buffer in the next row is reached by M7 in its own column;
+- each leg: a via stack from the leg buffer's output to M7, the M7 leg in that gcell column to the
+  tap's row, the M6 jog along that row to the gcell beside the pin on the band's side of the
+  copy's edge (the copy keeps M1 to M5), the via stack down to M4 there, and M4 into the pin.
+
+The repair session after the global route rebuilds its routes, and so its parasitics, from the
+saved guides, and sets the planned guides again before it writes its database, so that detailed
+routing reads the plan. The trunk is left to the router, whose routes kept it on M7 in every run.
+On the probe of this change (grt-p3, on part-52f's views) the repair session read tap arrivals of
+154.9 to 155.6 ps at SS, a spread of 0.6 ps, where the router's own routes of the same run gave
+53.5 ps.
+
+3.6.5 Running It on Another Outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The script runs after the top's placement, as ``make top-htree``; ``TOP`` names another build folder

@@ -8,9 +8,13 @@
 # constraint of the group's pins in the partition's own Liberty view (tad_part_CORNER.lib, written
 # with the minimum input delays of the SDC) less the partition's mean clock latency at that corner
 # (the budget view's log line, budget_CORNER.log beside the views' logs). That difference, plus the
-# 15 ps margin and rounded up to 10 ps, is the group's minimum budget: the top may deliver that much
-# before the mean clock arrival. The budget of each group is compared with the SDC's, and a
-# difference, a missing arc or a missing figure exits with 1.
+# 15 ps margin and rounded up to 10 ps, is the earliest budget that the views support: the top may
+# deliver that much before the mean clock arrival. The SDC's budget is the top's promise, and the
+# views must accept it: a budget earlier than the supported one, a missing arc or a missing figure
+# exits with 1. The check is a bound, not an equality: the partition's hold repair meets the SDC's
+# budget with its own margin (18 ps, flow/tad_part/grt.tcl), so views repaired against a budget
+# accept some 20 ps more than it, and an equality would move the budget at every rebuild (part-52f:
+# -40 to -50 ps derived on views built against -20 ps).
 
 import math
 import os
@@ -111,10 +115,13 @@ for group, pattern, variable in GROUPS:
     sdc = sdc_values.get(variable)
     print(f"  {variable}: earliest {earliest:.1f} ps + {MARGIN_PS:.0f} ps -> {budget:.0f} ps "
           f"(SDC {sdc if sdc is not None else 'none'})")
-    if sdc is None or sdc != budget:
-        fail(f"{variable} is {sdc} in the SDC, derived {budget:.0f}")
+    if sdc is None:
+        fail(f"{variable} is not set in the SDC")
+    elif sdc < budget:
+        fail(f"{variable} is {sdc:.0f} ps in the SDC, earlier than the {budget:.0f} ps that the "
+             f"views accept")
 
 if failures:
     print(f"min_budgets: {failures} failures")
     sys.exit(1)
-print("min_budgets: every minimum budget equals its derived value")
+print("min_budgets: every minimum budget is accepted by the views")

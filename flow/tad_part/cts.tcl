@@ -155,10 +155,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-# The margin covers the gap between these estimates and extracted parasitics at FF (7 ps on the
-# regfiles' write data in the first routed run).
+# Only the misses on these estimates are repaired here, without margin: the margin for the routes
+# is kept at the global-route stage (grt.tcl), and the last of it on the extracted parasitics of
+# the route (drt_eco.tcl). A probe on part-52g's tree (placement margin 0, 710 buffers here) took
+# 207 more hold buffers at a global-route margin of 8 ps and 1,372 at 18 ps.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

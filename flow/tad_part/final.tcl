@@ -5,7 +5,7 @@
 source flow/tad_part/config.tcl
 
 read_corner_libraries {SS FF} $macros
-read_db $part_dir/drt.odb
+read_db $part_dir/drt_eco.odb
 set ::clock_tree_built 1
 read_strict_sdc $sdc_file
 require_constrained

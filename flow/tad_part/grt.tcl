@@ -50,10 +50,12 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-# The margin covers the gap to extracted parasitics (7 to 8 ps at FF in the first two routed
-# runs, 9.5 ps at 52% utilization) and leaves some 8 ps for flat timing, where hold inside a block
-# reads a few picoseconds worse.
-repair_timing -hold -hold_margin 18
+# The gap to extracted parasitics was 7 to 12 ps at FF in the routed runs. A margin of 18 ps here
+# covered it (part-52f: +9.4 ps at FF), but took 2,046 hold buffers, 4.45% of the cell area, and
+# the routed utilization came to 53.5% against 52% +- 1. This stage now keeps 8 ps, and the route
+# repair (drt_eco.tcl) mends the paths that extraction takes under its margin, on the extracted
+# parasitics themselves.
+repair_timing -hold -hold_margin 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

@@ -98,6 +98,10 @@ set part_row_halo  0.54
 set channel_near_rows 12
 set channel_fill      0.70
 
+# The east readers' staging stands in the band above the keep-out's margin, this far east of the
+# west channel's mouth (gpl.tcl)
+set east_staging_offset 14.0
+
 # --------------------------------------------------------------------------------------------------
 # Routing layers
 # --------------------------------------------------------------------------------------------------

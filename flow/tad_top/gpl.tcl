@@ -165,7 +165,12 @@ for {set reader 0} {$reader < 4} {incr reader} {
   # past the west channel's mouth, above the keep-out's margin, so that the port's wire (over a
   # west copy, where no repeater can stand) and the staged wire to the east copy's pins each take
   # about half the way. With the staging beside the east copies, the port paths failed by up to
-  # 353.5 ps on global-route parasitics (run grt-7).
+  # 353.5 ps on global-route parasitics (run grt-7). Set flush with the mouth, the 164 staging
+  # cells of both east readers filled the band's corner beside the keep-out's margin, where the
+  # sample wires from the west edge converge, and the first global route on the 52% partition
+  # overflowed most in the 8 um around it (grt-north-2: 133 and 72 overflows in the 20 um bins at
+  # the mouth); the staging now stands east_staging_offset further into the band, where the rows
+  # above the margin are free, and the mouth carries only the wires.
   lassign [pin_span $copy {smp*}] smp_x1 smp_x2
   set width [expr {round([inst_area $staging_insts] / ([llength $near_rows] * $row_pitch) \
     / $channel_fill)}]
@@ -174,7 +179,7 @@ for {set reader 0} {$reader < 4} {incr reader} {
     set stage_x2    [expr {min($stage_x1 + $width, $high_x)}]
     set stage_rows  $near_rows
   } else {
-    set stage_x1    [expr {[$sw_box xMax] + $halo}]
+    set stage_x1    [expr {[$sw_box xMax] + $halo + round($east_staging_offset * $dbu)}]
     set stage_x2    [expr {$stage_x1 + $width}]
     set first_row   [expr {($keepout_top + $row_pitch - 1) / $row_pitch}]
     set first_row   [expr {$first_row + (3 - $reader) * $channel_near_rows}]

@@ -106,6 +106,17 @@ require_supplies_connected
 require_constrained
 
 # --------------------------------------------------------------------------------------------------
+# H-tree guides
+# --------------------------------------------------------------------------------------------------
+
+# The split and the legs take the planned path (htree_guides.tcl). The router's own routes stay in
+# this session's memory, so the clock figures below are those of the router's routes; the repair
+# session rebuilds its routes from the saved guides, and its figures are those of the plan.
+source flow/tad_top/htree_guides.tcl
+set_htree_leg_guides $block
+puts "grt: planned guides set on the H-tree's split and legs"
+
+# --------------------------------------------------------------------------------------------------
 # H-tree layers
 # --------------------------------------------------------------------------------------------------
 

@@ -69,6 +69,13 @@ connect_supplies
 require_supplies_connected
 require_constrained
 
+# The incremental routes reroute the nets that the repairs touched, which never include the
+# H-tree's; its planned guides (htree_guides.tcl, set by grt.tcl) are set again all the same, so
+# that detailed routing reads the plan whatever the router did.
+source flow/tad_top/htree_guides.tcl
+set block [ord::get_db_block]
+set_htree_leg_guides $block
+
 # --------------------------------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------------------------------

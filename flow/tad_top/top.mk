@@ -153,7 +153,7 @@ $(TOP)/cts.odb: $(TOP_STAMPS)/cts.sha
 # Global route and repair on its parasitics
 $(TOP_STAMPS)/grt.sha: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/cts.odb $(TOP_SDC) $(TOP_CONFIG) \
-	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/grt.tcl
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/grt.tcl flow/tad_top/htree_guides.tcl
 
 $(TOP)/grt.odb: $(TOP_STAMPS)/grt.sha
 	$(OPENROAD) -log $(TOP_LOGS)/grt.log flow/tad_top/grt.tcl > $(TOP_LOGS)/grt.out 2>&1 \
@@ -162,7 +162,7 @@ $(TOP)/grt.odb: $(TOP_STAMPS)/grt.sha
 # Setup and hold repair on the global route's parasitics, in a session of its own
 $(TOP_STAMPS)/grt_repair.sha: $(TOP)/grt.odb FORCE
 	@$(STAMP) $@ --text "$(NUM_THREADS)" $(TOP)/grt.odb $(TOP_SDC) $(TOP_CONFIG) \
-	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/grt_repair.tcl
+	  $(TOP_PART_LIBS) $(TOP_CLOCK_TCL) flow/tad_top/grt_repair.tcl flow/tad_top/htree_guides.tcl
 
 $(TOP)/grt_repair.odb: $(TOP_STAMPS)/grt_repair.sha
 	$(OPENROAD) -log $(TOP_LOGS)/grt_repair.log flow/tad_top/grt_repair.tcl \

@@ -80,12 +80,12 @@ M4 and M5 tracks in each mirrored copy. The figures are given in the following t
      - partition floorplan
    * - Cells and taps, routed
      - 3,269.3 um2 (1.13 x *A_syn*)
-     - 3,379.7 um2 (1.17 x *A_syn*)
-     - part-52f, ``runs/tad_part_shrink.rst``
+     - 3,313.0 um2 (1.14 x *A_syn*)
+     - part-52i, ``runs/tad_part_shrink.rst``
    * - Utilization, routed
      - 46.0%
-     - 53.5%
-     - part-52f, ``runs/tad_part_shrink.rst``
+     - 52.6%
+     - part-52i, ``runs/tad_part_shrink.rst``
 
 The die of 7,463.8 um2 is within the partition's outline goal of 7,550 um2, which its sign-off
 limits carry since RTL freeze. The project's own utilization check holds the routed

@@ -111,7 +111,14 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-23,tad_part,part-52e,final,12.5,0.0,8.5,0,0,,hold margin 18 ps and minimum input budgets -20 ps; repeaters on two tie nets at 711 and 545 ps
 2026-12-23,tad_part,part-52f,final,12.6,0.0,9.4,0,0,3349.1,tie nets left out of the slew pass; utilization 53.5% (own check fails); 2046 hold buffers
 2026-12-23,tad_part,signoff-10,final,12.6,,9.4,,0,3349.1,signoff run --record on part-52f: SIGNOFF PASS (28 checks)
+2026-12-23,tad_part,part-52g,final,-1.8,-7.8,6.0,0,0,,no margin in the tree stage's hold repair: 2030 hold buffers (710 at the tree); utilization 53.5% (own check fails)
+2026-12-23,tad_part,part-52h,final,7.7,0.0,3.2,0,0,3269.9,hold margin 8 ps at global route and route repair (drt_eco.tcl) at 8 ps on extracted parasitics: 943 hold buffers; utilization 52.4%; one rerouted path at +3.2 ps at FF
+2026-12-23,tad_part,part-52i,final,-1.4,-7.0,9.0,0,0,3282.4,route repair at 12 ps: 1115 hold buffers (2.48%); utilization 52.6%; final-stage setup -1.4 ps only on scan_en_i to SE pins in the flow's own mode
+2026-12-23,tad_part,signoff-11,final,6.9,,6.3,,0,3282.4,signoff run --record on part-52i: SIGNOFF PASS (28 checks)
 2026-12-23,tad_top,grt-south-1,grt,-455.8,-32875.4,-117.2,1117,,,SRAMs south; copy M6 2.16 um: overflow at the west channel's far end; H-tree legs off M6/M7 (tap spread 132.6 ps)
 2026-12-23,tad_top,cts-south-2,cts,-1.4,-2.1,9.8,,,5159.5,SRAMs south; copy M6 3.24 um: 5015 hold buffers (7.09%)
 2026-12-23,tad_top,cts-north-1,cts,-43.9,-1452.7,9.4,,,5048.0,SRAMs north: 5447 hold buffers (7.87%; 1893 on cfg_i)
 2026-12-23,tad_top,grt-north-2,grt,-320.9,-9648.8,-74.5,749,,4911.4,SRAMs north on part-52e: tree 3604 hold buffers (5.35%); global route overflow 749 and H-tree legs off M6/M7 (tap spread 84.3 ps)
+2026-12-23,tad_top,grt-p3,grt_repair,-51.5,-329.4,-11.7,383,,4941.1,part-52f views; planned H-tree guides (tap spread 0.6 ps after repair) and east staging 14 um into the band: overflow 383 (was 749) at the west channel's mouth; hierarchy skew 154.1 ps
+2026-12-23,tad_top,grt-p4,grt_repair,-88.8,-590.4,-12.7,492,,,as grt-p3 with clock nets on M4 to M7 at global route: overflow 492 and hierarchy skew 193.4 ps; not taken
+2026-12-23,tad_top,grt-p5,grt_repair,-65.9,-852.2,-38.4,559,,,as grt-p3 with the copies' M6 straps left out over the west copies' corners at the mouth: overflow 559; not taken

@@ -1,18 +1,18 @@
 name,figure,value
 tad_part,bench_samples_per_cycle,4
-tad_part,cell_area_um2,3349.14
+tad_part,cell_area_um2,3282.44
 tad_part,core_area_um2,7371.65
 tad_part,die_area_um2,7463.79
 tad_part,excepted_endpoints,0
 tad_part,exceptions,2
-tad_part,hold_slack_ns,0.009431
+tad_part,hold_slack_ns,0.006302
 tad_part,period_ns,0.889
-tad_part,power_mw,31.3565
-tad_part,setup_slack_ns,0.012628
+tad_part,power_mw,31.1612
+tad_part,setup_slack_ns,0.006948
 tad_part,synth_cells,21935
 tad_part,throughput_gsps,4.49944
 tad_part,timed_endpoints,8014
-tad_part,wire_length_um,113316
+tad_part,wire_length_um,110358
 tad_top,bench_samples_per_cycle,4
 tad_top,cell_area_um2,4981.88
 tad_top,core_area_um2,51879.8

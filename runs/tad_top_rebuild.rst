@@ -24,15 +24,25 @@ Run             Inputs                                   Result
 grt-south-1     SRAMs south, copy M6 at 2.16 um,         overflow 1,117 (M6 605) at the west
                 partition part-52a                       channel's far end; H-tree legs off
                                                          M6/M7, tap spread 132.6 ps
-cts-south-2     SRAMs south, copy M6 at 3.24 um,         hold buffers 5,015 (7.09%),
-                partition part-52c                       setup -1.4 ps after the tree
+cts-south-2     SRAMs south, copy M6 at 3.24 um,         hold buffers 5,015 (7.09%), setup
+                partition part-52c                       -1.4 ps after the tree
 cts-north-1     SRAMs north, as cts-south-2              hold buffers 5,447 (7.87%; 1,893 on
                                                          the copies' cfg_i), setup -43.9 ps
-grt-north-2     SRAMs north, clock corridors in the      placement: 27,647 cells, band 31.9%;
-                copy grid, partition part-52e (minimum   tree: hold buffers 3,604 (5.35%),
-                input budgets -20 ps)                    setup -33.5 ps; global route:
-                                                         overflow 749 (M6 423, M7 138), tap
-                                                         spread 84.3 ps, setup -320.9 ps
+grt-north-2     SRAMs north, clock corridors in the      placement: 27,647 cells, band
+                copy grid, partition part-52e (minimum   31.9%; tree: hold buffers 3,604
+                input budgets -20 ps)                    (5.35%), setup -33.5 ps; global
+                                                         route: overflow 749 (M6 423, M7
+                                                         138), tap spread 84.3 ps, setup
+                                                         -320.9 ps
+grt-p3          as grt-north-2 on part-52f's views,      tap spread 0.6 ps and hierarchy
+                with the H-tree's planned route guides   skew 154.1 ps after the repair;
+                and the east staging 14 um into the      overflow 383 (M6 146, M7 106);
+                band                                     setup -51.5 ps (port paths)
+grt-p4          as grt-p3, clock nets on M4 to M7 at     overflow 492, hierarchy skew 193.4
+                global route (M6 and M7 before)          ps; not taken
+grt-p5          as grt-p3, the copies' M6 straps left    overflow 559 (M6 254, M7 123); not
+                out over the west copies' corners at     taken
+                the mouth
 ==============  =======================================  ===================================
 
 The budget view (``flow/tad_part/budget_view.tcl``) works as intended at the clock tree: the
@@ -73,26 +83,63 @@ gives the 0.57 um gcell rows at the pin's row over the copy (the corridor is 1 u
 cover both rows), and the core grid's first M5 strap in the band beside the pin's via stack. Both
 must be cleared before detailed routing.
 
-3. Before and After
+3. Probes grt-p3 to grt-p5
+==========================
+
+**H-tree.** The global router treats the H-tree's nets like any other. In grt-north-2 it routed
+the leg to u_part_1 down M7 at x = 70.7 um to the die's south edge and the split south round the
+keep-out, because the path through the west channel's mouth was full; the gcells of the planned
+path were not blocked (three nets on the jog's M6 row, none on the pin's M5 column). The global
+route stage now replaces the guides of the split and the legs by the planned path
+(``flow/tad_top/htree_guides.tcl``, plan section 3.6.4), and the repair session, which rebuilds
+its routes from the saved guides, read the taps at 154.9 to 155.6 ps at SS in grt-p3. Loaded
+again from grt-p5's repaired database, the taps read 155.2 to 155.9 ps. The repair session's own
+figures for grt-p4 and grt-p5 (spread 8.5 ps) come from its in-memory routes, where the
+incremental routes of the repairs had moved an east leg; the guides that it writes are the plan.
+
+**Congestion.** The overflow of grt-north-2 lies at the west channel's mouth, x = 80 to 88 um,
+not at the channel's far end as first read: the keep-out's 3 um margin takes the channel's lower
+3 um from x = 83.4 um, and the gcell rows over the west copies that hold a pair of M6 straps keep
+no horizontal capacity. Of its hottest nets, the east readers' sample wires from the west edge
+converged on their staging, which stood flush with the mouth in the band's corner beside the
+margin (164 cells in 8 x 6.5 um); moved 14 um east (grt-p3) the overflow fell from 749 to 383,
+still at the mouth (76 and 49 in the 8 um bins at x = 80 um, y = 88 and 96 um). Freeing the
+copies' M6 over the corners (grt-p5) and letting clock nets use M4 and M5 (grt-p4) both raised
+it. The probes' placements differ run to run, since each pass places again, so one probe per
+idea is a weak comparison; both ideas were dropped.
+
+**Clock skew.** The tree stage of grt-p3 read 66.5 ps through the hierarchy at SS; the repair
+after global routing read 154.1 ps. The 33 latest sinks (445.7 ps) are reader 1's register word
+10 behind its clock gate in the west channel, whose leaf buffer stood in the band at the mouth
+(101.0, 91.8 um) and drove seven clock gates across the channel: its global route took 378.5 um
+of guides on M6 and M7. The clock tree's leaves for the channels' register words are thus routed
+through the mouth too.
+
+**Timing.** After the repair, grt-p3's worst setup paths are port paths of the copies
+(``scan_out_o``, ``scan_in_i``, ``rst_ni``, ``rsmp_o``; -51.5 ps in the flow's own mode) and
+hold at FF is -11.7 ps.
+
+4. Before and After
 ===================
 
-=========================  =========================  ==========================
-Figure                     final-7 (46% partition)    grt-north-2 (52% partition)
-=========================  =========================  ==========================
-die                        262.17 x 201.69 um         245.322 x 188.730 um
-band utilization           .                          31.9% (placement)
-setup WNS                  +3.6 ps (routed)           -320.9 ps (global route)
-hold WNS FF                +6.0 ps (routed)           -74.5 ps (global route)
-overflow                   0 (grt-10)                 749
-DRC                        0                          not routed
-hold-buffer share          4.53%                      5.35% (tree stage)
-IR drop, top's own         2.23% (sign-off)           1.35% / 1.75% (exploratory)
-skew through hierarchy     86.1 ps (flat)             not measured
-tap spread                 1.8 ps                     84.3 ps (global route)
-=========================  =========================  ==========================
+======================  =======================  ===========================  ===========================
+Figure                  final-7 (46% partition)  grt-north-2 (52% partition)  grt-p3 (52% partition)
+======================  =======================  ===========================  ===========================
+die                     262.17 x 201.69 um       245.322 x 188.730 um         245.322 x 188.730 um
+band utilization        .                        31.9% (placement)            .
+setup WNS               +3.6 ps (routed)         -320.9 ps (global route)     -51.5 ps (after repair)
+hold WNS FF             +6.0 ps (routed)         -74.5 ps (global route)      -11.7 ps (after repair)
+overflow                0 (grt-10)               749                          383
+DRC                     0                        not routed                   not routed
+hold-buffer share       4.53%                    5.35% (tree stage)           5.84% (tree stage)
+IR drop, top's own      2.23% (sign-off)         1.35% / 1.75% (exploratory)  1.35% / 1.75% (exploratory)
+skew through hierarchy  86.1 ps (flat)           180.4 ps (global route)      154.1 ps (after repair)
+tap spread              1.8 ps                   84.3 ps (global route)       0.6 ps (after repair)
+======================  =======================  ===========================  ===========================
 
-4. Not Run
+5. Not Run
 ==========
 
 Detailed routing, the route repair, the ECO and final stages, sign-off, flat timing and every
-own check of the rebuilt top were not run in this session.
+own check of the rebuilt top were not run. The probes ran on part-52f's views; the signed-off
+partition is now part-52i, whose outline and pins are the same.

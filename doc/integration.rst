@@ -313,7 +313,9 @@ period without clock latency, with no hold check.
 
 Inside the block, ``core_clk`` reaches each partition copy at its ``clk_i`` on the band-facing
 (east) edge, on M4, from a leg of the H-tree (Turin-TAD Implementation Plan, section 3.1 and
-section 3.6). The partition's tree is built against its own clock pin, and its Liberty views state
+section 3.6). The global route stage sets the route guides of the H-tree's split and legs to the
+planned path (section 3.6.4 of the plan), so that a SoC flow that routes the block again keeps the
+legs equal only if it keeps those guides or routes the legs by the plan as well. The partition's tree is built against its own clock pin, and its Liberty views state
 that tree's latency as ``min_clock_tree_path`` and ``max_clock_tree_path``; the partition used on
 final-7 gave 131.4 to 171.5 ps at SS. The top's own tree aims at the taps' mean arrival plus the
 middle of that range, so a new partition view moves the top's target with it.

@@ -43,6 +43,8 @@ grt-p4          as grt-p3, clock nets on M4 to M7 at     overflow 492, hierarchy
 grt-p5          as grt-p3, the copies' M6 straps left    overflow 559 (M6 254, M7 123); not
                 out over the west copies' corners at     taken
                 the mouth
+grt-p6          as grt-p3 on part-52i's views, the east  overflow 449 (M6 195, M7 120),
+                staging raised 14 um above the margin    hierarchy skew 208.0 ps; not taken
 ==============  =======================================  ===================================
 
 The budget view (``flow/tad_part/budget_view.tcl``) works as intended at the clock tree: the
@@ -105,8 +107,14 @@ converged on their staging, which stood flush with the mouth in the band's corne
 margin (164 cells in 8 x 6.5 um); moved 14 um east (grt-p3) the overflow fell from 749 to 383,
 still at the mouth (76 and 49 in the 8 um bins at x = 80 um, y = 88 and 96 um). Freeing the
 copies' M6 over the corners (grt-p5) and letting clock nets use M4 and M5 (grt-p4) both raised
-it. The probes' placements differ run to run, since each pass places again, so one probe per
-idea is a weak comparison; both ideas were dropped.
+it. Of the 442 nets that cross the west copies' edge (x = 84 um) within y = 85 to 116 um in
+grt-p3, 73 run from the sample ports' buffers to the east staging, 88 from repeaters, and some 130
+to or from the west pair unit (``gen_act[0].u_pair``), whose cells the placer split between the
+channel and the band. Raising the east staging 14 um above the margin (grt-p6), so that the sample
+wires would meet in the band rather than at the mouth, raised the overflow to 449. The probes'
+placements differ run to run, since each pass places again, so one probe per idea is a weak
+comparison; the three ideas were dropped. What is left to try is the pair unit's placement
+across the mouth and the clock leaves of the channels' register words (below).
 
 **Clock skew.** The tree stage of grt-p3 read 66.5 ps through the hierarchy at SS; the repair
 after global routing read 154.1 ps. The 33 latest sinks (445.7 ps) are reader 1's register word

@@ -14,7 +14,7 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 ## Status
 
 The commit that holds this README is a landing between runs, not a release. The test command
-(`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit bb2f084 (18 minutes).
+(`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit 1e9b98b (15 minutes).
 
 | Level | State |
 |---|---|

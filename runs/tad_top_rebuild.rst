@@ -45,6 +45,9 @@ grt-p5          as grt-p3, the copies' M6 straps left    overflow 559 (M6 254, M
                 the mouth
 grt-p6          as grt-p3 on part-52i's views, the east  overflow 449 (M6 195, M7 120),
                 staging raised 14 um above the margin    hierarchy skew 208.0 ps; not taken
+grt-r1          the committed flow in ``build/tad_top``  overflow 646 (M6 266, M7 205),
+                on part-52i's views, as grt-p3           hierarchy skew 137.2 ps, setup
+                                                         -63.3 ps, hold -28.0 ps at FF
 ==============  =======================================  ===================================
 
 The budget view (``flow/tad_part/budget_view.tcl``) works as intended at the clock tree: the
@@ -115,6 +118,12 @@ wires would meet in the band rather than at the mouth, raised the overflow to 44
 placements differ run to run, since each pass places again, so one probe per idea is a weak
 comparison; the three ideas were dropped. What is left to try is the pair unit's placement
 across the mouth and the clock leaves of the channels' register words (below).
+
+**Repeatability.** grt-r1 ran grt-p3's flow on part-52i's views, whose outline and pins are
+the same, and overflowed 646 times against grt-p3's 383, again at the mouth. The mouth's
+overflow thus lies between some 400 and 650 with this floorplan, and a change must be judged on
+more than one placement. Loaded again from grt-r1's repaired database, the taps read 150.27 to
+150.95 ps at SS (spread 0.7 ps).
 
 **Clock skew.** The tree stage of grt-p3 read 66.5 ps through the hierarchy at SS; the repair
 after global routing read 154.1 ps. The 33 latest sinks (445.7 ps) are reader 1's register word

@@ -19,7 +19,7 @@ The commit that holds this README is a landing between runs, not a release. The 
 | Level | State |
 |---|---|
 | `tad_part` | Rebuilt at the outline for 52% utilization (die 85.32 x 87.48 um, 7,463.8 um2, goal 7,550 um2). `SIGNOFF PASS` (signoff-11, recorded, run part-52i of this commit's flow) at 52.6% utilization, within the project's 52% +- 1 (`runs/tad_part_shrink.rst`). |
-| `tad_top` | The flow of this commit rebuilds the top on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2). Probes reached the repair after global routing only: the H-tree now follows its planned route guides (tap spread 0.6 ps), and 383 overflows remain at the west channel's mouth beside the keep-out, with 154.1 ps of skew through the hierarchy (`runs/tad_top_rebuild.rst`). It is not routed and not signed off. The last signed-off top is final-7 (signoff-9, commit dc02fdd), built on the 46% partition. |
+| `tad_top` | The flow of this commit rebuilds the top on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2). Its run grt-r1 reached the repair after global routing only: the H-tree follows its planned route guides (tap spread 0.7 ps), and 646 overflows remain at the west channel's mouth beside the keep-out (383 in the probe grt-p3), with 137.2 ps of skew through the hierarchy (`runs/tad_top_rebuild.rst`). It is not routed and not signed off. The last signed-off top is final-7 (signoff-9, commit dc02fdd), built on the 46% partition. |
 
 Open items are listed in `signoff/pending` with their reasons: the top rebuild, and flat timing
 and the IR sum of the rebuilt top (not run).
@@ -27,22 +27,22 @@ and the IR sum of the rebuilt top (not run).
 ## Targets and results
 
 Partition figures come from part-52i and its sign-off run signoff-11 (`runs/tad_part_signoff.txt`).
-Top figures come from the probe grt-p3, on the estimates after the repair that follows global
-routing (`runs/tad_top_rebuild.rst`), where a figure exists; final-7's signed-off figures are in
+Top figures come from grt-r1, this flow's run in `build/tad_top`, on the estimates after the
+repair that follows global routing (`runs/tad_top_rebuild.rst`), where a figure exists; final-7's signed-off figures are in
 `runs/tad_top_signoff.txt` and `runs/tad_top_final7`. Flat figures are not measured on the rebuilt
 top.
 
-| Target | Limit | Partition (part-52i, signoff-11) | Top (grt-p3, probe) |
+| Target | Limit | Partition (part-52i, signoff-11) | Top (grt-r1) |
 |---|---|---|---|
-| Core clock, setup at SS | 889 ps | +6.9 ps | -51.5 ps (port paths, global-route estimates) |
-| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | -11.7 ps at FF (global-route estimates) |
+| Core clock, setup at SS | 889 ps | +6.9 ps | -63.3 ps (global-route estimates) |
+| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | -28.0 ps at FF (global-route estimates) |
 | Utilization | 52% | 52.6% | n/a |
 | Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,300 um2 |
 | Plain channels | <= 12 um | n/a | 11.61 um (floorplan) |
 | Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.35% VDD / 1.75% VSS, exploratory (`scripts/ir_explore.tcl`) |
-| Tap spread | <= 20 ps | n/a | 0.6 ps (global-route estimates) |
-| Skew through the hierarchy | <= 100 ps | n/a | 154.1 ps (global-route estimates) |
-| Hold buffers | < 8% of cell area | 2.48% | 5.84% (tree stage) |
+| Tap spread | <= 20 ps | n/a | 0.7 ps (global-route estimates, from the saved guides) |
+| Skew through the hierarchy | <= 100 ps | n/a | 137.2 ps (global-route estimates) |
+| Hold buffers | < 8% of cell area | 2.48% | 5.72% (tree stage) |
 | SLVT share | <= 32% | 2.9% | not measured |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (`build/tad_top/reports/synth_cells.txt`, top synthesis of RTL 6ccde24) |
 

@@ -154,7 +154,21 @@ skew through hierarchy  86.1 ps (flat)           180.4 ps (global route)      15
 tap spread              1.8 ps                   84.3 ps (global route)       0.6 ps (after repair)
 ======================  =======================  ===========================  ===========================
 
-5. Not Run
+5. Next Steps
+=============
+
+The following are next, in this order, each judged at global route on at least two placements:
+
+- The west pair unit (``gen_act[0].u_pair``) across the mouth: some 130 of the 442 nets at the
+  mouth in grt-p3 run to or from it. Its cells that read the channel's register words could be
+  drawn to the channel, or all of it kept in the band, so that only its inputs cross.
+- The clock leaves of the channels' register words: in grt-p3 a leaf buffer at the mouth drove
+  seven clock gates across the west channel (378.5 um of M6 and M7 guides) and made the latest
+  sinks. Leaves in the channel beside their gates would keep the tree out of the mouth.
+- The repair session's own clock figures come from its in-memory routes, which the incremental
+  routes may have moved off the plan; the H-tree's figures should be read from the saved guides.
+
+6. Not Run
 ==========
 
 Detailed routing, the route repair, the ECO and final stages, sign-off, flat timing and every

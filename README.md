@@ -46,7 +46,9 @@ top.
 | SLVT share | <= 32% | 2.9% | not measured |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (`build/tad_top/reports/synth_cells.txt`, top synthesis of RTL 6ccde24) |
 
-Known weaknesses: the slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path
+Known weaknesses: the top's repair session after global routing reports the H-tree's taps from
+its in-memory routes, which its incremental routes may move off the planned guides (grt-r1 read a
+spread of 8.5 ps there and 0.7 ps from the saved guides). The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path
 on a placement row and skips constant (tie-cell) nets; its second pass at the top judges global
 routes, which read up to some 17% under extraction. The budget view's output arcs carry no load
 dependence and an early delay larger than the partition's, so it is not used for hold at the

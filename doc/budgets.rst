@@ -40,15 +40,16 @@ channel centre line             y = 94.365 um            midway between the copi
 
 Each pin's partner is given in the following table. The partners follow the top's floorplan and
 placement scripts: the sample staging registers of the west readers stand in the channel beside
-their copy's pins, and those of the east readers in the band at the west channel's mouth, so that
-the samples' long way across the die is split between the top's input ports and the staged wire.
+their copy's pins, and those of the east readers at the band's west edge in the rows of their
+ports, which enter over the NW copy just north of the west channel, so that the samples' long way
+across the die is split between the top's input ports and the staged wire.
 
 ==============================  ===============================================================
 Pins                            Partner in the top
 ==============================  ===============================================================
 ``smp_i``, ``smp_valid_i``      staging register: the channel's centre line straight across from
-                                the pin (west copies), or the band's west edge on the channel's
-                                centre line (east copies)
+                                the pin (west copies), or the band's west edge at the mean height
+                                of the reader's sample ports (east copies)
 ``cfg_i``, ``fr_i``, ``rst_ni`` registers of the centre band, at the die centre
 ``evt_o``                       pair decision, at the die centre
 ``rsmp_o``, ``rsmp_valid_o``    the top's output port on the pin's own net (north edge)
@@ -122,7 +123,7 @@ order u_part_0, u_part_1, u_part_2, u_part_3, from the run named in the README.
 =============================  =====  ======  ========  ===============  ========  ==============
 Ports                          Dir    Mode    Distance  Computation      Budget    Flat slack (ps)
 =============================  =====  ======  ========  ===============  ========  ==============
-``smp_i``, ``smp_valid_i``     in     all     110 um    90+110+60        270 ps    see README
+``smp_i``, ``smp_valid_i``     in     all     120 um    90+120+60        270 ps    see README
 ``cfg_i``, ``fr_i``,           in     all     117 um    90+117+60        270 ps    see README
 ``rst_ni``, ``scan_en_i``
 ``evt_o``                      out    all     57 um     40+57+60         160 ps    see README

@@ -99,7 +99,8 @@ to the die's centre lines, x = 122.661 um and y = 94.365 um by the rule of secti
    * - ``smp_i``, ``smp_valid_i`` (164)
      - west
      - M6
-     - within 40 um of the horizontal centre line
+     - readers 0 and 1 from 30 um below to 4 um above the west channel's centre line, readers 3
+       and 2 (in that order) from 0.5 to 12.5 um above the NW copy's south edge
      - from the release run
    * - ``clk_i`` (1)
      - north

@@ -198,13 +198,18 @@ and the SRAMs 0.018 um below the core's north edge.
      - 120.501, 92.205
      - 4.32 x 4.32
 
-The samples enter on the west edge around the west channel. The staging registers of readers 0
-and 1, and the reset gates before them, stand beside their own partition copies' ``smp_i`` pins.
-The samples of readers 2 and 3 cross the die, and their staging registers stand in the band just
-past the west channel's mouth, above the keep-out's margin: the port's wire, which runs over a
-west copy where no repeater can stand, and the staged wire to the east copy's pins then each take
-about half of the way. (Beside the east copies, the port paths failed by up to 353.5 ps on the
-global route's parasitics, run grt-7.)
+The samples enter on the west edge. Those of readers 0 and 1 enter around the west channel, and
+their staging registers, with the reset gates before them, stand beside their own partition
+copies' ``smp_i`` pins. The samples of readers 2 and 3 cross the die. Their ports lie over the NW
+copy, 0.5 to 12.5 um above its south edge, and their staging registers stand at the band's west
+edge in the rows of their ports: the port's wire runs straight east over the copy on M6, where no
+repeater can stand, and the staged wire crosses the band to the east copy's pins, each about half
+of the way. The port buffers of these and of every other port over a partition stand at the logic
+that they serve, not in the nearest channel. (Beside the east copies, the port paths failed by up
+to 353.5 ps on the global route's parasitics, run grt-7. Staged in the band at the west channel's
+mouth, with their ports around the channel and their buffers at its west end, the east samples ran
+the channel's length and through its mouth, where 138 of the 412 nets across the mouth in run
+grt-r1 lay on their paths.)
 
 The LLR buffer of each actuator takes its LLRs from the north edge (``llr_in_i``, in the band),
 packs two cycles into a word and writes it to its SRAM, reads it back a programmed hold later, and
@@ -246,8 +251,8 @@ The channel holds the cells that drive the partitions' pins, in the half beside 
      - a grid centred on the copy's ``smp_i`` pins, in the 12 rows nearest the copy, filled to 70%,
        fixed through global placement
    * - staging registers and reset gates of readers 2 and 3
-     - a grid of 12 rows each in the band, from the SW copy's halo eastwards, above the keep-out's
-       margin, fixed through global placement
+     - a grid at the band's west edge in the rows of the reader's ports, filled to 70%, fixed
+       through global placement
    * - configuration registers of reader *r* (254 flip-flops)
      - in the order of the ``cfg_i`` pins that they drive, over those pins' x range clear of the
        staging grid, in the same 12 rows, fixed through global placement
@@ -255,7 +260,11 @@ The channel holds the cells that drive the partitions' pins, in the half beside 
      - free; the placer draws them to the registers
 
 Each reader's read multiplexer is a unit of its own in synthesis (``tad_rdmux``), so that only its
-16-bit result, the write data and the word enables cross the mouth. The rows stop 0.54 um (two
+16-bit result, the write data and the word enables cross the mouth. The west channel east of the
+west readers' staging is blocked during global placement only. Without the blockage, the west
+pair decision's capture of the copies' ``evt_o`` pins drew some 200 of its cells into the channel
+there, and about 100 of its nets crossed the mouth (run grt-r1); with it, only the ``evt_o`` and
+``fr_i`` wires cross. Later stages may place repeaters and hold buffers there. The rows stop 0.54 um (two
 rows) short of a partition instead of the SRAMs' 2 um, which gives a channel 39 rows instead of 28.
 Both row cuts must take that halo: ``tapcell`` cuts the rows around every macro again by its own
 halo (2 um unless given), and until run place-8 it had left the channels at 28 rows.

@@ -8,9 +8,10 @@
 # from every pin to its partner in the top (Turin-TAD partition budgets, section 1): the die centre
 # for the centre band's registers, the top port on the pin's own net for the restored samples and
 # the shift-mode scan pins, and the sample staging registers' place for the sample inputs. The
-# staging of a west copy stands in the channel beside its pins, that of an east copy in the band at
-# the west channel's mouth (the top's placement script sets both), so the partner is the channel's
-# centre line straight across from the pin, or the mouth's point on the band's west edge. The
+# staging of a west copy stands in the channel beside its pins, that of an east copy at the band's
+# west edge in the rows of its ports (the top's floorplan and placement scripts set both), so the
+# partner is the channel's centre line straight across from the pin, or the band's west edge at
+# the height of the reader's sample ports. The
 # budget is the partner's delay plus 1.0 ps/um of that
 # distance plus the 60 ps margin, rounded up to 10 ps, for the worst copy. Each budget is compared
 # with the variable that the partition's SDC sets for it. A budget that differs, a group without
@@ -113,10 +114,18 @@ band_west = south_west.getBBox().xMax() / dbu
 print(f"channel centre line y = {channel_y:.3f} um, band's west edge x = {band_west:.3f} um")
 
 
+# The staging of an east reader stands at the band's west edge in the rows of its sample ports,
+# which enter over the north-west copy: its point is there at the ports' mean height.
 def staging_point(copy, pin):
     if copy in ("u_part_0", "u_part_1"):
         return (pin[0], channel_y)
-    return (band_west, channel_y)
+    reader = int(copy[-1])
+    names = [f"smp_i[{bit}]" for bit in range(reader * 40, reader * 40 + 40)]
+    names.append(f"smp_valid_i[{reader}]")
+    heights = [ports[name][1] for name in names if name in ports]
+    if len(heights) != len(names):
+        sys.exit(f"derive_budgets.py: sample ports of reader {reader} are not all placed")
+    return (band_west, sum(heights) / len(heights))
 
 
 def own_port(iterm):

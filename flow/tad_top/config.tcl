@@ -98,9 +98,12 @@ set part_row_halo  0.54
 set channel_near_rows 12
 set channel_fill      0.70
 
-# The east readers' staging stands in the band above the keep-out's margin, this far east of the
-# west channel's mouth (gpl.tcl)
-set east_staging_offset 14.0
+# The east readers' sample ports lie on the west edge over the NW copy, this far above its south
+# edge (um); their staging stands at the band's west edge in the same rows (floorplan.tcl,
+# gpl.tcl). Close to the channel, the staged wires are no longer than the partition's sample
+# budget assumes (Turin-TAD partition budgets, section 1).
+set smp_east_y1 0.5
+set smp_east_y2 12.5
 
 # --------------------------------------------------------------------------------------------------
 # Routing layers

@@ -25,9 +25,81 @@ set dbu   [$block getDbUnitsPerMicron]
 # --------------------------------------------------------------------------------------------------
 
 # Every data port meets a buffer first, as in the partition. The clock ports are left to the trees.
-# Many pins lie over a partition, where there are no rows: their buffers move up to 100 um to the
-# band or a channel.
+# Many pins lie over a partition, where there are no rows. The buffer of such a port is set at the
+# pins that it drives or is driven by, so that the port's wire crosses the copy on M6 or M7 and
+# the legalizer does not take the buffer to the nearest channel, from where the wire to its logic
+# ran through the west channel's mouth (run grt-r1: 26 nets of copy outputs and 62 of sample
+# inputs across the mouth; the worst setup paths were such outputs, -63.3 ps).
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
 buffer_ports -inputs -outputs
+
+proc over_partition {x y} {
+  global block
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  # The port's buffer: the single new instance on the port's net
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {![dict exists $old_insts [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    continue
+  }
+  # The point where the port's wire enters the core
+  set pin  [$bterm getBBox]
+  set px   [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set py   [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  if {![over_partition $px $py]} {
+    continue
+  }
+  # Mean of the pins on the buffer's other side
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$buffer getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$other getITerms] {
+      if {[$load getInst] eq $buffer} {
+        continue
+      }
+      set box [$load getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: the buffer of port [$bterm getName] drives or is driven by nothing"
+  }
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+puts "cts: $moved port buffers set at their logic, their ports lying over a partition"
 detailed_placement -max_displacement {100 100}
 
 # --------------------------------------------------------------------------------------------------

@@ -313,9 +313,25 @@ proc spread_pins {names edge from to {min_tracks 2}} {
 set centre_x [expr {$die_w / 2.0}]
 set centre_y [expr {$die_h / 2.0}]
 
-# West: samples around the west channel, where the staging registers stand
-spread_pins [concat [port_bits smp_i*] [port_bits smp_valid_i*]] west \
-  [expr {$centre_y - 40.0}] [expr {$centre_y + 40.0}]
+# West: the samples. Readers 0 and 1 enter around the west channel, where their staging stands
+# beside their copies' pins. The east readers' samples enter over the NW copy just north of the
+# channel, reader 3 below reader 2, and run straight east on M6 to their staging at the band's
+# west edge in the same rows (gpl.tcl), so that they leave the channel and its mouth to the west
+# readers (run grt-r1: 62 of the 412 nets across the mouth ran from these ports' buffers to their
+# staging, 76 more from repeaters on the way).
+proc reader_samples {reader} {
+  set names {}
+  for {set bit [expr {$reader * 40}]} {$bit < ($reader + 1) * 40} {incr bit} {
+    lappend names {*}[port_bits "smp_i\[$bit\]"]
+  }
+  lappend names {*}[port_bits "smp_valid_i\[$reader\]"]
+  return $names
+}
+set channel_mid [expr {([to_um [$sw_box yMax]] + [to_um [$nw_box yMin]]) / 2.0}]
+spread_pins [concat [reader_samples 0] [reader_samples 1]] west \
+  [expr {$channel_mid - 30.0}] [expr {$channel_mid + 4.0}]
+spread_pins [concat [reader_samples 3] [reader_samples 2]] west \
+  [expr {[to_um [$nw_box yMin]] + $smp_east_y1}] [expr {[to_um [$nw_box yMin]] + $smp_east_y2}]
 
 # Returns the arguments of spread_pins for ports that stand straight across the partitions from
 # the copies' pins that they connect to: in the order of those pins along the edge, centred on

@@ -100,6 +100,27 @@ proc pin_span {copy pattern} {
   return [list $x1 $x2]
 }
 
+# y range of the given top ports' pins (database units)
+proc port_span {names} {
+  global block
+  set y1 ""
+  set y2 ""
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "gpl: no port $name"
+    }
+    set box [$bterm getBBox]
+    if {$y1 eq "" || [$box yMin] < $y1} {
+      set y1 [$box yMin]
+    }
+    if {$y2 eq "" || [$box yMax] > $y2} {
+      set y2 [$box yMax]
+    }
+  }
+  return [list $y1 $y2]
+}
+
 # Sets the instances, in the order given, on a grid of columns over x1 to x2 in the given rows
 # (row indices, the first filled first in each column) and fixes them.
 proc set_grid {insts x1 x2 rows} {
@@ -126,10 +147,8 @@ proc inst_area {insts} {
   return $area
 }
 
-# Top of the keep-out's 3 um margin, where the band's full rows begin beside the SW copy
-set keepout_top [expr {[$sw_box yMax] + round($keepout_halo * $dbu)}]
-
 set fixed_cells {}
+set west_staging_x2 0
 set beat_w 40
 for {set reader 0} {$reader < 4} {incr reader} {
   set copy u_part_$reader
@@ -161,34 +180,35 @@ for {set reader 0} {$reader < 4} {incr reader} {
     lappend staging_insts [lindex $entry 1]
   }
   # The west readers' staging stands beside their copies' smp_i pins. The samples of the east
-  # readers enter at the west edge too and cross the die: their staging stands in the band just
-  # past the west channel's mouth, above the keep-out's margin, so that the port's wire (over a
-  # west copy, where no repeater can stand) and the staged wire to the east copy's pins each take
-  # about half the way. With the staging beside the east copies, the port paths failed by up to
-  # 353.5 ps on global-route parasitics (run grt-7). Set flush with the mouth, the 164 staging
-  # cells of both east readers filled the band's corner beside the keep-out's margin, where the
-  # sample wires from the west edge converge, and the first global route on the 52% partition
-  # overflowed most in the 8 um around it (grt-north-2: 133 and 72 overflows in the 20 um bins at
-  # the mouth); the staging now stands east_staging_offset further into the band, where the rows
-  # above the margin are free, and the mouth carries only the wires.
+  # readers enter at the west edge over the NW copy (floorplan.tcl): their staging stands at the
+  # band's west edge in the rows of their ports, so that each port's wire runs straight east over
+  # the copy, where no repeater can stand, and the staged wire crosses the band to the east copy.
+  # Staged in the band just past the west channel's mouth (runs to grt-r1), the east readers'
+  # samples ran the channel's length from their port buffers at its west end and through its
+  # mouth beside the keep-out's margin, which overflowed there (grt-r1: 646 overflows, 138 of the
+  # 412 nets across the mouth on these paths).
   lassign [pin_span $copy {smp*}] smp_x1 smp_x2
-  set width [expr {round([inst_area $staging_insts] / ([llength $near_rows] * $row_pitch) \
-    / $channel_fill)}]
   if {$reader < 2} {
+    set width [expr {round([inst_area $staging_insts] / ([llength $near_rows] * $row_pitch) \
+      / $channel_fill)}]
     set stage_x1    [expr {max(($smp_x1 + $smp_x2 - $width) / 2, $low_x)}]
     set stage_x2    [expr {min($stage_x1 + $width, $high_x)}]
     set stage_rows  $near_rows
   } else {
-    set stage_x1    [expr {[$sw_box xMax] + $halo + round($east_staging_offset * $dbu)}]
-    set stage_x2    [expr {$stage_x1 + $width}]
-    set first_row   [expr {($keepout_top + $row_pitch - 1) / $row_pitch}]
-    set first_row   [expr {$first_row + (3 - $reader) * $channel_near_rows}]
-    set stage_rows  {}
-    for {set row $first_row} {$row < $first_row + $channel_near_rows} {incr row} {
+    lassign [port_span $ports] port_y1 port_y2
+    set stage_rows {}
+    for {set row [expr {$port_y1 / $row_pitch}]} {$row <= $port_y2 / $row_pitch} {incr row} {
       lappend stage_rows $row
     }
+    set width [expr {round([inst_area $staging_insts] / ([llength $stage_rows] * $row_pitch) \
+      / $channel_fill)}]
+    set stage_x1    [expr {[$nw_box xMax] + $halo}]
+    set stage_x2    [expr {$stage_x1 + max($width, 2 * $row_pitch)}]
   }
   set_grid $staging_insts $stage_x1 $stage_x2 $stage_rows
+  if {$reader < 2} {
+    set west_staging_x2 [expr {max($west_staging_x2, $stage_x2)}]
+  }
   lappend fixed_cells {*}$staging_insts
   puts [format "gpl: reader %d's %d staging cells set in x %.3f to %.3f um, rows %d to %d" \
     $reader [llength $staging_insts] [expr {double($stage_x1) / $dbu}] \
@@ -243,7 +263,18 @@ for {set reader 0} {$reader < 4} {incr reader} {
 # Global placement
 # --------------------------------------------------------------------------------------------------
 
+# The west channel east of the west readers' staging is kept free during global placement. The
+# west pair unit's capture of the copies' evt_o pins drew some 200 of its cells into the channel
+# there, and about 100 of its nets then crossed the channel's mouth (run grt-r1); kept in the
+# band, only the evt_o and fr_i wires cross it. The blockage is removed again, so that later
+# stages can place repeaters and hold buffers in the channel.
+set pair_blockage [odb::dbBlockage_create $block [expr {$west_staging_x2 + $row_pitch}] \
+  [$sw_box yMax] [$sw_box xMax] [$nw_box yMin]]
+puts [format "gpl: west channel kept free from x %.3f um during global placement" \
+  [expr {double($west_staging_x2 + $row_pitch) / $dbu}]]
+
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $pair_blockage
 estimate_parasitics -placement
 
 foreach inst $fixed_cells {

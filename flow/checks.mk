@@ -93,9 +93,13 @@ check-channels:
 # Partition port budgets against the top's distances in all four placements
 # --------------------------------------------------------------------------------------------------
 
+# The budgets come from the floorplan's distances, where each port still sits on its copy pin's net;
+# from the tree stage on, a port buffer stands between them.
+BUDGET_TOP_DB ?= build/tad_top/floorplan.odb
+
 check-budgets:
 	@mkdir -p $(CHECKS)
-	$(CHECK_PYTHON) scripts/derive_budgets.py $(CHECK_TOP_DB) constraints/tad_part.sdc \
+	$(CHECK_PYTHON) scripts/derive_budgets.py $(BUDGET_TOP_DB) constraints/tad_part.sdc \
 	  | tee $(CHECKS)/check_budgets.txt
 	$(PYTHON) scripts/min_budgets.py build/tad_part/views constraints/tad_part.sdc \
 	  | tee -a $(CHECKS)/check_budgets.txt

@@ -14,17 +14,17 @@ tad_part,throughput_gsps,4.49944
 tad_part,timed_endpoints,8014
 tad_part,wire_length_um,110358
 tad_top,bench_samples_per_cycle,4
-tad_top,cell_area_um2,4981.88
-tad_top,core_area_um2,51879.8
-tad_top,die_area_um2,52877.1
-tad_top,excepted_endpoints,3408
+tad_top,cell_area_um2,5078.51
+tad_top,core_area_um2,45366.7
+tad_top,die_area_um2,46299.6
+tad_top,excepted_endpoints,3420
 tad_top,exceptions,12
-tad_top,hold_slack_ns,0.005954
+tad_top,hold_slack_ns,0.007315
 tad_top,max_delays_ns,0.889
 tad_top,period_ns,0.889
-tad_top,power_mw,147.151
-tad_top,setup_slack_ns,0.003577
+tad_top,power_mw,147.31
+tad_top,setup_slack_ns,0.006298
 tad_top,synth_cells,27339
 tad_top,throughput_gsps,4.49944
-tad_top,timed_endpoints,27346
-tad_top,wire_length_um,315732
+tad_top,timed_endpoints,27352
+tad_top,wire_length_um,276123

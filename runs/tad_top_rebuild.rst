@@ -1,17 +1,19 @@
 .. ------------------------------------------------------------------------------------------------
-.. tad_top_rebuild.rst: top rebuilt on the 52% partition, runs to global route
+.. tad_top_rebuild.rst: top rebuilt on the 52% partition
 .. ------------------------------------------------------------------------------------------------
 
-==========================================
-Top Rebuild on the 52% Partition (Partial)
-==========================================
+================================
+Top Rebuild on the 52% Partition
+================================
 
 The top was rebuilt from its floorplan on the partition at 52% utilization: die 245.322 x
 188.730 um (46,300 um2, goal 48,000 um2), channel 11.61 um, band 72.456 um, keep-out against the
 south-west copy's inner corner with its M6 obstruction half a pitch wider in the floorplan. The
-runs here reached global route in build folders of their own (``TOP_DIR``), each at 8 threads;
-none was routed in detail, and the rebuilt top is not signed off. The signed-off top remains
-final-7 (commit dc02fdd) on the 46% partition.
+probes reached global route in build folders of their own (``TOP_DIR``), each at 8 threads. The
+west channel's mouth overflowed in every one of them until grt-r2, which moved the east readers'
+samples off the channel (section 4). Its placement was routed as final-r2 (section 5), which
+signoff judged at commit 9c6b0a4 with one failing item, a clock pin slew of 60.09 ps at TT
+against 60 ps. The signed-off top remains final-7 (commit dc02fdd) on the 46% partition.
 
 1. Runs
 =======
@@ -48,6 +50,14 @@ grt-p6          as grt-p3 on part-52i's views, the east  overflow 449 (M6 195, M
 grt-r1          the committed flow in ``build/tad_top``  overflow 646 (M6 266, M7 205),
                 on part-52i's views, as grt-p3           hierarchy skew 137.2 ps, setup
                                                          -63.3 ps, hold -28.0 ps at FF
+grt-r2          as grt-r1 with the east samples over     overflow 0, setup +0.3 ps, hold
+                the NW copy, port buffers at their       -11.8 ps at FF, hierarchy skew
+                logic and the west channel blocked       77.5 ps after the repair
+                during global placement (9c6b0a4)
+final-r2        grt-r2 routed, repaired and finished     DRC 0, setup +6.3 ps, hold +7.3 ps
+                (9c6b0a4)                                at FF, skew 65.2 ps, taps within
+                                                         0.4 ps; signoff: one clock pin at
+                                                         60.09 ps at TT (limit 60 ps)
 ==============  =======================================  ===================================
 
 The budget view (``flow/tad_part/budget_view.tcl``) works as intended at the clock tree: the
@@ -136,41 +146,117 @@ through the mouth too.
 (``scan_out_o``, ``scan_in_i``, ``rst_ni``, ``rsmp_o``; -51.5 ps in the flow's own mode) and
 hold at FF is -11.7 ps.
 
-4. Before and After
+4. The West Channel's Mouth (grt-r2)
+====================================
+
+The nets across the west copies' east edge (x = 84 um, y = 85 to 116 um) were counted again on
+grt-r1's repaired database: 412 nets, of which 62 ran from the sample ports' buffers to the east
+readers' staging and 76 from repeaters on those paths, 26 from copy outputs to output port
+buffers, and about 100 to or from the west pair unit. The port buffers of all 164 sample ports
+stood at the channel's west end (x = 0 to 10 um), where the legalizer had taken them from ports
+over the copies, so the east readers' samples ran the channel's whole length and left it through
+the mouth beside the keep-out's margin. The probes before had moved the staging, the straps and
+the clock layers, and left these wires where they were.
+
+grt-r2 took three changes into one run:
+
+- The east readers' sample ports lie on the west edge over the NW copy, 0.5 to 12.5 um above its
+  south edge, and their staging stands at the band's west edge in the rows of the ports
+  (``flow/tad_top/floorplan.tcl``, ``gpl.tcl``). Each port's wire runs straight east over the
+  copy on M6. The staging point of the sample budget moved with it; the derived budget stays at
+  270 ps (worst distance 119.7 um, was 110 um).
+- The buffer of a port that lies over a partition is set at the pins that it drives or is driven
+  by before legalization (``cts.tcl``; 196 buffers), not left to the nearest channel.
+- The west channel east of the west readers' staging is blocked during global placement only,
+  so that the west pair unit stays in the band.
+
+The tool's own lines::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M6              503428         50350           10.00%             0 /  0 /  0
+  M7              841243         45822            5.45%             0 /  0 /  0
+  Total          2853075        468099           16.41%             0 /  0 /  0
+  grt: 0 congested regions left
+
+The demand fell from 550,899 to 468,099 and the overflow from 646 to 0. After the repair, setup
+was +0.3 ps (the copies' port paths had been at -63.3 ps) and the hierarchy skew 77.5 ps (137.2
+ps), since the leaf of the channels' register words no longer detoured round a full mouth. The
+tree stage read 58.9 ps of skew and 3,795 hold buffers (5.48%). Full excerpt:
+``runs/tad_top_grt_r2.txt``.
+
+5. Routed Run final-r2
+======================
+
+``make top-final`` on grt-r2 at 8 threads (commit 9c6b0a4). Detailed routing left 61 violations
+after its five iterations (17,367 after the first) and the route repair cleared them; the figures
+of each stage are in ``runs/tad_top_final_r2/stages.txt``. The tool's own lines of the route
+repair and the ECO::
+
+  drt_eco: 101 nets rerouted, 0 violations left
+  eco: core_clk at SS: 286.1 to 351.4 ps, skew 65.2 ps through the hierarchy
+  eco: 19 swaps for setup, 2 for hold
+
+Signoff (``runs/tad_top_final_r2/signoff.txt``) passed every group but one::
+
+  FAIL  clocks       14 of 16 items passed, 415 s
+          fail slew/func/TT: 60.09 ps (at most 60), log_entries[98]$_DFF_P_/CLK; 2 of 5828 pins over
+  SIGNOFF FAIL tad_top (not signed off): 28 passed; failed: clocks; ...
+
+The two pins are gated registers of event-log entry 2, whose ICGx2 drives eight flip-flops over
+21 um; the same pins read 86.0 ps at SS and 47.1 ps at FF. The flow's stages judged no clock pin
+slew. The route repair now sends the driver of every clock pin over 78 ps at SS (about 55 ps at
+TT) to its faster Vt twin, which keeps the footprint and the wires (``drt_eco.tcl``, skew.tcl's
+``sharpen_clock_pins``); run final-r3 of the next commit repeats the stages from the route repair
+with it.
+
+The project's own checks on final-r2 (``runs/tad_top_final_r2/``):
+
+=========================  ============================================================  ======
+Check                      Result                                                        State
+=========================  ============================================================  ======
+flat timing                setup +6.3 ps, hold +28.8 ps at SS and +7.3 ps at FF; 4 of    fail
+                           2,832 pin checks over budget at SS (below)
+clock through hierarchy    skew 65.2 ps at SS, insertion 351.4 ps, taps within 0.5 ps    pass
+keep-out                   halo (83.424, 60.560) to (114.424, 91.560) um clear           pass
+channels                   11.610 um, band 72.456 um                                     pass
+Vt and hold buffers        top SLVT 4.9%, hold buffers 7.22% of cell area                pass
+IR sum                     top 1.322% VDD / 1.834% VSS; sum at most 2.282% (u_part_2)    pass
+port budgets               every SDC budget equals its derived value (floorplan)         pass
+=========================  ============================================================  ======
+
+The four pins over budget are ``rst_ni`` and ``scan_in_i[2]`` of u_part_2 and u_part_3 in func
+at SS, by 0.1, 11.7, 0.4 and 3.1 ps, each with some 390 ps of slack inside the partition. The
+scan input's outside path is the top port ``scan_in_i[10]`` (input delay 100 ps) whose wire runs
+over the SE copy to the port buffer at the copy's pin: 30.1 fF and 117.5 ps behind the external
+BUFx2 driver. The partition's budget for ``scan_in_i`` in func (270 ps) assumes a partner at the
+die centre; the real one is the top's scan port, as in shift, so the budget's derivation is the
+thing to settle next, with a partition run against it. The reset's path runs from the top's
+``rst_part_nq`` through an INVx2 that drives 19.6 fF at 156 ps of slew; the repair sessions' budget
+view read both as met by at least 3.5 ps. The check-budgets target read the final database, where
+a port buffer stands between each port and its copy pin, and failed there for want of a partner
+port; it now reads the floorplan's, from whose distances the budgets are derived.
+
+6. Before and After
 ===================
 
-======================  =======================  ===========================  ===========================
-Figure                  final-7 (46% partition)  grt-north-2 (52% partition)  grt-p3 (52% partition)
-======================  =======================  ===========================  ===========================
-die                     262.17 x 201.69 um       245.322 x 188.730 um         245.322 x 188.730 um
-band utilization        .                        31.9% (placement)            .
-setup WNS               +3.6 ps (routed)         -320.9 ps (global route)     -51.5 ps (after repair)
-hold WNS FF             +6.0 ps (routed)         -74.5 ps (global route)      -11.7 ps (after repair)
-overflow                0 (grt-10)               749                          383
-DRC                     0                        not routed                   not routed
-hold-buffer share       4.53%                    5.35% (tree stage)           5.84% (tree stage)
-IR drop, top's own      2.23% (sign-off)         1.35% / 1.75% (exploratory)  1.35% / 1.75% (exploratory)
-skew through hierarchy  86.1 ps (flat)           180.4 ps (global route)      154.1 ps (after repair)
-tap spread              1.8 ps                   84.3 ps (global route)       0.6 ps (after repair)
-======================  =======================  ===========================  ===========================
+======================  =======================  ========================  =========================
+Figure                  final-7 (46% partition)  grt-r1 (52% partition)    final-r2 (52% partition)
+======================  =======================  ========================  =========================
+die                     262.17 x 201.69 um       245.322 x 188.730 um      245.322 x 188.730 um
+setup WNS               +3.6 ps (routed)         -63.3 ps (after repair)   +6.3 ps (signoff)
+setup TNS               0.0 ps                   -646.7 ps                 0.0 ps
+hold WNS FF             +6.0 ps (routed)         -28.0 ps (after repair)   +7.3 ps (signoff)
+overflow                0 (grt-10)               646                       0
+DRC                     0                        not routed                0 (signoff)
+hold-buffer share       4.53%                    5.72% (tree stage)        7.22% (final)
+IR drop, top's own      2.23% (sign-off)         1.35% / 1.75% (explor.)   1.32% / 1.83% (signoff)
+skew through hierarchy  86.1 ps (flat)           137.2 ps (after repair)   65.2 ps (flat)
+tap spread              1.8 ps                   0.7 ps (saved guides)     0.5 ps (flat)
+======================  =======================  ========================  =========================
 
-5. Next Steps
-=============
-
-The following are next, in this order, each judged at global route on at least two placements:
-
-- The west pair unit (``gen_act[0].u_pair``) across the mouth: some 130 of the 442 nets at the
-  mouth in grt-p3 run to or from it. Its cells that read the channel's register words could be
-  drawn to the channel, or all of it kept in the band, so that only its inputs cross.
-- The clock leaves of the channels' register words: in grt-p3 a leaf buffer at the mouth drove
-  seven clock gates across the west channel (378.5 um of M6 and M7 guides) and made the latest
-  sinks. Leaves in the channel beside their gates would keep the tree out of the mouth.
-- The repair session's own clock figures come from its in-memory routes, which the incremental
-  routes may have moved off the plan; the H-tree's figures should be read from the saved guides.
-
-6. Not Run
+7. Not Run
 ==========
 
-Detailed routing, the route repair, the ECO and final stages, sign-off, flat timing and every
-own check of the rebuilt top were not run. The probes ran on part-52f's views; the signed-off
-partition is now part-52i, whose outline and pins are the same.
+final-r2 is not signed off (the clock pin slew above), and its flat timing has four pins over
+budget. The top's scan flush and X-check were not run on final-r2 in ``build/tad_top``; the
+release run of commit 9c6b0a4 in a clean clone repeats every stage and check.

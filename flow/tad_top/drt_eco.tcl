@@ -97,6 +97,17 @@ lassign [balance_late_branches $skew_target_ps $skew_share_ps $reports/drt_eco_s
 puts [format "drt_eco: %d clock cells to their faster twin, skew through the hierarchy %.1f to\
   %.1f ps at SS" $clock_swaps $skew_before $skew_after]
 
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner. The routed final-r2 read
+# 60.09 ps at TT and 86.0 ps at SS on the event log's gated registers (log_entries[98], behind an
+# ICGx2 that drives eight flops over 21 um), so TT reads about 0.70 of SS; pins over 78 ps at SS
+# (about 55 ps at TT) get their driver's faster twin. The hold repair below takes the paths that
+# the earlier clocks shorten.
+set clock_slew_goal_ps 78.0
+lassign [sharpen_clock_pins $clock_slew_goal_ps $reports/drt_eco_clock_slew.rpt] \
+  clock_slew_before clock_slew_after clock_slew_swaps
+puts [format "drt_eco: %d clock cells to their faster twin, worst clock pin slew %.1f to %.1f ps\
+  at SS" $clock_slew_swaps $clock_slew_before $clock_slew_after]
+
 set hold_before_ss [corner_worst_slack SS min]
 set hold_before_ff [corner_worst_slack FF min]
 repair_timing -hold -hold_margin 5
@@ -263,6 +274,9 @@ puts $handle "instances_changed $changed_insts"
 puts $handle [format "hierarchy_skew_before_ps %.1f" $skew_before]
 puts $handle [format "hierarchy_skew_after_ps %.1f" $skew_after]
 puts $handle "clock_swaps $clock_swaps"
+puts $handle [format "clock_pin_slew_before_ps %.1f" $clock_slew_before]
+puts $handle [format "clock_pin_slew_after_ps %.1f" $clock_slew_after]
+puts $handle "clock_slew_swaps $clock_slew_swaps"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "drc_violations $left"
 puts $handle "antenna_nets $antenna_nets"

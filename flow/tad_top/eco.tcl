@@ -159,10 +159,11 @@ puts [format "eco: core_clk at SS: %.1f to %.1f ps, skew %.1f ps through the hie
   $lo $hi $skew_before]
 
 # Setup first, keeping 20 ps of hold slack at each swapped cell; then hold at each corner, keeping
-# 30 ps of setup slack, since a slower cell adds some 5 to 20 ps at SS. Hold paths under 5 ps are
+# 30 ps of setup slack, since a slower cell adds some 5 to 20 ps at SS. Hold paths under 8 ps are
 # taken too: flat timing of final-3, with the partitions' own parasitics, read one shift hold path
-# at -2.5 ps where this stage's view of the partitions read it as met.
-set hold_target_ps 5.0
+# at -2.5 ps where this stage's view of the partitions read it as met, and the signed-off top of
+# dc02fdd kept +6.0 ps at FF (final-r2 kept +5.3 ps with a target of 5 ps).
+set hold_target_ps 8.0
 set setup_swaps [vt_swap_rounds setup SS 8 500 20 0.0]
 set hold_swaps 0
 foreach corner {FF SS} {

@@ -170,3 +170,55 @@ proc balance_late_branches {target_ps share_ps report} {
   close $handle
   return [list $skew_before $skew_after $swaps]
 }
+
+# Clock pins of the top over the slew goal (ps, at the session's slow scene): the clock cell that
+# drives each goes to its faster Vt twin. Returns the worst clock pin slew before and after, and
+# the number of swaps.
+proc sharpen_clock_pins {goal_ps report} {
+  set handle [open $report w]
+  set chosen [dict create]
+  set worst_before 0.0
+  foreach clock {core_clk ring_clk} {
+    foreach pin [top_clock_sinks $clock] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "skew: no slew at [get_full_name $pin]"
+      }
+      set worst_before [expr {max($worst_before, $slew)}]
+      if {$slew <= $goal_ps} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+          dict set chosen [$driver getName] $driver
+          puts $handle [format "%-60s %6.1f  %s" [get_full_name $pin] $slew [$driver getName]]
+        }
+      }
+    }
+  }
+  set swaps 0
+  foreach name [lsort [dict keys $chosen]] {
+    set inst [dict get $chosen $name]
+    set master [[$inst getMaster] getName]
+    set twin [vt_twin $master faster]
+    if {$twin eq ""} {
+      puts $handle "$name $master has no faster twin"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    puts $handle "$name $master -> $twin"
+    incr swaps
+  }
+  # The timer does not bring clock arrivals below a swapped clock cell up to date by itself
+  sta::delays_invalid
+  set worst_after 0.0
+  foreach clock {core_clk ring_clk} {
+    foreach pin [top_clock_sinks $clock] {
+      set worst_after [expr {max($worst_after, [get_property $pin slew_max])}]
+    }
+  }
+  puts $handle [format "# %d clock cells swapped; worst clock pin slew %.1f to %.1f ps (goal %.1f ps)" \
+    $swaps $worst_before $worst_after $goal_ps]
+  close $handle
+  return [list $worst_before $worst_after $swaps]
+}

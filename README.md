@@ -7,55 +7,57 @@ times) that restores its baseline, detects TA and DO events and delays the resto
 top (`tad_top`) pairs the events of each actuator's two readers, and marks the detector's LLRs
 (erase or rescale) on their way to the LDPC decoder.
 
-![Layout of the signed-off top final-7 (46% partition): standard cells of the top (green) and of
+![Layout of the rebuilt top final-r2 (52% partition): standard cells of the top (green) and of
 the four partition copies (blue), the SRAMs and regfiles (hatched), the keep-out left empty at the
 south-west copy's inner corner](doc/images/tad_top_layout.png)
 
 ## Status
 
 The commit that holds this README is a landing between runs, not a release. The test command
-(`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit 1e9b98b (15 minutes).
+(`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit 1e9b98b (15 minutes);
+the steps that it runs have not changed since.
 
 | Level | State |
 |---|---|
-| `tad_part` | Rebuilt at the outline for 52% utilization (die 85.32 x 87.48 um, 7,463.8 um2, goal 7,550 um2). `SIGNOFF PASS` (signoff-11, recorded, run part-52i of this commit's flow) at 52.6% utilization, within the project's 52% +- 1 (`runs/tad_part_shrink.rst`). |
-| `tad_top` | The flow of this commit rebuilds the top on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2). Its run grt-r1 reached the repair after global routing only: the H-tree follows its planned route guides (tap spread 0.7 ps), and 646 overflows remain at the west channel's mouth beside the keep-out (383 in the probe grt-p3), with 137.2 ps of skew through the hierarchy (`runs/tad_top_rebuild.rst`). It is not routed and not signed off. The last signed-off top is final-7 (signoff-9, commit dc02fdd), built on the 46% partition. |
+| `tad_part` | Rebuilt at the outline for 52% utilization (die 85.32 x 87.48 um, 7,463.8 um2, goal 7,550 um2). `SIGNOFF PASS` (signoff-11, recorded, run part-52i) at 52.6% utilization. A clean clone of commit 9c6b0a4 rebuilt it with `make signoff` at 8 threads to the same figures, `SIGNOFF PASS` with its record check passing. |
+| `tad_top` | Rebuilt on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2) and routed: run final-r2 of commit 9c6b0a4, DRC 0. Signoff fails on one item: 2 of 5,828 clock pins at 60.09 ps of slew at TT against 60 ps. Every other group passes. The route repair of this commit sends such pins' drivers to their faster twin; it has not yet been run to sign-off. **The rebuilt top is not signed off.** The last signed-off top is final-7 (signoff-9, commit dc02fdd), built on the 46% partition. |
 
-Open items are listed in `signoff/pending` with their reasons: the top rebuild, and flat timing
-and the IR sum of the rebuilt top (not run).
+Open items stand in `signoff/pending` with their reasons: the clock pin slew above, and four
+partition pins over their budgets in flat timing (`runs/tad_top_rebuild.rst`, section 5).
 
 ## Targets and results
 
 Partition figures come from part-52i and its sign-off run signoff-11 (`runs/tad_part_signoff.txt`).
-Top figures come from grt-r1, this flow's run in `build/tad_top`, on the estimates after the
-repair that follows global routing (`runs/tad_top_rebuild.rst`), where a figure exists; final-7's signed-off figures are in
-`runs/tad_top_signoff.txt` and `runs/tad_top_final7`. Flat figures are not measured on the rebuilt
-top.
+Top figures come from run final-r2 (commit 9c6b0a4) and its signoff run
+(`runs/tad_top_final_r2/signoff.txt`); flat and own-check figures from the project's checks on
+final-r2 (`runs/tad_top_final_r2/`).
 
-| Target | Limit | Partition (part-52i, signoff-11) | Top (grt-r1) |
+| Target | Limit | Partition (part-52i, signoff-11) | Top (final-r2) |
 |---|---|---|---|
-| Core clock, setup at SS | 889 ps | +6.9 ps | -63.3 ps (global-route estimates) |
-| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | -28.0 ps at FF (global-route estimates) |
-| Utilization | 52% | 52.6% | n/a |
-| Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,300 um2 |
-| Plain channels | <= 12 um | n/a | 11.61 um (floorplan) |
-| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.35% VDD / 1.75% VSS, exploratory (`scripts/ir_explore.tcl`) |
-| Tap spread | <= 20 ps | n/a | 0.7 ps (global-route estimates, from the saved guides) |
-| Skew through the hierarchy | <= 100 ps | n/a | 137.2 ps (global-route estimates) |
-| Hold buffers | < 8% of cell area | 2.48% | 5.72% (tree stage) |
-| SLVT share | <= 32% | 2.9% | not measured |
-| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (`build/tad_top/reports/synth_cells.txt`, top synthesis of RTL 6ccde24) |
+| Core clock, setup at SS | 889 ps | +6.9 ps | +6.3 ps (flat +6.3 ps) |
+| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +28.8 / +7.3 ps (flat the same) |
+| Utilization | 52% | 52.6% | n/a (80.2% of the core with the partitions) |
+| Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 |
+| Plain channels | <= 12 um | n/a | 11.61 um |
+| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% (u_part_2, VSS) |
+| Clock pin slew at TT | <= 60 ps | passes | 60.09 ps (fails) |
+| Tap spread | <= 20 ps | n/a | 0.5 ps (flat) |
+| Skew through the hierarchy | <= 100 ps | n/a | 65.2 ps at SS (flat) |
+| Insertion through the hierarchy | <= 595 ps | n/a | 351.4 ps at SS (flat) |
+| Partition pins within budget (flat) | all | n/a | 2,828 of 2,832 at SS (4 over by 0.1 to 11.7 ps) |
+| Hold buffers | < 8% of cell area | 2.48% | 7.22% |
+| SLVT share | <= 32% | 2.9% | 4.9% |
+| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (top synthesis of RTL 6ccde24) |
 
-Known weaknesses: the top's repair session after global routing reports the H-tree's taps from
-its in-memory routes, which its incremental routes may move off the planned guides (grt-r1 read a
-spread of 8.5 ps there and 0.7 ps from the saved guides). The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path
-on a placement row and skips constant (tie-cell) nets; its second pass at the top judges global
-routes, which read up to some 17% under extraction. The budget view's output arcs carry no load
-dependence and an early delay larger than the partition's, so it is not used for hold at the
-registers that partition outputs feed. The LLR SRAMs stand at the band's north end; the
-comparison with the south end reached the tree stage only (Turin-TAD Implementation Plan,
-section 2.2.2). Mutant 14 of the top is now killed by the bench's `queue` run; the sign-off
-mutant run has not been repeated since.
+Known weaknesses: the top's repair sessions read the partitions through a budget view that found
+the four pins over budget met by at least 3.5 ps; the budget of `scan_in_i` in func assumes a
+partner at the die centre, where the real one is the top's scan port over the opposite copy. The
+slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row and
+skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
+some 17% under extraction. The budget view's output arcs carry no load dependence and an early
+delay larger than the partition's, so it is not used for hold at the registers that partition
+outputs feed. Mutant 14 of the top (the log entry's gated clock) was caught by the bench's `queue` run
+in final-r2's sign-off run.
 
 ## Building and testing
 

@@ -126,3 +126,4 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-23,tad_top,grt-r1,grt_repair,-63.3,-646.7,-28.0,646,,,build/tad_top at this flow on part-52i's views (make top-grt-repair): overflow 646 at the west channel's mouth; hierarchy skew 137.2 ps; taps from the saved guides 150.27 to 150.95 ps at SS; tree 3870 hold buffers (5.72%)
 2026-12-23,tad_top,grt-r2,grt_repair,0.3,0.0,-11.8,0,,,build/tad_top (make top-grt-repair): east samples enter over the NW copy with their staging at the band's west edge; port buffers over a partition set at their logic; west channel blocked east of the staging during global placement; overflow 0 (was 646); hierarchy skew 77.5 ps; tree 3795 hold buffers (5.48%)
 2026-12-23,tad_top,final-r2,final,6.3,0.0,5.3,0,0,5078.5,build/tad_top at 9c6b0a4 (make top-final on grt-r2): signoff FAIL on one item (clock pin slew 60.09 ps at TT against 60 ps; setup +6.3 ps and hold +7.3 ps at signoff); flat timing 4 pin checks over budget at SS (was 348 on final-7); IR sum 2.28% worst; hold buffers 7.22%
+2026-12-23,tad_top,final-r3,final,6.3,0.0,8.1,0,0,5078.5,build/tad_top at 1a16202 from the route repair on: 8 event-log clock gates to their faster twin (clock pin slew 57.6 ps at TT in signoff), ECO hold target 8 ps (+8.1 ps at FF); signoff: every check passes except that the two pending rows for the clock slew now match nothing (rows removed in the next commit); flat timing not rerun

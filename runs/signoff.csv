@@ -19,12 +19,12 @@ tad_top,core_area_um2,45366.7
 tad_top,die_area_um2,46299.6
 tad_top,excepted_endpoints,3420
 tad_top,exceptions,12
-tad_top,hold_slack_ns,0.007315
+tad_top,hold_slack_ns,0.008117
 tad_top,max_delays_ns,0.889
 tad_top,period_ns,0.889
-tad_top,power_mw,147.31
+tad_top,power_mw,147.317
 tad_top,setup_slack_ns,0.006298
 tad_top,synth_cells,27339
 tad_top,throughput_gsps,4.49944
 tad_top,timed_endpoints,27352
-tad_top,wire_length_um,276123
+tad_top,wire_length_um,276095

@@ -20,17 +20,22 @@ the steps that it runs have not changed since.
 | Level | State |
 |---|---|
 | `tad_part` | Rebuilt at the outline for 52% utilization (die 85.32 x 87.48 um, 7,463.8 um2, goal 7,550 um2). `SIGNOFF PASS` (signoff-11, recorded, run part-52i) at 52.6% utilization. A clean clone of commit 9c6b0a4 rebuilt it with `make signoff` at 8 threads to the same figures, `SIGNOFF PASS` with its record check passing. |
-| `tad_top` | Rebuilt on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2) and routed: run final-r2 of commit 9c6b0a4, DRC 0. Signoff fails on one item: 2 of 5,828 clock pins at 60.09 ps of slew at TT against 60 ps. Every other group passes. The route repair of this commit sends such pins' drivers to their faster twin; it has not yet been run to sign-off. **The rebuilt top is not signed off.** The last signed-off top is final-7 (signoff-9, commit dc02fdd), built on the 46% partition. |
+| `tad_top` | Rebuilt on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2) and routed, DRC 0. Run final-r3 (flow of commit 1a16202) passed every signoff check; its run failed only because the two pending rows for the clock pin slew of final-r2 (60.09 ps at TT, commit 9c6b0a4) matched nothing any more (57.6 ps now), and this commit removes them. Signoff has not been run again on this pending list, and flat timing was not rerun on final-r3, so **the rebuilt top is not signed off**. The last signed-off top is final-7 (signoff-9, commit dc02fdd) on the 46% partition. |
 
-Open items stand in `signoff/pending` with their reasons: the clock pin slew above, and four
-partition pins over their budgets in flat timing (`runs/tad_top_rebuild.rst`, section 5).
+A clean clone of commit 9c6b0a4 ran `make signoff` at 8 threads (`runs/clean_9c6b0a4.txt`): the
+partition gave `SIGNOFF PASS`; the top reproduced final-r2 exactly and failed on the clock pin
+slew and on the record of that commit (still final-7's); flat timing failed with the same four
+pins, and `make` stopped there, so the later own checks of that run did not run. This was not a
+release run. Open items stand in `signoff/pending`: four partition pins over their budgets in
+flat timing (`runs/tad_top_rebuild.rst`, section 5).
 
 ## Targets and results
 
 Partition figures come from part-52i and its sign-off run signoff-11 (`runs/tad_part_signoff.txt`).
 Top figures come from run final-r2 (commit 9c6b0a4) and its signoff run
 (`runs/tad_top_final_r2/signoff.txt`); flat and own-check figures from the project's checks on
-final-r2 (`runs/tad_top_final_r2/`).
+final-r2 (`runs/tad_top_final_r2/`). final-r3 changed only the clock pin slew (57.6 ps) and hold at
+FF (+8.1 ps) in its signoff run (`runs/tad_top_final_r3/signoff.txt`).
 
 | Target | Limit | Partition (part-52i, signoff-11) | Top (final-r2) |
 |---|---|---|---|
@@ -40,7 +45,7 @@ final-r2 (`runs/tad_top_final_r2/`).
 | Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 |
 | Plain channels | <= 12 um | n/a | 11.61 um |
 | Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% (u_part_2, VSS) |
-| Clock pin slew at TT | <= 60 ps | passes | 60.09 ps (fails) |
+| Clock pin slew at TT | <= 60 ps | passes | 60.09 ps on final-r2 (fails); 57.6 ps on final-r3 |
 | Tap spread | <= 20 ps | n/a | 0.5 ps (flat) |
 | Skew through the hierarchy | <= 100 ps | n/a | 65.2 ps at SS (flat) |
 | Insertion through the hierarchy | <= 595 ps | n/a | 351.4 ps at SS (flat) |

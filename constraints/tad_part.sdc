@@ -13,16 +13,18 @@ if {$mode ni {flow func shift}} {
 }
 
 # --------------------------------------------------------------------------------------------------
-# Port budgets (Turin-TAD partition budgets, doc/budgets.rst), from the mean clock arrival
+# Port budgets (Turin-TAD partition budgets, section 2), from the mean clock arrival
 # --------------------------------------------------------------------------------------------------
 
-set smp_in_max     270
-set band_in_max    270
-set evt_out_max    160
-set scan_func_max  220
-set rsmp_out_max   530
-set shift_scan_max 3170
-set shift_rsmp_max 3170
+set smp_in_max           270
+set band_in_max          270
+set evt_out_max          160
+set scan_in_func_max     350
+set scan_out_func_max    220
+set rsmp_out_max         530
+set shift_scan_in_max    3250
+set shift_scan_out_max   3170
+set shift_rsmp_max       3170
 
 # Minimum input budgets: the partition's own hold arcs accept data up to 40 ps before its mean clock
 # arrival at FF, less a 15 ps margin, rounded up to 10 ps (Turin-TAD partition budgets, section 2)
@@ -115,12 +117,14 @@ set rsmp_ports [get_ports {rsmp_o[*] rsmp_valid_o}]
 set_output_delay {*}$outside -max $rsmp_out_max $rsmp_ports
 set_output_delay {*}$outside -min 0 $rsmp_ports
 
-# Scan chains, to and from the top's scan pins
-set scan_in_max  $band_in_max
-set scan_out_max $scan_func_max
+# Scan chains, to and from the top's scan pins. A scan input's wire runs from the top's scan pin
+# over a copy, where no repeater can stand, behind only the pin's own driver (Turin-TAD partition
+# budgets, section 1.2), so its budget is wider than an output's.
+set scan_in_max  $scan_in_func_max
+set scan_out_max $scan_out_func_max
 if {$mode eq "shift"} {
-  set scan_in_max  $shift_scan_max
-  set scan_out_max $shift_scan_max
+  set scan_in_max  $shift_scan_in_max
+  set scan_out_max $shift_scan_out_max
 }
 set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in_i[*]}]
 set_input_delay {*}$outside -min $scan_in_min [get_ports {scan_in_i[*]}]

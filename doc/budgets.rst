@@ -53,8 +53,9 @@ Pins                            Partner in the top
 ``cfg_i``, ``fr_i``, ``rst_ni`` registers of the centre band, at the die centre
 ``evt_o``                       pair decision, at the die centre
 ``rsmp_o``, ``rsmp_valid_o``    the top's output port on the pin's own net (north edge)
-``scan_in_i``, ``scan_out_o``   func: control registers of the centre band, at the die centre;
-                                shift: the top's scan port on the pin's own net (south edge)
+``scan_in_i``, ``scan_out_o``   the top's scan port on the pin's own net (south edge), in both
+                                modes: chains 0 to 15 run straight between the copies and these
+                                ports
 ==============================  ===============================================================
 
 1.2 Delays
@@ -69,6 +70,11 @@ buffered wire                   1.0 ps/um   0.66 ps/um measured over 200 and 250
                                             resizer's repeaters and the platform's wire
                                             estimate, rounded up for the 5% late derate and for
                                             detours around partitions and the keep-out
+unbuffered scan input wire      1.8 ps/um   181.7 ps measured in flat timing at SS (final-r2)
+                                            from the top's port ``scan_in_i[10]`` to
+                                            ``u_part_2/scan_in_i[2]`` over 102 um, rounded up
+top scan port delay in func     100 ps in,  the top's own input and output delays at its scan
+                                50 ps out   ports in func
 top register clock-to-output    90 ps       DFFHQNx1 driving 8 fF, 92 ps measured
 top register setup              40 ps       35.5 ps measured on DFFHQNx2 at 104 ps slew
 margin                          60 ps       tap spread (20 ps), 5% OCV on each clock branch
@@ -78,8 +84,17 @@ margin                          60 ps       tap spread (20 ps), 5% OCV on each c
 An input budget is the top register's clock-to-output, plus the wire, plus the margin. An output
 budget is the wire, plus the top register's setup, plus the margin. The restored samples leave the
 top without a further register, so their budget is the top's own output delay (360 ps in func,
-3.0 ns in shift) plus the wire and the margin; the scan ports take the top's 3.0 ns at its scan
-pins in shift. Each budget is rounded up to 10 ps.
+3.0 ns in shift) plus the wire and the margin; the scan ports take the top's delay at its scan
+pins (100 ps in and 50 ps out in func, 3.0 ns in shift). Each budget is rounded up to 10 ps.
+
+The wire of a scan input is the exception to the buffered rate. The top's scan ports of chains 0
+to 15 stand on the south edge straight below their copies' pins, so the wire from the port runs
+over a copy, where no repeater can stand, to the port buffer beside the copy's pin; only the
+port's own driving cell (a BUFx2) drives it. Flat timing of final-r2 measured 181.7 ps for
+102 um there, and the first budgets, which took 1.0 ps/um from a register at the die centre, were
+over by up to 11.7 ps in func and 9.5 ps in shift, on ``scan_in_i[2]`` of the east copies,
+although each path had some 390 ps of slack inside the partition. The scan outputs are driven
+over the copy by the top's port buffer, which the repair sizes, and keep the buffered rate.
 
 The minimum budgets say how early the top may deliver an input. The partition's own Liberty view
 gives, for every input pin, the hold constraint that its internal paths set; less the partition's
@@ -129,16 +144,19 @@ Ports                          Dir    Mode    Distance  Computation      Budget 
 ``evt_o``                      out    all     57 um     40+57+60         160 ps    see README
 ``rsmp_o``, ``rsmp_valid_o``   out    func    101 um    360+101+60       530 ps    see README
 ``rsmp_o``, ``rsmp_valid_o``   out    shift   101 um    3000+101+60      3170 ps   see README
-``scan_in_i``                  in     func    119 um    90+119+60        270 ps    see README
-``scan_out_o``                 out    func    120 um    40+120+60        220 ps    see README
-``scan_in_i``, ``scan_out_o``  both   shift   102 um    3000+102+60      3170 ps   see README
+``scan_in_i``                  in     func    102 um    100+184+60       350 ps    see README
+``scan_out_o``                 out    func    102 um    50+102+60        220 ps    see README
+``scan_in_i``                  in     shift   102 um    3000+184+60      3250 ps   see README
+``scan_out_o``                 out    shift   102 um    3000+102+60      3170 ps   see README
 =============================  =====  ======  ========  ===============  ========  ==============
 
 The budgets of the first partition, derived for an estimated die of 245 x 199.92 um with the
 sample staging assumed at the die's west edge, were 350 ps for the samples, 550 ps and (in shift)
 3190 ps for the restored samples, and 3300 ps for the shift-mode scan ports. The measured
 distances of this floorplan give the values above; every changed budget is smaller, so the
-partition keeps more of the cycle and the top is held to less.
+partition keeps more of the cycle and the top is held to less. The scan inputs' budgets of the
+first rebuild (270 ps in func, 3170 ps in shift) were derived from the die centre and the
+buffered rate; the unbuffered wire over a copy (section 1.2) gives the 350 and 3250 ps above.
 
 3. Drivers and Loads
 ====================
@@ -156,15 +174,19 @@ The top's placement and repair sessions read a budget view of the partition in p
 Liberty view (``flow/tad_part/budget_view.tcl``, one session per corner). Its arcs are set from
 the budgets and from the partition's mean clock latency *L* at that corner, measured over its
 1,920 registers from the clock pin, so that the top's own setup and hold checks at each pin fail
-exactly where flat timing would find the pin over its budget. The arcs are given in the following
+where flat timing would find the pin over its budget. The setup arcs carry a 5 ps guard, since
+flat timing judges an input at the first cells behind the pin and the copy's latency behind the
+H-tree's own tap: on final-r2, two ``rst_ni`` pins that the route repair's view found met by at
+least 3.5 ps were 0.1 and 0.4 ps over their budget flat. The arcs are given in the following
 table, with *T* the flow's 889 ps period and the top's 27 ps setup and 8 ps hold uncertainty.
 
 ==========================  ================================================================
 Arc                         Value
 ==========================  ================================================================
-input setup constraint      *T* - 27 - *L* - max budget
+input setup constraint      *T* - 27 - *L* - max budget + 5
 input hold constraint       *L* + min budget - 8
-output clock-to-output      (*T* + *L* - 27 - max budget) / 1.05, the top's late cell derate
+output clock-to-output      (*T* + *L* - 27 - max budget + 5) / 1.05, the top's late cell
+                            derate
 ==========================  ================================================================
 
 The clock pin, its clock-tree arcs, ``scan_en_i`` (which flat timing does not judge), the pin

@@ -239,9 +239,9 @@ stand at the end of an M5 strap moves one track west. The clock pin is an M4 sha
 The partition's port budgets are given in the following table as its SDC states them at this
 writing; the Turin-TAD Reader Partition Budgets, section 2, derive them from the rebuilt top's
 floorplan, and the hand-off SDC carries whatever the SDC states when ``make handoff`` runs. They
-count from the mean clock arrival at the partition's registers; minimum delays are 0 ps. Inputs
-are driven as by a ``BUFx2_ASAP7_75t_R``, the clock as by a ``BUFx4_ASAP7_75t_R`` (the H-tree's
-last buffer), and outputs drive 3 fF.
+count from the mean clock arrival at the partition's registers; the minimum input delays are
+-20 ps and the minimum output delays 0 ps. Inputs are driven as by a ``BUFx2_ASAP7_75t_R``, the
+clock as by a ``BUFx4_ASAP7_75t_R`` (the H-tree's last buffer), and outputs drive 3 fF.
 
 =====================================  =====  ===============  ===============
 Ports                                  Dir    func (max)       shift (max)
@@ -251,7 +251,7 @@ Ports                                  Dir    func (max)       shift (max)
 ``scan_en_i``                          in     270 ps           270 ps
 ``evt_o``                              out    160 ps           160 ps
 ``rsmp_o``, ``rsmp_valid_o``           out    530 ps           3170 ps
-``scan_in_i``                          in     270 ps           3170 ps
+``scan_in_i``                          in     350 ps           3250 ps
 ``scan_out_o``                         out    220 ps           3170 ps
 =====================================  =====  ===============  ===============
 

@@ -71,19 +71,19 @@ output_ns = [0.0, 3.170]
 load_ff = 3
 
 [[timing.port]]
-name = "scan_in_i*"
+name = "scan_in_i*"                       # from the top's scan pins, unbuffered over a copy
 modes = ["func"]
-input_ns = [-0.020, 0.270]
+input_ns = [-0.020, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_in_i*"                       # from the top's scan pins in shift
+name = "scan_in_i*"                       # the same, 3.0 ns input delay at the top in shift
 modes = ["shift"]
-input_ns = [-0.020, 3.170]
+input_ns = [-0.020, 3.250]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_out_o*"
+name = "scan_out_o*"                      # to the top's scan pins
 modes = ["func"]
 output_ns = [0.0, 0.220]
 load_ff = 3

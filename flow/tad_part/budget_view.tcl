@@ -8,12 +8,14 @@
 # clock arrival L at its registers (Turin-TAD partition budgets, section 1.2). With c the arrival at
 # the copy's clock pin and L_int = L - c the partition's own mean latency, the view's arcs are:
 #
-#   input,  setup constraint:     T - 27 - L_int - max budget     (the top adds its 27 ps)
-#   input,  hold constraint:      L_int + min budget - 8          (the top adds its 8 ps)
-#   output, clock-to-output:      (T + L_int - 27 - max budget) / 1.05
+#   input,  setup constraint:     T - 27 - L_int - max budget + G     (the top adds its 27 ps)
+#   input,  hold constraint:      L_int + min budget - 8              (the top adds its 8 ps)
+#   output, clock-to-output:      (T + L_int - 27 - max budget + G) / 1.05
 #
-# so that the top's setup and hold checks at the pin fail exactly where flat timing finds the pin
-# over its budget. T is the flow mode's 889 ps period; the 1.05 undoes the top's late cell derate
+# so that the top's setup and hold checks at the pin fail where flat timing finds the pin over its
+# budget. G is a 5 ps guard for setup: flat timing judges an input at the first cells behind the
+# pin, and the copy's latency behind the H-tree's own tap, and on final-r2 two rst_ni pins that the
+# route repair's view found met by at least 3.5 ps were 0.1 and 0.4 ps over their budget flat. T is the flow mode's 889 ps period; the 1.05 undoes the top's late cell derate
 # on the arc. The clock pin and its clock-tree arcs, scan_en_i (which flat timing does not judge),
 # pin capacitances and output transitions stay as in the partition's own view. The output arcs'
 # early delay (0.95 times the arc) is larger than the partition's, so this view is not used for
@@ -33,6 +35,7 @@ set budget_lib $view_dir/tad_budget_$view.lib
 set setup_margin 27.0
 set hold_margin  8.0
 set late_derate  1.05
+set setup_guard  5.0
 
 # --------------------------------------------------------------------------------------------------
 # The partition's own mean clock latency at this corner
@@ -74,7 +77,7 @@ if {[dict size $budgets] == 0} {
 
 # The new value of an arc of a port, or "" to keep it
 proc budget_value {port timing_type} {
-  global budgets period latency setup_margin hold_margin late_derate
+  global budgets period latency setup_margin hold_margin late_derate setup_guard
   if {$port in {clk_i scan_en_i}} {
     return ""
   }
@@ -89,9 +92,11 @@ proc budget_value {port timing_type} {
   set max [dict get $entry max]
   set min [dict get $entry min]
   switch -- $timing_type {
-    setup_rising { return [expr {$period - $setup_margin - $latency - $max}] }
+    setup_rising { return [expr {$period - $setup_margin - $latency - $max + $setup_guard}] }
     hold_rising  { return [expr {$latency + $min - $hold_margin}] }
-    rising_edge  { return [expr {($period + $latency - $setup_margin - $max) / $late_derate}] }
+    rising_edge  {
+      return [expr {($period + $latency - $setup_margin - $max + $setup_guard) / $late_derate}]
+    }
   }
   error "budget_view.tcl: port $port has an arc of type $timing_type"
 }

@@ -264,7 +264,29 @@ gates to their faster twin (worst clock pin 86.3 to 77.3 ps at SS), and the ECO'
 and passed every check but one: the two pending rows for that slew matched nothing, which signoff
 fails, so the rows were removed. Setup +6.3 ps, hold +8.1 ps at FF, skew 60.9 ps in signoff.
 
-8. Not Run
+8. Flat Pin Budgets (commit e12e31b)
+====================================
+
+The four pins over budget on final-r2 (section 5) were settled before the release run, each at
+its cause:
+
+* ``scan_in_i`` of every copy is reached from the top's scan port of its chain, in func as in
+  shift, and the top's scan ports stand on the south edge straight below the copies' pins, so the
+  wire crosses a copy where no repeater can stand and only the port's driving cell (BUFx2) drives
+  it. The budgets' model took a partner at the die centre in func and 1.0 ps/um of buffered wire in
+  both modes. Flat timing measured 181.7 ps over the 102 um from ``scan_in_i[10]`` to
+  ``u_part_2/scan_in_i[2]``; at 1.8 ps/um with the port's own delay (100 ps in func, 3.0 ns in
+  shift) and the 60 ps margin the budgets are 350 ps in func and 3250 ps in shift (270 and 3170
+  before). The partition keeps some 310 ps of slack on these paths at the new budget. The scan
+  outputs' func partner is their port as well (50 ps output delay), which gives the same 220 ps.
+* ``rst_ni`` of the east copies was 0.1 and 0.4 ps over flat, where the route repair's budget view
+  read it as met by at least 3.5 ps: flat timing judges an input at the first cells behind the pin
+  and the copy's latency behind the real tap. The budget view's setup arcs now carry a 5 ps guard.
+
+The partition's placement with the new SDC was identical to part-52i's (the placed databases of
+the two clean clones compare equal), since the scan inputs' paths have hundreds of ps to spare.
+
+9. Not Run
 ==========
 
 Signoff was not run again on final-r3 after the pending rows were removed, and flat timing and

@@ -44,19 +44,19 @@ their copy's pins, and those of the east readers at the band's west edge in the 
 ports, which enter over the NW copy just north of the west channel, so that the samples' long way
 across the die is split between the top's input ports and the staged wire.
 
-==============================  ===============================================================
-Pins                            Partner in the top
-==============================  ===============================================================
-``smp_i``, ``smp_valid_i``      staging register: the channel's centre line straight across from
-                                the pin (west copies), or the band's west edge at the mean height
-                                of the reader's sample ports (east copies)
-``cfg_i``, ``fr_i``, ``rst_ni`` registers of the centre band, at the die centre
-``evt_o``                       pair decision, at the die centre
-``rsmp_o``, ``rsmp_valid_o``    the top's output port on the pin's own net (north edge)
-``scan_in_i``, ``scan_out_o``   the top's scan port on the pin's own net (south edge), in both
-                                modes: chains 0 to 15 run straight between the copies and these
-                                ports
-==============================  ===============================================================
+================================  ===============================================================
+Pins                              Partner in the top
+================================  ===============================================================
+``smp_i``, ``smp_valid_i``        staging register: the channel's centre line straight across from
+                                  the pin (west copies), or the band's west edge at the mean height
+                                  of the reader's sample ports (east copies)
+``cfg_i``, ``fr_i``, ``rst_ni``   registers of the centre band, at the die centre
+``evt_o``                         pair decision, at the die centre
+``rsmp_o``, ``rsmp_valid_o``      the top's output port on the pin's own net (north edge)
+``scan_in_i``, ``scan_out_o``     the top's scan port on the pin's own net (south edge), in both
+                                  modes: chains 0 to 15 run straight between the copies and these
+                                  ports
+================================  ===============================================================
 
 1.2 Delays
 ----------
@@ -112,13 +112,13 @@ routes): views repaired against -20 ps accept 60 to 70 ps before the mean clock,
 computation then gives -40 to -50 ps (part-52f), so an equality would move the budget at every
 rebuild.
 
-==============================  ===========  =========  ========  ===========  ==============
-Inputs                          Hold arc     Latency    Earliest  Computation  Minimum budget
-==============================  ===========  =========  ========  ===========  ==============
-``smp_i``, ``smp_valid_i``      69.3 ps FF   108.0 ps   -38.7 ps  -38.7+15     -20 ps
-``cfg_i``, ``fr_i``, ``rst_ni`` 68.0 ps FF   108.0 ps   -40.0 ps  -40.0+15     -20 ps
-``scan_in_i``                   63.9 ps FF   108.0 ps   -44.0 ps  -44.0+15     -20 ps
-==============================  ===========  =========  ========  ===========  ==============
+================================  ===========  =========  ========  ===========  ==============
+Inputs                            Hold arc     Latency    Earliest  Computation  Minimum budget
+================================  ===========  =========  ========  ===========  ==============
+``smp_i``, ``smp_valid_i``        69.3 ps FF   108.0 ps   -38.7 ps  -38.7+15     -20 ps
+``cfg_i``, ``fr_i``, ``rst_ni``   68.0 ps FF   108.0 ps   -40.0 ps  -40.0+15     -20 ps
+``scan_in_i``                     63.9 ps FF   108.0 ps   -44.0 ps  -44.0+15     -20 ps
+================================  ===========  =========  ========  ===========  ==============
 
 The first partitions had a minimum of 0 ps on every port. Flat timing of final-7 found 338 hold
 checks of ``cfg_i`` of the east copies up to 8.3 ps before the mean clock, every path met, and the
@@ -132,22 +132,22 @@ limit of 8%). The partition's own arcs show that 0 ps was stricter than it needs
 The budgets are given in the following table, one row per pin group and mode. The distance is the
 worst over all four copies (``check-budgets`` on the top floorplan of this rebuild). In shift mode
 the data ports that run between registers keep their functional budgets against the 10 ns clock.
-The last column gives the worst flat-timing slack over the group's pins for each copy, in the
-order u_part_0, u_part_1, u_part_2, u_part_3, from the run named in the README.
+The last column points to section 2.1, which gives the worst flat-timing spare over the group's
+pins for each copy.
 
 =============================  =====  ======  ========  ===============  ========  ==============
 Ports                          Dir    Mode    Distance  Computation      Budget    Flat slack (ps)
 =============================  =====  ======  ========  ===============  ========  ==============
-``smp_i``, ``smp_valid_i``     in     all     120 um    90+120+60        270 ps    see README
-``cfg_i``, ``fr_i``,           in     all     117 um    90+117+60        270 ps    see README
+``smp_i``, ``smp_valid_i``     in     all     120 um    90+120+60        270 ps    2.1
+``cfg_i``, ``fr_i``,           in     all     117 um    90+117+60        270 ps    2.1
 ``rst_ni``, ``scan_en_i``
-``evt_o``                      out    all     57 um     40+57+60         160 ps    see README
-``rsmp_o``, ``rsmp_valid_o``   out    func    101 um    360+101+60       530 ps    see README
-``rsmp_o``, ``rsmp_valid_o``   out    shift   101 um    3000+101+60      3170 ps   see README
-``scan_in_i``                  in     func    102 um    100+184+60       350 ps    see README
-``scan_out_o``                 out    func    102 um    50+102+60        220 ps    see README
-``scan_in_i``                  in     shift   102 um    3000+184+60      3250 ps   see README
-``scan_out_o``                 out    shift   102 um    3000+102+60      3170 ps   see README
+``evt_o``                      out    all     57 um     40+57+60         160 ps    2.1
+``rsmp_o``, ``rsmp_valid_o``   out    func    101 um    360+101+60       530 ps    2.1
+``rsmp_o``, ``rsmp_valid_o``   out    shift   101 um    3000+101+60      3170 ps   2.1
+``scan_in_i``                  in     func    102 um    100+184+60       350 ps    2.1
+``scan_out_o``                 out    func    102 um    50+102+60        220 ps    2.1
+``scan_in_i``                  in     shift   102 um    3000+184+60      3250 ps   2.1
+``scan_out_o``                 out    shift   102 um    3000+102+60      3170 ps   2.1
 =============================  =====  ======  ========  ===============  ========  ==============
 
 The budgets of the first partition, derived for an estimated die of 245 x 199.92 um with the
@@ -157,6 +157,45 @@ distances of this floorplan give the values above; every changed budget is small
 partition keeps more of the cycle and the top is held to less. The scan inputs' budgets of the
 first rebuild (270 ps in func, 3170 ps in shift) were derived from the die centre and the
 buffered rate; the unbuffered wire over a copy (section 1.2) gives the 350 and 3250 ps above.
+
+2.1 Flat Spare
+--------------
+
+The following table gives, for each pin group, mode and check, the least spare against its budget
+over the group's pins of each copy in the flat timing of Release 1.0 (run clean-9a7cc83, with
+extracted parasitics at both levels): setup at SS, hold at FF, in ps, negative where the pin is
+over its budget. The release carries the earlier scan-input budgets (270 ps in func, 3170 ps in
+shift), against which its figures are counted. ``scripts/flat_budget_table.py`` writes the table
+from the flat run's reports (``runs/release_1.0_flat/pin_budgets.txt``).
+
+=================================  ======  ========  ========  ========  ========  ========
+Ports                              Mode    Check     u_part_0  u_part_1  u_part_2  u_part_3
+=================================  ======  ========  ========  ========  ========  ========
+``smp_i``, ``smp_valid_i``         func    setup SS      27.1      31.2      40.0      42.7
+``cfg_i``, ``fr_i``, ``rst_ni``    func    setup SS      59.5      52.7      -1.9      -2.2
+``evt_o``                          func    setup SS      53.9      54.8      57.5      69.2
+``rsmp_o``, ``rsmp_valid_o``       func    setup SS      54.9      68.4      70.0      78.1
+``scan_in_i``                      func    setup SS      29.5      62.3     -11.7      -3.1
+``scan_out_o``                     func    setup SS      80.2      96.0      62.9      71.8
+``smp_i``, ``smp_valid_i``         func    hold FF       34.4      32.8      69.0      74.4
+``cfg_i``, ``fr_i``, ``rst_ni``    func    hold FF       45.5      44.0      32.2      33.6
+``evt_o``                          func    hold FF       23.1      13.0      21.2      17.3
+``rsmp_o``, ``rsmp_valid_o``       func    hold FF       55.6      57.1      55.2      57.8
+``scan_in_i``                      func    hold FF       37.1      32.3      34.9      34.7
+``scan_out_o``                     func    hold FF       57.9      54.1      59.5      72.6
+``smp_i``, ``smp_valid_i``         shift   setup SS      27.1      31.2      40.0      42.7
+``cfg_i``, ``fr_i``, ``rst_ni``    shift   setup SS      59.5      52.7      -1.9      -2.2
+``evt_o``                          shift   setup SS      53.9      54.8      57.5      69.2
+``rsmp_o``, ``rsmp_valid_o``       shift   setup SS      52.7      66.2      67.8      75.9
+``scan_in_i``                      shift   setup SS      31.7      64.5      -9.5      -0.9
+``scan_out_o``                     shift   setup SS      77.9      93.8      60.7      69.5
+``smp_i``, ``smp_valid_i``         shift   hold FF       34.4      32.8      69.0      74.4
+``cfg_i``, ``fr_i``, ``rst_ni``    shift   hold FF       45.5      44.0      32.2      33.6
+``evt_o``                          shift   hold FF       23.1      13.0      21.2      17.3
+``rsmp_o``, ``rsmp_valid_o``       shift   hold FF       52.4      54.0      52.0      54.6
+``scan_in_i``                      shift   hold FF       40.3      35.5      38.1      37.9
+``scan_out_o``                     shift   hold FF       54.7      50.9      56.3      69.4
+=================================  ======  ========  ========  ========  ========  ========
 
 3. Drivers and Loads
 ====================

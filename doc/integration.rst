@@ -16,13 +16,13 @@ notes list what chip integration needs to place, supply, clock, reset and test t
 views that ``make handoff`` writes for it.
 
 Each figure names its source: a rule of a flow script, a constraint file, or the record of a run.
-The top's outline is being rebuilt around the partition of 85.320 x 87.480 um (floorplan at 52%
-utilization), so every outline figure below is computed from the floorplan script's rules and not
-taken from an earlier run. The column "Release run" of each table is kept for the figures of the
-release run, which alone states where the rebuilt block's pins and shapes stand: each of its cells
-reads "from the release run" until that run's figure is entered, and is empty where the figure is
-a setting that no run changes. Figures that rest on the typical-only models of the SRAMs and
-register files (section 10) are marked as estimates.
+The rule columns give the figures that the floorplan and grid scripts compute for the partition of
+85.320 x 87.480 um (floorplan at 52% utilization). The column "Release run" of each table gives
+the figures of Release 1.0, run clean-9a7cc83 (``make signoff`` at 8 threads in a clean clone of
+commit 9a7cc83), as ``scripts/integration_figures.py`` measured them on that run's databases,
+check outputs and sign-off report (``runs/release_1.0_integration.txt``); it is empty where the
+figure is a setting that no run changes. Figures that rest on the typical-only models of the SRAMs
+and register files (section 10) are marked as estimates.
 
 2. Outline
 ==========
@@ -43,37 +43,43 @@ which can move a copy by part of a track pitch (on the earlier outline it moved 
    * - Partition die
      - the partition floorplan at 52% utilization
      - 85.320 x 87.480 um
-     - from the release run
+     - 85.320 x 87.480 um
    * - Core height
      - two partitions and a channel of at least 11.50 um, rounded up to whole rows (0.27 um)
      - 186.570 um
-     - from the release run
+     - 186.570 um, 691 rows of 0.270 um
    * - Die height
      - core height and 1.08 um (four rows) on each side
      - 188.730 um
-     - from the release run
+     - 188.730 um, the core 1.080 um in from each side
    * - Die width
      - 1.30 times the die height, the core rounded down to whole sites (0.054 um)
      - 245.322 um
-     - from the release run
+     - 245.322 um, 1.300 times the die height; core 243.162 um, 4503 sites
    * - Channel between copies
      - core height less two partitions; the script stops above 12.00 um
      - 11.610 um
-     - from the release run
+     - 11.610 um in both columns; the channel check passed
    * - Centre band
      - core width less two partitions
      - 72.522 um
-     - from the release run
+     - 72.456 um, x = 86.424 to 158.880 um
    * - Partition copies
      - in the core's corners: ``u_part_0`` MX (NW), ``u_part_1`` R0 (SW), ``u_part_2`` R180 (NE),
        ``u_part_3`` MY (SE)
      - SW copy from (1.080, 1.080) um
-     - from the release run
+     - lower left corners, and offsets (x, y) in from the core's corners, in um: ``u_part_0`` MX
+       (1.104, 100.170), in by (0.024, 0.000); ``u_part_1`` R0 (1.104, 1.080), in by (0.024, 0.000);
+       ``u_part_2`` R180 (158.880, 100.170), in by (0.042, 0.000); ``u_part_3`` MY (158.880, 1.080),
+       in by (0.042, 0.000)
    * - SRAMs
      - two ``fakeram_256x64`` flush with the core's north edge, 1.0 um from each band-facing
        partition edge, actuator 0 in MY (west), actuator 1 in R0 (east)
      - north end of the band
-     - from the release run
+     - actuator 0 ``gen_act[0].u_llrbuf.u_ram.u_mem`` MY (87.424, 145.632) to (104.144, 187.632);
+       actuator 1 ``gen_act[1].u_llrbuf.u_ram.u_mem`` R0 (141.160, 145.632) to (157.880, 187.632);
+       0.018 um below the core's north edge, 1.000 um from the band's west edge and 1.000 um from
+       its east edge
 
 3. Pins
 =======
@@ -101,52 +107,63 @@ to the die's centre lines, x = 122.661 um and y = 94.365 um by the rule of secti
      - M6
      - readers 0 and 1 from 30 um below to 4 um above the west channel's centre line, readers 3
        and 2 (in that order) from 0.5 to 12.5 um above the NW copy's south edge
-     - from the release run
+     - west, M6, 164 pins: readers 0 and 1 (82) from 29.773 um below to 3.763 um above the
+       horizontal centre line, readers 3 and 2 (82) from 6.387 um above to 18.227 um above the
+       horizontal centre line
    * - ``clk_i`` (1)
      - north
      - M7
      - within 1 um of the vertical centre line, on the track nearest it (x = 122.640 um by the
        rule)
-     - from the release run
+     - north, M7, 1 pin, x = 122.640 um, 0.021 um west of the vertical centre line
    * - ``llr_in_i``, ``llr_in_valid_i`` (50)
      - north
      - M7
      - actuator 0 from the band's west edge + 2 um to the centre line - 3 um, actuator 1 from the
        centre line + 3 um to the band's east edge - 2 um
-     - from the release run
+     - north, M7, 50 pins: actuator 0 (25) from 33.621 um west to 3.605 um west of the vertical
+       centre line, actuator 1 (25) from 3.627 um east to 33.579 um east of the vertical centre line
    * - ``rsmp_o``, ``rsmp_valid_o`` (164)
      - north
      - M7
      - readers 0 and 1 over the west copies, readers 2 and 3 over the east copies: one track
        apart, in the order of the copies' pins and centred on their mean x
-     - from the release run
+     - north, M7, 164 pins: readers 0 and 1 (82) from 59.733 um west to 54.549 um west of the
+       vertical centre line, 0.064 um apart, in the order of the copies' pins, centred 0.013 um west
+       of their mean x; readers 2 and 3 (82) from 54.507 um east to 59.691 um east of the vertical
+       centre line, 0.064 um apart, in the order of the copies' pins, centred 0.011 um west of their
+       mean x
    * - ``llr_out_o``, ``llr_out_valid_o`` (58)
      - east
      - M6
      - within 25 um of the horizontal centre line
-     - from the release run
+     - east, M6, 58 pins from 24.589 um below to 24.563 um above the horizontal centre line
    * - ``ring_data_i``, ``ring_frame_i``, ``clk_ring_i``, ``rst_ni``, ``ring_data_o``,
        ``ring_frame_o`` (20)
      - south
      - M7
      - within 8 um of the vertical centre line
-     - from the release run
+     - south, M7, 20 pins from 7.573 um west to 7.595 um east of the vertical centre line
    * - ``scan_en_i``, chains 16 and 17 (5)
      - south
      - M7
      - 16 to 9 um west of the vertical centre line
-     - from the release run
+     - south, M7, 5 pins from 15.317 um west to 9.685 um west of the vertical centre line
    * - chains 18 to 20 (6)
      - south
      - M7
      - 9 to 16 um east of the vertical centre line
-     - from the release run
+     - south, M7, 6 pins from 9.579 um east to 15.403 um east of the vertical centre line
    * - chains 0 to 15 (32)
      - south
      - M7
      - chains 0 to 7 under the west copies, 8 to 15 under the east copies, four tracks apart, in
        the order of the copies' scan pins and centred on their mean x
-     - from the release run
+     - south, M7, 32 pins: chains 0 to 7 (16) from 115.157 um west to 111.317 um west of the
+       vertical centre line, 0.256 um apart, in the order of the copies' pins, centred 0.028 um east
+       of their mean x; chains 8 to 15 (16) from 111.339 um east to 115.179 um east of the vertical
+       centre line, 0.256 um apart, in the order of the copies' pins, centred 0.012 um east of their
+       mean x
 
 The port budgets of the block are those of the Turin-TAD requirements, as the top's SDC states
 them, and are listed in the following table. Each delay counts from the mean clock arrival at the
@@ -199,42 +216,43 @@ stand at the end of an M5 strap moves one track west. The clock pin is an M4 sha
      - 8
      - north
      - M5
-     - from the release run
+     - 8 pins on the north edge, M5 0.024 x 0.192 um, x = 70.236 to 71.676 um
    * - ``fr_i``
      - 1
      - north
      - M5
-     - from the release run
+     - 1 pin on the north edge, M5 0.024 x 0.192 um, x = 68.940 um
    * - ``rsmp_o``, ``rsmp_valid_o``
      - 41
      - north
      - M5
-     - from the release run
+     - 41 pins on the north edge, M5 0.024 x 0.192 um, x = 61.356 to 67.644 um
    * - ``smp_i``, ``smp_valid_i``
      - 41
      - north
      - M5
-     - from the release run
+     - 41 pins on the north edge, M5 0.024 x 0.192 um, x = 53.292 to 59.580 um
    * - ``rst_ni``
      - 1
      - north
      - M5
-     - from the release run
+     - 1 pin on the north edge, M5 0.024 x 0.192 um, x = 51.996 um
    * - ``cfg_i``
      - 254
      - north
      - M5
-     - from the release run
+     - 254 pins on the north edge, M5 0.024 x 0.192 um, x = 10.236 to 50.700 um
    * - ``scan_en_i``, ``scan_in_i``, ``scan_out_o``
      - 9
      - north
      - M5
-     - from the release run
+     - 9 pins on the north edge, M5 0.024 x 0.192 um, x = 7.788 to 8.940 um
    * - ``clk_i``
      - 1
      - east, just below bank 1's row halo
      - M4
-     - from the release run
+     - 1 pin on the east edge, M4 0.192 x 0.024 um, y = 51.324 um, 2.004 um below the south edge of
+       bank 1 (y = 53.328 um)
 
 The partition's port budgets are given in the following table as its SDC states them at this
 writing; the Turin-TAD Reader Partition Budgets, section 2, derive them from the rebuilt top's
@@ -255,10 +273,14 @@ Ports                                  Dir    func (max)       shift (max)
 ``scan_out_o``                         out    220 ps           3170 ps
 =====================================  =====  ===============  ===============
 
-The flat timing run judges every partition pin of all four copies against these budgets. On run
-final-7, against the budgets of the first partition, it found 7 (func, SS), 338 (FF) and 3 (shift,
-SS) pin checks over budget (Turin-TAD Implementation Plan, section 7); the rebuilt block is judged
-against the budgets above in the release run.
+The flat timing run judges every partition pin of all four copies against these budgets. Release
+1.0 (commit 9a7cc83) carries the earlier budgets of the scan inputs, 270 ps in func and 3170 ps in
+shift, and its flat run found 4 of 2,832 pin checks over budget at SS in each mode: ``scan_in_i[2]``
+of ``u_part_2`` and ``u_part_3`` by 11.7 and 3.1 ps (func) and 9.5 and 0.9 ps (shift), and
+``rst_ni`` of the same copies by 1.9 and 2.2 ps, each with some 390 ps of slack inside the
+partition (``runs/release_1.0_flat``). The budgets above were re-derived after the release from
+the scan inputs' unbuffered wire over a copy (Turin-TAD Reader Partition Budgets, section 1.2), and
+the top's repair now works to a 5 ps guard on the reset's pins.
 
 4. Clocks
 =========
@@ -267,9 +289,9 @@ The block's two clocks enter as the following table lists. The tree inside the b
 timed for a clock that arrives at the port at time 0, driven as by a ``BUFx2_ASAP7_75t_R``, with no
 source latency. Every port delay of the block counts from the mean clock arrival at its registers,
 so the SoC's registers that talk to the block should see their clock edge that much after the edge
-at ``clk_i`` (or ``clk_ring_i``). The measured figures are those of the routed top of run final-7
-on the earlier outline (sign-off run signoff-9 and the flat run on final-7); the rebuilt block
-states its own in the release run.
+at ``clk_i`` (or ``clk_ring_i``). The middle columns give the figures of the routed top of run
+final-7 on the earlier outline (sign-off run signoff-9 and the flat run on final-7), the last those
+of Release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +304,8 @@ states its own in the release run.
    * - Port
      - north, M7, over the middle of the band
      - south, M7, within 8 um of the centre line
-     - from the release run
+     - ``clk_i`` north, M7, x = 122.640 um, 0.021 um west of the vertical centre line;
+       ``clk_ring_i`` south, M7, x = 122.256 um, 0.405 um west of the vertical centre line
    * - Period, func / shift
      - 889 ps (1.125 GHz) / 10 ns
      - 5.0 ns (200 MHz) / 10 ns
@@ -294,19 +317,21 @@ states its own in the release run.
    * - Mean arrival at the registers, SS / TT / FF
      - 310.6 / 232.6 / 188.3 ps (signoff-9)
      - 139.1 / 99.1 / 77.2 ps (signoff-9)
-     - from the release run
+     - ``core_clk`` 288.7 / 217.6 / 177.5 ps; ``ring_clk`` 120.5 / 87.6 / 69.5 ps (sign-off, verdict
+       PASS)
    * - Insertion to any sink, SS
      - 385.0 ps (flat run), limit 595 ps
      - 146.7 to 152.5 ps (final-7)
-     - from the release run
+     - ``core_clk`` 351.3 ps (flat run, extracted parasitics); ``ring_clk`` 124.3 to 135.7 ps (the
+       top's final report)
    * - Skew through the hierarchy, SS
      - 86.1 ps (flat run), limit 100 ps
      -
-     - from the release run
+     - 65.2 ps (flat run, extracted parasitics)
    * - Spread of the four partition taps, SS
      - 1.8 ps (flat run), limit 20 ps
      -
-     - from the release run
+     - 0.5 ps, taps 163.1 to 163.7 ps (flat run, extracted parasitics)
 
 The two clocks are asynchronous to each other, and the block needs no phase relation between them.
 Every path between them ends in the register bridge and is bounded by a maximum delay of one core
@@ -316,9 +341,10 @@ Inside the block, ``core_clk`` reaches each partition copy at its ``clk_i`` on t
 (east) edge, on M4, from a leg of the H-tree (Turin-TAD Implementation Plan, section 3.1 and
 section 3.6). The global route stage sets the route guides of the H-tree's split and legs to the
 planned path (section 3.6.4 of the plan), so that a SoC flow that routes the block again keeps the
-legs equal only if it keeps those guides or routes the legs by the plan as well. The partition's tree is built against its own clock pin, and its Liberty views state
-that tree's latency as ``min_clock_tree_path`` and ``max_clock_tree_path``; the partition used on
-final-7 gave 131.4 to 171.5 ps at SS. The top's own tree aims at the taps' mean arrival plus the
+legs equal only if it keeps those guides or routes the legs by the plan as well. The partition's
+tree is built against its own clock pin, and its Liberty views state that tree's latency as
+``min_clock_tree_path`` and ``max_clock_tree_path``; the partition of Release 1.0 (part-52i) gives
+137.3 to 177.1 ps at SS (rising edge). The top's own tree aims at the taps' mean arrival plus the
 middle of that range, so a new partition view moves the top's target with it.
 
 5. Resets
@@ -386,13 +412,17 @@ are given in the following table.
    * - Columns and rows
      - as many as fit with the pad inside the die: 7 columns and 6 rows by the rule, 21 bumps a
        rail, rows at y = 16.2, 48.6, 81.0, 113.4, 145.8 and 178.2 um
-     - from the release run
+     - 7 columns and 6 rows, 21 VDD and 21 VSS bumps (VDD where column + row is even), rows at y =
+       16.200, 48.600, 81.000, 113.400, 145.800 and 178.200 um
    * - Pad centre x
      - the nearest M9 strap of the other rail to the column's x
-     - from the release run
+     - VDD pads at x = 13.880, 46.280, 78.680, 111.080, 143.480, 175.880 and 208.280; VSS pads at x
+       = 16.580, 48.980, 81.380, 113.780, 146.180, 178.580 and 210.980 um; each on the other rail's
+       M9 strap nearest its column's x
    * - Pins
      - every M9 strap of the pad's rail under the pad becomes a pin of that rail
-     - from the release run
+     - VDD 84 M9 pins, 4 under each pad; VSS 84 M9 pins, 4 under each pad; each on a strap of its
+       rail
 
 The partition's supply pins are its M5 straps: 0.12 um wide, a VDD and a VSS strap 0.072 um apart
 in every 5.4 um, from 0.3 um off its west edge. The top joins them from M6 with vias. The
@@ -423,9 +453,10 @@ M8, M9     top                 1.6         5.4         across the die, power onl
 
 The static IR drop inside the block, from the bumps to any cell, is budgeted at under 3% per rail:
 2.0% for the top and 1.0% for the partition (Turin-TAD Implementation Plan, section 4.2). The
-supply's own drop up to the bumps is not included. The grid over the copies was changed after the
-last drop analysis, whose top figure (2.23%, final-7) was over the top's share, so the drop of the
-rebuilt block is a figure of the release run. The drop rests on the SRAMs' and register files'
+supply's own drop up to the bumps is not included. Release 1.0 read 1.32% on VDD and 1.83% on VSS
+for the top's own drop (sign-off), 0.44% and 0.45% inside the partition, and a sum of at most
+2.28% at any copy's pins (``u_part_2``, VSS; ``make ir-sum``, ``runs/release_1.0_flat``). The drop
+rests on the SRAMs' and register files'
 assumed power (section 10) and is an estimate in that part.
 
 7. Keep-Out
@@ -449,31 +480,35 @@ every x by the same amount.
    * - Keep-out
      - placement blockage, 25 x 25 um against the SW copy's inner corner
      - (86.400, 63.560) to (111.400, 88.560)
-     - from the release run
+     - placement blockage (86.424, 63.560) to (111.424, 88.560), 25.000 x 25.000 um; the keep-out
+       check passed
    * - Halo on M1 to M5 and M7
      - routing obstruction over the keep-out grown by 3 um
      - (83.400, 60.560) to (114.400, 91.560)
-     - from the release run
+     - (83.424, 60.560) to (114.424, 91.560) on M1, M2, M3, M4, M5 and M7, the keep-out grown by
+       3.000 um
    * - Halo on M6
      - the same, with its south and north edges half an M6 pitch (32 nm) further out
      - (83.400, 60.528) to (114.400, 91.592)
-     - from the release run
+     - (83.424, 60.528) to (114.424, 91.592), 0.032 um further south and 0.032 um further north than
+       on the other layers
    * - Rows
      - cut around the halo
      -
-     - from the release run
+     - no row enters the halo (83.424, 60.560) to (114.424, 91.560); the nearest rows stand 0.048 um
+       west, 0.080 um south, 0.002 um east and 0.240 um north of it
    * - Partition margin
      - 3.24 x 28.08 um at each copy's inner corner, free of cells, pins and M1 to M5 metal
      - (82.080, 59.400) to (85.320, 87.480) in R0
-     - from the release run
+     - (82.080, 59.400) to (85.320, 87.480) in R0, 3.240 x 28.080 um, at the inner corner of all
+       four copies; M1 to M5 obstructed, no cell, pin or M1 to M5 wire in it
 
 The M6 obstruction is wider because, with its edge at the halo, the first M6 track beyond it let a
 via land whose M5 and M7 enclosures stood 61 nm from those layers' obstructions: every routed run
 from drt-3 to final-6 ended with that one router marker. Half a pitch more closes that track to M6.
 The 3 um rule is only made stricter. The block's power mesh on M8 and M9 passes over the keep-out.
 The monitor itself is placed by the SoC. The project's keep-out check passed on the routed top of
-final-7 on the earlier outline, as the records of that run show; on the rebuilt block it is a
-check of the release run.
+Release 1.0 (``runs/release_1.0_flat``).
 
 8. Scan
 =======
@@ -485,7 +520,8 @@ ASAP7 have only an inverted output, so every stage inverts, and a chain's output
 delayed by the chain length and inverted when the length is odd.
 
 The chains and the order of their segments are given in the following table, with the lengths of
-the scan flush of run final-7, which passed on all 21 chains. Chain 4r + c passes through chain c
+the scan flush of run final-7 and those that the databases of Release 1.0 give; the flush of
+Release 1.0 passed on all 21 chains with the same lengths. Chain 4r + c passes through chain c
 of copy ``u_part_r``. Every chain is stitched by the flow in placement order: its level's flops
 of the chain's clock are split into as many vertical strips of equal count as there are chains,
 west to east, and a chain runs from its scan input south through the west half of its strip and
@@ -508,29 +544,28 @@ synchronizer are no scan flops, and no chain ends on a synchronizer's first stag
        the R0 layout), the top's wire, ``scan_out_o[k]``
      - 479
      - inverted
-     - from the release run
+     - 479 flops each, inverted (traced in the databases)
    * - 1, 3, ..., 15
      - ``clk_i``
      - as above
      - 480
      - not inverted
-     - from the release run
+     - 480 flops each, not inverted (traced in the databases)
    * - 16 to 19
      - ``clk_i``
      - ``scan_in_i[k]``, strip k - 16 of 4 of the top's core-domain flops, west to east,
        ``scan_out_o[k]``
      - 1420 each
      - not inverted
-     - from the release run
+     - 1420 flops each, not inverted (traced in the databases)
    * - 20
      - ``clk_ring_i``
      - ``scan_in_i[20]``, the top's ring-domain flops in one strip, ``scan_out_o[20]``
      - 140
      - not inverted
-     - from the release run
+     - 140 flops, not inverted (traced in the databases)
 
-The flush counted 13,492 scan flops in all. The partition's flop count does not depend on its
-floorplan, but its chain lengths are stated again by the release run's flush.
+The flush counted 13,492 scan flops in all, on final-7 and on Release 1.0 alike.
 
 9. Register Ring
 ================
@@ -641,13 +676,6 @@ What the records do not cover is listed in the following table.
 
    * - Item
      - State
-   * - The rebuilt outline
-     - No run has yet built the top around the 85.320 x 87.480 um partition: outline, pins,
-       keep-out, channels, grid, drop, timing and the flush are figures of the release run.
-   * - H-tree on the rebuilt floorplan
-     - The floorplan now widens the M6 obstruction; the H-tree script's keep-out query, which
-       takes the taller box, has not yet run through on such a database (Turin-TAD
-       Implementation Plan, section 3.6).
    * - Hand-off views against the flat run
      - The Liberty models are not compared with flat timing, and the written SDCs have been read
        back by OpenROAD alone (section 11).
@@ -656,8 +684,9 @@ What the records do not cover is listed in the following table.
    * - Memories at SS and FF
      - Only typical models exist; the 10% derate stands in for the corners (section 10).
    * - Partition port budgets
-     - The flat run on final-7 left partition pin checks over budget in func and shift (section
-       3.2); the rebuilt block's budgets have not yet been judged by a flat run.
+     - The flat run of Release 1.0 left 4 pin checks over budget at SS in each mode (section
+       3.2). The re-derived budgets and the reset pins' guard were judged by the flat run of
+       final-r4, which is no clean-checkout run (``runs/tad_top_rebuild.rst``, section 9).
    * - Drop up to the bumps
      - The package and the SoC's supply are outside the block's drop analysis.
    * - Antennas

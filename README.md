@@ -7,62 +7,81 @@ times) that restores its baseline, detects TA and DO events and delays the resto
 top (`tad_top`) pairs the events of each actuator's two readers, and marks the detector's LLRs
 (erase or rescale) on their way to the LDPC decoder.
 
-![Layout of the rebuilt top final-r2 (52% partition): standard cells of the top (green) and of
-the four partition copies (blue), the SRAMs and regfiles (hatched), the keep-out left empty at the
+![Layout of Release 1.0 (run clean-9a7cc83): standard cells of the top (green) and of the four
+partition copies (blue), the SRAMs and regfiles (hatched), the keep-out left empty at the
 south-west copy's inner corner](doc/images/tad_top_layout.png)
 
 ## Status
 
-The commit that holds this README is a landing between runs, not a release. The test command
-(`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit 1e9b98b (15 minutes);
-the steps that it runs have not changed since.
-
 | Level | State |
 |---|---|
-| `tad_part` | Rebuilt at the outline for 52% utilization (die 85.32 x 87.48 um, 7,463.8 um2, goal 7,550 um2). `SIGNOFF PASS` (signoff-11, recorded, run part-52i) at 52.6% utilization. A clean clone of commit 9c6b0a4 rebuilt it with `make signoff` at 8 threads to the same figures, `SIGNOFF PASS` with its record check passing. |
-| `tad_top` | Rebuilt on the 52% partition (die 245.322 x 188.730 um, 46,300 um2, goal 48,000 um2) and routed, DRC 0. Run final-r3 (flow of commit 1a16202) passed every signoff check; its run failed only because the two pending rows for the clock pin slew of final-r2 (60.09 ps at TT, commit 9c6b0a4) matched nothing any more (57.6 ps now), and this commit removes them. Signoff has not been run again on this pending list, and flat timing was not rerun on final-r3, so **the rebuilt top is not signed off**. The last signed-off top is final-7 (signoff-9, commit dc02fdd) on the 46% partition. |
+| `tad_part` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run; closed. |
+| `tad_top` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run. One of the project's own targets is open there: flat timing finds 4 of 2,832 partition pin checks over budget at SS, by 0.9 to 11.7 ps (`signoff/pending` of commit 9a7cc83). The fix is committed (below) and waits for a release run of its own. |
 
-A clean clone of commit 9c6b0a4 ran `make signoff` at 8 threads (`runs/clean_9c6b0a4.txt`): the
-partition gave `SIGNOFF PASS`; the top reproduced final-r2 exactly and failed on the clock pin
-slew and on the record of that commit (still final-7's); flat timing failed with the same four
-pins, and `make` stopped there, so the later own checks of that run did not run. This was not a
-release run. Open items stand in `signoff/pending`: four partition pins over their budgets in
-flat timing (`runs/tad_top_rebuild.rst`, section 5).
+Release 1.0 is signed off by `signoff` at both levels; it does not meet every target of the
+specification, since the flat pin budgets are open. The commit that holds this README is a landing
+after the release, not a release.
 
-## Targets and results
+## Release 1.0
 
-Partition figures come from part-52i and its sign-off run signoff-11 (`runs/tad_part_signoff.txt`).
-Top figures come from run final-r2 (commit 9c6b0a4) and its signoff run
-(`runs/tad_top_final_r2/signoff.txt`); flat and own-check figures from the project's checks on
-final-r2 (`runs/tad_top_final_r2/`). final-r3 changed only the clock pin slew (57.6 ps) and hold at
-FF (+8.1 ps) in its signoff run (`runs/tad_top_final_r3/signoff.txt`).
+Release 1.0 is commit 9a7cc83, run clean-9a7cc83: a clean clone at that commit, `make signoff
+NUM_THREADS=8` (2026-12-24, 02:51 to 05:48 UTC), then `make -k checks NUM_THREADS=8`, then
+`signoff run signoff/NAME.toml --release` at both levels. The run's verdict lines are in
+`runs/clean_9a7cc83.txt`, its flat timing and own checks in `runs/release_1.0_flat/`, and the
+integration figures in `runs/release_1.0_integration.txt`.
 
-| Target | Limit | Partition (part-52i, signoff-11) | Top (final-r2) |
+| Check | Result |
+|---|---|
+| `signoff run --release`, `tad_part` | `SIGNOFF PASS` (28 passed) |
+| `signoff run --release`, `tad_top` | `SIGNOFF PASS` (29 passed) |
+| `make signoff`: both levels' sign-off, scan flush (4 and 21 chains), X-check | pass |
+| Flat timing (`make flat-timing`) | **fail**: setup and hold met everywhere; 4 partition pin checks over budget at SS in each mode |
+| Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
+
+Every figure of the following table comes from that run: the partition's from its sign-off,
+the top's from its sign-off, flat timing and own checks.
+
+| Target | Limit | `tad_part` | `tad_top` |
 |---|---|---|---|
 | Core clock, setup at SS | 889 ps | +6.9 ps | +6.3 ps (flat +6.3 ps) |
-| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +28.8 / +7.3 ps (flat the same) |
+| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +28.8 / +8.1 ps (flat the same) |
 | Utilization | 52% | 52.6% | n/a (80.2% of the core with the partitions) |
-| Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 |
+| Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 (245.322 x 188.730 um) |
 | Plain channels | <= 12 um | n/a | 11.61 um |
-| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% (u_part_2, VSS) |
-| Clock pin slew at TT | <= 60 ps | passes | 60.09 ps on final-r2 (fails); 57.6 ps on final-r3 |
+| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% |
+| Clock pin slew at TT | <= 60 ps | passes | 57.6 ps |
 | Tap spread | <= 20 ps | n/a | 0.5 ps (flat) |
 | Skew through the hierarchy | <= 100 ps | n/a | 65.2 ps at SS (flat) |
-| Insertion through the hierarchy | <= 595 ps | n/a | 351.4 ps at SS (flat) |
-| Partition pins within budget (flat) | all | n/a | 2,828 of 2,832 at SS (4 over by 0.1 to 11.7 ps) |
+| Insertion through the hierarchy | <= 595 ps | n/a | 351.3 ps at SS (flat) |
+| Partition pins within budget (flat) | all | n/a | **2,828 of 2,832** at SS (below) |
 | Hold buffers | < 8% of cell area | 2.48% | 7.22% |
 | SLVT share | <= 32% | 2.9% | 4.9% |
-| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 (top synthesis of RTL 6ccde24) |
+| DRC, router markers, LVS | clean | 0, 0, clean | 0, 0, clean |
+| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 |
 
-Known weaknesses: the top's repair sessions read the partitions through a budget view that found
-the four pins over budget met by at least 3.5 ps; the budget of `scan_in_i` in func assumes a
-partner at the die centre, where the real one is the top's scan port over the opposite copy. The
-slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row and
-skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
-some 17% under extraction. The budget view's output arcs carry no load dependence and an early
-delay larger than the partition's, so it is not used for hold at the registers that partition
-outputs feed. Mutant 14 of the top (the log entry's gated clock) was caught by the bench's `queue` run
-in final-r2's sign-off run.
+The four pins over budget are `scan_in_i[2]` of `u_part_2` and `u_part_3` (11.7 and 3.1 ps in
+func, 9.5 and 0.9 ps in shift) and `rst_ni` of the same copies (1.9 and 2.2 ps), each with some
+390 ps of slack inside the partition. Every timing path of the flat run is met.
+
+## Since Release 1.0
+
+| Commit | Change | Run and result |
+|---|---|---|
+| e12e31b | The scan inputs' budgets re-derived from their real partner, the top's scan port, over a wire that crosses a copy unbuffered (1.8 ps/um measured): 350 ps in func, 3250 ps in shift (Turin-TAD Reader Partition Budgets, section 1.2). The budget view's setup arcs carry a 5 ps guard for the reset pins. | clean-e12e31b (clean clone, `make signoff` at 8 threads): the partition's placement and routing equal Release 1.0's, `SIGNOFF PASS`. The top failed signoff on one router marker (M2 spacing to the keep-out's routing obstruction) and on its record (excepted endpoints, wire length 2.0% over Release 1.0's); stopped during the top's flush (`runs/clean_e12e31b.txt`). |
+| 547c51e | The route repair sends the nets that markers name round again, up to three rounds. | FINAL_R4_RESULT |
+
+The release run of the current flow, from a clean checkout at one commit, has not been made: it
+takes some five hours at 8 threads.
+
+The test command (`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit
+e12e31b in 1,058 s; the steps that it runs have not changed since.
+
+Known weaknesses: the slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a
+placement row and skips constant (tie-cell) nets; its second pass at the top judges global routes,
+which read up to some 17% under extraction. The budget view's output arcs carry no load dependence
+and an early delay larger than the partition's, so it is not used for hold at the registers that
+partition outputs feed. The figures that rest on the SRAMs' and register files' typical-only
+models are estimates (Turin-TAD Integration Notes, section 10).
 
 ## Building and testing
 

@@ -68,7 +68,7 @@ func, 9.5 and 0.9 ps in shift) and `rst_ni` of the same copies (1.9 and 2.2 ps),
 | Commit | Change | Run and result |
 |---|---|---|
 | e12e31b | The scan inputs' budgets re-derived from their real partner, the top's scan port, over a wire that crosses a copy unbuffered (1.8 ps/um measured): 350 ps in func, 3250 ps in shift (Turin-TAD Reader Partition Budgets, section 1.2). The budget view's setup arcs carry a 5 ps guard for the reset pins. | clean-e12e31b (clean clone, `make signoff` at 8 threads): the partition's placement and routing equal Release 1.0's, `SIGNOFF PASS`. The top failed signoff on one router marker (M2 spacing to the keep-out's routing obstruction) and on its record (excepted endpoints, wire length 2.0% over Release 1.0's); stopped during the top's flush (`runs/clean_e12e31b.txt`). |
-| 547c51e | The route repair sends the nets that markers name round again, up to three rounds. | FINAL_R4_RESULT |
+| 547c51e | The route repair sends the nets that markers name round again, up to three rounds. | Run final-r4 (the route repair onward at this commit, on the build of clean-e12e31b) had not ended when this README was written. |
 
 The release run of the current flow, from a clean checkout at one commit, has not been made: it
 takes some five hours at 8 threads.

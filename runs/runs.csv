@@ -127,3 +127,7 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-23,tad_top,grt-r2,grt_repair,0.3,0.0,-11.8,0,,,build/tad_top (make top-grt-repair): east samples enter over the NW copy with their staging at the band's west edge; port buffers over a partition set at their logic; west channel blocked east of the staging during global placement; overflow 0 (was 646); hierarchy skew 77.5 ps; tree 3795 hold buffers (5.48%)
 2026-12-23,tad_top,final-r2,final,6.3,0.0,5.3,0,0,5078.5,build/tad_top at 9c6b0a4 (make top-final on grt-r2): signoff FAIL on one item (clock pin slew 60.09 ps at TT against 60 ps; setup +6.3 ps and hold +7.3 ps at signoff); flat timing 4 pin checks over budget at SS (was 348 on final-7); IR sum 2.28% worst; hold buffers 7.22%
 2026-12-23,tad_top,final-r3,final,6.3,0.0,8.1,0,0,5078.5,build/tad_top at 1a16202 from the route repair on: 8 event-log clock gates to their faster twin (clock pin slew 57.6 ps at TT in signoff), ECO hold target 8 ps (+8.1 ps at FF); signoff: every check passes except that the two pending rows for the clock slew now match nothing (rows removed in the next commit); flat timing not rerun
+2026-12-24,tad_part,clean-9a7cc83,signoff,6.9,0.0,6.3,0,0,3282.4,Release 1.0: clean clone of 9a7cc83 (make signoff at 8 threads); SIGNOFF PASS and --release PASS; equal to part-52i
+2026-12-24,tad_top,clean-9a7cc83,signoff,6.3,0.0,8.1,0,0,5078.5,Release 1.0: clean clone of 9a7cc83 (make signoff at 8 threads); SIGNOFF PASS and --release PASS; reproduces final-r3; flat timing 4 pin checks over budget at SS (scan_in_i[2] and rst_ni of u_part_2 and u_part_3); every own check else passes
+2026-12-24,tad_part,clean-e12e31b,signoff,6.9,0.0,6.3,0,0,3282.4,clean clone of e12e31b (scan-input budgets 350/3250 ps): placement and routing equal to Release 1.0's; SIGNOFF PASS
+2026-12-24,tad_top,clean-e12e31b,final,3.0,0.0,8.0,0,1,5108.9,clean clone of e12e31b (budget view with a 5 ps setup guard): one M2 router marker against the keep-out's obstruction; signoff FAIL on routing and record (excepted endpoints 3404 for 3420, wire length 2.0% over); skew 86.4 ps in signoff; stopped during the top flush

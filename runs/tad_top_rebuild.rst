@@ -239,19 +239,23 @@ port; it now reads the floorplan's, from whose distances the budgets are derived
 6. Before and After
 ===================
 
+The table gives the figures of the last top on the 46% partition, the first global route on the
+52% partition, and Release 1.0 (run clean-9a7cc83, which reproduced final-r3).
+
 ======================  =======================  ========================  =========================
-Figure                  final-7 (46% partition)  grt-r1 (52% partition)    final-r2 (52% partition)
+Figure                  final-7 (46% partition)  grt-r1 (52% partition)    Release 1.0 (52%)
 ======================  =======================  ========================  =========================
 die                     262.17 x 201.69 um       245.322 x 188.730 um      245.322 x 188.730 um
 setup WNS               +3.6 ps (routed)         -63.3 ps (after repair)   +6.3 ps (signoff)
 setup TNS               0.0 ps                   -646.7 ps                 0.0 ps
-hold WNS FF             +6.0 ps (routed)         -28.0 ps (after repair)   +7.3 ps (signoff)
+hold WNS FF             +6.0 ps (routed)         -28.0 ps (after repair)   +8.1 ps (signoff)
 overflow                0 (grt-10)               646                       0
-DRC                     0                        not routed                0 (signoff)
+DRC, router markers     0                        not routed                0, 0 (signoff)
 hold-buffer share       4.53%                    5.72% (tree stage)        7.22% (final)
 IR drop, top's own      2.23% (sign-off)         1.35% / 1.75% (explor.)   1.32% / 1.83% (signoff)
 skew through hierarchy  86.1 ps (flat)           137.2 ps (after repair)   65.2 ps (flat)
 tap spread              1.8 ps                   0.7 ps (saved guides)     0.5 ps (flat)
+pins over budget, flat  348                      not routed                4
 ======================  =======================  ========================  =========================
 
 7. Routed Run final-r3
@@ -286,10 +290,59 @@ its cause:
 The partition's placement with the new SDC was identical to part-52i's (the placed databases of
 the two clean clones compare equal), since the scan inputs' paths have hundreds of ps to spare.
 
-9. Not Run
-==========
+9. Release 1.0 and the Runs After It
+=====================================
 
-Signoff was not run again on final-r3 after the pending rows were removed, and flat timing and
-the own checks were not rerun on final-r3. A clean clone of commit 9c6b0a4 repeated every stage
-of final-r2 with ``make signoff`` and reproduced its figures (``runs/clean_9c6b0a4.txt``); its
-make stopped at flat timing, so its IR sum, Vt, keep-out and channel checks did not run.
+Three runs followed on 2026-12-24, all at 8 threads:
+
+==============  =========================================  ==========================================
+Run             Inputs                                     Result
+==============  =========================================  ==========================================
+clean-9a7cc83   clean clone of commit 9a7cc83 (final-r3's  Release 1.0. ``make signoff``: both
+                flow), ``make signoff``, ``make -k         levels ``SIGNOFF PASS``; then ``signoff
+                checks``, ``signoff run --release``        run --release`` ``SIGNOFF PASS`` at both;
+                                                           flat timing 4 pin checks over budget at
+                                                           SS; every other own check passes
+clean-e12e31b   clean clone of commit e12e31b (section 8)  partition equal to Release 1.0's,
+                                                           ``SIGNOFF PASS``; the top left one router
+                                                           marker and failed signoff on routing and
+                                                           record; stopped during the top's flush
+final-r4        commit 547c51e: the route repair onward    see below
+                on clean-e12e31b's build (no clean run)
+==============  =========================================  ==========================================
+
+clean-9a7cc83 reproduced final-r3 (setup +6.3 ps, hold +8.1 ps at FF, skew 60.9 ps in signoff).
+Its flat run found the same four pins as final-r2, the resets now by 1.9 and 2.2 ps
+(``runs/release_1.0_flat``)::
+
+  u_part_2/scan_in_i[2]        in  setup     270.0     281.7     -11.7     389.0  OVER
+  u_part_3/scan_in_i[2]        in  setup     270.0     273.1      -3.1     397.7  OVER
+  u_part_3/rst_ni              in  setup     270.0     272.2      -2.2     398.5  OVER
+  u_part_2/rst_ni              in  setup     270.0     271.9      -1.9     398.6  OVER
+
+clean-e12e31b changed the partition's SDC and nothing of its build: the placed databases of the
+two clones compare equal, and the extracted SPEF differs only in its date line. The top's budget
+view with the 5 ps guard changed the top from placement on. Its route repair ended with one
+marker (``runs/clean_e12e31b.txt``)::
+
+  violation type: Metal Spacing
+    srcs: obstruction: (7 times)  net:_23635_
+    bbox = (114.4240, 82.2960) - (114.4390, 82.3140) on Layer M2
+
+The wire stands 15 nm east of the keep-out's M2 obstruction, 3.015 um from the keep-out, so it
+breaks the router's spacing to the obstruction but not the keep-out's 3 um rule, and no shape of
+the GDS; signoff's routing check failed on it all the same. Its record check also failed: the
+excepted endpoints (3,404 for 3,420) and the wire length (2.0% over Release 1.0's) moved with the
+new placement, and the top's record was Release 1.0's. The top's figures at signoff were setup
++3.0 ps, hold +8.0 ps at FF, skew 86.4 ps and clock pin slew 54.4 ps at TT: the tighter budget view
+cost 3.3 ps of setup margin against Release 1.0, below the +3.6 ps of commit dc02fdd, and the
+skew rose from 60.9 to 86.4 ps in signoff (89.3 ps in the route repair, under its 92 ps target).
+
+Commit 547c51e sends the nets that a marker names round again after the route repair's twenty
+iterations (up to three rounds). final-r4 FINAL_R4_TEXT
+
+10. Not Run
+===========
+
+No clean-checkout run has been made of commit 547c51e or later, so the re-derived scan budgets,
+the reset pins' guard and the route repair's rounds have not been through a release run.

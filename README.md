@@ -37,6 +37,7 @@ integration figures in `runs/release_1.0_integration.txt`.
 | `make signoff`: both levels' sign-off, scan flush (4 and 21 chains), X-check | pass |
 | Flat timing (`make flat-timing`) | **fail**: setup and hold met everywhere; 4 partition pin checks over budget at SS in each mode |
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
+| `make handoff HANDOFF_RUN=clean-9a7cc83`, after `make signoff` in the same clone | 11 views of each level with their manifests (`runs/release_1.0_handoff.txt`) |
 
 Every figure of the following table comes from that run: the partition's from its sign-off,
 the top's from its sign-off, flat timing and own checks.

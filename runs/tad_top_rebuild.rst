@@ -338,8 +338,15 @@ new placement, and the top's record was Release 1.0's. The top's figures at sign
 cost 3.3 ps of setup margin against Release 1.0, below the +3.6 ps of commit dc02fdd, and the
 skew rose from 60.9 to 86.4 ps in signoff (89.3 ps in the route repair, under its 92 ps target).
 
-Commit 547c51e sends the nets that a marker names round again after the route repair's twenty
-iterations (up to three rounds). final-r4 FINAL_R4_TEXT
+Commit 547c51e sent the nets that a marker names round again after the route repair's twenty
+iterations (up to three rounds). final-r4 ran the route repair onward at that commit on
+clean-e12e31b's build: the rounds left 1, 2 and 3 markers, since the net ``_23635_`` joins the
+register bridge's cells south of the keep-out (x 110.6 to 119.1 um, y 60 um) to an INVx1 north of
+it (114.534, 87.48 um), so its route runs north along the halo's east edge, where the rows begin
+2 nm from the obstruction, and the router lays it there again each time. The rounds were taken out
+again, so the flow of the current commit is that of e12e31b, whose clean run is clean-e12e31b. The
+cause lies in the floorplan and placement (the halo's east edge, as at M6 before, or the bridge's
+cells on both sides of the keep-out), and a fix there needs a run of its own. FINAL_R4_FLAT
 
 10. Not Run
 ===========

@@ -247,54 +247,15 @@ file delete -force $drc_report
 # and reach the router's later rip-up schedules, which raise the cost of fixed shapes.
 detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 
-# The markers of a router report, and the signal nets that they name
-proc drc_markers {path} {
-  set count 0
-  set nets {}
-  if {![file exists $path]} {
-    return [list 0 {}]
-  }
-  set handle [open $path]
+set left 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
   foreach line [split [read $handle] "\n"] {
-    set text [string trim $line]
-    if {[string match "violation type:*" $text]} {
-      incr count
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      if {$name ni {VDD VSS} && $name ni $nets} {
-        lappend nets $name
-      }
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr left
     }
   }
   close $handle
-  return [list $count $nets]
-}
-
-# The clean run of commit e12e31b ended its twenty iterations with one M2 marker between a signal
-# wire and the keep-out's routing obstruction, 15 nm short of the spacing rule. The router keeps a
-# wire that it has once laid, so each round here takes the wires of the nets that the markers name
-# and routes those nets anew, up to three rounds; a marker without a signal net stops the rounds.
-lassign [drc_markers $drc_report] left marker_nets
-set round 0
-while {$left > 0 && [llength $marker_nets] > 0 && $round < 3} {
-  incr round
-  global_route -start_incremental
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "drt_eco: marker net $name is not in the block"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 \
-    -congestion_report_file $reports/drt_eco_congestion_round$round.rpt
-  puts "drt_eco: round $round: $left markers, [llength $marker_nets] nets routed again"
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
-  lassign [drc_markers $drc_report] left marker_nets
 }
 set antenna_nets [check_antennas -report_file $reports/drt_eco_antennas.rpt]
 check_placement -verbose

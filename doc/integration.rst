@@ -685,8 +685,8 @@ What the records do not cover is listed in the following table.
      - Only typical models exist; the 10% derate stands in for the corners (section 10).
    * - Partition port budgets
      - The flat run of Release 1.0 left 4 pin checks over budget at SS in each mode (section
-       3.2). The re-derived budgets and the reset pins' guard were judged by the flat run of
-       final-r4, which is no clean-checkout run (``runs/tad_top_rebuild.rst``, section 9).
+       3.2). With the re-derived budgets, the flat run of clean-e12e31b found those pins within
+       budget and 5 others over (``runs/tad_top_rebuild.rst``, section 9).
    * - Drop up to the bumps
      - The package and the SoC's supply are outside the block's drop analysis.
    * - Antennas

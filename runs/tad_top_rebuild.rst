@@ -346,7 +346,27 @@ it (114.534, 87.48 um), so its route runs north along the halo's east edge, wher
 2 nm from the obstruction, and the router lays it there again each time. The rounds were taken out
 again, so the flow of the current commit is that of e12e31b, whose clean run is clean-e12e31b. The
 cause lies in the floorplan and placement (the halo's east edge, as at M6 before, or the bridge's
-cells on both sides of the keep-out), and a fix there needs a run of its own. FINAL_R4_FLAT
+cells on both sides of the keep-out), and a fix there needs a run of its own. final-r4 was
+stopped in its third round's routing.
+
+Flat timing of clean-e12e31b's top was run in its clone after the make was stopped
+(``runs/clean_e12e31b_flat/``). The re-derived scan budgets and the reset pins' guard did what they
+were for: ``scan_in_i`` has at least 66.8 ps to spare and ``rst_ni`` at least 0.9 ps. The new
+placement moved the misses elsewhere::
+
+  u_part_3/cfg_i[4]            in  setup     270.0     273.2      -3.2     370.9  OVER
+  u_part_1/evt_o[0]            out hold        0.0      -5.0      -5.0      28.9  OVER
+  u_part_1/evt_o[5]            out hold        0.0      -3.9      -3.9      49.3  OVER
+  u_part_1/evt_o[4]            out hold        0.0      -3.6      -3.6      49.2  OVER
+  u_part_1/evt_o[6]            out hold        0.0      -0.0      -0.0      51.1  OVER
+
+The ``cfg_i[4]`` pin is 3.2 ps over although the budget view's guard is 5 ps, so the view and flat
+timing still differ by more than the guard on some pins. The ``evt_o`` hold misses are of a kind
+that no repair session sees: the budget view is not used for hold at the registers that partition
+outputs feed, and the partition's own view lets the top meet hold with the partition's real,
+longer output delay. A hold repair against the outputs' minimum budget needs a view of its own.
+Skew through the hierarchy was 90.9 ps at SS and the taps within 1.5 ps.
+
 
 10. Not Run
 ===========

@@ -16,7 +16,7 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 | Level | State |
 |---|---|
 | `tad_part` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run; closed. |
-| `tad_top` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run. One of the project's own targets is open there: flat timing finds 4 of 2,832 partition pin checks over budget at SS, by 0.9 to 11.7 ps (`signoff/pending` of commit 9a7cc83). The fix is committed (below) and waits for a release run of its own. |
+| `tad_top` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run. One of the project's own targets is open there: flat timing finds 4 of 2,832 partition pin checks over budget at SS, by 0.9 to 11.7 ps (`signoff/pending` of commit 9a7cc83). The budgets and the repair were changed after the release (below); the top built with them left one router marker, which fails signoff, so the current flow is not signed off at the top. |
 
 Release 1.0 is signed off by `signoff` at both levels; it does not meet every target of the
 specification, since the flat pin budgets are open. The commit that holds this README is a landing
@@ -69,10 +69,21 @@ func, 9.5 and 0.9 ps in shift) and `rst_ni` of the same copies (1.9 and 2.2 ps),
 | Commit | Change | Run and result |
 |---|---|---|
 | e12e31b | The scan inputs' budgets re-derived from their real partner, the top's scan port, over a wire that crosses a copy unbuffered (1.8 ps/um measured): 350 ps in func, 3250 ps in shift (Turin-TAD Reader Partition Budgets, section 1.2). The budget view's setup arcs carry a 5 ps guard for the reset pins. | clean-e12e31b (clean clone, `make signoff` at 8 threads): the partition's placement and routing equal Release 1.0's, `SIGNOFF PASS`. The top failed signoff on one router marker (M2 spacing to the keep-out's routing obstruction) and on its record (excepted endpoints, wire length 2.0% over Release 1.0's); stopped during the top's flush (`runs/clean_e12e31b.txt`). |
-| 547c51e | The route repair sends the nets that markers name round again, up to three rounds. | Run final-r4 (the route repair onward at this commit, on the build of clean-e12e31b) had not ended when this README was written. |
+| 547c51e | The route repair sent the nets that markers name round again, up to three rounds. | Run final-r4 (the route repair onward at 547c51e on clean-e12e31b's build, no clean run): the rounds left 1, 2 and 3 markers; the marker net runs north along the keep-out halo's east edge, and the router lays it there each time. final-r4 was stopped in the third round's routing. |
+| d2efc90 | The rounds taken out again: the flow is e12e31b's, whose clean run is clean-e12e31b. | none of its own |
 
-The release run of the current flow, from a clean checkout at one commit, has not been made: it
-takes some five hours at 8 threads.
+Flat timing of clean-e12e31b's top (`make flat-timing` in its clone, `runs/clean_e12e31b_flat/`)
+found the scan inputs and the resets within their budgets (least spare 66.8 and 0.9 ps), but five
+other pin checks over: `u_part_3/cfg_i[4]` by 3.2 ps (setup at SS) and `evt_o[0]`, `[4]`, `[5]`
+and `[6]` of `u_part_1` by up to 5.0 ps (hold at FF, against the outputs' minimum budget of 0 ps,
+which the top's repair does not see: the budget view is not used for hold at the registers that
+partition outputs feed). Every timing path of that run is met (setup +3.0 ps, hold +8.0 ps at FF).
+
+The current flow therefore does not pass signoff at the top: clean-e12e31b's one router marker
+is open, and its cause (the net's route along the halo's east edge, where the rows begin 2 nm from
+the obstruction) lies in the floorplan or placement and needs a run of its own. Its setup margin at
+the top (+3.0 ps) is also below the +3.6 ps of commit dc02fdd. Release 1.0 stays the signed-off
+block.
 
 The test command (`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit
 e12e31b in 1,058 s; the steps that it runs have not changed since.

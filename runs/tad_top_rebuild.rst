@@ -295,9 +295,9 @@ the two clean clones compare equal), since the scan inputs' paths have hundreds 
 
 Three runs followed on 2026-12-24, all at 8 threads:
 
-==============  =========================================  ==========================================
+==============  =========================================  =========================================
 Run             Inputs                                     Result
-==============  =========================================  ==========================================
+==============  =========================================  =========================================
 clean-9a7cc83   clean clone of commit 9a7cc83 (final-r3's  Release 1.0. ``make signoff``: both
                 flow), ``make signoff``, ``make -k         levels ``SIGNOFF PASS``; then ``signoff
                 checks``, ``signoff run --release``        run --release`` ``SIGNOFF PASS`` at both;
@@ -309,7 +309,7 @@ clean-e12e31b   clean clone of commit e12e31b (section 8)  partition equal to Re
                                                            record; stopped during the top's flush
 final-r4        commit 547c51e: the route repair onward    see below
                 on clean-e12e31b's build (no clean run)
-==============  =========================================  ==========================================
+==============  =========================================  =========================================
 
 clean-9a7cc83 reproduced final-r3 (setup +6.3 ps, hold +8.1 ps at FF, skew 60.9 ps in signoff).
 Its flat run found the same four pins as final-r2, the resets now by 1.9 and 2.2 ps

@@ -86,7 +86,8 @@ the top (+3.0 ps) is also below the +3.6 ps of commit dc02fdd. Release 1.0 stays
 block.
 
 The test command (`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit
-e12e31b in 1,058 s; the steps that it runs have not changed since.
+ac1b1e8 in 563 s (and at e12e31b in 1,058 s, beside two builds); the steps that it runs have not
+changed since.
 
 Known weaknesses: the slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a
 placement row and skips constant (tie-cell) nets; its second pass at the top judges global routes,

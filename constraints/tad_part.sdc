@@ -32,6 +32,18 @@ set smp_in_min     -20
 set band_in_min    -20
 set scan_in_min    -20
 
+# Minimum output budgets: the partition holds each output at least 20 ps past its mean clock
+# arrival, a promise that its own hold check enforces (set_output_delay -min -20), and the top's
+# path from the pin may take the rest of the hold window. The views hold the outputs 54 ps (evt_o),
+# 56 ps (rsmp_o) and 75 ps (scan_out_o) past it at FF; less the 15 ps margin and rounded down to
+# 10 ps they support 30 to 60 ps, and the least common figure of the inputs' -20 is kept. A budget
+# of 0 gave that clock-to-output to neither level: the top's repair timed the pins through the
+# partition's own view and saw the hold met, while flat timing found the top's side over its 0 ps
+# (Turin-TAD partition budgets, section 2).
+set evt_out_min    -20
+set rsmp_out_min   -20
+set scan_out_min   -20
+
 # --------------------------------------------------------------------------------------------------
 # Clock core_clk
 # --------------------------------------------------------------------------------------------------
@@ -106,7 +118,7 @@ set_input_delay {*}$outside -min $band_in_min $band_ports
 
 # Events out, to the pair decision in the centre band
 set_output_delay {*}$outside -max $evt_out_max [get_ports {evt_o[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {evt_o[*]}]
+set_output_delay {*}$outside -min $evt_out_min [get_ports {evt_o[*]}]
 
 # Restored samples out, straight to the top's north ports, whose own output delay is 3.0 ns in shift
 # mode (Turin-TAD partition budgets, section 2)
@@ -115,7 +127,7 @@ if {$mode eq "shift"} {
 }
 set rsmp_ports [get_ports {rsmp_o[*] rsmp_valid_o}]
 set_output_delay {*}$outside -max $rsmp_out_max $rsmp_ports
-set_output_delay {*}$outside -min 0 $rsmp_ports
+set_output_delay {*}$outside -min $rsmp_out_min $rsmp_ports
 
 # Scan chains, to and from the top's scan pins. A scan input's wire runs from the top's scan pin
 # over a copy, where no repeater can stand, behind only the pin's own driver (Turin-TAD partition
@@ -129,4 +141,4 @@ if {$mode eq "shift"} {
 set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in_i[*]}]
 set_input_delay {*}$outside -min $scan_in_min [get_ports {scan_in_i[*]}]
 set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out_o[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out_o[*]}]
+set_output_delay {*}$outside -min $scan_out_min [get_ports {scan_out_o[*]}]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # --------------------------------------------------------------------------------------------------
-# min_budgets.py: partition minimum input budgets from its own hold arcs
+# min_budgets.py: partition minimum budgets from its own hold and clock-to-output arcs
 # --------------------------------------------------------------------------------------------------
 
 # Usage: min_budgets.py VIEW_DIR PARTITION_SDC
@@ -15,6 +15,13 @@
 # budget with its own margin (18 ps, flow/tad_part/grt.tcl), so views repaired against a budget
 # accept some 20 ps more than it, and an equality would move the budget at every rebuild (part-52f:
 # -40 to -50 ps derived on views built against -20 ps).
+#
+# For each output pin group, the reverse: how long past the mean clock latency the partition holds
+# its outputs, the least clock-to-output arc of the group's pins (cell_rise and cell_fall of the
+# rising_edge arcs from clk_i) less the mean latency. Less the 15 ps margin and rounded down to
+# 10 ps, that is the most that the partition can promise; the SDC's -min output budget (negative:
+# the promise) must not promise more. A promise larger than the views support, a missing arc or a
+# missing figure exits with 1.
 
 import math
 import os
@@ -27,6 +34,11 @@ GROUPS = [
     ("smp_i, smp_valid_i", r"^smp_(valid_)?i", "smp_in_min"),
     ("cfg_i, fr_i, rst_ni", r"^(cfg_i|fr_i|rst_ni)", "band_in_min"),
     ("scan_in_i", r"^scan_in_i", "scan_in_min"),
+]
+OUTPUT_GROUPS = [
+    ("evt_o", r"^evt_o", "evt_out_min"),
+    ("rsmp_o, rsmp_valid_o", r"^rsmp_(valid_)?o", "rsmp_out_min"),
+    ("scan_out_o", r"^scan_out_o", "scan_out_min"),
 ]
 
 if len(sys.argv) != 3:
@@ -70,6 +82,52 @@ def hold_arcs(path):
             if found and kind == "hold_rising" and table in ("rise_constraint", "fall_constraint"):
                 value = max(float(v) for v in found.group(1).split(","))
                 arcs[pin] = max(arcs.get(pin, value), value)
+    return arcs
+
+
+def output_arcs(path):
+    # pin name -> least clock-to-output delay (cell_rise or cell_fall of a rising_edge arc), ps.
+    # A values() table may run over several lines; its numbers are collected up to the ");".
+    arcs = {}
+    pin = None
+    kind = None
+    table = None
+    collecting = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if collecting is not None:
+                collecting += text
+                if ");" in text:
+                    numbers = re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                                         collecting.split("values(", 1)[1])
+                    value = min(float(v) for v in numbers)
+                    arcs[pin] = min(arcs.get(pin, value), value)
+                    collecting = None
+                continue
+            found = re.match(r'^pin\("([^"]+)"\)', text)
+            if found:
+                pin = found.group(1)
+                kind = None
+                continue
+            found = re.match(r"^timing_type : (\w+);", text)
+            if found:
+                kind = found.group(1)
+                continue
+            found = re.match(r"^(rise_constraint|fall_constraint|cell_rise|cell_fall|"
+                             r"rise_transition|fall_transition)\(", text)
+            if found:
+                table = found.group(1)
+                continue
+            if text.startswith("values(") and kind == "rising_edge" and \
+                    table in ("cell_rise", "cell_fall"):
+                collecting = text
+                if ");" in text:
+                    numbers = re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                                         collecting.split("values(", 1)[1])
+                    value = min(float(v) for v in numbers)
+                    arcs[pin] = min(arcs.get(pin, value), value)
+                    collecting = None
     return arcs
 
 
@@ -121,7 +179,38 @@ for group, pattern, variable in GROUPS:
         fail(f"{variable} is {sdc:.0f} ps in the SDC, earlier than the {budget:.0f} ps that the "
              f"views accept")
 
+print()
+print(f"{'group':22} {'corner':6} {'pins':>5} {'clk-to-q':>9} {'latency':>8} {'held':>9}")
+for group, pattern, variable in OUTPUT_GROUPS:
+    held = None
+    for corner in CORNERS:
+        lib = os.path.join(view_dir, f"tad_part_{corner}.lib")
+        if not os.path.isfile(lib):
+            sys.exit(f"min_budgets.py: no {lib}")
+        arcs = {pin: value for pin, value in output_arcs(lib).items() if re.match(pattern, pin)}
+        if not arcs:
+            fail(f"{group}: no clock-to-output arc in {lib}")
+            continue
+        latency = mean_latency(corner)
+        least = min(arcs.values())
+        figure = least - latency
+        held = figure if held is None else min(held, figure)
+        print(f"{group:22} {corner:6} {len(arcs):5d} {least:9.1f} {latency:8.1f} {figure:9.1f}")
+    if held is None:
+        continue
+    promise = math.floor((held - MARGIN_PS) / 10.0) * 10.0
+    promise = max(promise, 0.0)
+    sdc = sdc_values.get(variable)
+    print(f"  {variable}: held {held:.1f} ps - {MARGIN_PS:.0f} ps -> at most {promise:.0f} ps "
+          f"promised, -min {-promise:.0f} ps (SDC {sdc if sdc is not None else 'none'})")
+    if sdc is None:
+        fail(f"{variable} is not set in the SDC")
+    elif -sdc > promise:
+        fail(f"{variable} is {sdc:.0f} ps in the SDC, a promise of {-sdc:.0f} ps past the mean "
+             f"clock arrival, more than the {promise:.0f} ps that the views hold")
+
 if failures:
     print(f"min_budgets: {failures} failures")
     sys.exit(1)
-print("min_budgets: every minimum budget is accepted by the views")
+print("min_budgets: every minimum budget is accepted by the views, and every output "
+      "promise is held")

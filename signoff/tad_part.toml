@@ -55,19 +55,19 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "evt_o*"                           # to the pair decision in the centre band
 modes = ["func", "shift"]
-output_ns = [0.0, 0.160]
+output_ns = [-0.020, 0.160]
 load_ff = 3
 
 [[timing.port]]
 name = ["rsmp_o*", "rsmp_valid_o"]        # straight on to the top's north ports
 modes = ["func"]
-output_ns = [0.0, 0.530]
+output_ns = [-0.020, 0.530]
 load_ff = 3
 
 [[timing.port]]
 name = ["rsmp_o*", "rsmp_valid_o"]        # to the top's north ports, 3.0 ns output delay in shift
 modes = ["shift"]
-output_ns = [0.0, 3.170]
+output_ns = [-0.020, 3.170]
 load_ff = 3
 
 [[timing.port]]
@@ -85,11 +85,11 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_out_o*"                      # to the top's scan pins
 modes = ["func"]
-output_ns = [0.0, 0.220]
+output_ns = [-0.020, 0.220]
 load_ff = 3
 
 [[timing.port]]
 name = "scan_out_o*"                      # to the top's scan pins in shift
 modes = ["shift"]
-output_ns = [0.0, 3.170]
+output_ns = [-0.020, 3.170]
 load_ff = 3

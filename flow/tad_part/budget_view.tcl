@@ -13,10 +13,16 @@
 #   output, clock-to-output:      (T + L_int - 27 - max budget + G) / 1.05
 #
 # so that the top's setup and hold checks at the pin fail where flat timing finds the pin over its
-# budget. G is a 5 ps guard for setup: flat timing judges an input at the first cells behind the
-# pin, and the copy's latency behind the H-tree's own tap, and on final-r2 two rst_ni pins that the
-# route repair's view found met by at least 3.5 ps were 0.1 and 0.4 ps over their budget flat. T is the flow mode's 889 ps period; the 1.05 undoes the top's late cell derate
-# on the arc. The clock pin and its clock-tree arcs, scan_en_i (which flat timing does not judge),
+# budget. T is the flow mode's 889 ps period; the 1.05 undoes the top's late cell derate on the arc.
+#
+# L_int is measured with clk_i driven by the cell that drives it in the top, the H-tree's leg buffer
+# (BUFx12f_ASAP7_75t_L, leg_buffer in flow/tad_top/htree.tcl), not by the SDC's BUFx4: the BUFx4
+# gives the pin a 58 ps slew at SS and the copy 180.0 ps of latency, the leg buffer 19 ps and
+# 160.2 ps. With the BUFx4's figure the view set each copy 16 ps later than flat timing finds it
+# (clean-e12e31b, u_part_3/cfg_i[4]: met by 8.0 ps in the view with a 5 ps guard G, 3.2 ps over its
+# budget flat), and the guard, which final-r2's rst_ni pins had asked for (met by 3.5 ps in the view,
+# 0.4 ps over flat), only covered part of it. With the leg buffer's figure the same pins read about
+# 4 ps stricter in the view than flat, so G is 0. The clock pin and its clock-tree arcs, scan_en_i (which flat timing does not judge),
 # pin capacitances and output transitions stay as in the partition's own view. The output arcs'
 # early delay (0.95 times the arc) is larger than the partition's, so this view is not used for
 # hold at the top registers that partition outputs feed: the top's final report and sign-off read
@@ -35,7 +41,9 @@ set budget_lib $view_dir/tad_budget_$view.lib
 set setup_margin 27.0
 set hold_margin  8.0
 set late_derate  1.05
-set setup_guard  5.0
+set setup_guard  0.0
+# The cell that drives clk_i in the top (see above)
+set top_clock_driver BUFx12f_ASAP7_75t_L
 
 # --------------------------------------------------------------------------------------------------
 # The partition's own mean clock latency at this corner
@@ -48,7 +56,9 @@ read_strict_sdc $sdc_file
 read_spef $part_dir/final.spef
 
 # The clock port carries its driving cell's delay: latency counts from the port's own arrival, so
-# the driving cell gives the pin a realistic slew without adding its delay.
+# the driving cell gives the pin a realistic slew without adding its delay. The SDC's driving cell
+# is replaced by the top's own (see above).
+set_driving_cell -lib_cell $top_clock_driver -pin Y [get_ports clk_i]
 set port_arrival [get_property [sta::find_pin clk_i] arrival_max_rise]
 set total 0.0
 set count 0

@@ -125,9 +125,26 @@ set halo_x1 [um [expr {$keepout_x1 - $keepout_halo}]]
 set halo_y1 [um [expr {$keepout_y1 - $keepout_halo}]]
 set halo_x2 [um [expr {$keepout_x2 + $keepout_halo}]]
 set halo_y2 [um [expr {$keepout_y2 + $keepout_halo}]]
-foreach layer_name {M1 M2 M3 M4 M5 M7} {
+foreach layer_name {M1 M2 M4 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $halo_x1 $halo_y1 $halo_x2 $halo_y2
+}
+
+# The M3 and M5 obstructions' west and east edges stand half their pitch further out, for the
+# reason given for M6 below, turned by 90 degrees: these layers run north to south, so their first
+# track beyond an east or west edge runs along it. On the clean run of e12e31b a net took the first
+# M3 track east of the halo (wire edge 20 nm from the obstruction, legal on M3) for 22 um and
+# turned east on M2 there; the via's M2 enclosure stood 15 nm from the M2 obstruction, against the
+# 18 nm spacing, which left the run's only router marker (run final-3 had ended likewise with one M5
+# marker against the obstruction). Half a pitch more closes that track, and an M2 enclosure on the
+# next one stands about 50 nm from the M2 obstruction. M7, which also runs north to south, keeps
+# the halo's edges: the H-tree's legs on M7 are placed against them (htree.tcl), and no marker has
+# been seen there.
+foreach layer_name {M3 M5} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set half_pitch [expr {[$layer getPitch] / 2}]
+  odb::dbObstruction_create $block $layer [expr {$halo_x1 - $half_pitch}] $halo_y1 \
+    [expr {$halo_x2 + $half_pitch}] $halo_y2
 }
 
 # The M6 obstruction's south and north edges stand half an M6 pitch (32 nm) further out. With the

@@ -41,6 +41,8 @@ proc box_centre {box} {
 # Buffers of the tree, in the flops' flavour. The legs drive 47 um of wire and a 12 fF tap each.
 set trunk_buffer  BUFx16f_ASAP7_75t_L
 set centre_buffer BUFx16f_ASAP7_75t_L
+# The partition's budget view measures the copy's latency behind the leg buffer's cell
+# (top_clock_driver in flow/tad_part/budget_view.tcl): the two name the same cell.
 set leg_buffer    BUFx12f_ASAP7_75t_L
 set top_buffer    BUFx16f_ASAP7_75t_L
 

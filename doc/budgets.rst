@@ -102,8 +102,7 @@ mean clock latency, that is the earliest arrival that the partition accepts, cou
 clock. ``scripts/min_budgets.py`` takes the latest such figure of each input group over SS and FF,
 adds a 15 ps margin (hold inside a block reads 4 to 6 ps worse in flat timing than alone, and the
 rest is spare) and rounds up to 10 ps. The figures are given in the following table, from views
-built with minimum budgets of 0 ps (part-52c); they set the budgets of -20 ps. Every output keeps a
-minimum of 0 ps.
+built with minimum budgets of 0 ps (part-52c); they set the budgets of -20 ps.
 
 The budget is the top's promise, and the check (``check-budgets``) holds it to a bound: the SDC's
 budget may not be earlier than the one that the current views support. It is not an equality,
@@ -125,6 +124,32 @@ checks of ``cfg_i`` of the east copies up to 8.3 ps before the mean clock, every
 first run of the budget view on this floorplan put 1,893 hold buffers on the copies'
 ``cfg_i`` pins at the clock-tree stage (7.87% of the top's cell area in hold buffers, against a
 limit of 8%). The partition's own arcs show that 0 ps was stricter than it needs.
+
+For an output, the minimum budget is the partition's promise: a budget of -20 ps
+(``set_output_delay -min -20``) makes the partition's own hold check hold each output until at
+least 20 ps after its mean clock arrival, and leaves the top's path from the pin the rest of the
+hold window (the top's side must be no earlier than -20 ps). The partition's views hold the outputs
+longer than that. ``scripts/min_budgets.py`` takes, for each output group, the least
+clock-to-output arc of its pins over SS and FF, less the mean clock latency; less the 15 ps margin
+and rounded down to 10 ps, that is the largest promise that the views support, and the check fails
+where the SDC promises more. The figures are given in the following table, from the views of run
+clean-e12e31b (the budget of 0 ps then in force); the budget of -20 ps, the inputs' figure, is
+smaller than any of them.
+
+================================  =============  =========  ========  ===========  ==============
+Outputs                           Clock-to-out   Latency    Held      Computation  Minimum budget
+================================  =============  =========  ========  ===========  ==============
+``evt_o``                         162.7 ps FF    108.3 ps   54.4 ps   54.4-15      -20 ps
+``rsmp_o``, ``rsmp_valid_o``      164.8 ps FF    108.3 ps   56.5 ps   56.5-15      -20 ps
+``scan_out_o``                    183.5 ps FF    108.3 ps   75.2 ps   75.2-15      -20 ps
+================================  =============  =========  ========  ===========  ==============
+
+Until commit ca5307f every output had a minimum budget of 0 ps, which gave the partition's
+clock-to-output to neither level: the partition promised nothing past its clock, and the top's
+repair sessions timed the pins through the partition's own view, which holds the outputs 54 ps and
+more, and so saw the hold met. Flat timing of run clean-e12e31b found ``evt_o[0,4,5,6]`` of
+u_part_1 up to 5.0 ps over the 0 ps budget at FF (the top's capturing registers are clocked later
+than the copy's mean and the paths are short), with every path met by 28.9 ps or more.
 
 2. Budgets
 ==========
@@ -235,9 +260,13 @@ Ports                              Mode    Check     u_part_0  u_part_1  u_part_
 
 Each input is driven as by a BUFx2_ASAP7_75t_R, which is close to the output stage of the
 DFFHQNx1 or the repeater that drives it in the top. The clock input is driven as by a
-BUFx4_ASAP7_75t_R, the last buffer of the top's H-tree. Each output sees 3 fF, one repeater input
-and a few microns of wire before the top's first repeater. These figures stand in
-``constraints/tad_part.sdc`` and in the partition's sign-off configuration.
+BUFx4_ASAP7_75t_R. Each output sees 3 fF, one repeater input and a few microns of wire before the
+top's first repeater. These figures stand in ``constraints/tad_part.sdc`` and in the partition's
+sign-off configuration. The H-tree's leg buffer, which drives the clock pin in the top, is a
+BUFx12f_ASAP7_75t_L: it gives the pin a slew of 19 ps at SS, against the BUFx4's 58 ps, and the
+copy a mean clock latency of 160.2 ps, against 180.0 ps (final partition of run clean-e12e31b). The
+partition is signed off with the BUFx4, the weaker driver; the budget view (section 4) takes the
+leg buffer, since it must match what flat timing finds in the top.
 
 4. Budget View
 ==============
@@ -245,21 +274,28 @@ and a few microns of wire before the top's first repeater. These figures stand i
 The top's placement and repair sessions read a budget view of the partition in place of its own
 Liberty view (``flow/tad_part/budget_view.tcl``, one session per corner). Its arcs are set from
 the budgets and from the partition's mean clock latency *L* at that corner, measured over its
-1,920 registers from the clock pin, so that the top's own setup and hold checks at each pin fail
-where flat timing would find the pin over its budget. The setup arcs carry a 5 ps guard, since
-flat timing judges an input at the first cells behind the pin and the copy's latency behind the
-H-tree's own tap: on final-r2, two ``rst_ni`` pins that the route repair's view found met by at
-least 3.5 ps were 0.1 and 0.4 ps over their budget flat. The arcs are given in the following
-table, with *T* the flow's 889 ps period and the top's 27 ps setup and 8 ps hold uncertainty.
+1,920 registers from the clock pin with the pin driven by the H-tree's leg buffer (section 3), so
+that the top's own setup and hold checks at each pin fail where flat timing would find the pin
+over its budget. The arcs are given in the following table, with *T* the flow's 889 ps period and
+the top's 27 ps setup and 8 ps hold uncertainty.
 
 ==========================  ================================================================
 Arc                         Value
 ==========================  ================================================================
-input setup constraint      *T* - 27 - *L* - max budget + 5
+input setup constraint      *T* - 27 - *L* - max budget
 input hold constraint       *L* + min budget - 8
-output clock-to-output      (*T* + *L* - 27 - max budget + 5) / 1.05, the top's late cell
-                            derate
+output clock-to-output      (*T* + *L* - 27 - max budget) / 1.05, the top's late cell derate
 ==========================  ================================================================
+
+Until commit ca5307f *L* was measured with the SDC's BUFx4 on the clock pin (180.0 ps at SS), and
+the setup arcs carried a 5 ps guard, which final-r2 had asked for: two ``rst_ni`` pins that its
+route repair's view found met by at least 3.5 ps were 0.1 and 0.4 ps over their budget flat. Run
+clean-e12e31b showed the cause. Its view found ``u_part_3/cfg_i[4]`` met by 8.0 ps, and flat
+timing found the pin 3.2 ps over its budget: the view set the copy's mean clock 16 ps later than
+flat timing finds it (317.4 ps against 301.4 ps from the clock source), because the BUFx4's slow
+slew lengthens the copy's own tree by 20 ps. With the leg buffer's latency (160.2 ps) the same
+pins read about 4 ps stricter in the view than flat (``cfg_i[4]`` of u_part_3, ``rst_ni`` of
+u_part_2 and u_part_3), and the guard is taken out.
 
 The clock pin, its clock-tree arcs, ``scan_en_i`` (which flat timing does not judge), the pin
 capacitances and the output transitions stay as in the partition's own view. The output arcs'

@@ -258,8 +258,11 @@ The partition's port budgets are given in the following table as its SDC states 
 writing; the Turin-TAD Reader Partition Budgets, section 2, derive them from the rebuilt top's
 floorplan, and the hand-off SDC carries whatever the SDC states when ``make handoff`` runs. They
 count from the mean clock arrival at the partition's registers; the minimum input delays are
--20 ps and the minimum output delays 0 ps. Inputs are driven as by a ``BUFx2_ASAP7_75t_R``, the
-clock as by a ``BUFx4_ASAP7_75t_R`` (the H-tree's last buffer), and outputs drive 3 fF.
+-20 ps (the top may deliver an input up to 20 ps before the mean clock), and the minimum output
+delays -20 ps (the partition holds each output until at least 20 ps after it; the top's path from
+the pin covers the rest of its hold window). Release 1.0 carries minimum output delays of 0 ps.
+Inputs are driven as by a ``BUFx2_ASAP7_75t_R``, the clock as by a ``BUFx4_ASAP7_75t_R`` (weaker
+than the H-tree's leg buffer, a ``BUFx12f_ASAP7_75t_L``), and outputs drive 3 fF.
 
 =====================================  =====  ===============  ===============
 Ports                                  Dir    func (max)       shift (max)
@@ -280,7 +283,8 @@ of ``u_part_2`` and ``u_part_3`` by 11.7 and 3.1 ps (func) and 9.5 and 0.9 ps (s
 ``rst_ni`` of the same copies by 1.9 and 2.2 ps, each with some 390 ps of slack inside the
 partition (``runs/release_1.0_flat``). The budgets above were re-derived after the release from
 the scan inputs' unbuffered wire over a copy (Turin-TAD Reader Partition Budgets, section 1.2), and
-the top's repair now works to a 5 ps guard on the reset's pins.
+the top's repair sessions now read the copies' clock latency behind the leg buffer (section 4 of
+the same document).
 
 4. Clocks
 =========
@@ -482,11 +486,16 @@ every x by the same amount.
      - (86.400, 63.560) to (111.400, 88.560)
      - placement blockage (86.424, 63.560) to (111.424, 88.560), 25.000 x 25.000 um; the keep-out
        check passed
-   * - Halo on M1 to M5 and M7
-     - routing obstruction over the keep-out grown by 3 um
+   * - Halo on M1, M2, M4 and M7
+     - routing obstruction over the keep-out grown by 3 um (in Release 1.0 on M3 and M5 too)
      - (83.400, 60.560) to (114.400, 91.560)
      - (83.424, 60.560) to (114.424, 91.560) on M1, M2, M3, M4, M5 and M7, the keep-out grown by
        3.000 um
+   * - Halo on M3 and M5
+     - from commit ca5307f: the same, with its west and east edges half the layer's pitch (18 nm on
+       M3, 24 nm on M5) further out
+     - (83.382, 60.560) to (114.418, 91.560) on M3, (83.376, 60.560) to (114.424, 91.560) on M5
+     - not in Release 1.0, whose M3 and M5 obstructions equal the other layers'
    * - Halo on M6
      - the same, with its south and north edges half an M6 pitch (32 nm) further out
      - (83.400, 60.528) to (114.400, 91.592)

@@ -57,7 +57,7 @@ BUMP_PAD_UM = 16.0
 
 # Layers of the keep-out's halo other than M6, and of the partition's margin (Turin-TAD
 # Integration Notes, section 7)
-HALO_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M7"]
+HALO_LAYERS = ["M1", "M2", "M4", "M7"]
 MARGIN_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
 
 # Scan flops, buffers and inverters of the kit, as the scan flush names them
@@ -1217,6 +1217,25 @@ def keepout_halo_m6():
     return text
 
 
+def keepout_halo_m3_m5():
+    """The M3 and M5 boxes, whose west and east edges stand half a pitch further out."""
+    found = halo_boxes(["M3", "M5"])
+    others = halo_boxes(HALO_LAYERS)
+    base = sorted({box for areas in others.values() for box in areas})
+    parts = []
+    for layer in ["M3", "M5"]:
+        areas = found[layer]
+        if len(areas) != 1 or len(base) != 1:
+            parts.append(f"{layer} " + ", ".join(box_text(area) for area in areas))
+            continue
+        area = areas[0]
+        west = base[0][0] - area[0]
+        east = area[2] - base[0][2]
+        parts.append(f"{box_text(area)} on {layer}, {f3(west)} um further west and {f3(east)} um "
+                     f"further east than on {join_words(HALO_LAYERS)}")
+    return "; ".join(parts)
+
+
 def keepout_rows():
     found = halo_boxes(HALO_LAYERS)
     halo = sorted({area for areas in found.values() for area in areas})[0]
@@ -1487,7 +1506,8 @@ CELLS = [
     ("6.1 Supply Pins", "Pad centre x", bumps_centre_x),
     ("6.1 Supply Pins", "Pins", bumps_pins),
     ("7. Keep-Out", "Keep-out", keepout_keepout),
-    ("7. Keep-Out", "Halo on M1 to M5 and M7", keepout_halo),
+    ("7. Keep-Out", "Halo on M1, M2, M4 and M7", keepout_halo),
+    ("7. Keep-Out", "Halo on M3 and M5", keepout_halo_m3_m5),
     ("7. Keep-Out", "Halo on M6", keepout_halo_m6),
     ("7. Keep-Out", "Rows", keepout_rows),
     ("7. Keep-Out", "Partition margin", keepout_margin),

@@ -163,8 +163,13 @@ puts [format "eco: core_clk at SS: %.1f to %.1f ps, skew %.1f ps through the hie
 # taken too: flat timing of final-3, with the partitions' own parasitics, read one shift hold path
 # at -2.5 ps where this stage's view of the partitions read it as met, and the signed-off top of
 # dc02fdd kept +6.0 ps at FF (final-r2 kept +5.3 ps with a target of 5 ps).
+# Setup paths under 8 ps are taken as well: with a target of 0 ps the swaps stopped once the
+# failing paths were met, and the clean run of e12e31b left the top at +3.0 ps (its first round
+# took the worst slack from -2.2 to +3.0 ps with 10 swaps and found no path under 0 ps after it),
+# under the +3.6 ps of dc02fdd that the closure asks the top to keep.
+set setup_target_ps 8.0
 set hold_target_ps 8.0
-set setup_swaps [vt_swap_rounds setup SS 8 500 20 0.0]
+set setup_swaps [vt_swap_rounds setup SS 8 500 20 $setup_target_ps]
 set hold_swaps 0
 foreach corner {FF SS} {
   incr hold_swaps [vt_swap_rounds hold $corner 8 500 30 $hold_target_ps]

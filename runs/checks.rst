@@ -39,6 +39,12 @@ on the damaged input given in the following table.
    * - ``ir-sum``
      - ``scripts/ir_sum.py``
      - a top IR folder in which ``u_part_2`` has no power; a top folder with no IR run
+   * - ``check-budgets``
+     - ``scripts/derive_budgets.py``, then ``scripts/min_budgets.py``
+     - on the floorplan of commit cea3161, a copy of the partition SDC with ``smp_in_max`` at
+       260 ps: "smp_in_max (all) is 260 ps in the SDC, derived 270", status 1; a copy with
+       ``evt_out_min`` at -40 ps against views that hold ``evt_o`` 54.4 ps past the mean clock: "a
+       promise of 40 ps ... more than the 30 ps that the views hold", status 1
 
 Two flow scripts stop on bad input in the same way, since their output feeds sign-off:
 

@@ -108,9 +108,13 @@ lassign [sharpen_clock_pins $clock_slew_goal_ps $reports/drt_eco_clock_slew.rpt]
 puts [format "drt_eco: %d clock cells to their faster twin, worst clock pin slew %.1f to %.1f ps\
   at SS" $clock_slew_swaps $clock_slew_before $clock_slew_after]
 
+# The repair works to 8 ps, the ECO stage's hold target. With 5 ps it left +5.3 ps at FF on
+# Release 1.0 and on the working run of cea3161, and the ECO stage's Vt swaps, which keep 30 ps of
+# setup slack at each swapped cell, took that to +8.1 ps on the one and only +5.6 ps on the other,
+# under the +6.0 ps that the closure asks of the top.
 set hold_before_ss [corner_worst_slack SS min]
 set hold_before_ff [corner_worst_slack FF min]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 puts [format "drt_eco: hold %.1f / %.1f ps at SS / FF before the repair, %.1f / %.1f after" \
   $hold_before_ss $hold_before_ff [corner_worst_slack SS min] [corner_worst_slack FF min]]
 

@@ -223,36 +223,40 @@ Ports                              Mode    Check     u_part_0  u_part_1  u_part_
 =================================  ======  ========  ========  ========  ========  ========
 
 The following table gives the same figures against the budgets of section 2, from the flat timing
-of run clean-e12e31b (a clean clone of the commit that set them; ``runs/clean_e12e31b_flat``). Its
-top is not signed off (one router marker), and its placement differs from Release 1.0's.
+of Release 1.1 (run clean-69ef7ec, a clean clone of commit 69ef7ec; ``runs/clean_69ef7ec_flat``),
+where no pin is over its budget: the least spare is 23.9 ps (``cfg_i`` of u_part_2, hold at FF).
+The clean run of commit e12e31b, with the same budgets, had left ``u_part_3/cfg_i[4]`` 3.2 ps over
+in setup and ``evt_o`` of u_part_1 up to 5.0 ps over in hold (``runs/clean_e12e31b_flat``); the
+budget view's latency behind the leg buffer (section 4) and the outputs' minimum budget of -20 ps
+(section 1) settled them.
 
 =================================  ======  ========  ========  ========  ========  ========
 Ports                              Mode    Check     u_part_0  u_part_1  u_part_2  u_part_3
 =================================  ======  ========  ========  ========  ========  ========
-``smp_i``, ``smp_valid_i``         func    setup SS      70.0      15.0      23.3      50.0
-``cfg_i``, ``fr_i``, ``rst_ni``    func    setup SS      42.6      48.1       0.9      -3.2
-``evt_o``                          func    setup SS      56.5      64.9      62.8      63.7
-``rsmp_o``, ``rsmp_valid_o``       func    setup SS      59.1      72.5      74.9      64.5
-``scan_in_i``                      func    setup SS     107.0     139.9      66.8      76.1
-``scan_out_o``                     func    setup SS      84.0      99.5      65.9      86.8
-``smp_i``, ``smp_valid_i``         func    hold FF       47.4      48.4      64.8      68.6
-``cfg_i``, ``fr_i``, ``rst_ni``    func    hold FF       49.1      55.2      37.1      40.0
-``evt_o``                          func    hold FF       25.5      -5.0      25.5      23.4
-``rsmp_o``, ``rsmp_valid_o``       func    hold FF       52.9      54.4      53.0      56.5
-``scan_in_i``                      func    hold FF       39.6      35.1      37.0      35.8
-``scan_out_o``                     func    hold FF       55.5      51.2      55.3      61.2
-``smp_i``, ``smp_valid_i``         shift   setup SS      70.0      15.0      23.3      50.0
-``cfg_i``, ``fr_i``, ``rst_ni``    shift   setup SS      42.6      48.1       0.9      -3.2
-``evt_o``                          shift   setup SS      56.5      64.9      62.8      63.7
-``rsmp_o``, ``rsmp_valid_o``       shift   setup SS      55.7      69.2      71.6      61.1
-``scan_in_i``                      shift   setup SS     110.4     143.2      70.2      79.4
-``scan_out_o``                     shift   setup SS      80.6      96.2      62.5      83.5
-``smp_i``, ``smp_valid_i``         shift   hold FF       47.4      48.4      64.8      68.6
-``cfg_i``, ``fr_i``, ``rst_ni``    shift   hold FF       49.1      55.2      37.1      40.0
-``evt_o``                          shift   hold FF       25.5      -5.0      25.5      23.4
-``rsmp_o``, ``rsmp_valid_o``       shift   hold FF       52.0      53.5      52.1      55.6
-``scan_in_i``                      shift   hold FF       40.5      36.0      37.9      36.7
-``scan_out_o``                     shift   hold FF       54.6      50.3      54.4      60.3
+``smp_i``, ``smp_valid_i``         func    setup SS     123.0      52.2      32.1      37.1
+``cfg_i``, ``fr_i``, ``rst_ni``    func    setup SS      39.0      42.8      28.3      28.3
+``evt_o``                          func    setup SS      49.8      52.5      56.7      61.1
+``rsmp_o``, ``rsmp_valid_o``       func    setup SS      72.7      73.5      81.2      73.5
+``scan_in_i``                      func    setup SS     105.2     138.6      62.4      67.5
+``scan_out_o``                     func    setup SS      93.8      99.9      92.7      70.5
+``smp_i``, ``smp_valid_i``         func    hold FF       31.4      30.7      71.5      73.1
+``cfg_i``, ``fr_i``, ``rst_ni``    func    hold FF       37.5      41.1      23.9      24.9
+``evt_o``                          func    hold FF       45.2      36.2      42.0      40.0
+``rsmp_o``, ``rsmp_valid_o``       func    hold FF       71.6      73.4      69.7      72.9
+``scan_in_i``                      func    hold FF       40.9      36.3      40.8      40.1
+``scan_out_o``                     func    hold FF       74.1      70.2      71.6      92.0
+``smp_i``, ``smp_valid_i``         shift   setup SS     123.0      52.2      32.1      37.1
+``cfg_i``, ``fr_i``, ``rst_ni``    shift   setup SS      39.0      42.8      28.3      28.3
+``evt_o``                          shift   setup SS      49.8      52.5      56.7      61.1
+``rsmp_o``, ``rsmp_valid_o``       shift   setup SS      66.7      67.4      75.2      67.5
+``scan_in_i``                      shift   setup SS     111.2     144.7      68.4      73.6
+``scan_out_o``                     shift   setup SS      87.8      93.9      86.7      64.5
+``smp_i``, ``smp_valid_i``         shift   hold FF       31.4      30.7      71.5      73.1
+``cfg_i``, ``fr_i``, ``rst_ni``    shift   hold FF       37.5      41.1      23.9      24.9
+``evt_o``                          shift   hold FF       45.2      36.2      42.0      40.0
+``rsmp_o``, ``rsmp_valid_o``       shift   hold FF       73.1      74.9      71.2      74.4
+``scan_in_i``                      shift   hold FF       39.3      34.8      39.3      38.6
+``scan_out_o``                     shift   hold FF       75.6      71.7      73.1      93.5
 =================================  ======  ========  ========  ========  ========  ========
 
 3. Drivers and Loads

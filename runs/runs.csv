@@ -132,3 +132,5 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-24,tad_part,clean-e12e31b,signoff,6.9,0.0,6.3,0,0,3282.4,clean clone of e12e31b (scan-input budgets 350/3250 ps): placement and routing equal to Release 1.0's; SIGNOFF PASS
 2026-12-24,tad_top,clean-e12e31b,final,3.0,0.0,8.0,0,1,5108.9,clean clone of e12e31b (budget view with a 5 ps setup guard): one M2 router marker against the keep-out's obstruction; signoff FAIL on routing and record (excepted endpoints 3404 for 3420, wire length 2.0% over); skew 86.4 ps in signoff; stopped during the top flush
 2026-12-24,tad_top,final-r4,drt_eco,,,,0,3,,route repair onward at 547c51e on clean-e12e31b's build: three reroute rounds of the marker net left 1 then 2 then 3 markers (the net runs along the keep-out halo's east edge); stopped in the third round's routing; the rounds were taken out (d2efc90)
+2026-12-24,tad_part,clean-69ef7ec,signoff,6.9,0.0,6.3,0,0,3282.4,Release 1.1: clean clone of 69ef7ec (make signoff at 8 threads); SIGNOFF PASS; netlist and figures equal to Release 1.0's
+2026-12-24,tad_top,clean-69ef7ec,signoff,9.8,0.0,7.8,0,0,5067.7,Release 1.1: clean clone of 69ef7ec (make signoff at 8 threads); no router marker; signoff FAIL only on two stale pending rows and Release 1.0's record; recorded; flat timing 0 pins over budget (least spare 23.9 ps); skew 90.1 ps; every own check passes

@@ -368,8 +368,56 @@ longer output delay. A hold repair against the outputs' minimum budget needs a v
 Skew through the hierarchy was 90.9 ps at SS and the taps within 1.5 ps.
 
 
-10. Not Run
-===========
+10. Release 1.1 (run clean-69ef7ec)
+===================================
 
-No clean-checkout run has been made of commit 547c51e or later, so the re-derived scan budgets,
-the reset pins' guard and the route repair's rounds have not been through a release run.
+Three commits followed final-r4, each from a cause read in clean-e12e31b or its flat timing:
+
+==========  =======================================================================================
+Commit      Change and its cause
+==========  =======================================================================================
+ca5307f     The keep-out halo's M3 and M5 obstructions half a pitch wider at the west and east
+            edges (the marker net of clean-e12e31b ran on the first M3 track beside the halo and
+            turned onto M2 15 nm from the M2 obstruction). The outputs' minimum budgets -20 ps,
+            which the partition's own hold check enforces (``evt_o`` of u_part_1 was up to 5.0 ps
+            over flat against 0 ps). The budget view's latency measured behind the H-tree's leg
+            buffer (160.2 ps at SS, not the BUFx4's 180.0 ps), and its 5 ps setup guard taken out
+            (``u_part_3/cfg_i[4]`` met by 8.0 ps in the view, 3.2 ps over flat).
+cea3161     The ECO stage's setup Vt swaps take paths under 8 ps (target 0 ps before): on
+            clean-e12e31b's routed database setup went from -2.2 to +9.3 ps.
+69ef7ec     The route repair's hold repair to 8 ps (5 ps before), the ECO stage's hold target.
+==========  =======================================================================================
+
+Run clean-69ef7ec is a clean clone of commit 69ef7ec, ``make signoff NUM_THREADS=8``, 12:24 to
+16:47 UTC (``runs/clean_69ef7ec.txt``). The partition's netlist and figures equal Release 1.0's,
+``SIGNOFF PASS``. The top's route repair left no router marker; its hold repair took FF from
+-7.2 to +8.0 ps on global-route parasitics, which the ECO stage read as +2.7 ps after extraction,
+and its Vt swaps took to +5.6 ps (42 setup swaps, 27 hold swaps; setup +0.5 to +9.8 ps). The
+route repair's margin of 8 ps thus gave the same final figures as the working run of cea3161 with
+5 ps. The top's signoff in ``make signoff`` failed only on the pending list and the record: the
+rows for the router marker and the wire length matched nothing, and the excepted endpoints (3,408)
+were more than 0.02 from Release 1.0's record (3,420). The top was recorded at this run and the
+rows removed, and ``signoff run --release`` was then run at both levels on the same build.
+
+Flat timing found no partition pin over its budget in either mode (least spare 23.9 ps, ``cfg_i``
+of u_part_2, hold at FF; ``runs/clean_69ef7ec_flat``), setup +6.9 ps (a partition path) and hold
++7.8 ps at FF; skew through the hierarchy 90.1 ps at SS, taps within 1.3 ps. Every own check
+passed. The final stage's own report reads the top's hold at FF as +5.6 ps, on ``llr_in_i[27]``
+to ``gen_act[1].u_llrbuf.first_q[3]``, where signoff and flat timing read +7.8 ps on another path
+(``ring_data_i[5]``); the difference between the analyses on that port path was not examined.
+
+===========================  ===========================  ===========================
+Figure                       Release 1.0 (clean-9a7cc83)  Release 1.1 (clean-69ef7ec)
+===========================  ===========================  ===========================
+die                          245.322 x 188.730 um         245.322 x 188.730 um
+setup WNS (signoff)          +6.3 ps                      +9.8 ps
+setup TNS                    0.0 ps                       0.0 ps
+hold WNS FF (signoff)        +8.1 ps                      +7.8 ps
+overflow                     0                            0
+DRC, router markers          0, 0                         0, 0
+hold-buffer share            7.22%                        7.01%
+IR drop, top's own           1.32% / 1.83%                1.32% / 1.83%
+skew through hierarchy       65.2 ps (flat)               90.1 ps (flat)
+tap spread                   0.5 ps (flat)                1.3 ps (flat)
+pins over budget, flat       4                            0
+===========================  ===========================  ===========================

@@ -7,7 +7,7 @@ times) that restores its baseline, detects TA and DO events and delays the resto
 top (`tad_top`) pairs the events of each actuator's two readers, and marks the detector's LLRs
 (erase or rescale) on their way to the LDPC decoder.
 
-![Layout of Release 1.0 (run clean-9a7cc83): standard cells of the top (green) and of the four
+![Layout of Release 1.1 (run clean-69ef7ec): standard cells of the top (green) and of the four
 partition copies (blue), the SRAMs and regfiles (hatched), the keep-out left empty at the
 south-west copy's inner corner](doc/images/tad_top_layout.png)
 
@@ -15,86 +15,76 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 
 | Level | State |
 |---|---|
-| `tad_part` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run; closed. |
-| `tad_top` | `SIGNOFF PASS` in Release 1.0 and in its `--release` run. One of the project's own targets is open there: flat timing finds 4 of 2,832 partition pin checks over budget at SS, by 0.9 to 11.7 ps (`signoff/pending` of commit 9a7cc83). The budgets and the repair were changed after the release (below); the top built with them left one router marker, which fails signoff, so the current flow is not signed off at the top. |
+| `tad_part` | `SIGNOFF PASS` in Release 1.1 and in its `--release` run; closed. |
+| `tad_top` | `SIGNOFF PASS` in Release 1.1 and in its `--release` run; closed. |
 
-Release 1.0 is signed off by `signoff` at both levels; it does not meet every target of the
-specification, since the flat pin budgets are open. The commit that holds this README is a landing
-after the release, not a release.
+Release 1.1 meets every target of the specification and every check of the project at both
+levels and flat; `signoff/pending` is empty. The commit that holds this README is a landing after
+the release (documents and run records, no design or flow file), not the release commit itself.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9a7cc83, run clean-9a7cc83: a clean clone at that commit, `make signoff
-NUM_THREADS=8` (2026-12-24, 02:51 to 05:48 UTC), then `make -k checks NUM_THREADS=8`, then
-`signoff run signoff/NAME.toml --release` at both levels. The run's verdict lines are in
-`runs/clean_9a7cc83.txt`, its flat timing and own checks in `runs/release_1.0_flat/`, and the
-integration figures in `runs/release_1.0_integration.txt`.
+Release 1.1 is commit 69ef7ec, run clean-69ef7ec: a clean clone at that commit, `make signoff
+NUM_THREADS=8` (2026-12-24, 12:24 to 16:47 UTC), then `signoff run signoff/tad_top.toml --record`
+(the top's record was Release 1.0's), and `signoff run signoff/NAME.toml --release` at both levels
+on the same build. The run's verdict lines are in `runs/clean_69ef7ec.txt`, its flat timing and
+own checks in `runs/clean_69ef7ec_flat/`.
 
 | Check | Result |
 |---|---|
 | `signoff run --release`, `tad_part` | `SIGNOFF PASS` (28 passed) |
-| `signoff run --release`, `tad_top` | `SIGNOFF PASS` (29 passed) |
-| `make signoff`: both levels' sign-off, scan flush (4 and 21 chains), X-check | pass |
-| Flat timing (`make flat-timing`) | **fail**: setup and hold met everywhere; 4 partition pin checks over budget at SS in each mode |
+| `signoff run --release`, `tad_top` | see `runs/clean_69ef7ec.txt` |
+| `make signoff`: partition sign-off, scan flush (4 and 21 chains), X-check | pass |
+| `make signoff`: the top's sign-off | `SIGNOFF FAIL` on two stale pending rows (the router marker and wire length of the run before, now gone) and on the record (Release 1.0's excepted endpoints); the top was then recorded and the rows removed |
+| Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
-| `make handoff HANDOFF_RUN=clean-9a7cc83`, after `make signoff` in the same clone | 11 views of each level with their manifests (`runs/release_1.0_handoff.txt`) |
 
-Every figure of the following table comes from that run: the partition's from its sign-off,
-the top's from its sign-off, flat timing and own checks.
+Every figure of the following table comes from that run: the partition's and the top's from their
+sign-off, the flat figures from flat timing and the own checks.
 
 | Target | Limit | `tad_part` | `tad_top` |
 |---|---|---|---|
-| Core clock, setup at SS | 889 ps | +6.9 ps | +6.3 ps (flat +6.3 ps) |
-| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +28.8 / +8.1 ps (flat the same) |
+| Core clock, setup at SS | 889 ps | +6.9 ps | +9.8 ps (flat +6.9 ps, a partition path) |
+| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +26.7 / +7.8 ps (flat the same) |
 | Utilization | 52% | 52.6% | n/a (80.2% of the core with the partitions) |
 | Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 (245.322 x 188.730 um) |
 | Plain channels | <= 12 um | n/a | 11.61 um |
 | Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% |
-| Clock pin slew at TT | <= 60 ps | passes | 57.6 ps |
-| Tap spread | <= 20 ps | n/a | 0.5 ps (flat) |
-| Skew through the hierarchy | <= 100 ps | n/a | 65.2 ps at SS (flat) |
-| Insertion through the hierarchy | <= 595 ps | n/a | 351.3 ps at SS (flat) |
-| Partition pins within budget (flat) | all | n/a | **2,828 of 2,832** at SS (below) |
-| Hold buffers | < 8% of cell area | 2.48% | 7.22% |
-| SLVT share | <= 32% | 2.9% | 4.9% |
+| Clock pin slew at TT | <= 60 ps | 19.5 ps | 55.1 ps |
+| Tap spread | <= 20 ps | n/a | 1.3 ps (flat) |
+| Skew through the hierarchy | <= 100 ps | n/a | 90.1 ps at SS (flat) |
+| Insertion through the hierarchy | <= 595 ps | n/a | 380.8 ps at SS (flat) |
+| Partition pins within budget (flat) | all | n/a | 2,832 of 2,832 at SS; least spare 23.9 ps |
+| Hold buffers | < 8% of cell area | 2.48% | 7.01% |
+| SLVT share | <= 32% | 2.9% | 5.1% |
 | DRC, router markers, LVS | clean | 0, 0, clean | 0, 0, clean |
 | Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 |
 
-The four pins over budget are `scan_in_i[2]` of `u_part_2` and `u_part_3` (11.7 and 3.1 ps in
-func, 9.5 and 0.9 ps in shift) and `rst_ni` of the same copies (1.9 and 2.2 ps), each with some
-390 ps of slack inside the partition. Every timing path of the flat run is met.
+The partition of Release 1.1 is that of Release 1.0: its netlist and figures are the same. The
+top changed from Release 1.0 in its budget view, its scan-input budgets, its outputs' minimum
+budgets, the keep-out halo's M3 and M5 edges and its ECO targets (commits e12e31b to 69ef7ec,
+`runs/tad_top_rebuild.rst`, section 10).
 
-## Since Release 1.0
+Known weaknesses: the flow's own final timing report reads the top's hold at FF as +5.6 ps, on
+`llr_in_i[27]` to `gen_act[1].u_llrbuf.first_q[3]`, where signoff and flat timing read +7.8 ps on
+another path; the difference between the two analyses of that port path was not examined. The
+slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row and
+skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
+some 17% under extraction. The figures that rest on the SRAMs' and register files' typical-only
+models are estimates (Turin-TAD Integration Notes, section 10).
 
-| Commit | Change | Run and result |
-|---|---|---|
-| e12e31b | The scan inputs' budgets re-derived from their real partner, the top's scan port, over a wire that crosses a copy unbuffered (1.8 ps/um measured): 350 ps in func, 3250 ps in shift (Turin-TAD Reader Partition Budgets, section 1.2). The budget view's setup arcs carry a 5 ps guard for the reset pins. | clean-e12e31b (clean clone, `make signoff` at 8 threads): the partition's placement and routing equal Release 1.0's, `SIGNOFF PASS`. The top failed signoff on one router marker (M2 spacing to the keep-out's routing obstruction) and on its record (excepted endpoints, wire length 2.0% over Release 1.0's); stopped during the top's flush (`runs/clean_e12e31b.txt`). |
-| 547c51e | The route repair sent the nets that markers name round again, up to three rounds. | Run final-r4 (the route repair onward at 547c51e on clean-e12e31b's build, no clean run): the rounds left 1, 2 and 3 markers; the marker net runs north along the keep-out halo's east edge, and the router lays it there each time. final-r4 was stopped in the third round's routing. |
-| d2efc90 | The rounds taken out again: the flow is e12e31b's, whose clean run is clean-e12e31b. | none of its own |
+## Release 1.0
 
-Flat timing of clean-e12e31b's top (`make flat-timing` in its clone, `runs/clean_e12e31b_flat/`)
-found the scan inputs and the resets within their budgets (least spare 66.8 and 0.9 ps), but five
-other pin checks over: `u_part_3/cfg_i[4]` by 3.2 ps (setup at SS) and `evt_o[0]`, `[4]`, `[5]`
-and `[6]` of `u_part_1` by up to 5.0 ps (hold at FF, against the outputs' minimum budget of 0 ps,
-which the top's repair does not see: the budget view is not used for hold at the registers that
-partition outputs feed). Every timing path of that run is met (setup +3.0 ps, hold +8.0 ps at FF).
-
-The current flow therefore does not pass signoff at the top: clean-e12e31b's one router marker
-is open, and its cause (the net's route along the halo's east edge, where the rows begin 2 nm from
-the obstruction) lies in the floorplan or placement and needs a run of its own. Its setup margin at
-the top (+3.0 ps) is also below the +3.6 ps of commit dc02fdd. Release 1.0 stays the signed-off
-block.
+Release 1.0 is commit 9a7cc83, run clean-9a7cc83 (2026-12-24, 02:51 to 05:48 UTC): `SIGNOFF
+PASS` at both levels in `make signoff` and in `signoff run --release`, setup +6.3 ps and hold
++8.1 ps at FF at the top, but flat timing found 4 of 2,832 partition pin checks over budget at SS
+(`scan_in_i[2]` and `rst_ni` of `u_part_2` and `u_part_3`, by 0.9 to 11.7 ps), so it did not meet
+every target of the specification. Its verdicts are in `runs/clean_9a7cc83.txt`, its flat timing
+and own checks in `runs/release_1.0_flat/`, its integration figures in
+`runs/release_1.0_integration.txt` and its hand-off views in `runs/release_1.0_handoff.txt`.
 
 The test command (`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit
-ac1b1e8 in 563 s (and at e12e31b in 1,058 s, beside two builds); the steps that it runs have not
-changed since.
-
-Known weaknesses: the slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a
-placement row and skips constant (tie-cell) nets; its second pass at the top judges global routes,
-which read up to some 17% under extraction. The budget view's output arcs carry no load dependence
-and an early delay larger than the partition's, so it is not used for hold at the registers that
-partition outputs feed. The figures that rest on the SRAMs' and register files' typical-only
-models are estimates (Turin-TAD Integration Notes, section 10).
+ac1b1e8 in 563 s; the steps that it runs have not changed since.
 
 ## Building and testing
 

@@ -18,9 +18,10 @@ views that ``make handoff`` writes for it.
 Each figure names its source: a rule of a flow script, a constraint file, or the record of a run.
 The rule columns give the figures that the floorplan and grid scripts compute for the partition of
 85.320 x 87.480 um (floorplan at 52% utilization). The column "Release run" of each table gives
-the figures of Release 1.0, run clean-9a7cc83 (``make signoff`` at 8 threads in a clean clone of
-commit 9a7cc83), as ``scripts/integration_figures.py`` measured them on that run's databases,
-check outputs and sign-off report (``runs/release_1.0_integration.txt``); it is empty where the
+the figures of Release 1.1, run clean-69ef7ec (``make signoff`` at 8 threads in a clean clone of
+commit 69ef7ec), as ``scripts/integration_figures.py`` measured them on that run's databases,
+check outputs and release sign-off report (``runs/release_1.1_integration.txt``; Release 1.0's
+are in ``runs/release_1.0_integration.txt``); it is empty where the
 figure is a setting that no run changes. Figures that rest on the typical-only models of the SRAMs
 and register files (section 10) are marked as estimates.
 
@@ -295,7 +296,7 @@ source latency. Every port delay of the block counts from the mean clock arrival
 so the SoC's registers that talk to the block should see their clock edge that much after the edge
 at ``clk_i`` (or ``clk_ring_i``). The middle columns give the figures of the routed top of run
 final-7 on the earlier outline (sign-off run signoff-9 and the flat run on final-7), the last those
-of Release 1.0.
+of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -321,21 +322,21 @@ of Release 1.0.
    * - Mean arrival at the registers, SS / TT / FF
      - 310.6 / 232.6 / 188.3 ps (signoff-9)
      - 139.1 / 99.1 / 77.2 ps (signoff-9)
-     - ``core_clk`` 288.7 / 217.6 / 177.5 ps; ``ring_clk`` 120.5 / 87.6 / 69.5 ps (sign-off, verdict
+     - ``core_clk`` 299.2 / 225.8 / 184.5 ps; ``ring_clk`` 117.5 / 85.7 / 68.3 ps (sign-off, verdict
        PASS)
    * - Insertion to any sink, SS
      - 385.0 ps (flat run), limit 595 ps
      - 146.7 to 152.5 ps (final-7)
-     - ``core_clk`` 351.3 ps (flat run, extracted parasitics); ``ring_clk`` 124.3 to 135.7 ps (the
+     - ``core_clk`` 380.8 ps (flat run, extracted parasitics); ``ring_clk`` 121.1 to 131.4 ps (the
        top's final report)
    * - Skew through the hierarchy, SS
      - 86.1 ps (flat run), limit 100 ps
      -
-     - 65.2 ps (flat run, extracted parasitics)
+     - 90.1 ps (flat run, extracted parasitics)
    * - Spread of the four partition taps, SS
      - 1.8 ps (flat run), limit 20 ps
      -
-     - 0.5 ps, taps 163.1 to 163.7 ps (flat run, extracted parasitics)
+     - 1.3 ps, taps 162.7 to 164.0 ps (flat run, extracted parasitics)
 
 The two clocks are asynchronous to each other, and the block needs no phase relation between them.
 Every path between them ends in the register bridge and is bounded by a maximum delay of one core
@@ -489,13 +490,14 @@ every x by the same amount.
    * - Halo on M1, M2, M4 and M7
      - routing obstruction over the keep-out grown by 3 um (in Release 1.0 on M3 and M5 too)
      - (83.400, 60.560) to (114.400, 91.560)
-     - (83.424, 60.560) to (114.424, 91.560) on M1, M2, M3, M4, M5 and M7, the keep-out grown by
-       3.000 um
+     - (83.424, 60.560) to (114.424, 91.560) on M1, M2, M4 and M7, the keep-out grown by 3.000 um
    * - Halo on M3 and M5
      - from commit ca5307f: the same, with its west and east edges half the layer's pitch (18 nm on
        M3, 24 nm on M5) further out
      - (83.382, 60.560) to (114.418, 91.560) on M3, (83.376, 60.560) to (114.424, 91.560) on M5
-     - not in Release 1.0, whose M3 and M5 obstructions equal the other layers'
+     - (83.406, 60.560) to (114.442, 91.560) on M3, 0.018 um further west and 0.018 um further east
+       than on M1, M2, M4 and M7; (83.400, 60.560) to (114.448, 91.560) on M5, 0.024 um further west
+       and 0.024 um further east (Release 1.0 had no such edges)
    * - Halo on M6
      - the same, with its south and north edges half an M6 pitch (32 nm) further out
      - (83.400, 60.528) to (114.400, 91.592)
@@ -517,7 +519,7 @@ via land whose M5 and M7 enclosures stood 61 nm from those layers' obstructions:
 from drt-3 to final-6 ended with that one router marker. Half a pitch more closes that track to M6.
 The 3 um rule is only made stricter. The block's power mesh on M8 and M9 passes over the keep-out.
 The monitor itself is placed by the SoC. The project's keep-out check passed on the routed top of
-Release 1.0 (``runs/release_1.0_flat``).
+Release 1.0 (``runs/release_1.0_flat``) and of Release 1.1 (``runs/clean_69ef7ec_flat``).
 
 8. Scan
 =======
@@ -694,8 +696,8 @@ What the records do not cover is listed in the following table.
      - Only typical models exist; the 10% derate stands in for the corners (section 10).
    * - Partition port budgets
      - The flat run of Release 1.0 left 4 pin checks over budget at SS in each mode (section
-       3.2). With the re-derived budgets, the flat run of clean-e12e31b found those pins within
-       budget and 5 others over (``runs/tad_top_rebuild.rst``, section 9).
+       3.2); that of Release 1.1 (run clean-69ef7ec) left none, with 23.9 ps the least spare
+       (``runs/tad_top_rebuild.rst``, section 10).
    * - Drop up to the bumps
      - The package and the SoC's supply are outside the block's drop analysis.
    * - Antennas

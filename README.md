@@ -16,7 +16,7 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 | Level | State |
 |---|---|
 | `tad_part` | `SIGNOFF PASS` in Release 1.1 and in its `--release` run; closed. |
-| `tad_top` | `SIGNOFF PASS` in Release 1.1 and in its `--release` run; closed. |
+| `tad_top` | `SIGNOFF PASS` in the `--release` run of Release 1.1; closed. In the run's `make signoff` the top failed only on two pending rows of the run before, which nothing failed under any more, and on Release 1.0's record; both were then brought up to date (below). |
 
 Release 1.1 meets every target of the specification and every check of the project at both
 levels and flat; `signoff/pending` is empty. The commit that holds this README is a landing after
@@ -27,17 +27,21 @@ the release (documents and run records, no design or flow file), not the release
 Release 1.1 is commit 69ef7ec, run clean-69ef7ec: a clean clone at that commit, `make signoff
 NUM_THREADS=8` (2026-12-24, 12:24 to 16:47 UTC), then `signoff run signoff/tad_top.toml --record`
 (the top's record was Release 1.0's), and `signoff run signoff/NAME.toml --release` at both levels
-on the same build. The run's verdict lines are in `runs/clean_69ef7ec.txt`, its flat timing and
-own checks in `runs/clean_69ef7ec_flat/`.
+on the same build at commit 1e8c849 (the release commit with the new record and an empty pending
+list; its design and flow files are those of 69ef7ec). The run's verdict lines are in `runs/clean_69ef7ec.txt`, its flat timing and
+own checks in `runs/clean_69ef7ec_flat/`, the integration figures in
+`runs/release_1.1_integration.txt`.
 
 | Check | Result |
 |---|---|
 | `signoff run --release`, `tad_part` | `SIGNOFF PASS` (28 passed) |
-| `signoff run --release`, `tad_top` | see `runs/clean_69ef7ec.txt` |
+| `signoff run --release`, `tad_top` | `SIGNOFF PASS` (29 passed) |
 | `make signoff`: partition sign-off, scan flush (4 and 21 chains), X-check | pass |
 | `make signoff`: the top's sign-off | `SIGNOFF FAIL` on two stale pending rows (the router marker and wire length of the run before, now gone) and on the record (Release 1.0's excepted endpoints); the top was then recorded and the rows removed |
 | Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
+
+`make handoff` was not run for Release 1.1; the hand-off views were last built for Release 1.0.
 
 Every figure of the following table comes from that run: the partition's and the top's from their
 sign-off, the flat figures from flat timing and the own checks.

@@ -40,8 +40,7 @@ own checks in `runs/clean_69ef7ec_flat/`, the integration figures in
 | `make signoff`: the top's sign-off | `SIGNOFF FAIL` on two stale pending rows (the router marker and wire length of the run before, now gone) and on the record (Release 1.0's excepted endpoints); the top was then recorded and the rows removed |
 | Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
-
-`make handoff` was not run for Release 1.1; the hand-off views were last built for Release 1.0.
+| `make handoff HANDOFF_RUN=clean-69ef7ec`, after `make signoff` in the same clone | 11 views of each level with their manifests (`runs/release_1.1_handoff.txt`) |
 
 Every figure of the following table comes from that run: the partition's and the top's from their
 sign-off, the flat figures from flat timing and the own checks.
@@ -87,8 +86,8 @@ every target of the specification. Its verdicts are in `runs/clean_9a7cc83.txt`,
 and own checks in `runs/release_1.0_flat/`, its integration figures in
 `runs/release_1.0_integration.txt` and its hand-off views in `runs/release_1.0_handoff.txt`.
 
-The test command (`.ci/run`, `make ci`) passed from a fresh clone with an empty HOME at commit
-ac1b1e8 in 563 s; the steps that it runs have not changed since.
+The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit a0477e4 with an empty
+HOME in 597 s (8 passed, 0 failed), beside the hand-off run.
 
 ## Building and testing
 

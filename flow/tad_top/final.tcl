@@ -12,9 +12,7 @@ foreach corner $corners {
   read_liberty -corner $corner [part_lib $corner]
 }
 read_db $top_dir/eco.odb
-set ::clock_tree_built 1
-read_strict_sdc $sdc_file
-require_constrained
+# The SDC is read after the extracted parasitics (section 'Report on extracted parasitics').
 
 set block [ord::get_db_block]
 
@@ -118,6 +116,15 @@ write_spef $top_dir/final.spef
 foreach corner $corners {
   read_spef -corner $corner $top_dir/final.spef
 }
+
+# The port delays stand against the register whose clock arrival is nearest the mean
+# (at_mean_arrival of the SDC), chosen when the SDC is read. Read before the parasitics, the
+# arrivals were unextracted and the report's port paths stood against another register than
+# sign-off's, which reads the SDC after its SPEF: the top's hold at FF on llr_in_i[27] read
+# +5.6 ps here and +17.0 ps at sign-off on the build of run clean-69ef7ec.
+set ::clock_tree_built 1
+read_strict_sdc $sdc_file
+require_constrained
 
 set figures $reports/final.figures
 file delete -force $figures

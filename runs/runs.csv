@@ -134,3 +134,7 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-24,tad_top,final-r4,drt_eco,,,,0,3,,route repair onward at 547c51e on clean-e12e31b's build: three reroute rounds of the marker net left 1 then 2 then 3 markers (the net runs along the keep-out halo's east edge); stopped in the third round's routing; the rounds were taken out (d2efc90)
 2026-12-24,tad_part,clean-69ef7ec,signoff,6.9,0.0,6.3,0,0,3282.4,Release 1.1: clean clone of 69ef7ec (make signoff at 8 threads); SIGNOFF PASS; netlist and figures equal to Release 1.0's
 2026-12-24,tad_top,clean-69ef7ec,signoff,9.8,0.0,7.8,0,0,5067.7,Release 1.1: clean clone of 69ef7ec (make signoff at 8 threads); no router marker; signoff FAIL only on two stale pending rows and Release 1.0's record; recorded; flat timing 0 pins over budget (least spare 23.9 ps); skew 90.1 ps; every own check passes
+2026-12-24,tad_part,clean-9df9f8e,signoff,6.9,0.0,6.3,0,0,3282.4,clean clone of 9df9f8e (final stage reads the SDC after the SPEF); DEF and netlist byte for byte clean-69ef7ec's; final stage now reads +6.9 / +6.7 ps; SIGNOFF PASS in make signoff and --release
+2026-12-24,tad_top,clean-9df9f8e,signoff,9.8,0.0,7.8,0,0,5067.7,run of record of Release 1.1: clean clone of 9df9f8e; DEF and netlist byte for byte clean-69ef7ec's; make signoff exit 0 with SIGNOFF PASS at both levels; final stage now reads sign-off's +9.8 / +26.7 / +7.8 ps; flat and own checks as clean-69ef7ec
+2026-12-24,tad_part,exp-eco-part,signoff,5.3,0.0,9.0,0,0,3291.4,experiment on clean-69ef7ec's routed partition: drt_eco reads the SPEF before the SDC (not committed); 338 hold buffers (215); signoff fails only on checks that need the synthesis netlist the build lacked
+2026-12-24,tad_top,exp-eco-top,signoff,9.8,0.0,8.0,0,0,5067.8,experiment on clean-69ef7ec's routed top: drt_eco and eco read the SPEF before the SDC (not committed); 2 hold swaps (27); SIGNOFF PASS

@@ -95,6 +95,15 @@ setup, which is sign-off's over its func and shift modes; the final stage's setu
 on ``scan_en_i`` to the scan flops' SE pins at the 889 ps clock, which neither mode times
 (func holds the scan enable at 0, shift runs at 10 ns).
 
+Addendum (run clean-9df9f8e): the final stage's -1.4 ps came from the order of its session, not
+from the flow mode alone. The port delays stand against the register nearest the mean clock
+arrival (``at_mean_arrival``), which is chosen when the SDC is read; the stage read the SDC before
+its extracted parasitics, so the register was chosen on unwired arrivals. Commit 9df9f8e reads the
+SDC after the SPEF, as sign-off does. On the same database (netlist and DEF equal to part-52i's)
+the final stage then reads setup +6.9 ps (sign-off's path, ``cfg_q[64]`` to ``u_tad.peak_q[12]``;
+``scan_en_i`` at +7.0 ps) and hold +6.7 ps at FF (sign-off +6.3 ps; the stage picks one register
+for both corners, sign-off one a corner).
+
 The tool's own lines of part-52f::
 
   SIGNOFF PASS tad_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -421,3 +421,60 @@ skew through hierarchy       65.2 ps (flat)               90.1 ps (flat)
 tap spread                   0.5 ps (flat)                1.3 ps (flat)
 pins over budget, flat       4                            0
 ===========================  ===========================  ===========================
+
+11. The Final Stages' Port Reference (run clean-9df9f8e)
+=======================================================
+
+The port delays of both SDCs stand against the register whose clock arrival is nearest the mean
+(``at_mean_arrival``), which is chosen when the SDC is read. Sign-off reads its SDC after the
+SPEF, one corner a session. The flow's stages read it first, before any parasitics, so their
+port paths stood against a register chosen on unwired arrivals. A session that read clean-69ef7ec's
+final database with the SPEF first gave sign-off's figures (setup +9.8 ps, hold +26.7 / +7.8 ps
+at SS / FF on ``ring_data_i[5]``), where the final stage had read hold +5.6 ps at FF on
+``llr_in_i[27]`` (+15.0 ps in that session, +17.0 ps at sign-off).
+
+Commit 9df9f8e makes the final stages of both levels read the SDC after the extracted SPEF; it
+changes reports only. Run clean-9df9f8e is a clean clone of that commit, ``make signoff
+NUM_THREADS=8``, 18:12 to 22:40 UTC (``runs/clean_9df9f8e.txt``):
+
+- Both levels' routed databases, final DEFs and netlists are byte for byte those of clean-69ef7ec
+  (the partition's Liberty and budget views too).
+- The final stages now read sign-off's figures: the partition setup +6.9 ps (was -1.4 ps on
+  ``scan_en_i``, now +7.0 ps there) and hold +6.7 ps at FF (sign-off +6.3 ps); the top setup
+  +9.8 ps, hold +26.7 / +7.8 ps (was +22.8 / +5.6 ps), equal to sign-off's.
+- ``make signoff`` ended with status 0: ``SIGNOFF PASS`` at ``tad_part`` (28 passed) and at
+  ``tad_top`` (29 passed) against the record of clean-69ef7ec, both scan flushes and X-checks,
+  flat timing with no pin over its budget, and every own check. The flat timing reports, the
+  clock-through-the-hierarchy figures, the Vt and hold-buffer figures and the IR sum are byte for
+  byte clean-69ef7ec's (``runs/clean_69ef7ec_flat``). ``signoff run --release`` then gave
+  ``SIGNOFF PASS`` at both levels on the same build.
+
+The repair stages still read the SDC before their parasitics. Two experiments, each on
+clean-69ef7ec's routed database with a run-time edit that reads the SPEF before the SDC in the
+ECO stages (not committed), measured what that costs:
+
+==============  ==============================  ==============================================
+Run             Change                          Result
+==============  ==============================  ==============================================
+exp-eco-part    partition ``drt_eco.tcl``       the stage read setup +7.9 ps after its hold
+                                                repair (+1.1 ps in clean-69ef7ec's stage) and
+                                                took 338 hold buffers (215); sign-off: setup
+                                                +5.3 ps,
+                                                hold +27.4 / +9.0 ps at SS / FF (+6.9, +27.6 /
+                                                +6.3); ``SIGNOFF FAIL`` only on the checks
+                                                that read the synthesis netlist, which the
+                                                experiment's build did not hold (gatesim, size,
+                                                equiv, record's synth_cells), 24 passed; the
+                                                final stage read the same +5.3 / +9.0 ps
+exp-eco-top     top ``drt_eco.tcl`` and         route repair 57 changed cells (56), 0 router
+                ``eco.tcl``                     violations; the ECO saw hold +8.0 ps at FF
+                                                before its hold swaps (+2.7 ps, on
+                                                ``scan_in_i[19]`` and ``llr_in_i``) and made 2
+                                                hold swaps (27); ``SIGNOFF PASS`` (29 passed):
+                                                setup +9.8 ps, hold +23.1 / +8.0 ps
+==============  ==============================  ==============================================
+
+The partition's port hold thus ends 2.7 ps nearer its repair margin when the ECO reads the SDC
+after the SPEF, for 123 more hold buffers and 1.6 ps of setup; the top spends 25 fewer Vt swaps
+on port paths that sign-off does not find short. The change to the repair stages (every stage,
+with its estimates or SPEF before the SDC) needs a clean run of both levels and is open.

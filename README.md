@@ -15,35 +15,40 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 
 | Level | State |
 |---|---|
-| `tad_part` | `SIGNOFF PASS` in Release 1.1 and in its `--release` run; closed. |
-| `tad_top` | `SIGNOFF PASS` in the `--release` run of Release 1.1; closed. In the run's `make signoff` the top failed only on two pending rows of the run before, which nothing failed under any more, and on Release 1.0's record; both were then brought up to date (below). |
+| `tad_part` | `SIGNOFF PASS` in run clean-9df9f8e's `make signoff` and in its `--release` run; closed. |
+| `tad_top` | `SIGNOFF PASS` in run clean-9df9f8e's `make signoff` and in its `--release` run; closed. |
 
 Release 1.1 meets every target of the specification and every check of the project at both
 levels and flat; `signoff/pending` is empty. The commit that holds this README is a landing after
-the release (documents and run records, no design or flow file), not the release commit itself.
+run clean-9df9f8e (documents and run records, no design or flow file).
 
 ## Release 1.1
 
-Release 1.1 is commit 69ef7ec, run clean-69ef7ec: a clean clone at that commit, `make signoff
-NUM_THREADS=8` (2026-12-24, 12:24 to 16:47 UTC), then `signoff run signoff/tad_top.toml --record`
-(the top's record was Release 1.0's), and `signoff run signoff/NAME.toml --release` at both levels
-on the same build at commit 1e8c849 (the release commit with the new record and an empty pending
-list; its design and flow files are those of 69ef7ec). The run's verdict lines are in `runs/clean_69ef7ec.txt`, its flat timing and
-own checks in `runs/clean_69ef7ec_flat/`, the integration figures in
-`runs/release_1.1_integration.txt`.
+Release 1.1 is the design of commit 69ef7ec, first built in run clean-69ef7ec (a clean clone,
+`make signoff NUM_THREADS=8`, 2026-12-24, 12:24 to 16:47 UTC; the top was then recorded at commit
+1e8c849 and `signoff run --release` passed at both levels). Its run of record is clean-9df9f8e: a
+clean clone of commit 9df9f8e, `make signoff NUM_THREADS=8` (2026-12-24, 18:12 to 22:40 UTC),
+then `signoff run signoff/NAME.toml --release` at both levels on the same build. Commit 9df9f8e
+differs from 69ef7ec in the final stages' reports only (they read the SDC after the extracted
+parasitics, as sign-off does); the run's routed databases, final DEFs and netlists are byte for
+byte those of clean-69ef7ec, and its `make signoff` passed at both levels without any later step.
+The run's verdict lines are in `runs/clean_9df9f8e.txt`; the flat timing and own-check excerpts
+in `runs/clean_69ef7ec_flat/` and the integration figures in `runs/release_1.1_integration.txt`
+are clean-69ef7ec's, which this run's checks repeated (`runs/tad_top_rebuild.rst`, section 11).
 
 | Check | Result |
 |---|---|
-| `signoff run --release`, `tad_part` | `SIGNOFF PASS` (28 passed) |
-| `signoff run --release`, `tad_top` | `SIGNOFF PASS` (29 passed) |
-| `make signoff`: partition sign-off, scan flush (4 and 21 chains), X-check | pass |
-| `make signoff`: the top's sign-off | `SIGNOFF FAIL` on two stale pending rows (the router marker and wire length of the run before, now gone) and on the record (Release 1.0's excepted endpoints); the top was then recorded and the rows removed |
+| `make signoff`: `tad_part` sign-off | `SIGNOFF PASS` (28 passed) |
+| `make signoff`: `tad_top` sign-off | `SIGNOFF PASS` (29 passed) |
+| `make signoff`: scan flush (4 and 21 chains), X-check at both levels | pass |
+| `signoff run --release`, `tad_part` / `tad_top` | `SIGNOFF PASS` (28 passed) / `SIGNOFF PASS` (29 passed) |
 | Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
-| `make handoff HANDOFF_RUN=clean-69ef7ec`, after `make signoff` in the same clone | 11 views of each level with their manifests (`runs/release_1.1_handoff.txt`) |
+| `make handoff HANDOFF_RUN=clean-69ef7ec`, after `make signoff` in clean-69ef7ec's clone | 11 views of each level with their manifests (`runs/release_1.1_handoff.txt`) |
 
-Every figure of the following table comes from that run: the partition's and the top's from their
-sign-off, the flat figures from flat timing and the own checks.
+Every figure of the following table comes from run clean-9df9f8e, equal to clean-69ef7ec's: the
+partition's and the top's from their sign-off, the flat figures from flat timing and the own
+checks.
 
 | Target | Limit | `tad_part` | `tad_top` |
 |---|---|---|---|
@@ -68,10 +73,15 @@ top changed from Release 1.0 in its budget view, its scan-input budgets, its out
 budgets, the keep-out halo's M3 and M5 edges and its ECO targets (commits e12e31b to 69ef7ec,
 `runs/tad_top_rebuild.rst`, section 10).
 
-Known weaknesses: the flow's own final timing report reads the top's hold at FF as +5.6 ps, on
-`llr_in_i[27]` to `gen_act[1].u_llrbuf.first_q[3]`, where signoff and flat timing read +7.8 ps on
-another path; the difference between the two analyses of that port path was not examined. The
-slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row and
+Known weaknesses: the flow's repair and ECO stages read the SDC before their parasitics, so their
+port delays stand against another reference register (the one nearest the mean clock arrival,
+chosen when the SDC is read) than sign-off's. Their port-path slacks are then off by a few ps:
+the top's ECO read hold at FF +2.7 ps on `scan_in_i[19]` where sign-off finds +7.8 ps, and the
+partition's route repair left its port hold at +6.3 ps against a 12 ps margin. Reading the SPEF
+first gave +9.0 ps at the partition and two hold swaps in place of 27 at the top, in experiments
+on clean-69ef7ec's databases that are not part of the flow (`runs/tad_top_rebuild.rst`, section
+11); the change needs a clean run of both levels. The final stages' reports already read the SDC
+after the SPEF (commit 9df9f8e) and equal sign-off's figures. The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row and
 skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
 some 17% under extraction. The figures that rest on the SRAMs' and register files' typical-only
 models are estimates (Turin-TAD Integration Notes, section 10).
@@ -86,8 +96,8 @@ every target of the specification. Its verdicts are in `runs/clean_9a7cc83.txt`,
 and own checks in `runs/release_1.0_flat/`, its integration figures in
 `runs/release_1.0_integration.txt` and its hand-off views in `runs/release_1.0_handoff.txt`.
 
-The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit a0477e4 with an empty
-HOME in 597 s (8 passed, 0 failed), beside the hand-off run.
+The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit 9df9f8e with an empty
+HOME in 755 s (8 passed, 0 failed), beside run clean-9df9f8e.
 
 ## Building and testing
 

@@ -459,18 +459,17 @@ Run             Change                          Result
 exp-eco-part    partition ``drt_eco.tcl``       the stage read setup +7.9 ps after its hold
                                                 repair (+1.1 ps in clean-69ef7ec's stage) and
                                                 took 338 hold buffers (215); sign-off: setup
-                                                +5.3 ps,
-                                                hold +27.4 / +9.0 ps at SS / FF (+6.9, +27.6 /
-                                                +6.3); ``SIGNOFF FAIL`` only on the checks
+                                                +5.3 ps, hold +27.4 / +9.0 ps at SS / FF (+6.9,
+                                                +27.6 / +6.3); ``SIGNOFF FAIL`` only on the checks
                                                 that read the synthesis netlist, which the
                                                 experiment's build did not hold (gatesim, size,
                                                 equiv, record's synth_cells), 24 passed; the
                                                 final stage read the same +5.3 / +9.0 ps
 exp-eco-top     top ``drt_eco.tcl`` and         route repair 57 changed cells (56), 0 router
-                ``eco.tcl``                     violations; the ECO saw hold +8.0 ps at FF
-                                                before its hold swaps (+2.7 ps, on
-                                                ``scan_in_i[19]`` and ``llr_in_i``) and made 2
-                                                hold swaps (27); ``SIGNOFF PASS`` (29 passed):
+                ``eco.tcl``                     violations; the ECO read hold +7.7 ps at FF
+                                                before its swaps (+2.7 ps, on ``scan_in_i[19]``
+                                                and ``llr_in_i``) and kept 2 hold swaps (27);
+                                                ``SIGNOFF PASS`` (29 passed):
                                                 setup +9.8 ps, hold +23.1 / +8.0 ps
 ==============  ==============================  ==============================================
 

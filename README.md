@@ -76,13 +76,14 @@ budgets, the keep-out halo's M3 and M5 edges and its ECO targets (commits e12e31
 Known weaknesses: the flow's repair and ECO stages read the SDC before their parasitics, so their
 port delays stand against another reference register (the one nearest the mean clock arrival,
 chosen when the SDC is read) than sign-off's. Their port-path slacks are then off by a few ps:
-the top's ECO read hold at FF +2.7 ps on `scan_in_i[19]` where sign-off finds +7.8 ps, and the
+the top's ECO read hold at FF +2.7 ps on `scan_in_i[19]` where sign-off's worst is +7.8 ps, and the
 partition's route repair left its port hold at +6.3 ps against a 12 ps margin. Reading the SPEF
 first gave +9.0 ps at the partition and two hold swaps in place of 27 at the top, in experiments
 on clean-69ef7ec's databases that are not part of the flow (`runs/tad_top_rebuild.rst`, section
 11); the change needs a clean run of both levels. The final stages' reports already read the SDC
-after the SPEF (commit 9df9f8e) and equal sign-off's figures. The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row and
-skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
+after the SPEF (commit 9df9f8e) and give sign-off's worst slacks (the partition's hold at FF
+within 0.4 ps). The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a
+placement row and skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
 some 17% under extraction. The figures that rest on the SRAMs' and register files' typical-only
 models are estimates (Turin-TAD Integration Notes, section 10).
 

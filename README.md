@@ -97,8 +97,9 @@ every target of the specification. Its verdicts are in `runs/clean_9a7cc83.txt`,
 and own checks in `runs/release_1.0_flat/`, its integration figures in
 `runs/release_1.0_integration.txt` and its hand-off views in `runs/release_1.0_handoff.txt`.
 
-The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit 9df9f8e with an empty
-HOME in 755 s (8 passed, 0 failed), beside run clean-9df9f8e.
+The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit af872d9 with an empty
+HOME in 804 s (8 passed, 0 failed); from a fresh clone of 9df9f8e, beside run clean-9df9f8e, in
+755 s.
 
 ## Building and testing
 

@@ -32,8 +32,9 @@ set ring_out_max   2000
 set shift_port_max 3000
 
 # The scan ports carry no data in func, and the specification gives them no budget there. Chains 0
-# to 15 run straight between these pins and the partitions, whose own budgets (Turin-TAD partition
-# budgets) leave the top 270 ps in and 220 ps out of the cycle, so the outside gets little.
+# to 15 run straight between these pins and the partitions, whose own budgets (Turin-TAD Reader
+# Partition Budgets) leave the top 350 ps in and 220 ps out of the cycle, so the outside gets
+# little.
 set scan_in_max    100
 set scan_out_max   50
 
@@ -218,10 +219,11 @@ set_false_path -hold -from $core_held -to [get_clocks ring_clk]
 # Asynchronous reset
 # --------------------------------------------------------------------------------------------------
 
-# rst_ni reaches only the asynchronous clear of the two reset synchronizers of each domain. Its
-# assertion is asynchronous by design, and its release is bounded like a crossing: the input delay
-# only makes the port a start point of the bound, which replaces the clock's relation. The
-# synchronizers take up the metastability, so there is no removal (hold) check.
+# rst_ni reaches only the asynchronous clears of the reset synchronizers of each domain (their two
+# synchronizing stages and the output stage). Its assertion is asynchronous by design, and its
+# release is bounded like a crossing: the input delay only makes the port a start point of the
+# bound, which replaces the clock's relation. The synchronizers take up the metastability, and the
+# output stage's D is still 0 at the release, so there is no removal (hold) check.
 set_input_delay -clock core_clk 0 [get_ports rst_ni]
 set_max_delay $crossing_max -ignore_clock_latency -from [get_ports rst_ni]
 set_false_path -hold -from [get_ports rst_ni]

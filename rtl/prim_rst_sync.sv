@@ -24,13 +24,18 @@ module prim_rst_sync #(
     end
   end
 
-  // Fan-out stage. It is a scan flop, so the domain reset is controlled and observed by the
-  // chains in test, and the two flops above need no test input.
+  // Fan-out stage. It clears at once on rst_ni as well, so the domain is in reset from the fall
+  // of rst_ni on, whether or not clk_i runs, and leaves it on the third edge after the release.
+  // Its D is 0 when the clear is released, so the release needs no synchronization of its own.
   if (OutputStage) begin : gen_output_stage
     logic rst_q;
 
-    always_ff @(posedge clk_i) begin
-      rst_q <= sync_q[1];
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+      if (!rst_ni) begin
+        rst_q <= 1'b0;
+      end else begin
+        rst_q <= sync_q[1];
+      end
     end
 
     assign rst_no = rst_q;

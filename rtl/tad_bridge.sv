@@ -6,8 +6,10 @@
 // until the acknowledge toggle returns. The core side performs the access in the cycle after its
 // synchronized request differs from its acknowledge, loads the read data (which the register block
 // registers in the access cycle) and error in the cycle after that into flops that stay stable
-// until the next request, and then toggles the acknowledge. Both sides reset together from rst_ni, so the request
-// and acknowledge levels agree after any reset.
+// until the next request, and then toggles the acknowledge. Both sides reset together from rst_ni,
+// so the request and acknowledge levels agree after any reset. The request flag clears
+// asynchronously and the core side's synchronizer and acknowledge reset with the core domain, so
+// no access is performed from the ring side's state before its reset, whichever clock starts late.
 
 module tad_bridge (
   input  logic        clk_ring_i,
@@ -43,14 +45,23 @@ module tad_bridge (
   logic        ack_ring;
   logic        ack_q;
 
+  // The request clears at once when the ring domain enters reset, which its synchronizer's output
+  // follows from rst_ni with or without a ring clock edge. The core side therefore never sees a
+  // request that the ring side has not launched since its reset, even while clk_ring_i is stopped.
+  always_ff @(posedge clk_ring_i or negedge rst_ring_ni) begin
+    if (!rst_ring_ni) begin
+      req_q <= 1'b0;
+    end else if (launch_i) begin
+      req_q <= ~req_q;
+    end
+  end
+
   always_ff @(posedge clk_ring_i) begin
     if (!rst_ring_ni) begin
-      req_q   <= 1'b0;
       write_q <= 1'b0;
       addr_q  <= '0;
       wdata_q <= '0;
     end else if (launch_i) begin
-      req_q   <= ~req_q;
       write_q <= write_i;
       addr_q  <= addr_i;
       wdata_q <= wdata_i;
@@ -133,12 +144,40 @@ module tad_bridge (
   // Assertions
   // ----------------------------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start, and after a scan shift, which loads the gated registers while their
+  // ungated copies hold, the registers need not agree until reset has acted. Assertions judge
+  // nothing from power-up or from the rise of scan_en_i until the reset of its clock's side has
+  // been low at an edge with scan_en_i low (simulation only).
+  logic asserts_ring_on_q = 1'b0;
+
+  always_ff @(posedge clk_ring_i) begin
+    if (scan_en_i) begin
+      asserts_ring_on_q <= 1'b0;
+    end else if (!rst_ring_ni) begin
+      asserts_ring_on_q <= 1'b1;
+    end
+  end
+
+  logic asserts_core_on_q = 1'b0;
+
+  always_ff @(posedge clk_core_i) begin
+    if (scan_en_i) begin
+      asserts_core_on_q <= 1'b0;
+    end else if (!rst_core_ni) begin
+      asserts_core_on_q <= 1'b1;
+    end
+  end
+
   // The held flops load only on a launch, so they are stable while a request is up
-  HeldWhileRequest_A: assert property (@(posedge clk_ring_i) disable iff (!rst_ring_ni)
+  HeldWhileRequest_A: assert property (@(posedge clk_ring_i)
+    disable iff (!rst_ring_ni || scan_en_i || !asserts_ring_on_q)
     !(launch_i && pending_o));
 
   // Each request is performed exactly once: the access cycle is followed by the response cycle
-  OneAccessPerRequest_A: assert property (@(posedge clk_core_i) disable iff (!rst_core_ni)
+  OneAccessPerRequest_A: assert property (@(posedge clk_core_i)
+    disable iff (!rst_core_ni || scan_en_i || !asserts_core_on_q)
     reg_req_o |=> resp_q && !reg_req_o);
+`endif
 
 endmodule

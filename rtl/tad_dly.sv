@@ -84,6 +84,7 @@ module tad_dly
 `ifndef SYNTHESIS
   // From a random start the registers, and the reset register that feeds this unit, hold arbitrary
   // values until reset has acted. Assertions judge nothing until rst_ni has been low at an edge.
+  // The unit has no clock gate, so a scan shift in the RTL leaves its registers consistent.
   logic asserts_on_q = 1'b0;
 
   always_ff @(posedge clk_i) begin

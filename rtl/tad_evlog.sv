@@ -82,8 +82,25 @@ module tad_evlog
   // Assertions
   // ----------------------------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start, and after a scan shift, which loads the gated registers while their
+  // ungated copies hold, the registers need not agree until reset has acted. Assertions judge
+  // nothing from power-up or from the rise of scan_en_i until rst_ni has been low at an edge with
+  // scan_en_i low (simulation only).
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (scan_en_i) begin
+      asserts_on_q <= 1'b0;
+    end else if (!rst_ni) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
   // Head and count advance together until the count saturates
-  HeadFollowsCount_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+  HeadFollowsCount_A: assert property (@(posedge clk_i)
+    disable iff (!rst_ni || scan_en_i || !asserts_on_q)
     count_q == 16'hffff || head_q == count_q[HeadW-1:0]);
+`endif
 
 endmodule

@@ -336,11 +336,28 @@ module tad_llrbuf
   // Assertions
   // ----------------------------------------------------------------------------------------------
 
-  HoldEven_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+`ifndef SYNTHESIS
+  // From a random start, and after a scan shift, which loads the gated registers while their
+  // ungated copies hold, the registers need not agree until reset has acted. Assertions judge
+  // nothing from power-up or from the rise of scan_en_i until rst_ni has been low at an edge with
+  // scan_en_i low (simulation only).
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (scan_en_i) begin
+      asserts_on_q <= 1'b0;
+    end else if (!rst_ni) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
+  HoldEven_A: assert property (@(posedge clk_i) disable iff (!rst_ni || scan_en_i || !asserts_on_q)
     !hold_i[0] && hold_i >= HoldW'(HoldMin));
 
   // Single port: a write in every even cycle, a read in every odd cycle
-  RamWriteEven_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+  RamWriteEven_A: assert property (@(posedge clk_i)
+    disable iff (!rst_ni || scan_en_i || !asserts_on_q)
     ram_req && (ram_we == even));
+`endif
 
 endmodule

@@ -856,9 +856,12 @@ module tad_pair
 
   // The scales of the entries of one reader are compared ahead: scale_le_q[k][m], for entry k
   // below entry m, is set when k's scale is at most m's. Selecting the smallest covering scale
-  // then needs no comparator in the lookup path.
+  // then needs no comparator in the lookup path. The selection takes its scales from
+  // ordered_scale_q, the values that the order was computed from, so that in the cycle after a
+  // refresh changes an entry's scale the order and the scales still agree.
   logic [NumEntries-1:0][Queue-1:0] scale_le;
   logic [NumEntries-1:0][Queue-1:0] scale_le_q;
+  logic [NumEntries-1:0][7:0]       ordered_scale_q;
 
   always_comb begin
     scale_le = '0;
@@ -871,9 +874,11 @@ module tad_pair
 
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      scale_le_q <= '0;
+      scale_le_q      <= '0;
+      ordered_scale_q <= '0;
     end else begin
-      scale_le_q <= scale_le;
+      scale_le_q      <= scale_le;
+      ordered_scale_q <= entry_scale_q;
     end
   end
 
@@ -905,7 +910,7 @@ module tad_pair
             smallest = smallest & ~(cover_q[r*Queue + m] & ~scale_le_q[i][m]);
           end
         end
-        reader_scale[r] = reader_scale[r] | ({8{smallest}} & entry_scale_q[i]);
+        reader_scale[r] = reader_scale[r] | ({8{smallest}} & ordered_scale_q[i]);
       end
     end
   end
@@ -935,6 +940,21 @@ module tad_pair
   // Assertions
   // ----------------------------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start, and after a scan shift, which loads the gated registers while their
+  // ungated copies hold, the registers need not agree until reset has acted. Assertions judge
+  // nothing from power-up or from the rise of scan_en_i until rst_ni has been low at an edge with
+  // scan_en_i low (simulation only).
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (scan_en_i) begin
+      asserts_on_q <= 1'b0;
+    end else if (!rst_ni) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
   function automatic int unsigned distance(logic [PosW-1:0] a, logic [PosW-1:0] b);
     logic signed [PosW-1:0] diff;
     diff = $signed(a - b);
@@ -946,36 +966,45 @@ module tad_pair
 
     // DR-01: an entry is paired only by an onset of the other reader within T. The split
     // difference of the first stage agrees with the distance of the positions.
-    PairSpanTa_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    PairSpanTa_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !valid[i] ||
       ((entry_span[i].high_zero && in_span(entry_span[i].low, '0, span_ta)) ==
        (distance(pos_ta_q[Other], onset_q[i]) <= 32'(tol_i))));
-    PairSpanDo_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    PairSpanDo_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !valid[i] ||
       ((entry_span[i].high_zero && in_span(entry_span[i].low, LowW'(DoOffset), span_do)) ==
        (distance(pos_do_q[Other], onset_q[i]) <= 32'(tol_i))));
 
-    AllocFree_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    AllocFree_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !(alloc_ta[i] || alloc_do[i]) || !entry_q[i].valid);
 
-    MergeFull_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    MergeFull_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !merge_tgt[i] || (&valid[(i / Queue) * Queue +: Queue]));
   end
 
   for (genvar r = 0; r < 2; r++) begin : gen_assert_reader
-    NewestStartCopy_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    NewestStartCopy_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !valid[r*Queue + 32'(newest_q[r])] ||
       newest_start_q[r] == start_q[r*Queue + 32'(newest_q[r])]);
 
     // An event's end reaches an entry that still holds it
-    TaEndOwned_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    TaEndOwned_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !ta_fall_q[r] || valid[r*Queue + 32'(owner_ta_q[r])]);
-    DoEndOwned_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    DoEndOwned_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !do_fall_q[r] || valid[r*Queue + 32'(owner_do_q[r])]);
 
     // fr_q follows ta_rise_q, and a flag cannot rise in two successive cycles
-    FastRecoveryPulse_A: assert property (@(posedge clk_i) disable iff (!rst_ni)
+    FastRecoveryPulse_A: assert property (@(posedge clk_i)
+      disable iff (!rst_ni || scan_en_i || !asserts_on_q)
       !(fr_q[r] && ta_rise_q[r]));
   end
+`endif
 
 endmodule

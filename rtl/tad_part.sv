@@ -204,22 +204,29 @@ module tad_part
   // ----------------------------------------------------------------------------------------------
 
   // From a random start the registers, and rst_n_q itself, hold arbitrary values until reset has
-  // acted. Assertions judge nothing until rst_n_q has been seen low at an edge (simulation only).
+  // acted, and a scan shift loads the gated registers while their ungated copies hold. Assertions
+  // judge nothing from power-up or from the rise of scan_en_i until rst_n_q has been low at an
+  // edge with scan_en_i low (simulation only).
 `ifndef SYNTHESIS
   logic asserts_on_q = 1'b0;
 
   always_ff @(posedge clk_i) begin
-    if (!rst_n_q) begin
+    if (scan_en_i) begin
+      asserts_on_q <= 1'b0;
+    end else if (!rst_n_q) begin
       asserts_on_q <= 1'b1;
     end
   end
 
   // Outputs idle at zero
-  RsmpIdleZero_A: assert property (@(posedge clk_i) disable iff (!rst_n_q || !asserts_on_q)
+  RsmpIdleZero_A: assert property (@(posedge clk_i)
+    disable iff (!rst_n_q || scan_en_i || !asserts_on_q)
     rsmp_valid_q || rsmp_q == '0);
-  TaSevIdleZero_A: assert property (@(posedge clk_i) disable iff (!rst_n_q || !asserts_on_q)
+  TaSevIdleZero_A: assert property (@(posedge clk_i)
+    disable iff (!rst_n_q || scan_en_i || !asserts_on_q)
     evt_q.ta || evt_q.ta_sev == '0);
-  DoSevIdleZero_A: assert property (@(posedge clk_i) disable iff (!rst_n_q || !asserts_on_q)
+  DoSevIdleZero_A: assert property (@(posedge clk_i)
+    disable iff (!rst_n_q || scan_en_i || !asserts_on_q)
     evt_q.dro || evt_q.do_sev == '0);
 `endif
 

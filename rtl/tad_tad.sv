@@ -139,16 +139,21 @@ module tad_tad
 
 `ifndef SYNTHESIS
   // From a random start the registers, and the reset register that feeds this unit, hold arbitrary
-  // values until reset has acted. Assertions judge nothing until rst_ni has been low at an edge.
+  // values until reset has acted, and a scan shift loads the gated registers while their ungated
+  // copies hold. Assertions judge nothing from power-up or from the rise of scan_en_i until rst_ni
+  // has been low at an edge with scan_en_i low (simulation only).
   logic asserts_on_q = 1'b0;
 
   always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
+    if (scan_en_i) begin
+      asserts_on_q <= 1'b0;
+    end else if (!rst_ni) begin
       asserts_on_q <= 1'b1;
     end
   end
 
-  WindowCount_A: assert property (@(posedge clk_i) disable iff (!rst_ni || !asserts_on_q)
+  WindowCount_A: assert property (@(posedge clk_i)
+    disable iff (!rst_ni || scan_en_i || !asserts_on_q)
     clear_q || count_q <= win_beats);
 `endif
 

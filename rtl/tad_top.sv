@@ -346,8 +346,25 @@ module tad_top
   // Event log
   // ----------------------------------------------------------------------------------------------
 
-  LogOffersApart_A: assert property (@(posedge clk_i) disable iff (!rst_core_n)
+`ifndef SYNTHESIS
+  // From a random start, and after a scan shift, which loads the gated registers while their
+  // ungated copies hold, the registers need not agree until reset has acted. Assertions judge
+  // nothing from power-up or from the rise of scan_en_i until rst_core_n has been low at an edge
+  // with scan_en_i low (simulation only).
+  logic asserts_on_q = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (scan_en_i) begin
+      asserts_on_q <= 1'b0;
+    end else if (!rst_core_n) begin
+      asserts_on_q <= 1'b1;
+    end
+  end
+
+  LogOffersApart_A: assert property (@(posedge clk_i)
+    disable iff (!rst_core_n || scan_en_i || !asserts_on_q)
     !(&log_offer));
+`endif
 
   // Actuator a retires in cycles with N mod 2 = a, so the two offers never meet
   tad_evlog u_evlog (

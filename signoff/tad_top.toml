@@ -105,8 +105,8 @@ scheme = "qualified"
 from = ["u_bridge.rdata_o*", "u_bridge.err_o*"]
 reason = "read data and error held by the core side until the next request; the ring reads them only after its synchronized acknowledge"
 
-# In shift the synchronizers' fan-out stage takes its scan input, so the reset reaches a chain;
-# the tester holds rst_ni high while it shifts.
+# In shift the reset reaches the scan flops' data inputs through the synchronizers' output stage,
+# and with them the chains; the tester holds rst_ni high while it shifts.
 [[crossing]]
 scheme = "other"
 from = ["rst_ni"]

@@ -49,9 +49,10 @@ tad_top_tb   ``dr06``      dropout chatter on both readers at *D* = 255 and *H* 
                            overflow, no LLR inside an event unmarked, sticky bit and its clear
 tad_top_tb   ``dr07``      ring clock started late, log reads, a short ``rst_ni`` pulse during a
                            ring write and during a log read
-tad_top_tb   ``resets``    core domain alone in reset in mid-traffic with ring accesses, traffic
-                           from the first allowed cycle, ring domain alone in reset in
-                           mid-traffic
+tad_top_tb   ``resets``    core domain alone in reset in mid-traffic with ring accesses, its
+                           clock stopped inside open TA and DO events, traffic from the first
+                           allowed cycle, ring domain alone in reset in mid-traffic, its clock
+                           stopped right after the launch of a write
 tad_top_tb   ``review``    start-up event, overlapping events further apart than *T*, severity
                            after the latch, a gap inside an event, a full queue, TA and DO
                            together, the whole log, log clear
@@ -455,3 +456,33 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - ``queue``
      - passed (entry 27 read in N 24169, ``LOG_CTRL`` in N 23832); the ``queue`` run on a copy of
        the RTL with mutant 14's change fails: entry 27 read in N 24169 returns the new entry
+   * - TP-59
+     - Core domain in reset while ``clk_i`` is stopped inside open events: ``clk_i`` stops in
+       mid-traffic while TAs of readers 0 and 3 and a DO of reader 1 are open, ``rst_ni`` is
+       pulsed with ``clk_ring_i`` running, and ``clk_i`` starts again. The partitions are in reset
+       before the pair units first capture ``evt_o``, so no entry is taken from the detector
+       pipelines as the stop left them: ``PAIR_STATUS`` of actuator 0 (both entry counts, read in
+       N 45 to 62, while such an entry would still be in use), ``PAIR_STATUS`` of actuator 1,
+       ``LOG_CTRL`` and ``DELAY[0]`` are read against the model's timelines, and the restored
+       samples and the LLRs from the first allowed cycle match the model, with no LLR marked.
+     - 1.1, Turin-TAD Top Level Specification, 5.8
+     - ``resets``
+     - passed; the ``resets`` run on a copy with the RTL of commit c5850f8 fails: ``PAIR_STATUS``
+       of actuator 0 reads 0x1100, ``LOG_CTRL`` 0x00030003 (three intervals logged), and LLR beats
+       of actuator 0 leave erased in N 99 and 103. ``PAIR_STATUS`` of actuator 1 is read in N 152
+       to 169, when the entry of reader 3 is already logged, so for actuator 1 only ``LOG_CTRL``
+       decides. After the reset ``FR_LEN`` is 0, so a fast-recovery pulse is not seen at the
+       ports.
+   * - TP-60
+     - Ring domain in reset while ``clk_ring_i`` is stopped with a request held: ``clk_ring_i``
+       stops right after the ring edge that takes byte 7 of a write of 100 to ``DELAY[0]`` and
+       launches it, and ``rst_ni`` is pulsed with ``clk_i`` running. No access reaches the
+       registers: reader 0's restored samples leave with the reset value *D* = 16 from the first
+       allowed cycle, and ``DELAY[0]`` reads 16 after ``clk_ring_i`` starts. The write is the
+       fifth access since the ring domain's last reset, so it leaves the request flag away from its
+       reset value; the case generator checks that count.
+     - 3.7, Turin-TAD Top Level Specification, 5.8
+     - ``resets``
+     - passed; the ``resets`` run on a copy with the RTL of commit c5850f8 fails: reader 0's
+       restored beats are missing from N 25 on (they leave with *D* = 100), and ``DELAY[0]`` reads
+       0x64

@@ -1251,6 +1251,52 @@ def top_dr07():
     return case
 
 
+# ------------------------------------------------------------------------------------------------
+# Resets with a late clock
+# ------------------------------------------------------------------------------------------------
+
+# Queues the single frame of a ring list and stops clk_ring_i right after the ring edge that takes
+# its byte 7, which is the edge that launches the access. The reply never leaves the node.
+STEP["launch_stop_ring"] = 14
+
+
+def launch_stop_ring(case, op):
+    """A ring access launched just before clk_ring_i stops; only its effect on the registers is
+    modelled, since the bench does not see its reply. The accesses launched since the ring domain's
+    last reset must be even in number, so that this launch leaves the request flag toggled to 1,
+    away from its reset value."""
+    launched = 0
+    for _, _, ops, core_in_reset in case.seg.actions:
+        for item in ops:
+            node = item.byte0 & 0x3F
+            kind = item.byte0 >> 6
+            if not core_in_reset and not item.cut and node == 0x01 and kind in (1, 2):
+                launched += 1
+    if launched % 2 != 0:
+        raise RuntimeError(f"{case.name}: {launched} accesses launched before the held request")
+    index = len(case.rings)
+    case.rings.append([op])
+    case.seg.actions.append((case.seg.k, index, [op], False))
+    case.step("launch_stop_ring", index)
+    case.seg.k += 40
+    return index
+
+
+def open_event_traffic(seed, count, llr_seed, stop):
+    """event_traffic, with a TA on readers 0 and 3 and a DO on reader 1 that are open over beat
+    stop, so that the detector pipelines of both actuators hold a raised flag when clk_i stops
+    there, and both readers of actuator 0."""
+    channels = [Channel(seed + r) for r in range(4)]
+    channels[0].add_ta(200, 300, length=60)
+    channels[2].add_ta(500, 300, length=80)
+    channels[3].add_ta(500, 300, length=80)
+    channels[1].add_do(900, 60, 0.1)
+    channels[0].add_ta(stop - 150, 300, length=400)
+    channels[1].add_do(stop - 100, 300, 0.1)
+    channels[3].add_ta(stop - 150, 300, length=400)
+    return top_beats(channels, count, random.Random(llr_seed))
+
+
 def top_resets():
     case = TopCase("resets")
     case.reset()
@@ -1258,8 +1304,10 @@ def top_resets():
     acts = {0: (8, 16, 2, 100, 16), 1: (8, 16, 2, 100, 16)}
     program(case, cfgs, acts, [[12] * 16, [6] * 16])
 
-    # Core domain alone in reset: its clock stops in mid-traffic
-    phase = case.traffic(event_traffic(800, 3000, 801), check_len=1500, wait=False)
+    # Core domain alone in reset: its clock stops in mid-traffic, inside TAs of readers 0 and 3
+    # and a DO of reader 1 (Top Level Specification, 5.8: the partitions are kept in reset, so the
+    # pair units take no onset from the detector pipelines as the stop left them)
+    phase = case.traffic(open_event_traffic(800, 3000, 801, 1500), check_len=1500, wait=False)
     case.wait_core(phase.start + 1500)
     case.step("stop_core")
     case.reset()
@@ -1269,8 +1317,20 @@ def top_resets():
 
     # Traffic from the first allowed cycle; then the ring domain alone in reset in mid-traffic
     phase = case.traffic(event_traffic(810, 2000, 811), start=1, check_len=1200, wait=False)
+
+    # No entry and no log entry from the events open when clk_i stopped: PAIR_STATUS of each
+    # actuator, LOG_CTRL and DELAY[0] are read against the model's timelines (the detectors are
+    # disabled after the reset, so they stay at their reset values). The first read comes as soon
+    # as the ring allows, while an entry taken at the restart would still be in use.
+    case.ring(ring_window_reads([actuator_reg(0, PAIR_STATUS), actuator_reg(1, PAIR_STATUS),
+                                 LOG_CTRL, reader_reg(0, DELAY)]))
     case.wait_core(phase.start + 1200)
-    case.step("stop_ring")
+
+    # The ring clock stops right after launching a write of 100 to DELAY[0], so the ring side of
+    # the bridge holds the request through the reset (Top Level Specification, 5.8: no access
+    # reaches the registers while the ring domain is in reset). DELAY[0] keeps its reset value 16
+    # for the traffic below and when it is read after the ring clock starts.
+    launch_stop_ring(case, RingOp(OP_WRITE, reader_reg(0, DELAY), 100))
     case.reset()
     case.step("quiet_ring", 1)
     case.traffic(event_traffic(820, 1500, 821), start=1, wait=False)

@@ -580,6 +580,27 @@ module tad_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Ring clock stopped right after a launch
+  // ---------------------------------------------------------------------------------------------
+
+  localparam logic [7:0] StepLaunchStopRing = 8'd14;
+
+  // Queues the frame of a ring list of one frame and stops clk_ring_i right after the ring edge
+  // that takes its byte 7. That edge launches the access, so the ring side of the bridge holds the
+  // request while its clock is stopped. A reset follows in the case, so the reply never leaves the
+  // node and is not judged; until the ring domain leaves that reset the monitor judges only that
+  // ring_frame_o is 0.
+  task automatic launch_stop_ring(input int index);
+    $readmemh($sformatf("%s/r%0d.hex", folder, index), ring_mem);
+    ring_wait_ready();
+    queue_frame(ring_mem[0], RingFrameBytes);
+    wait (ring_tx.size() == 0);
+    @(posedge clk_ring_i);
+    ring_run = 1'b0;
+    ring_frames++;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Traffic
   // ---------------------------------------------------------------------------------------------
 
@@ -977,6 +998,9 @@ module tad_top_tb;
         end
         StepStartRing: begin
           ring_run = 1'b1;
+        end
+        StepLaunchStopRing: begin
+          launch_stop_ring(int'(arg_a));
         end
         StepWaitCore: begin
           wait_position(int'(arg_a));

@@ -34,7 +34,7 @@ Turin-TAD Test Plan.
      - Pairing is decided at onset by the tolerance *T*, and a single event rescales however long
        it lasts.
      - ``tad_top_tb`` dr01 run with 2,000-cycle single and paired events, and the assertions
-       PairedByCloseTa_A and PairedByCloseDo_A in ``tad_pair``
+       PairSpanTa_A and PairSpanDo_A in ``tad_pair``
      - fixed in specification, test passed
    * - DR-02
      - Two LLR beats packed under one position gave the second beat its neighbour's verdict or held
@@ -206,8 +206,9 @@ Turin-TAD Test Plan.
        entry (position 8123). The 23 LLR beats in between are erased instead of rescaled, and the
        log holds the longer entry after the TA's.
      - high
-     - The specification ends a forced-erase entry at the latest end, plus *G*, among the events of
-       its reader that end while it is open, whichever entries they belong to.
+     - The specification moves a forced-erase entry's end to each end, plus *G*, of an event of its
+       reader that ends while it is open and does not lie before that end, whichever entry the
+       event belongs to.
      - ``tad_top_tb`` forced run
      - fixed in specification, test passed
    * - VR-03
@@ -239,8 +240,11 @@ Turin-TAD Test Plan.
        and ``tad_ram_1r1w`` are disabled by a reset input that is itself still a random register.
      - medium
      - Every assertion of the partition has a name and is disabled until its unit's reset input
-       has been seen low at an edge (a simulation-only flop ``asserts_on_q``); the regfile's
-       read-during-write assertion stands beside its user, ``tad_dly``, where that reset is known.
+       has been seen low at an edge (a simulation-only flop ``asserts_on_q``); those of a unit
+       with a clock gate also judge nothing from a scan shift until reset has acted, that is, from
+       the rise of ``scan_en_i`` until that reset has been low at an edge with ``scan_en_i`` low.
+       The regfile's read-during-write assertion stands beside its user, ``tad_dly``, where that
+       reset is known.
      - gate simulation of the top
      - fixed in RTL; ``signoff run signoff/tad_top.toml --only gatesim`` passes all 12 runs on the
        synthesized netlist from three random starts and from all ones (commit bec3a50); the final

@@ -187,11 +187,12 @@ Ports                                          Clock       func (max)        shi
 ``rst_ni``                                     core_clk    889 ps, no hold   889 ps, no hold
 =============================================  ==========  ================  ================
 
-The scan ports carry no data in func, and the specification gives them no budget there. Chains 0
-to 15 run straight between these pins and the partitions, whose own budgets leave the top 270 ps in
-and 220 ps out of the cycle, so the SDC gives the outside 100 ps in and 50 ps out. ``scan_en_i`` is
-held by case analysis in the two modes, and ``rst_ni`` is bounded by a maximum delay to the reset
-synchronizers instead of a port delay (section 5).
+The scan ports carry no data in func, and the specification gives them no budget there. Chains 0 to
+15 run straight between these pins and the partitions, whose own budgets (Turin-TAD Reader Partition
+Budgets, section 2) leave the top 350 ps in and 220 ps out of the cycle, so the SDC gives the
+outside 100 ps in and 50 ps out. ``scan_en_i`` is held by case analysis in the two modes, and
+``rst_ni`` is bounded by a maximum delay to the reset synchronizers instead of a port delay (section
+5).
 
 3.2 Partition Pins
 ------------------
@@ -355,14 +356,15 @@ middle of that range, so a new partition view moves the top's target with it.
 5. Resets
 =========
 
-``rst_ni`` is asynchronous and active low, and enters on the south side on M7. Each clock domain
-has its own synchronizer (two non-scan ``DFFASRHQNx1`` stages and one plain stage), so the block
-needs no synchronized reset from outside. The SoC must hold ``rst_ni`` low for at least 8 cycles of
-the slower running clock and wait 4 ``core_clk`` and 4 ``ring_clk`` cycles after it rises before it
-presents traffic (Turin-TAD Interface Definition, section 1.1). ``rst_ni`` is bounded by a maximum
-delay of 889 ps to the synchronizers, with no hold check. The behaviour of each domain in reset
-alone is summarized in the following table from the Turin-TAD Top Level Specification, section
-5.8.
+``rst_ni`` is asynchronous and active low, and enters on the south side on M7. Each clock domain has
+its own synchronizer (two synchronizing stages and an output stage, all three non-scan
+``DFFASRHQNx1`` that clear at once on ``rst_ni``), so the block needs no synchronized reset from
+outside, and each domain is in reset from the fall of ``rst_ni`` whether or not its clock runs. The
+SoC must hold ``rst_ni`` low for at least 8 cycles of the slower running clock and wait 4
+``core_clk`` and 4 ``ring_clk`` cycles after it rises before it presents traffic (Turin-TAD
+Interface Definition, section 1.1). ``rst_ni`` is bounded by a maximum delay of 889 ps to the
+synchronizers, with no hold check. The behaviour of each domain in reset alone is summarized in the
+following table from the Turin-TAD Top Level Specification, section 5.8.
 
 .. list-table::
    :header-rows: 1
@@ -375,20 +377,25 @@ alone is summarized in the following table from the Turin-TAD Top Level Specific
    * - Core alone
      - on the third rising edge of ``clk_i`` after ``rst_ni`` rises; the partitions one cycle
        later, through a register of the top, and register it once more
-     - registers hold their reset values, the queues are empty, the log is clear, the position
-       is held, and the partitions are kept in reset
-     - ``rsmp_valid_o`` and ``llr_out_valid_o`` are 0; the ring node forwards frames and answers
-       accesses with ``RingStatError`` until the core's exit from reset has crossed into the
-       ring domain (up to three ``ring_clk`` cycles)
+     - from the first rising edge of ``clk_i`` after ``rst_ni`` falls, registers hold their reset
+       values, the queues are empty, the log is clear, the position is held, and the partitions
+       are kept in reset (their registers take their reset values from the third edge)
+     - ``llr_out_valid_o`` is 0 from the first rising edge of ``clk_i`` after ``rst_ni`` falls and
+       ``rsmp_valid_o`` from the third, and neither is defined before its edge; the ring node
+       forwards frames and answers accesses with ``RingStatError`` until the core's exit from
+       reset has crossed into the ring domain (up to three ``ring_clk`` cycles)
    * - Ring alone
      - on the third rising edge of ``clk_ring_i`` after ``rst_ni`` rises
-     - the node and the ring side of the bridge hold their reset values
+     - the bridge's request flag is 0 from the fall of ``rst_ni``; the node and the rest of the
+       ring side of the bridge hold their reset values from the first rising edge of
+       ``clk_ring_i`` after it
      - ``ring_frame_o`` is 0, no access reaches the registers, and the datapath runs on its
        registers' current values
    * - Both
      - each on its own clock
      - all of the above
-     - every output that carries a valid or frame bit shows 0
+     - ``ring_frame_o`` is 0, and ``rsmp_valid_o`` and ``llr_out_valid_o`` are 0 from the edges
+       of ``clk_i`` given above
 
 A reset during an access discards the access in both domains, and a frame that is in the node at
 that time is lost.
@@ -530,14 +537,15 @@ registered. The sign-off SDCs hold ``scan_en_i`` at 0 in func and at 1 in shift.
 ASAP7 have only an inverted output, so every stage inverts, and a chain's output is its input
 delayed by the chain length and inverted when the length is odd.
 
-The chains and the order of their segments are given in the following table, with the lengths of
-the scan flush of run final-7 and those that the databases of Release 1.0 give; the flush of
-Release 1.0 passed on all 21 chains with the same lengths. Chain 4r + c passes through chain c
-of copy ``u_part_r``. Every chain is stitched by the flow in placement order: its level's flops
-of the chain's clock are split into as many vertical strips of equal count as there are chains,
-west to east, and a chain runs from its scan input south through the west half of its strip and
-back north through the east half to its scan output. The first two stages of each reset
-synchronizer are no scan flops, and no chain ends on a synchronizer's first stage.
+The chains and the order of their segments are given in the following table, with the lengths of the
+scan flush of run final-7 and those that the databases of Release 1.0 give; the flush of Release 1.0
+passed on all 21 chains with the same lengths. Chain 4r + c passes through chain c of copy
+``u_part_r``. Every chain is stitched by the flow in placement order: its level's flops of the
+chain's clock are split into as many vertical strips of equal count as there are chains, west to
+east, and a chain runs from its scan input south through the west half of its strip and back north
+through the east half to its scan output. Every stage of each reset synchronizer, the output stage
+included, and the bridge's ring-side request flag are non-scan ``DFFASRHQNx1`` outside the chains,
+and no chain ends on the first stage of a ``prim_flop_2sync``.
 
 .. list-table::
    :header-rows: 1

@@ -23,12 +23,15 @@ cycle *t* is captured at the rising edge that ends cycle *t*. A latency of *n* m
 presented in cycle *t* affects an output first in cycle *t + n*.
 
 ``rst_ni`` is asynchronous and active low. Each clock domain of the top has its own reset
-synchronizer with asynchronous assertion and synchronous release (two stages, then one plain
-register stage). A domain leaves reset on the third rising edge of its clock after ``rst_ni`` rises.
-The partitions receive the core-domain reset one cycle later through a register in the top, and
-register it once more on entry. The bench must hold ``rst_ni`` low for at least 8 cycles of the
-slower running clock, and must wait 4 ``core_clk`` cycles and 4 ``ring_clk`` cycles after
-``rst_ni`` rises before it presents traffic.
+synchronizer with asynchronous assertion and synchronous release (two stages, then an output stage
+that also clears at once on ``rst_ni``). A domain is in reset from the fall of ``rst_ni``, whether
+or not its clock runs, and leaves reset on the third rising edge of its clock after ``rst_ni``
+rises. The partitions receive the core-domain reset one cycle later through a register in the top,
+and register it once more on entry. At the top, ``llr_out_valid_o`` is 0 from the first rising edge
+of ``clk_i`` after ``rst_ni`` falls and ``rsmp_valid_o`` from the third, and neither is defined
+before its edge. The bench must hold ``rst_ni`` low for at least 8 cycles of the slower running
+clock, and must wait 4 ``core_clk`` cycles and 4 ``ring_clk`` cycles after ``rst_ni`` rises before
+it presents traffic.
 
 1.2 Number formats
 ------------------
@@ -64,9 +67,10 @@ Port              Dir    Width       Description
 ``scan_out_o``    out    4           scan chain outputs
 ================  =====  ==========  ==================================================
 
-While the partition is in reset, ``rsmp_valid_o`` and every field of ``evt_o`` are 0, and
-``smp_i`` and ``fr_i`` are ignored. When ``rst_ni`` is first high in cycle *P*, the first beat and
-the first ``fr_i`` pulse that are accepted are those presented in cycle *P + 1*.
+From the second cycle after ``rst_ni`` is first low, ``rsmp_valid_o`` and every field of ``evt_o``
+are 0 while the partition is in reset, and ``smp_i`` and ``fr_i`` are ignored. When ``rst_ni`` is
+first high in cycle *P*, the first beat and the first ``fr_i`` pulse that are accepted are those
+presented in cycle *P + 1*.
 
 ``cfg_i`` is captured every cycle, in reset too. Each field applies from a fixed beat, so that a
 change in mid-traffic has an exact outcome. A field presented on ``cfg_i`` in cycle *t* first
@@ -105,10 +109,11 @@ Each beat is filtered with one coefficient bank for all four of its output sampl
 is the bank-select register's value in the cycle in which that beat is in the input register, that
 is, one cycle after the beat is presented on ``smp_i``.
 
-Fast recovery: a pulse on ``fr_i`` in cycle *t* loads the count with ``fr_len`` at the end of cycle
-*t + 1*; the bank-select register shows bank B from cycle *t + 2* on. The count decrements once per
-cycle, valid or not, and the bank returns to A when it reaches zero, so bank B is selected for
-exactly ``fr_len`` cycles. A new pulse reloads the count. ``fr_len`` = 0 disables fast recovery.
+Fast recovery: a pulse on ``fr_i`` in cycle *t* loads the count with the ``fr_len`` presented on
+``cfg_i`` in cycle *t* at the end of cycle *t + 1*; the bank-select register shows bank B from cycle
+*t + 2* on. The count decrements once per cycle, valid or not, and the bank returns to A when it
+reaches zero, so bank B is selected for exactly ``fr_len`` cycles. A new pulse reloads the count.
+``fr_len`` = 0 disables fast recovery.
 
 2.3 Detectors
 -------------
@@ -156,9 +161,10 @@ The restored beat of the beat presented on ``smp_i`` in cycle *t* appears on ``r
 it is 0, ``rsmp_o`` is 0.
 
 ``rsmp_valid_o`` is held at 0 until the line has filled. When ``rst_ni`` is first high in cycle
-*P*, it is 0 up to cycle *P + D + 7*. When a new value of ``cfg_i.delay`` is presented in cycle *C*,
-the output of cycle *C + 1* still comes from the old line, and the output is held at 0 from cycle
-*C + 2* to cycle *C + D + 8*, where *D* is the new delay taken as at least 4. Any change of the stored value restarts the fill, even between two
+*P*, it is 0 up to cycle *P + D + 7*, where *D* is the delay presented in cycle *P - 1*. When a new
+value of ``cfg_i.delay`` is presented in cycle *C*, the output of cycle *C + 1* still comes from the
+old line, and the output is held at 0 from cycle *C + 2* to cycle *C + D + 8*, where *D* is the new
+delay taken as at least 4. Any change of the stored value restarts the fill, even between two
 values below 4.
 
 3. Top ``tad_top``
@@ -239,27 +245,40 @@ Both intervals are then paired. Onsets of either type count. Pairing is decided 
 an event stays single however long it lasts.
 
 *Severity.* The interval's severity is the event's severity (``ta_sev`` or ``do_sev``) as it stands
-*P* (``SEV_WIN``) cycles after the onset is seen, or at the event's end if that comes first. Later
-changes are ignored.
+*P* (``SEV_WIN``) cycles after the onset is seen, or at the event's end if that comes first, that
+is, the severity in the capture register in cycle *n + P*, *n* being the cycle in which the onset is
+seen, or in the last cycle before the end. Later changes are ignored.
 
 *Programming rule.* The verdicts are final before the first LLR of an interval reaches the marker
 when ``H + L >= max(T, P) + G + DetLag`` (``DetLag`` = 8). Outside this rule the marked output is
 not specified.
 
 *Overflow.* When an onset arrives and all four entries of its reader are in use, the interval is
-merged into that reader's newest entry. The entry is marked *forced erase*, becomes open again, and
-stays open until neither event of that reader is active. Its end is then the latest end position,
-plus *G*, among the events of that reader that end while it is open, whichever entries they
-belong to. Its start moves to the merged interval's start when that is earlier
-and no LLR of the entry has reached the marker yet. When a TA and a DO onset of one reader are seen
-in the same cycle and only one entry is free, the DO interval takes it as forced erase and the TA
-onset is merged into it. A merged onset is compared with the other reader's intervals present when
-it arrives, and with no later onset. Each merge sets the sticky overflow bit of ``PAIR_STATUS``.
-No LLR inside a detected event leaves unmarked.
+merged into that reader's newest entry; when a TA and a DO interval of a reader are allocated in one
+cycle, the TA interval's entry is the newest. The entry is marked *forced erase*, becomes open
+again, and stays open until neither event of that reader is active. Its end then moves to each end
+position, plus *G*, of an event of that reader that ends while it is open and that does not lie
+before its end, whichever entry the event belongs to; an earlier end leaves it unchanged. Its start
+moves to the merged interval's start when that is earlier and no LLR of the entry has reached the
+marker yet. A merge keeps the entry's type; the severity logged for a forced entry is not specified.
+When a TA and a DO onset of one reader are seen in the same cycle and only one entry is free, the DO
+interval takes it as forced erase and the TA onset is merged into it. A merged onset is compared
+with the other reader's intervals present when it arrives, and with no later onset. An onset of the
+other reader seen in the same cycle counts as present. Each merge sets the sticky overflow bit of
+``PAIR_STATUS``. A merge for an onset seen in cycle *n* applies to the LLRs that leave from cycle
+*n + 7* on; those that leave in cycles *n + 5* and *n + 6* take the entry's verdict from before or
+after it. No LLR inside a detected event leaves unmarked.
 
-*Retirement.* An interval is retired, and logged, once it is closed and every LLR position that
-it covers has passed the marker. It stays counted in ``PAIR_STATUS`` until its log entry is
-written.
+*Entries and retirement.* Entries 0 to 3 belong to reader 2a and 4 to 7 to reader 2a+1. An onset
+takes its reader's lowest-numbered free entry, and the DO onset takes the lower one when a TA and a
+DO onset of a reader are seen in one cycle. An interval is retired, and logged, once it is closed
+and every LLR position that it covers has passed the marker: it is freed in the first cycle *f*
+with *N* mod 2 = *a* from *c - 3* on, where *c* is the cycle in which the even beat of the LLR word
+that holds its last covered position leaves ``llr_out_o``, after every lower-numbered entry that is
+ready. The reader's newest entry waits in cycle *n + 1* when an onset of its reader is seen in cycle
+*n*. The interval leaves the count of ``PAIR_STATUS`` in the cycle after its entry is freed, and its
+log entry is written in the cycle after that, cycle *f + 2*, so a read in either of those two cycles
+finds it in neither.
 
 *Fast recovery.* A TA onset on reader *r*, seen in top cycle *n*, sends a one-cycle pulse to the
 partition's ``fr_i`` in cycle *n + 2*. Measured from the cycle in which the beat that started the
@@ -274,7 +293,9 @@ LLR beats of an actuator are delayed by exactly *H* + ``LlrLat`` cycles (*H* is 
 64-bit word: both beats, both valids and the position of the first. Words are written in even cycles
 and read in odd cycles of a single-port 256x64 memory. ``llr_out_valid_o`` equals the beat's
 ``llr_in_valid_i``, and stays 0 until the buffer has filled: for *H* + ``LlrLat`` cycles after the
-core domain leaves reset and after a change of *H*. While it is 0, ``llr_out_o`` is 0.
+core domain leaves reset. When a write in access cycle *A* changes *H*, the output of cycle *A + 1*
+follows the old hold and the output is 0 from cycle *A + 2* to cycle *A + H + 6*, with the new *H*.
+Any change of *H* restarts the fill. While ``llr_out_valid_o`` is 0, ``llr_out_o`` is 0.
 
 Each valid beat with position *p* is marked by the intervals of its actuator that cover *p*:
 
@@ -287,9 +308,13 @@ readers
 otherwise one or more single intervals of one reader           ``{0, mark(x, s)}`` with the smallest *s*
 =============================================================  ==========================================
 
-The scale *s* of a single interval is ``SCALE[{type, severity}]`` of its actuator (type 0 is TA,
-1 is DO), 8 bits with 4 fraction bits. A write of ``SCALE`` applies to the LLRs that leave from the
-sixth cycle after the write. The rescale is symmetric in sign::
+The scale *s* of a single interval is ``SCALE[{type, severity}]`` of its actuator (type 0 is TA, 1
+is DO), 8 bits with 4 fraction bits. Each queue entry's scale register is refreshed in turn, one
+entry of each reader per cycle, so a write of ``SCALE`` in access cycle *A* reaches the LLRs over
+four cycles: which LLR takes the new value first depends on *N(A)* mod 4 and on the entry that holds
+the interval. Every LLR that leaves from the ninth cycle after the access cycle on takes the new
+value, none that leaves before the sixth, and each in between the old or the new one. The rescale is
+symmetric in sign::
 
     mark(x, s) = sign(x) * min(31, (|x| * s + 8) >> 4),      with |-32| = 32
 
@@ -314,7 +339,7 @@ the cycle of a write likewise returns ``LOG_HEAD`` and ``LOG_COUNT`` from before
 The ring carries frames of 8 bytes, one byte per ``ring_clk`` cycle, with ``ring_frame_i`` high
 for every byte of a frame. A byte with ``ring_frame_i`` low is idle. The node forwards every byte,
 with its frame bit, after exactly ``RingNodeLat`` (10) ``ring_clk`` cycles, and changes only frames
-addressed to it.
+addressed to it. A frame may follow byte 7 of the previous frame without an idle byte.
 
 =====  ==================================================================
 Byte   Content
@@ -327,24 +352,29 @@ Byte   Content
 =====  ==================================================================
 
 A frame is addressed to this node when ``node`` equals ``RingNodeId`` (1) and op is not 00. The
-node performs the access only after byte 7 has arrived with its frame bit, and replaces the status byte with ``RingStatOk`` (01) when the access was performed,
-``RingStatError`` (02) for the reserved op, an unmapped address or a core domain in reset, and
-``RingStatBusy`` (04) when the previous access has not finished; an access with error or busy status
-is not performed. For a read, the node replaces bytes 3 to 6 with the register value (0 on error or
-busy). Other frames, and the bytes of idle cycles, leave unchanged. A frame that is cut short (its
-frame bit falls before byte 7) is forwarded as it is and performs no access.
+node performs the access only after byte 7 has arrived with its frame bit, and replaces the status
+byte with ``RingStatOk`` (01) when the access was performed, ``RingStatError`` (02) for the
+reserved op, an unmapped address or a core domain in reset, and ``RingStatBusy`` (04) when the
+previous access has not finished; an access with error or busy status is not performed. For a
+read, the node replaces bytes 3 to 6 with the register value (0 on error or busy). For a write or a
+reserved op, bytes 1 to 6 leave unchanged. Other frames, and the bytes of idle cycles, leave
+unchanged. A frame that is cut short (its frame bit falls before byte 7) is forwarded as it is and
+performs no access.
 
 Each access crosses into the core domain through one bridge (a request and an acknowledge through
 two-stage synchronizers, with address and data held), where all registers live. The ring domain is
 reset alone while ``clk_ring_i`` has not yet run three edges after ``rst_ni`` rises; it then
-forwards nothing (``ring_frame_o`` = 0). The core domain is in reset alone while ``clk_i`` has not;
-accesses then return ``RingStatError``, and they go on doing so until the core domain's exit from
-reset has crossed into the ring domain, which takes up to three ``ring_clk`` cycles.
+forwards nothing (``ring_frame_o`` = 0), and no access reaches the registers. The core domain is in
+reset alone while ``clk_i`` has not; accesses then return ``RingStatError``, and they go on doing so
+until the core domain's exit from reset has crossed into the ring domain, which takes up to three
+``ring_clk`` cycles.
 
 The core cycle in which the bridge performs an access is the access's *access cycle*. The request
 is launched by the ``ring_clk`` edge that takes byte 7. When that edge does not coincide with a
 rising edge of ``clk_i`` and the synchronizers resolve at the first edge, as in a simulation without
 delays, the access cycle is the second core cycle after the one in which that ring edge falls.
+When that edge coincides with a rising edge of ``clk_i``, the access cycle is the first or the
+second core cycle after the one that this edge starts.
 
 3.8 Registers
 -------------

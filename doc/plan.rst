@@ -1006,12 +1006,13 @@ top         1        ``clk_ring_i``            ``scan_in_i[20]``, ``scan_out_o[2
 ==========  =======  ========================  ==========================================
 
 At the top pins there are 21 chains, of which 16 pass through the partitions. Chains are balanced
-within each level. The first two stages of each reset synchronizer are non-scan flops and stay out
-of the chains. No chain ends on the first stage of a synchronizer, so the stitch script places each
-synchronizer's stages in order inside a chain. A flush test on each level's stitched database, the
-placed or the final one, shifts a pattern through every chain and checks its length and inversion.
-On the partition's placed database it found four chains of 479 and 480 flops, 1,918 in all, and
-passed.
+within each level. Every stage of each reset synchronizer, the output stage included, and the
+bridge's ring-side request flag are non-scan flops (``DFFASRHQNx1``, which clear asynchronously) and
+stay out of the chains. No chain ends on the first stage of a ``prim_flop_2sync``, so the stitch
+script places each such synchronizer's stages in order inside a chain. A flush test on each level's
+stitched database, the placed or the final one, shifts a pattern through every chain and checks its
+length and inversion. On the partition's placed database it found four chains of 479 and 480 flops,
+1,918 in all, and passed.
 
 6. Constraints and Corners
 ==========================
@@ -1080,7 +1081,7 @@ path, and the static configuration paths are timed as single-cycle paths.
 The top's port budgets are the Turin-TAD requirements' and are listed in the Turin-TAD Integration
 Notes. The partition's port budgets are the project's own, one set valid in all four placements.
 They are derived from the floorplan's worst-copy distances before the first partition run, as the
-Turin-TAD Partition Budgets show. Every budget counts from the mean clock arrival.
+Turin-TAD Reader Partition Budgets show. Every budget counts from the mean clock arrival.
 
 The budgets were derived for an estimated die of 245 x 199.92 um with a band of 65.7 um. The top
 floorplan run gave a die of 262.17 x 201.69 um with a band of 80.66 um, so the paths from the east

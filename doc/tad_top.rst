@@ -67,12 +67,15 @@ unit and LLR buffer, and shares the log, the register file and the ring.
 
 The core domain runs on ``clk_i`` and holds the datapath, the pair units, the LLR buffers, the log
 and all registers. The ring domain runs on ``clk_ring_i`` and holds the ring node and the ring side
-of the bridge. Each domain has a ``prim_rst_sync`` with two non-scan ``DFFASRHQNx1`` stages
-(asynchronous assertion, synchronous release) and one plain stage that drives the domain's
-synchronous reset. A further register in the core domain drives ``rst_ni`` of the partitions. A
-second core synchronizer without the plain stage gives the ring side the core domain's reset
-state. Its flops carry a keep attribute, so that synthesis does not merge it with the core
-domain's synchronizer, and each synchronizer stage drives only its own next stage.
+of the bridge. Each domain has a ``prim_rst_sync`` with two synchronizing stages (asynchronous
+assertion, synchronous release) and an output stage that drives the domain's synchronous reset. All
+three are non-scan ``DFFASRHQNx1`` that clear at once on ``rst_ni``, so the domain is in reset from
+the fall of ``rst_ni``, whether or not its clock runs, and leaves it on the third rising edge of its
+clock after ``rst_ni`` rises. A further register in the core domain drives ``rst_ni`` of the
+partitions. A second synchronizer of each domain without the output stage gives the core domain's
+reset state to the ring side and the ring domain's to the gate of ``ring_frame_o``. Their flops
+carry a keep attribute, so that synthesis does not merge them with the domains' synchronizers, and
+each synchronizer stage drives only its own next stage.
 
 3.3 Sample Staging and Positions
 --------------------------------
@@ -228,9 +231,9 @@ The top's own units are listed in the following table.
      - Instances
      - Function
    * - ``prim_rst_sync``
-     - 3
-     - reset synchronizers of the core and ring domains, and the core domain's reset state for
-       the ring node
+     - 4
+     - reset synchronizers of the core and ring domains, the core domain's reset state for the
+       ring node, and the ring domain's reset state for the gate of ``ring_frame_o``
    * - ``tad_part``
      - 4
      - reader partitions ``u_part_0`` to ``u_part_3``
@@ -319,14 +322,14 @@ cannot pair with it.
 5.3 Overflow
 ------------
 
-When an onset finds all entries of its reader in use, the reader's newest entry is set to
-``forced`` and ``open``, and stays open until neither flag of that reader is set in the capture
-register. While it is open it takes every end of its reader whose position does not lie before its
-``stop``, so ``stop`` is the latest of those ends. The test is a tree of bit comparisons on the
-signed difference. If the marker has not yet reached
-the entry's start and the merged onset starts earlier, the entry's start moves to it. When a TA and
-a DO onset of one reader arrive together and only one entry is free, the DO interval takes it as a
-forced entry. The sticky overflow bit of ``PAIR_STATUS`` is set in the cycle of each merge.
+When an onset finds all entries of its reader in use, the reader's newest entry is set to ``forced``
+and ``open``, and stays open until neither flag of that reader is set in the capture register. While
+it is open it takes every end of its reader whose position does not lie before its ``stop``, and an
+earlier end leaves ``stop`` unchanged. The test is a tree of bit comparisons on the signed
+difference. If the marker has not yet reached the entry's start and the merged onset starts earlier,
+the entry's start moves to it. When a TA and a DO onset of one reader arrive together and only one
+entry is free, the DO interval takes it as a forced entry. The sticky overflow bit of
+``PAIR_STATUS`` is set in the cycle of each merge.
 
 5.4 Marker Arithmetic
 ---------------------
@@ -338,12 +341,14 @@ lookup that it covers, and from then on the start compare is not needed, so an o
 length stays covered. A closed entry sets ``done`` once a lookup has reached its last position.
 
 The verdict of a beat is erase when a covering entry is paired or forced, or when covering entries
-belong to both readers. Otherwise the smallest scale among the covering entries is kept. The
-magnitude (0 to 32) of each LLR is registered beside the LLR. The product stage reduces the six
-partial products of the magnitude and the 8-bit scale and the rounding constant to two rows with
-carry-save adders, adds them with a prefix adder and keeps ``(|x| * s + 8) >> 4``. The output stage
-limits the result to 31, restores the sign and selects erase, rescale or the unchanged LLR. The
-output register holds the inverted value, because the kit's flip-flops have only an inverted
+belong to both readers. Otherwise the smallest scale among the covering entries is kept. The scales
+of each reader's entries are compared one cycle ahead, and the selection takes them from a copy
+registered in the same cycle as the comparison, so that the order and the scales agree in every
+cycle. The magnitude (0 to 32) of each LLR is registered beside the LLR. The product stage reduces
+the six partial products of the magnitude and the 8-bit scale and the rounding constant to two rows
+with carry-save adders, adds them with a prefix adder and keeps ``(|x| * s + 8) >> 4``. The output
+stage limits the result to 31, restores the sign and selects erase, rescale or the unchanged LLR.
+The output register holds the inverted value, because the kit's flip-flops have only an inverted
 output, so ``llr_out_o`` and ``llr_out_valid_o`` come from flip-flops without a gate.
 
 5.5 LLR Buffer Word Format
@@ -369,20 +374,22 @@ their own slots and positions. The position of the odd beat is the stored positi
 
 An entry with ``done`` set is retired into the log. Actuator 0 may retire an entry in cycles in
 which *N* is even and actuator 1 in cycles in which it is odd. In its cycle, an actuator frees its
-lowest-numbered entry with ``done`` set and holds its fields for one cycle. Its length is formed
-on the way, and the record is written at ``LOG_HEAD`` two cycles after the entry was freed, again
-in a cycle of the actuator's parity. An entry that waits keeps its
-place in the queue and in the entry count of ``PAIR_STATUS`` until it is logged. Under the
-programming rule an entry always closes before the marker reaches its end.
+lowest-numbered entry with ``done`` set and holds its fields for one cycle. Its length is formed on
+the way, and the record is written at ``LOG_HEAD`` two cycles after the entry was freed, again in a
+cycle of the actuator's parity. An entry that waits keeps its place in the queue and in the entry
+count of ``PAIR_STATUS`` until it is freed. Under the programming rule an entry always closes before
+the marker reaches its end.
 
 5.7 Ring Node and Bridge
 ------------------------
 
 The bridge uses a two-phase handshake. The ring side toggles a request flag and holds the address,
-the write data and the operation in registers. The core side sees the toggle through a
-``prim_flop_2sync``, performs the access in one cycle, loads the read data in the next (the
-register block registers it in the access cycle), holds it and then toggles an acknowledge flag,
-which returns through another ``prim_flop_2sync``. The held registers are read in
+the write data and the operation in registers. The request flag is a non-scan ``DFFASRHQNx1`` that
+clears at once when the ring domain enters reset, so the core side never sees a request that the
+ring side has not launched since its reset, even while ``clk_ring_i`` is stopped. The core side sees
+the toggle through a ``prim_flop_2sync``, performs the access in one cycle, loads the read data in
+the next (the register block registers it in the access cycle), holds it and then toggles an
+acknowledge flag, which returns through another ``prim_flop_2sync``. The held registers are read in
 the other domain only after the synchronized flag has changed, so the crossing is qualified.
 
 The access is launched when byte 7 of the frame arrives, and byte 3 leaves the node
@@ -399,10 +406,12 @@ returns ``RingStatError``.
 5.8 Resets per Domain
 ---------------------
 
-``rst_ni`` resets both domains at once, because its assertion reaches both synchronizers without a
-clock. Each domain leaves reset on the edges of its own clock, so one domain is in reset alone
-while the other has already left it, for example when one clock starts late. The behaviour in each
-case is summarized in the following table.
+``rst_ni`` resets both domains at once, because its assertion clears every stage of both
+synchronizers without a clock: each domain is in reset from the fall of ``rst_ni``, and its
+registers take their reset values at the edges of its own clock from the first rising edge after
+that fall. Each domain leaves reset on the third rising edge of its own clock after ``rst_ni``
+rises, so one domain is in reset alone while the other has already left it, for example when one
+clock starts late. The behaviour in each case is summarized in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +421,26 @@ case is summarized in the following table.
      - Inside the domain
      - Seen from outside
    * - Core alone
-     - Registers hold their reset values, the queues are empty, the log is clear, *N* is held,
-       and the partitions are kept in reset
-     - ``rsmp_valid_o`` and ``llr_out_valid_o`` are 0, and the ring node forwards frames and
-       answers accesses with ``RingStatError``
+     - From the first rising edge of ``clk_i`` after ``rst_ni`` falls, registers hold their reset
+       values, the queues are empty, the log is clear, *N* is held, and the partitions are kept in
+       reset (their registers take their reset values from the third edge)
+     - ``llr_out_valid_o`` is 0 from the first rising edge of ``clk_i`` after ``rst_ni`` falls and
+       ``rsmp_valid_o`` from the third, and neither is defined before its edge; the ring node
+       forwards frames and answers accesses with ``RingStatError``
    * - Ring alone
-     - The node and the ring side of the bridge hold their reset values
+     - The bridge's request flag is 0 from the fall of ``rst_ni``; the node and the rest of the
+       ring side of the bridge hold their reset values from the first rising edge of
+       ``clk_ring_i`` after it
      - ``ring_frame_o`` is 0, no access reaches the registers, and the datapath runs on its
        registers' current values
    * - Both
      - All of the above
-     - All outputs that carry a valid or frame bit show 0
+     - ``ring_frame_o`` is 0, and ``rsmp_valid_o`` and ``llr_out_valid_o`` are 0 from the edges of
+       ``clk_i`` given above
 
-Because both sides of the bridge reset their flags to 0 together, a reset during an access
-discards the access in both domains. A frame that is in the node at that time is lost.
+Because both sides of the bridge reset their flags to 0 (the request flag at the fall of
+``rst_ni``, the core side's flags at the first rising edge of ``clk_i`` after it), a reset during
+an access discards the access in both domains. A frame that is in the node at that time is lost.
 
 5.9 Clock Gating
 ----------------
@@ -447,8 +462,9 @@ each event log entry                log write to that entry
 5.10 Scan
 ---------
 
-Every flip-flop except the first two stages of each reset synchronizer is a scan flop. The chains
-at the top pins are listed in the following table.
+Every flip-flop is a scan flop except the non-scan ``DFFASRHQNx1`` that clear asynchronously: every
+stage of each reset synchronizer, the output stage included, and the bridge's ring-side request
+flag. The chains at the top pins are listed in the following table.
 
 ==========  ==========================  =========================================
 Chains      Clock                       Contents
@@ -458,8 +474,8 @@ Chains      Clock                       Contents
 20          ``clk_ring_i``              ring-domain flops of the top
 ==========  ==========================  =========================================
 
-The top's chains are stitched after placement in placement order, and their scan outputs are tied
-to 0 in the RTL until then. No chain ends on the first stage of a synchronizer. ``scan_en_i``
+The top's chains are stitched after placement in placement order, and their scan outputs are tied to
+0 in the RTL until then. No chain ends on the first stage of a ``prim_flop_2sync``. ``scan_en_i``
 drives the scan enable of every scan flop and the test enable of every clock gate, and is never
 registered. Scan flops of ASAP7 have only an inverted output, so every chain inverts at each stage.
 
@@ -507,7 +523,8 @@ registers are written, and the detectors are enabled again.
 The log is read as follows.
 
 1. Read ``LOG_CTRL``. The number *n* of new entries is the difference between ``LOG_COUNT`` and the
-   count read last time, and at most ``LogEntries`` of them are still held.
+   count read last time, and at most ``LogEntries`` of them are still held. ``LOG_COUNT`` stops at
+   65535, so the log is cleared before it gets there.
 2. Read the new entries in order, starting *n* slots before ``LOG_HEAD`` (modulo ``LogEntries``),
    word 0 and then word 1 of each. An entry whose valid bit is 0 has not been written since the
    last clear.

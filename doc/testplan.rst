@@ -55,9 +55,10 @@ tad_top_tb   ``resets``    core domain alone in reset in mid-traffic with ring a
                            stopped right after the launch of a write
 tad_top_tb   ``review``    start-up event, overlapping events further apart than *T*, severity
                            after the latch, a gap inside an event, a full queue, TA and DO
-                           together, the whole log, log clear
-tad_top_tb   ``queue``     overflow merges: start moved earlier, end at the latest end of the
-                           merged events, a DO and a TA onset in one cycle with two, one and no
+                           together, the whole log, log clear, a scan shift in mid-traffic with
+                           events open, then a reset, new programming and new events
+tad_top_tb   ``queue``     overflow merges: start moved earlier, end moved to each later end of
+                           the merged events, a DO and a TA onset in one cycle with two, one and no
                            entry free, a merged onset against later onsets, log order, log clear
                            keeping the fields, a merged onset before the start of an entry that
                            the marker has passed, ``LOG_CTRL`` and ``PAIR_STATUS`` read while
@@ -67,7 +68,8 @@ tad_top_tb   ``windows``   windows of 16 beats and each entry point of the windo
                            sums above 1024 and full-scale beats, TA and DO intervals of one
                            reader over the same positions in several entries, pairing against
                            the third and fourth entry, a window change of a quiet reader in
-                           mid-traffic
+                           mid-traffic, ``SCALE`` rewrites while a TA and a DO interval of one
+                           reader cover the same LLRs
 tad_top_tb   ``forced``    merged entries held open by a TA of another entry, which must end
                            with that TA, also when the merge target is the third entry of a full
                            queue, a merged onset across a multiple of 1024, dropout severities
@@ -377,8 +379,8 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - clock check
      - planned
    * - TP-48
-     - Overflow merges: start moved earlier, end at the latest end of the merged events, a DO and a
-       TA onset in one cycle with two, one and no entry free, a merged onset against later onsets, a
+     - Overflow merges: start moved earlier, end moved to each later end of the merged events, a DO
+       and a TA onset in one cycle with two, one and no entry free, a merged onset against later onsets, a
        merged entry held open by another event of its reader and ended with it
      - 3.4, VR-02
      - ``queue``, ``forced``
@@ -396,11 +398,13 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - ``dr05``
      - passed
    * - TP-51
-     - A ``SCALE`` write applies from the sixth cycle after it
+     - After a ``SCALE`` write in access cycle *A*, no LLR that leaves before *A* + 6 takes the new
+       value and every LLR that leaves from *A* + 9 on takes it
      - 3.5
-     - none
-     - not tested at the ports: the reference model applies the writes of a ring list all in one
-       cycle, not in their access cycles
+     - ``windows``
+     - partly tested: the ``windows`` run judges it for ``SCALE[0][0]`` of actuator 0 where a TA
+       and a DO interval cover the same LLRs (TP-61); a write that reaches a single interval is not
+       in a bench run, and the reference model applies the writes of a ring list all in one cycle
    * - TP-52
      - Onsets of both readers seen in one cycle, four positions apart with *T* = 2, stay single
        and are rescaled
@@ -486,3 +490,33 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - passed; the ``resets`` run on a copy with the RTL of commit c5850f8 fails: reader 0's
        restored beats are missing from N 25 on (they leave with *D* = 100), and ``DELAY[0]`` reads
        0x64
+   * - TP-61
+     - Where a single TA and a single DO interval of one reader cover the same LLRs, each beat is
+       marked with the smallest scale from before or from after a ``SCALE`` write that moves the
+       smaller scale to the other entry: ``SCALE[0][0]`` rewritten 16 times between 6 and 14
+       against a DO scale of 12, severities 0, valid LLRs of magnitude 20 to 31 in every cycle.
+       The model gives actuator 0's marked LLRs for either value. The bench finds each write's
+       access cycle *A* from the ring edge that takes byte 7, accepts either marking in cycles
+       *A* + 6 to *A* + 8, only the marking of the value in force in every other cycle, and no
+       other marking in any cycle. It prints the timing that it measures: no LLR takes the new
+       value before *A* + 6, and every LLR takes it from *A* + 9.
+     - 3.5, 3.7
+     - ``windows``
+     - passed; the ``windows`` run on the RTL of commit c5850f8 fails: each of the eight writes
+       of 14 marks one beat with 14 (in *A* + 5 to *A* + 8), the smallest scale neither before
+       nor after the write.
+   * - TP-62
+     - A scan shift with events open in mid-traffic: both clocks at 10 ns, ``scan_en_i`` high for
+       300 core edges with random ``scan_in_i``, then ``scan_en_i`` low and ``rst_ni`` pulsed.
+       Nothing is judged from the shift until the reset has acted. After the reset: ``ID``,
+       ``LOG_CTRL``, ``GUARD`` and ``PAIR_STATUS`` at their reset values, the block programmed
+       again, single TA and DO intervals rescaled and a paired TA erased, every output against
+       the model, and the four log entries read back. No assertion fails during or after the
+       shift.
+     - 3.9, 1.1
+     - ``review``, gate simulation
+     - ``review`` passed; the ``review`` run on the RTL of commit c5850f8 fails:
+       ``NewestStartCopy_A`` of the pair unit at the second core edge of the shift, on the state
+       that the first left (with the error limit raised, 896 failures during the shift and 12 in
+       the four core edges before the reset). Gate simulation of the run, which shifts the real
+       chains in the final netlist, is not yet run.

@@ -687,6 +687,7 @@ class Phase:
         self.figure = (0, 0)
         self.delays = None
         self.hold = None
+        self.alt = None
 
 
 class Segment:
@@ -819,6 +820,7 @@ class TopCase:
                 self.check(base[0])
             replies.update(base[2])
             self.write_phases(folder, segment, base)
+            self.write_alt(folder, segment, base)
             self.write_windows(folder, segment, timelines, len(base[1]) - 1)
         self.write_rings(folder, replies)
         write_hex(folder / "steps.hex",
@@ -928,6 +930,55 @@ class TopCase:
 
     def summary(self):
         return f"{len(self.steps)} steps, " + "; ".join(self.notes)
+
+    # A phase with SCALE rewrites in mid-traffic: the model does not take the rewrites, so it
+    # runs the segment once more with the register at the other value throughout. The bench picks
+    # the outputs of the value in force in each cycle. Header: the register's address, the value
+    # of the expected outputs and the other value; then the number of rewrites; then actuator 0's
+    # marked LLRs with the other value, one word per cycle of the phase.
+    def write_alt(self, folder, segment, base):
+        for phase in segment.phases:
+            if phase.alt is None:
+                continue
+            addr, first, second, rewrites = phase.alt
+            setting = [op for _, _, ops, _ in segment.actions for op in ops
+                       if op.addr == addr and op.byte0 == OP_WRITE
+                       and not isinstance(op, SideWrite)]
+            if len(setting) != 1 or setting[0].data != first:
+                raise RuntimeError(f"{self.name}: phase {phase.index} does not set {addr:04x} "
+                                   "in exactly one write")
+            setting[0].data = second
+            try:
+                other = segment.run(tm.Variant(), base[0].part_outs)
+                for variant in (tm.Variant(sev_offset=1), tm.Variant(sev_offset=-1),
+                                tm.Variant(marker_offset=1, retire_lag=3),
+                                tm.Variant(marker_offset=-1, retire_lag=1),
+                                tm.Variant(retire_skew=1)):
+                    self.compare_variant(segment, other,
+                                         segment.run(variant, base[0].part_outs), variant)
+            finally:
+                setting[0].data = first
+            n_exp = phase.check_len
+            if n_exp is None:
+                n_exp = len(phase.stim) + phase.drain
+            words = [pack_fields([(addr, 16), (first, 8), (second, 8)]), rewrites]
+            differ = 0
+            for k in range(phase.start, phase.start + n_exp):
+                # Only actuator 0's marked LLRs may depend on the value
+                if self.out_word(base[1][k], True) != self.out_word(other[1][k], True):
+                    raise RuntimeError(f"{self.name}: output at N = {k} depends on {addr:04x} "
+                                       "outside actuator 0's marked LLRs")
+                llr = 0
+                for erase, value in reversed(other[1][k].llr_out[0]):
+                    llr = (llr << 7) | (erase << 6) | (value & 0x3F)
+                words.append(llr)
+                differ += int(self.out_word(base[1][k]) != self.out_word(other[1][k]))
+            if differ == 0:
+                raise RuntimeError(f"{self.name}: phase {phase.index} does not depend on "
+                                   f"{addr:04x}")
+            write_hex(folder / f"t{phase.index}_alt.hex", words, 32)
+            self.notes.append(f"t{phase.index}: {differ} beats marked otherwise with "
+                              f"{addr:04x} = {second:02x}")
 
 
 # ------------------------------------------------------------------------------------------------
@@ -1387,6 +1438,7 @@ def top_review():
     case.ring(log_reads(tm.LOG_ENTRIES) + ring_reads([actuator_reg(0, PAIR_STATUS),
                                                       actuator_reg(1, PAIR_STATUS)]))
     case.ring(ring_writes([(LOG_CTRL, 1)]) + ring_reads([LOG_CTRL]))
+    scan_shift(case)
     return case
 
 
@@ -1727,7 +1779,109 @@ def top_windows():
     case.wait_core(phase.start + 150)
     case.ring(ring_writes([(reader_reg(3, DO_CTRL), 1 | 1 << 1 | 5 << 4)]))
     case.step("wait_traffic")
+    scale_rewrites(case)
     return case
+
+
+# ------------------------------------------------------------------------------------------------
+# SCALE rewrites in mid-traffic and scan shift
+# ------------------------------------------------------------------------------------------------
+
+STEP.update({"scale_traffic": 16, "scan_shift": 17})
+SCALE_REWRITES = 16
+SCAN_EDGES = 300
+
+
+class SideWrite(RingOp):
+    """A ring write that the model's registers do not take. The bench finds its access cycle and
+    judges the LLRs around it against the model's outputs for either value."""
+
+    def apply(self, regs, core_in_reset):
+        if core_in_reset or self.byte0 != OP_WRITE:
+            raise RuntimeError(f"write of {self.addr:04x} cannot be judged by its access cycle")
+        return FLAG_STATUS, tm.Registers().write(self.addr, self.data), self.data
+
+
+def scale_rewrites(case):
+    """SCALE[0][0] rewritten between 6 and 14 while a TA and a DO interval of reader 0, both
+    single and of severity 0, cover the same positions, so that each write moves the smaller of
+    the two entries' scales (12 for DO) to the other entry. Every LLR of actuator 0 is to be
+    marked with the smallest scale from before or after a write (Interface Definition, section
+    3.5); the bench judges the cycles around each write's access cycle."""
+    case.reset()
+    addr = actuator_reg(0, SCALE)
+    first, second = 6, 14
+
+    # Reader 0 restores every sample to 0, so its DO event opens as soon as the window is full and
+    # never ends; raw beats of 400 then open a TA event. Reader 1 has neither. Severity shifts of
+    # 15 keep both severities at 0.
+    levels = dict(ta_en=1, ta_win=0, ta_sev_shift=15, ta_on=2000, ta_off=1200,
+                  do_en=1, do_win=0, do_sev_shift=15, do_on=240, do_off=400)
+    cfgs = [part_cfg(coef_a=taps([0]), **levels), part_cfg(**levels), part_cfg(), part_cfg()]
+    program(case, cfgs, {0: (8, 0, 0, 12, 4)}, [[first] + [16] * 7 + [12] + [16] * 7])
+
+    # The rewrites start once the TA interval covers the LLRs that leave, and end before the
+    # events do. A frame takes some 113 core cycles with its gap.
+    lead = 300
+    count = lead + 120 * SCALE_REWRITES + 200
+    scripts = [BeatScript(count) for _ in range(4)]
+    scripts[0].put(0, 0, 100)
+    scripts[0].put(100, 400, count - 100)
+    rng = random.Random(1401)
+    beats = top_beats(scripts, count, rng)
+    for beat in beats:
+        beat.llr = [[rng.choice((-1, 1)) * rng.randint(20, 31) for _ in range(4)] for _ in range(2)]
+    # A drain of 200 cycles covers the delay line and the hold of 12
+    phase = case.traffic(beats, TRAFFIC_INSIDE, drain=200, wait=False)
+    # The bench judges this phase by the rewrites' access cycles
+    if case.steps[-1] != (STEP["traffic"], phase.index, 0):
+        raise RuntimeError(f"{case.name}: phase {phase.index} has no step of its own")
+    case.steps[-1] = (STEP["scale_traffic"], phase.index, 0)
+    phase.alt = (addr, first, second, SCALE_REWRITES)
+    case.wait_core(phase.start + lead)
+    case.ring([SideWrite(OP_WRITE, addr, second if i % 2 == 0 else first)
+               for i in range(SCALE_REWRITES)])
+    case.step("wait_traffic")
+
+
+def scan_shift(case):
+    """A scan shift in mid-traffic with events open, then a reset, the block programmed again and
+    every output judged against the model (Interface Definition, section 3.9). Nothing is judged
+    from the shift until the reset has acted."""
+    # Long events on readers 0, 1 and 3, open when the shift starts; the traffic goes on through
+    # the shift until the reset
+    count = 1400
+    channels = [Channel(1500 + r) for r in range(4)]
+    channels[0].add_ta(100, 300, length=1000)
+    channels[1].add_do(150, 1000, 0.1)
+    channels[3].add_ta(120, 300, length=1000)
+    phase = case.traffic(top_beats(channels, count, random.Random(1501)), settle=100,
+                         check_len=500, wait=False)
+    case.wait_core(phase.start + 500)
+    case.step("scan_shift", SCAN_EDGES)
+    case.reset()
+
+    # Reset values, then single TA and DO intervals of actuator 0 and a paired TA on actuator 1
+    status = [actuator_reg(0, PAIR_STATUS), actuator_reg(1, PAIR_STATUS)]
+    case.ring(ring_reads([0x0000, LOG_CTRL, actuator_reg(0, GUARD)] + status))
+    ta = dict(ta_en=1, ta_win=0, ta_sev_shift=15, ta_on=1500, ta_off=600)
+    do = dict(do_en=1, do_win=0, do_sev_shift=15, do_on=300, do_off=500)
+    cfgs = [part_cfg(**ta), part_cfg(**do), part_cfg(**ta), part_cfg(**ta)]
+    program(case, cfgs, {0: (8, 16, 0, 64, 16)}, [[10] + [16] * 7 + [5] + [16] * 7])
+    count = 450
+    scripts = [BeatScript(count) for _ in range(4)]
+    scripts[0].put(100, 250, 40)
+    scripts[1].put(300, 0, 40)
+    scripts[2].put(200, 250, 30)
+    scripts[3].put(200, 250, 30)
+    rng = random.Random(1502)
+    beats = top_beats(scripts, count, rng)
+    for beat in beats:
+        beat.llr = [[rng.choice((-1, 1)) * rng.randint(4, 31) for _ in range(4)] for _ in range(2)]
+    # A drain of 200 cycles covers the delay line and the hold of 64
+    case.traffic(beats, TRAFFIC_INSIDE, settle=100, drain=200)
+    case.settle(300)
+    case.ring(log_reads(4) + ring_reads(status))
 
 
 TOP_CASES = [top_workload, top_dr01, top_dr02, top_dr03, top_dr05, top_dr06, top_dr07,

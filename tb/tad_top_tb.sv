@@ -92,6 +92,9 @@ module tad_top_tb;
   logic [RingByteW-1:0]    ring_data_o;
   logic                    ring_frame_o;
   logic [NumChains-1:0]    scan_out_o;
+  // Scan inputs: 0 except while a scan shift step shifts the chains
+  logic                    scan_en = 1'b0;
+  logic [NumChains-1:0]    scan_in = '0;
 
   tad_top dut (
     .clk_i,
@@ -109,8 +112,8 @@ module tad_top_tb;
     .ring_frame_i,
     .ring_data_o,
     .ring_frame_o,
-    .scan_en_i       (1'b0),
-    .scan_in_i       ('0),
+    .scan_en_i       (scan_en),
+    .scan_in_i       (scan_in),
     .scan_out_o
   );
 
@@ -122,6 +125,7 @@ module tad_top_tb;
   logic ring_run;
   real  half_high;
   real  half_low;
+  real  ring_half;
   int   cc;
   int   rc;
   real  ring_edge_time;
@@ -146,13 +150,14 @@ module tad_top_tb;
 
   initial begin
     clk_ring_i = 1'b0;
+    ring_half = RingPeriod / 2.0;
     #(RingPhase);
     forever begin
-      #(RingPeriod / 2.0);
+      #(ring_half);
       if (ring_run) begin
         clk_ring_i = 1'b1;
       end
-      #(RingPeriod / 2.0);
+      #(ring_half);
       clk_ring_i = 1'b0;
     end
   end
@@ -601,6 +606,264 @@ module tad_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // SCALE writes in mid-traffic
+  // ---------------------------------------------------------------------------------------------
+
+  // A phase started by StepScaleTraffic has writes of one SCALE register in mid-traffic, which the
+  // model does not take. The case gives the model's outputs for each of the two values that the
+  // writes alternate between: the first in the phase's expected outputs, the second in
+  // t*_alt.hex. The bench finds the access cycle A of each write from the ring edge that takes
+  // byte 7 (A is the second core cycle after the one in which that edge falls; within EdgeGuard of
+  // a rising edge of clk_i, A - 1 to A + 1). As the entries of a reader refresh their scales in
+  // turn, a write reaches the LLRs that leave within a few cycles: from A + ScaleNewFirst to
+  // A + ScaleOldLast an LLR of actuator 0 may be marked as before or as after the write, in every
+  // other cycle only as the value in force. A marking from any other scale fails in any cycle
+  // (Interface Definition, section 3.5). The window is the timing that the bench measures and
+  // prints: no LLR takes the new value before A + 6, every LLR takes it from A + 9.
+  localparam logic [7:0]  StepScaleTraffic = 8'd16;
+  localparam int unsigned MaxScaleWrites   = 256;
+  localparam int          ScaleNewFirst    = 6;
+  localparam int          ScaleOldLast     = 8;
+  localparam logic [7:0]  ScaleWriteOp     = {2'b10, RingNodeId};
+
+  logic [31:0] alt_mem [MaxCycles + 2];
+  logic        scale_judge = 1'b0;
+  logic [15:0] scale_addr;
+  logic [7:0]  scale_first;
+  logic [7:0]  scale_second;
+  int          scale_expected;
+  int          scale_writes;
+  int          scale_beats;
+  int          scale_a_lo [MaxScaleWrites];
+  int          scale_a_hi [MaxScaleWrites];
+  logic [7:0]  scale_value [MaxScaleWrites];
+  logic        scale_clear [MaxScaleWrites];
+  int          scale_new_at [MaxScaleWrites];
+  int          scale_old_at [MaxScaleWrites];
+  logic [7:0]  scale_byte0;
+  logic [31:0] scale_data;
+
+  task automatic scale_begin(input int index);
+    $readmemh($sformatf("%s/t%0d_alt.hex", folder, index), alt_mem);
+    {scale_addr, scale_first, scale_second} = alt_mem[0];
+    scale_expected = int'(alt_mem[1]);
+    scale_writes = 0;
+    scale_beats = 0;
+    if (scale_expected == 0 || scale_expected > int'(MaxScaleWrites)) begin
+      $display("BENCH FAIL SCALE writes of phase %0d not readable", index);
+      $finish;
+    end
+    $display("SCALE phase %0d: writes of %04h between %02h and %02h", index, scale_addr,
+             scale_first, scale_second);
+    scale_judge = 1'b1;
+  endtask
+
+  // Each write of the judged register, at the ring edge that takes its byte 7
+  always @(posedge clk_ring_i) begin
+    ring_byte_t taken;
+    logic       clear;
+    int         access;
+    taken = ring_hist[rc % 64];
+    if (scale_judge && taken.frame) begin
+      if (taken.index == 3'd0) begin
+        scale_byte0 = taken.data;
+      end
+      if (taken.index >= 3'd3 && taken.index <= 3'd6) begin
+        scale_data = {scale_data[23:0], taken.data};
+      end
+      if (taken.index == 3'd7 && scale_byte0 == ScaleWriteOp && taken.addr == scale_addr) begin
+        if (scale_writes >= int'(MaxScaleWrites)) begin
+          $display("BENCH FAIL more than %0d SCALE writes", MaxScaleWrites);
+          $finish;
+        end
+        clear = position_at($realtime) >= 0;
+        access = position_now() + AccessLag;
+        scale_a_lo[scale_writes] = clear ? access : access - 1;
+        scale_a_hi[scale_writes] = clear ? access : access + 1;
+        scale_value[scale_writes] = scale_data[7:0];
+        scale_clear[scale_writes] = clear;
+        scale_new_at[scale_writes] = -1;
+        scale_old_at[scale_writes] = -1;
+        if (scale_data[7:0] != scale_first && scale_data[7:0] != scale_second) begin
+          errors++;
+          $display("MISMATCH SCALE write of %02h: the case models only %02h and %02h",
+                   scale_data[7:0], scale_first, scale_second);
+        end
+        if (clear) begin
+          $display("SCALE write %0d of %02h: access cycle N %0d", scale_writes, scale_data[7:0],
+                   access);
+        end else begin
+          $display("SCALE write %0d of %02h: access cycle N %0d to %0d (ring edge at a core edge)",
+                   scale_writes, scale_data[7:0], access - 1, access + 1);
+        end
+        scale_writes++;
+      end
+    end
+  end
+
+  // Actuator 0's marked LLRs of the beat that leaves in cycle n (phase cycle j)
+  task automatic judge_scale(input int n, input int j);
+    logic [ExpW-1:0]    line;
+    logic [LlrOutW-1:0] seen;
+    logic [LlrOutW-1:0] with_first;
+    logic [LlrOutW-1:0] with_second;
+    logic [LlrOutW-1:0] marked [2];
+    logic [7:0]         value [2];
+    int                 settled;
+    int                 reached;
+    int                 passed;
+    logic               found;
+    string              where;
+    line = exp_mem[j];
+    with_first = line[SmpBusW + NumReaders +: LlrOutW];
+    with_second = alt_mem[2 + j][LlrOutW-1:0];
+    seen = llr_out_o[LlrOutW-1:0];
+
+    // settled writes are in force for every LLR of cycle n, reached writes may be; passed writes
+    // have had their access cycle
+    settled = 0;
+    reached = 0;
+    passed = 0;
+    for (int w = 0; w < scale_writes; w++) begin
+      if (n > scale_a_hi[w] + ScaleOldLast) begin
+        settled = w + 1;
+      end
+      if (n >= scale_a_lo[w] + ScaleNewFirst) begin
+        reached = w + 1;
+      end
+      if (n >= scale_a_lo[w]) begin
+        passed = w + 1;
+      end
+    end
+    found = 1'b0;
+    for (int i = settled; i <= reached; i++) begin
+      if (((i == 0) ? scale_first : scale_value[i - 1]) == scale_first) begin
+        found = found || (seen === with_first);
+      end else begin
+        found = found || (seen === with_second);
+      end
+    end
+    if (reached > settled && with_first != with_second) begin
+      scale_beats++;
+    end
+
+    // Marking before and after the last write whose access cycle has passed
+    for (int i = 0; i < 2; i++) begin
+      value[i] = (passed + i - 1 <= 0) ? scale_first : scale_value[passed + i - 2];
+      marked[i] = (value[i] == scale_first) ? with_first : with_second;
+    end
+    if (!found) begin
+      errors++;
+      if (errors <= 20) begin
+        if (passed == 0) begin
+          $display("MISMATCH N %0d llr_out_o of actuator 0 %07h, expected %07h (SCALE %02h)", n,
+                   seen, marked[1], value[1]);
+        end else begin
+          // In the window either marking is allowed, outside it the one of the value in force
+          where = (reached > settled) ? "in its window" : "outside its window";
+          $display("MISMATCH N %0d llr_out_o of actuator 0 %07h in A + %0d of SCALE write %0d, %s",
+                   n, seen, n - scale_a_lo[passed - 1], passed - 1, where);
+          $display("  marked with SCALE %02h (before the write) %07h, with SCALE %02h (after) %07h",
+                   value[0], marked[0], value[1], marked[1]);
+        end
+      end
+    end
+
+    // Timing of the write, from writes whose access cycle is clear
+    if (passed > 0 && scale_clear[passed - 1] && marked[0] != marked[1]) begin
+      if (seen === marked[1] && scale_new_at[passed - 1] < 0) begin
+        scale_new_at[passed - 1] = n - scale_a_lo[passed - 1];
+      end
+      if (seen === marked[0]) begin
+        scale_old_at[passed - 1] = n - scale_a_lo[passed - 1];
+      end
+    end
+  endtask
+
+  task automatic scale_end();
+    int clear;
+    int new_first;
+    int all_new;
+    scale_judge = 1'b0;
+    clear = 0;
+    new_first = 32'h7fff_ffff;
+    all_new = -1;
+    for (int w = 0; w < scale_writes; w++) begin
+      if (!scale_clear[w] || scale_new_at[w] < 0) begin
+        continue;
+      end
+      clear++;
+      $display("SCALE write %0d: last marked as before it in A + %0d, first as after in A + %0d",
+               w, scale_old_at[w], scale_new_at[w]);
+      new_first = (scale_new_at[w] < new_first) ? scale_new_at[w] : new_first;
+      all_new = (scale_old_at[w] + 1 > all_new) ? scale_old_at[w] + 1 : all_new;
+    end
+    $display("SCALE %0d writes, %0d LLR beats judged in their windows", scale_writes,
+             scale_beats);
+    if (clear > 0) begin
+      $display("SCALE timing over %0d writes with a clear access cycle A:", clear);
+      $display("SCALE no LLR takes the new value before A + %0d, every LLR from A + %0d",
+               new_first, all_new);
+    end
+    if (scale_writes != scale_expected) begin
+      errors++;
+      $display("MISMATCH SCALE writes: %0d seen, %0d expected", scale_writes, scale_expected);
+    end
+    if (scale_beats == 0 || clear == 0) begin
+      errors++;
+      $display("MISMATCH SCALE writes: no write changed the marking of a judged LLR");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Scan shift
+  // ---------------------------------------------------------------------------------------------
+
+  // StepScanShift shifts the chains in mid-traffic: both clocks at ScanPeriod, scan_en_i high for
+  // a number of core edges with random scan_in_i, then scan_en_i low and the clocks back. Nothing
+  // functional is promised while the chains shift (Interface Definition, section 3.9), so no
+  // output is judged from the shift until the following reset has acted: the ring monitor is off
+  // until reset_pulse sets it again, and no traffic phase may still be judging.
+  localparam logic [7:0] StepScanShift = 8'd17;
+  localparam real        ScanPeriod    = 10.0;
+
+  task automatic scan_shift(input int edges);
+    real core_high;
+    real core_low;
+    int  from;
+    @(negedge clk_i);
+    if (traffic_running != 0 && position_now() < phase_start + phase_exp) begin
+      $display("BENCH FAIL scan shift in N %0d while a phase is judged up to N %0d",
+               position_now(), phase_start + phase_exp);
+      $finish;
+    end
+    ring_live_from = 32'h7fff_ffff;
+    ring_dead_from = 32'h7fff_ffff;
+    core_high = half_high;
+    core_low = half_low;
+    half_high = ScanPeriod / 2.0;
+    half_low = ScanPeriod / 2.0;
+    ring_half = ScanPeriod / 2.0;
+    repeat (2) @(negedge clk_i);
+    from = position_now();
+    $display("SCAN shift from N %0d at %0.3f ns: %0d core edges at %0.1f ns", from, $realtime,
+             edges, ScanPeriod);
+    scan_en = 1'b1;
+    scan_in = NumChains'($urandom);
+    repeat (edges) begin
+      @(negedge clk_i);
+      scan_in = NumChains'($urandom);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    $display("SCAN shift ended at %0.3f ns; nothing is judged until the reset", $realtime);
+    half_high = core_high;
+    half_low = core_low;
+    ring_half = RingPeriod / 2.0;
+    repeat (2) @(negedge clk_i);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Traffic
   // ---------------------------------------------------------------------------------------------
 
@@ -671,6 +934,11 @@ module tad_top_tb;
     // Outside the programming rule actuator 0's marked LLRs are not specified, but their valid is
     judged = '1;
     if ((phase_flags & TrafficFreeMark) != 0 && llr_valid[0]) begin
+      judged[LlrOutW-1:0] = '0;
+    end
+    // In a phase with SCALE rewrites actuator 0's marked LLRs are judged by the writes' windows
+    if (scale_judge) begin
+      judge_scale(n, j);
       judged[LlrOutW-1:0] = '0;
     end
     if ((llr_out_o & judged) !== (llr & judged)) begin
@@ -1007,6 +1275,20 @@ module tad_top_tb;
         end
         StepQuietRing: begin
           ring_quiet = arg_a[0];
+        end
+        StepScaleTraffic: begin
+          scale_begin(int'(arg_a));
+          traffic_running++;
+          fork
+            begin
+              traffic(int'(arg_a));
+              scale_end();
+            end
+          join_none
+          #0;
+        end
+        StepScanShift: begin
+          scan_shift(int'(arg_a));
         end
         StepEnd: begin
           done = 1'b1;

@@ -186,6 +186,21 @@ puts "drt_eco: $violations violations in $in_drc"
 # Route of the changed nets
 # --------------------------------------------------------------------------------------------------
 
+# Nets whose wires the router rejects. On the top of commit c06406f the detailed route below
+# stopped in its first iteration with "[ERROR DRT-1231] Pin log_entries\[976\]$_DFF_P_/SE does
+# not have access point", on the scan enable net net8868, which no repair had touched; pin access
+# gives that pin its access point in the same session, before and after the repairs. With
+# net8868's wire removed and its global route laid again, the route reached 0 violations. Such
+# nets (eco_reroute_nets) lose their wires with the changed ones.
+set eco_reroute_nets {net8868}
+foreach name $eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "drt_eco: eco_reroute_nets names net $name, which the database does not hold"
+  }
+  dict set changed_nets $name 1
+}
+
 set rerouted 0
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
@@ -249,7 +264,13 @@ file delete -force $drc_report
 # Run final-3 ended its ten iterations with one M5 marker against the keep-out's obstruction. The
 # iterations after the first work only around the markers that are left, so ten more cost little
 # and reach the router's later rip-up schedules, which raise the cost of fixed shapes.
-detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+# A stop of the router on a pin (DRT-1231) names the pin in the log; its net then belongs in
+# eco_reroute_nets. A run of the route after such a stop in the same session starts from no wires
+# at all, so the stage stops instead.
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
+  error "drt_eco: the detailed route stopped ($message); if the log names a pin without access\
+    point, add its net to eco_reroute_nets"
+}
 
 set left 0
 if {[file exists $drc_report]} {

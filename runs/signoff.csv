@@ -14,17 +14,17 @@ tad_part,throughput_gsps,4.49944
 tad_part,timed_endpoints,8014
 tad_part,wire_length_um,110358
 tad_top,bench_samples_per_cycle,4
-tad_top,cell_area_um2,5067.72
+tad_top,cell_area_um2,4973.52
 tad_top,core_area_um2,45366.7
 tad_top,die_area_um2,46299.6
-tad_top,excepted_endpoints,3408
+tad_top,excepted_endpoints,3436
 tad_top,exceptions,12
-tad_top,hold_slack_ns,0.00781
+tad_top,hold_slack_ns,0.00809
 tad_top,max_delays_ns,0.889
 tad_top,period_ns,0.889
-tad_top,power_mw,147.28
-tad_top,setup_slack_ns,0.009822
-tad_top,synth_cells,27339
+tad_top,power_mw,147.552
+tad_top,setup_slack_ns,0.008612
+tad_top,synth_cells,27588
 tad_top,throughput_gsps,4.49944
-tad_top,timed_endpoints,27346
-tad_top,wire_length_um,273175
+tad_top,timed_endpoints,27868
+tad_top,wire_length_um,265203

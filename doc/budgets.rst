@@ -223,40 +223,41 @@ Ports                              Mode    Check     u_part_0  u_part_1  u_part_
 =================================  ======  ========  ========  ========  ========  ========
 
 The following table gives the same figures against the budgets of section 2, from the flat timing
-of Release 1.1 (run clean-69ef7ec, a clean clone of commit 69ef7ec; ``runs/clean_69ef7ec_flat``),
-where no pin is over its budget: the least spare is 23.9 ps (``cfg_i`` of u_part_2, hold at FF).
-The clean run of commit e12e31b, with the same budgets, had left ``u_part_3/cfg_i[4]`` 3.2 ps over
-in setup and ``evt_o`` of u_part_1 up to 5.0 ps over in hold (``runs/clean_e12e31b_flat``); the
-budget view's latency behind the leg buffer (section 4) and the outputs' minimum budget of -20 ps
-(section 1) settled them.
+of Release 1.2 (run build-ed4f8dc; ``runs/build_ed4f8dc_flat``), where no pin is over its budget:
+the least spare is 19.0 ps (``rst_ni`` of u_part_2 and u_part_3, setup at SS). Release 1.1 (run
+clean-69ef7ec, ``runs/clean_69ef7ec_flat``) had its least spare, 23.9 ps, on ``cfg_i`` of u_part_2
+in hold at FF. The clean run of commit e12e31b, with the same budgets, had left
+``u_part_3/cfg_i[4]`` 3.2 ps over in setup and ``evt_o`` of u_part_1 up to 5.0 ps over in hold
+(``runs/clean_e12e31b_flat``); the budget view's latency behind the leg buffer (section 4) and the
+outputs' minimum budget of -20 ps (section 1) settled them.
 
 =================================  ======  ========  ========  ========  ========  ========
 Ports                              Mode    Check     u_part_0  u_part_1  u_part_2  u_part_3
 =================================  ======  ========  ========  ========  ========  ========
-``smp_i``, ``smp_valid_i``         func    setup SS     123.0      52.2      32.1      37.1
-``cfg_i``, ``fr_i``, ``rst_ni``    func    setup SS      39.0      42.8      28.3      28.3
-``evt_o``                          func    setup SS      49.8      52.5      56.7      61.1
-``rsmp_o``, ``rsmp_valid_o``       func    setup SS      72.7      73.5      81.2      73.5
-``scan_in_i``                      func    setup SS     105.2     138.6      62.4      67.5
-``scan_out_o``                     func    setup SS      93.8      99.9      92.7      70.5
-``smp_i``, ``smp_valid_i``         func    hold FF       31.4      30.7      71.5      73.1
-``cfg_i``, ``fr_i``, ``rst_ni``    func    hold FF       37.5      41.1      23.9      24.9
-``evt_o``                          func    hold FF       45.2      36.2      42.0      40.0
-``rsmp_o``, ``rsmp_valid_o``       func    hold FF       71.6      73.4      69.7      72.9
-``scan_in_i``                      func    hold FF       40.9      36.3      40.8      40.1
-``scan_out_o``                     func    hold FF       74.1      70.2      71.6      92.0
-``smp_i``, ``smp_valid_i``         shift   setup SS     123.0      52.2      32.1      37.1
-``cfg_i``, ``fr_i``, ``rst_ni``    shift   setup SS      39.0      42.8      28.3      28.3
-``evt_o``                          shift   setup SS      49.8      52.5      56.7      61.1
-``rsmp_o``, ``rsmp_valid_o``       shift   setup SS      66.7      67.4      75.2      67.5
-``scan_in_i``                      shift   setup SS     111.2     144.7      68.4      73.6
-``scan_out_o``                     shift   setup SS      87.8      93.9      86.7      64.5
-``smp_i``, ``smp_valid_i``         shift   hold FF       31.4      30.7      71.5      73.1
-``cfg_i``, ``fr_i``, ``rst_ni``    shift   hold FF       37.5      41.1      23.9      24.9
-``evt_o``                          shift   hold FF       45.2      36.2      42.0      40.0
-``rsmp_o``, ``rsmp_valid_o``       shift   hold FF       73.1      74.9      71.2      74.4
-``scan_in_i``                      shift   hold FF       39.3      34.8      39.3      38.6
-``scan_out_o``                     shift   hold FF       75.6      71.7      73.1      93.5
+``smp_i``, ``smp_valid_i``         func    setup SS      87.6      27.0      30.3      38.5
+``cfg_i``, ``fr_i``, ``rst_ni``    func    setup SS      50.7      38.3      19.0      19.0
+``evt_o``                          func    setup SS      81.2      79.6      69.5      88.1
+``rsmp_o``, ``rsmp_valid_o``       func    setup SS      67.2      69.2      76.1      69.6
+``scan_in_i``                      func    setup SS     102.5     113.2      66.3      91.9
+``scan_out_o``                     func    setup SS      88.6     100.9      88.3      77.0
+``smp_i``, ``smp_valid_i``         func    hold FF       32.2      33.7      76.4      75.1
+``cfg_i``, ``fr_i``, ``rst_ni``    func    hold FF       49.0      48.3      26.5      26.1
+``evt_o``                          func    hold FF       32.5      37.3      36.3      35.0
+``rsmp_o``, ``rsmp_valid_o``       func    hold FF       72.9      74.0      71.2      73.2
+``scan_in_i``                      func    hold FF       42.1      35.2      41.5      41.9
+``scan_out_o``                     func    hold FF       74.2      71.3      72.9      89.3
+``smp_i``, ``smp_valid_i``         shift   setup SS      87.6      27.0      30.3      38.5
+``cfg_i``, ``fr_i``, ``rst_ni``    shift   setup SS      50.7      38.3      19.0      19.0
+``evt_o``                          shift   setup SS      81.2      79.6      69.5      88.1
+``rsmp_o``, ``rsmp_valid_o``       shift   setup SS      62.4      64.4      71.3      64.8
+``scan_in_i``                      shift   setup SS     107.3     118.0      71.1      96.7
+``scan_out_o``                     shift   setup SS      83.8      96.1      83.5      72.2
+``smp_i``, ``smp_valid_i``         shift   hold FF       32.2      33.7      76.4      75.1
+``cfg_i``, ``fr_i``, ``rst_ni``    shift   hold FF       49.0      48.3      26.5      26.1
+``evt_o``                          shift   hold FF       32.5      37.3      36.3      35.0
+``rsmp_o``, ``rsmp_valid_o``       shift   hold FF       72.4      73.5      70.8      72.7
+``scan_in_i``                      shift   hold FF       42.6      35.7      42.0      42.3
+``scan_out_o``                     shift   hold FF       73.7      70.9      72.4      88.8
 =================================  ======  ========  ========  ========  ========  ========
 
 3. Drivers and Loads

@@ -18,10 +18,11 @@ views that ``make handoff`` writes for it.
 Each figure names its source: a rule of a flow script, a constraint file, or the record of a run.
 The rule columns give the figures that the floorplan and grid scripts compute for the partition of
 85.320 x 87.480 um (floorplan at 52% utilization). The column "Release run" of each table gives
-the figures of Release 1.1, run clean-69ef7ec (``make signoff`` at 8 threads in a clean clone of
-commit 69ef7ec), as ``scripts/integration_figures.py`` measured them on that run's databases,
-check outputs and release sign-off report (``runs/release_1.1_integration.txt``; Release 1.0's
-are in ``runs/release_1.0_integration.txt``); it is empty where the
+the figures of Release 1.2, run build-ed4f8dc (the build of commits c06406f and ed4f8dc at 8
+threads; Top Rebuild on the 52% Partition, section 12), as ``scripts/integration_figures.py`` measured
+them on that run's databases, check outputs and sign-off report
+(``runs/release_1.2_integration.txt``; Release 1.1's and 1.0's are in
+``runs/release_1.1_integration.txt`` and ``runs/release_1.0_integration.txt``); it is empty where the
 figure is a setting that no run changes. Figures that rest on the typical-only models of the SRAMs
 and register files (section 10) are marked as estimates.
 
@@ -297,7 +298,7 @@ source latency. Every port delay of the block counts from the mean clock arrival
 so the SoC's registers that talk to the block should see their clock edge that much after the edge
 at ``clk_i`` (or ``clk_ring_i``). The middle columns give the figures of the routed top of run
 final-7 on the earlier outline (sign-off run signoff-9 and the flat run on final-7), the last those
-of Release 1.1.
+of Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -323,21 +324,21 @@ of Release 1.1.
    * - Mean arrival at the registers, SS / TT / FF
      - 310.6 / 232.6 / 188.3 ps (signoff-9)
      - 139.1 / 99.1 / 77.2 ps (signoff-9)
-     - ``core_clk`` 299.2 / 225.8 / 184.5 ps; ``ring_clk`` 117.5 / 85.7 / 68.3 ps (sign-off, verdict
+     - ``core_clk`` 300.1 / 226.1 / 184.3 ps; ``ring_clk`` 109.7 / 77.5 / 60.1 ps (sign-off, verdict
        PASS)
    * - Insertion to any sink, SS
      - 385.0 ps (flat run), limit 595 ps
      - 146.7 to 152.5 ps (final-7)
-     - ``core_clk`` 380.8 ps (flat run, extracted parasitics); ``ring_clk`` 121.1 to 131.4 ps (the
+     - ``core_clk`` 370.6 ps (flat run, extracted parasitics); ``ring_clk`` 117.2 to 120.7 ps (the
        top's final report)
    * - Skew through the hierarchy, SS
      - 86.1 ps (flat run), limit 100 ps
      -
-     - 90.1 ps (flat run, extracted parasitics)
+     - 77.8 ps (flat run, extracted parasitics)
    * - Spread of the four partition taps, SS
      - 1.8 ps (flat run), limit 20 ps
      -
-     - 1.3 ps, taps 162.7 to 164.0 ps (flat run, extracted parasitics)
+     - 0.7 ps, taps 162.7 to 163.5 ps (flat run, extracted parasitics)
 
 The two clocks are asynchronous to each other, and the block needs no phase relation between them.
 Every path between them ends in the register bridge and is bounded by a maximum delay of one core
@@ -526,7 +527,8 @@ via land whose M5 and M7 enclosures stood 61 nm from those layers' obstructions:
 from drt-3 to final-6 ended with that one router marker. Half a pitch more closes that track to M6.
 The 3 um rule is only made stricter. The block's power mesh on M8 and M9 passes over the keep-out.
 The monitor itself is placed by the SoC. The project's keep-out check passed on the routed top of
-Release 1.0 (``runs/release_1.0_flat``) and of Release 1.1 (``runs/clean_69ef7ec_flat``).
+Release 1.0 (``runs/release_1.0_flat``), of Release 1.1 (``runs/clean_69ef7ec_flat``) and of
+Release 1.2 (``runs/build_ed4f8dc_flat``).
 
 8. Scan
 =======
@@ -576,15 +578,17 @@ and no chain ends on the first stage of a ``prim_flop_2sync``.
        ``scan_out_o[k]``
      - 1420 each
      - not inverted
-     - 1420 flops each, not inverted (traced in the databases)
+     - chain 16 1451 flops, inverted; chains 17 to 19 1452 flops each, not inverted (traced in
+       the databases)
    * - 20
      - ``clk_ring_i``
      - ``scan_in_i[20]``, the top's ring-domain flops in one strip, ``scan_out_o[20]``
      - 140
      - not inverted
-     - 140 flops, not inverted (traced in the databases)
+     - 138 flops, not inverted (traced in the databases)
 
-The flush counted 13,492 scan flops in all, on final-7 and on Release 1.0 alike.
+The flush counted 13,492 scan flops in all on final-7 and on Release 1.0, and 13,617 on Release
+1.2 (run build-ed4f8dc).
 
 9. Register Ring
 ================
@@ -704,8 +708,9 @@ What the records do not cover is listed in the following table.
      - Only typical models exist; the 10% derate stands in for the corners (section 10).
    * - Partition port budgets
      - The flat run of Release 1.0 left 4 pin checks over budget at SS in each mode (section
-       3.2); that of Release 1.1 (run clean-69ef7ec) left none, with 23.9 ps the least spare
-       (``runs/tad_top_rebuild.rst``, section 10).
+       3.2); those of Release 1.1 (run clean-69ef7ec) and Release 1.2 (run build-ed4f8dc) left
+       none, with 23.9 ps and 19.0 ps the least spare (``runs/tad_top_rebuild.rst``, section 10,
+       and the Turin-TAD Reader Partition Budgets, section 2.1).
    * - Drop up to the bumps
      - The package and the SoC's supply are outside the block's drop analysis.
    * - Antennas

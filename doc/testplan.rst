@@ -518,5 +518,6 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - ``review`` passed; the ``review`` run on the RTL of commit c5850f8 fails:
        ``NewestStartCopy_A`` of the pair unit at the second core edge of the shift, on the state
        that the first left (with the error limit raised, 896 failures during the shift and 12 in
-       the four core edges before the reset). Gate simulation of the run, which shifts the real
-       chains in the final netlist, is not yet run.
+       the four core edges before the reset). The run passes in sign-off's gate simulation of run
+       build-ed4f8dc too, on the synthesis netlist and on the final netlist, whose chains it
+       shifts, from three random starts and from all ones.

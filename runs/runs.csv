@@ -138,3 +138,11 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-24,tad_top,clean-9df9f8e,signoff,9.8,0.0,7.8,0,0,5067.7,run of record of Release 1.1: clean clone of 9df9f8e; DEF and netlist byte for byte clean-69ef7ec's; make signoff exit 0 with SIGNOFF PASS at both levels; final stage now reads sign-off's +9.8 / +26.7 / +7.8 ps; flat and own checks as clean-69ef7ec
 2026-12-24,tad_part,exp-eco-part,signoff,5.3,0.0,9.0,0,0,3291.4,experiment on clean-69ef7ec's routed partition: drt_eco reads the SPEF before the SDC (not committed); 338 hold buffers (215); signoff fails only on checks that need the synthesis netlist the build lacked
 2026-12-24,tad_top,exp-eco-top,signoff,9.8,0.0,8.0,0,0,5067.8,experiment on clean-69ef7ec's routed top: drt_eco and eco read the SPEF before the SDC (not committed); 2 hold swaps (27); SIGNOFF PASS
+2026-12-25,tad_top,drt_eco-1,drt,,,,,5,,route repair of the top of c06406f stopped in the router's first iteration: DRT-1231 on log_entries[976]/SE (net8868)
+2026-12-25,tad_top,x1,drt,,,,,,,route repair with -min_access_points 6: the same stop
+2026-12-25,tad_top,e1,drt,,,,,,,database before the route repair's route written and routed in a fresh session: the same stop
+2026-12-25,tad_top,e2,drt,,,,,,,pin_access before the route in the same session: the same stop
+2026-12-25,tad_top,e4,drt_eco,,,,,0,,e1's database with net8868 routed again from its global route: 19 3 3 0 violations in iterations 0 to 4
+2026-12-25,tad_top,drt_eco-2,drt_eco,,,,,,,the route retried in the same session after the stop: started from no wires (15766 violations after iteration 0); stopped
+2026-12-25,tad_part,build-ed4f8dc,signoff,6.9,0.0,6.3,0,0,3282.4,partition netlist byte for byte Release 1.1's (RTL changed in simulation-only code); SIGNOFF PASS in make signoff and --release
+2026-12-25,tad_top,build-ed4f8dc,signoff,8.6,0.0,8.1,0,0,4973.5,Release 1.2: repaired RTL of c06406f; route repair routes net8868 again (ed4f8dc); 55 nets rerouted; ECO 87 setup and 17 hold swaps; recorded then make signoff PASS at both levels

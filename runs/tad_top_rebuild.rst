@@ -477,3 +477,74 @@ The partition's port hold thus ends 2.7 ps nearer its repair margin when the ECO
 after the SPEF, for 123 more hold buffers and 1.6 ps of setup; the top spends 25 fewer Vt swaps
 on port paths that sign-off does not find short. The change to the repair stages (every stage,
 with its estimates or SPEF before the SDC) needs a clean run of both levels and is open.
+
+12. The Repaired RTL of Commit c06406f (run build-ed4f8dc)
+==========================================================
+
+Commit c06406f repairs the RTL in four places (the reset synchronizers' output stage clears
+asynchronously on ``rst_ni``; the register bridge's request flag clears asynchronously with the
+ring domain's reset; the pair units select the smallest scale from the scales that the order was
+computed from; the assertions judge nothing from a scan shift until reset has acted). The
+partition's synthesis netlist is byte for byte the one of commit c5850f8 (its RTL changed only
+inside simulation-only blocks), so no partition stage after synthesis ran again. The top was laid
+out again from synthesis.
+
+Run build-ed4f8dc is this build: a build folder that began empty at 06:58 UTC on 2026-12-25, each
+stage run by ``make NUM_THREADS=8`` when the content of its inputs changed, the partition at
+commit c5850f8 (its stages' inputs are the same at ed4f8dc), the top's stages to the route at
+commit c06406f and the route repair, ECO and final stage at commit ed4f8dc. It is not a clean
+clone's run.
+
+The route repair (``drt_eco.tcl``) stopped on its first attempt in the router's first iteration
+with ``[ERROR DRT-1231] Pin log_entries\[976\]$_DFF_P_/SE does not have access point``. The pin
+is on the scan enable net ``net8868``, which none of the repairs touched, and no repaired or
+moved cell stands within 13 um of it. The following sessions, each on the stage's own inputs,
+narrowed the cause:
+
+==============  ==============================================  ================================
+Session         Change                                          Result
+==============  ==============================================  ================================
+x1              the stage with ``-min_access_points 6``         the same stop on the same pin
+e1              the database just before the route written,     the same stop
+                then routed in a fresh session
+e2              ``pin_access`` before the route, same session   the same stop
+pin access      ``pin_access`` on the database before the       the pin has its preferred access
+                route; every pin's preferred access point       point (M1 at 225, 153) before
+                before and after                                and after; 45 pins of 40 nets
+                                                                change, most of them on the
+                                                                repaired cells
+e4              e1's database with ``net8868``'s wire removed   iterations 0 to 4: 19, 3, 3, 0
+                and its global route laid again, fresh session  violations
+drt_eco-2       the stage (make) with the route retried in the  the retry started from no wires:
+                same session after the stop, with ``net8868``   15,766 violations after its
+                routed again                                    first iteration (stopped)
+==============  ==============================================  ================================
+
+Commit ed4f8dc makes the stage route ``net8868`` again from its global route with the changed
+nets (``eco_reroute_nets`` in ``drt_eco.tcl``), and a stop of the router ends the stage with a
+message that says where such a net belongs. The stage then ran as e4: 55 nets rerouted, 0
+violations left.
+
+The first ``make signoff`` on this build (commit ed4f8dc) passed at the partition and failed at
+the top on its record alone: ``excepted_endpoints`` 3436 against 3408 and the wire length
+265,203 um against 273,175 um. The top was recorded from this build (``signoff run --record``,
+commit 5a26c87), and ``make signoff`` at 5a26c87 then ran no stage, only sign-off and the checks,
+and ended with status 0 (``runs/build_ed4f8dc.txt``, ``runs/build_ed4f8dc_flat``):
+
+===============================  ==========================  ==========================
+Figure                           Release 1.1 (clean-9df9f8e)  Release 1.2 (build-ed4f8dc)
+===============================  ==========================  ==========================
+Synthesis cells                  27,339                      27,588
+Setup at SS                      +9.8 ps                     +8.6 ps
+Hold at SS / FF                  +26.7 / +7.8 ps             +26.4 / +8.1 ps
+Flat setup, least pin spare      +6.9 ps, 23.9 ps            +6.9 ps, 19.0 ps
+Skew, insertion (flat, SS)       90.1 ps, 380.8 ps           77.8 ps, 370.6 ps
+Tap spread (flat, SS)            1.3 ps                      0.7 ps
+Clock pin slew at TT             55.1 ps                     56.0 ps
+Hold buffers, SLVT share         7.01%, 5.1%                 6.74%, 4.5%
+Cell area, power                 5,067.7 um2, 147.28 mW      4,973.5 um2, 147.55 mW
+Route repair                     138 nets rerouted           55 nets rerouted
+ECO swaps (setup, hold)          42, 27                      87, 17
+Scan flops (flush)               not in the run's record     13,617
+===============================  ==========================  ==========================
+

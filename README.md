@@ -7,7 +7,7 @@ times) that restores its baseline, detects TA and DO events and delays the resto
 top (`tad_top`) pairs the events of each actuator's two readers, and marks the detector's LLRs
 (erase or rescale) on their way to the LDPC decoder.
 
-![Layout of Release 1.1 (run clean-69ef7ec): standard cells of the top (green) and of the four
+![Layout of Release 1.2 (run build-ed4f8dc): standard cells of the top (green) and of the four
 partition copies (blue), the SRAMs and regfiles (hatched), the keep-out left empty at the
 south-west copy's inner corner](doc/images/tad_top_layout.png)
 
@@ -15,77 +15,113 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 
 | Level | State |
 |---|---|
-| `tad_part` | `SIGNOFF PASS` in run clean-9df9f8e's `make signoff` and in its `--release` run; closed. |
-| `tad_top` | `SIGNOFF PASS` in run clean-9df9f8e's `make signoff` and in its `--release` run; closed. |
+| `tad_part` | `SIGNOFF PASS` in run build-ed4f8dc's `make signoff` and in its `--release` run; closed. |
+| `tad_top` | `SIGNOFF PASS` in run build-ed4f8dc's `make signoff` and in its `--release` run; closed. |
 
-Release 1.1 meets every target of the specification and every check of the project at both
-levels and flat; `signoff/pending` is empty. The commit that holds this README is a landing after
-run clean-9df9f8e (documents and run records, no design or flow file).
+Release 1.2 meets every target of the specification and every check of the project at both
+levels and flat; `signoff/pending` is empty. What is not met or not run is listed under Release
+1.2's known weaknesses. The commit that holds this README is a landing after run build-ed4f8dc
+(documents and run records, no design or flow file after commit 5a26c87).
+
+## Release 1.2
+
+Release 1.2 is the design of commit c06406f (RTL repairs) laid out with the flow of commit
+ed4f8dc (the top's route repair). It differs from Release 1.1 in the RTL of the top and in
+simulation-only code of the partition:
+
+| Change | Where |
+|---|---|
+| The reset synchronizers' output stage clears asynchronously on `rst_ni`, so each domain is in reset from the fall of `rst_ni` whether or not its clock runs; a late `clk_i` no longer lets the pair units take the partitions' unreset event flags as onsets. | `prim_rst_sync` |
+| The register bridge's request flag clears asynchronously with the ring domain's reset, so the core performs no access from the ring side's state before its reset when `clk_ring_i` is late. | `tad_bridge` |
+| The smallest covering scale is selected from the scales that the registered order was computed from, so that a beat that leaves after a `SCALE` write takes the smallest scale from before or from after the write. A `SCALE` write now reaches the LLRs from *A* + 6 to *A* + 9 (Interface Definition, section 3.5). | `tad_pair` |
+| The assertions of every unit with a clock gate judge nothing from a scan shift until reset has acted. | all units with a clock gate |
+
+Each repair has a bench test that fails on the RTL of commit c5850f8 and passes now (testplan
+TP-59 to TP-62, in the `resets`, `windows` and `review` runs). The partition's synthesis netlist
+is byte for byte Release 1.1's, so its layout and figures are Release 1.1's. The top was laid out
+again from synthesis. Its route repair stopped on a router error (DRT-1231) on a net that no
+repair had touched; the stage now routes that net again from its global route
+(`runs/tad_top_rebuild.rst`, section 12). No ECO script or patch lies outside the flow: the route
+repair and the timing ECO (`flow/tad_top/drt_eco.tcl`, `flow/tad_top/eco.tcl`) are stages that
+every build runs.
+
+Run build-ed4f8dc is the build in which this release was made: a build folder that began empty on
+2026-12-25 at 06:58 UTC, each stage run by `make NUM_THREADS=8` when the content of its inputs
+changed (the partition's stages at commit c5850f8, whose partition inputs are those of ed4f8dc;
+the top's stages to the route at c06406f, its route repair, ECO and final stage at ed4f8dc). It is
+not a clean clone's run. The top's figures were recorded from it (`signoff run --record`, commit
+5a26c87); then `make signoff NUM_THREADS=8` at commit 5a26c87 ran only sign-off and the checks and
+passed at both levels. Its verdict lines are in `runs/build_ed4f8dc.txt`, its flat timing and own
+checks in `runs/build_ed4f8dc_flat/`.
+
+| Check | Result |
+|---|---|
+| `make signoff`: `tad_part` sign-off | `SIGNOFF PASS` (29 passed) |
+| `make signoff`: `tad_top` sign-off | `SIGNOFF PASS` (30 passed) |
+| `make signoff`: scan flush (4 and 21 chains), X-check at both levels | pass |
+| `signoff run --release`, `tad_part` | `SIGNOFF PASS` (29 passed) |
+| `signoff run --release`, `tad_top` | `SIGNOFF PASS` (30 passed) |
+| Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
+| Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
+
+Every figure of the following table comes from run build-ed4f8dc: the partition's and the top's
+from their sign-off, the flat figures from flat timing and the own checks.
+
+| Target | Limit | `tad_part` | `tad_top` |
+|---|---|---|---|
+| Core clock, setup at SS | 889 ps | +6.9 ps | +8.6 ps (flat +6.9 ps, a partition path) |
+| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +26.4 / +8.1 ps (flat the same) |
+| Utilization | 52% | 52.6% | n/a (80.0% of the core with the partitions) |
+| Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 (245.322 x 188.730 um) |
+| Plain channels | <= 12 um | n/a | 11.61 um |
+| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% |
+| Clock pin slew at TT | <= 60 ps | 19.5 ps | 56.0 ps |
+| Tap spread | <= 20 ps | n/a | 0.7 ps (flat) |
+| Skew through the hierarchy | <= 100 ps | n/a | 77.8 ps at SS (flat) |
+| Insertion through the hierarchy | <= 595 ps | n/a | 370.6 ps at SS (flat) |
+| Partition pins within budget (flat) | all | n/a | 2,832 of 2,832 at SS; least spare 19.0 ps |
+| Hold buffers | < 8% of cell area | 2.48% | 6.74% |
+| SLVT share | <= 32% | 2.9% | 4.5% |
+| DRC, router markers, LVS | clean | 0, 0, clean | 0, 0, clean |
+| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,588 |
+
+Known weaknesses:
+
+- The flow's repair and ECO stages read the SDC before their parasitics, so their port delays
+  stand against another reference register (the one nearest the mean clock arrival, chosen when
+  the SDC is read) than sign-off's, and their port-path slacks are off by a few ps; in this run
+  the top's ECO read setup -23.7 ps before its swaps, where the final stage and sign-off read
+  +8.6 ps after them. Reading the SPEF first gave 2.7 ps more port hold at the partition and two
+  hold swaps in place of 27 at the top, in experiments on Release 1.1's databases that are not
+  part of the flow (`runs/tad_top_rebuild.rst`, section 11). The final stages read the SDC after
+  the SPEF and give sign-off's worst slacks.
+- The top's route repair names the net that the router rejected (`net8868`, the scan enable net of
+  `log_entries[976]`); a netlist on which the router rejects another net's wire stops the stage
+  with a message, and the net has to be added by hand. The router's reason was not found: pin
+  access gives the pin its access point in the same session.
+- The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a placement row
+  and skips constant (tie-cell) nets; its second pass at the top judges global routes, which read
+  up to some 17% under extraction.
+- The figures that rest on the SRAMs' and register files' typical-only models are estimates
+  (Turin-TAD Integration Notes, section 10).
+- Bench: the `SCALE` timing is judged for one register under a shared cover only (TP-51); for
+  actuator 1 only `LOG_CTRL` decides the late-core-clock test, and no fast-recovery pulse is seen
+  at the ports after that reset (TP-59); the request-flag test relies on the write being an
+  odd-numbered access since the ring domain's reset, which the case generator checks (TP-60).
+- Run build-ed4f8dc is not a clean clone's run; a clean clone of the release commit through
+  `make signoff` (about 4.5 hours) has not been run for Release 1.2.
 
 ## Release 1.1
 
 Release 1.1 is the design of commit 69ef7ec, first built in run clean-69ef7ec (a clean clone,
-`make signoff NUM_THREADS=8`, 2026-12-24, 12:24 to 16:47 UTC; the top was then recorded at commit
-1e8c849 and `signoff run --release` passed at both levels). Its run of record is clean-9df9f8e: a
-clean clone of commit 9df9f8e, `make signoff NUM_THREADS=8` (2026-12-24, 18:12 to 22:40 UTC),
-then `signoff run signoff/NAME.toml --release` at both levels on the same build. Commit 9df9f8e
-differs from 69ef7ec in the final stages' reports only (they read the SDC after the extracted
-parasitics, as sign-off does); the run's routed databases, final DEFs and netlists are byte for
-byte those of clean-69ef7ec, and its `make signoff` passed at both levels without any later step.
-The run's verdict lines are in `runs/clean_9df9f8e.txt`; the flat timing and own-check excerpts
-in `runs/clean_69ef7ec_flat/` and the integration figures in `runs/release_1.1_integration.txt`
-are clean-69ef7ec's, which this run's checks repeated (`runs/tad_top_rebuild.rst`, section 11).
-
-| Check | Result |
-|---|---|
-| `make signoff`: `tad_part` sign-off | `SIGNOFF PASS` (28 passed) |
-| `make signoff`: `tad_top` sign-off | `SIGNOFF PASS` (29 passed) |
-| `make signoff`: scan flush (4 and 21 chains), X-check at both levels | pass |
-| `signoff run --release`, `tad_part` / `tad_top` | `SIGNOFF PASS` (28 passed) / `SIGNOFF PASS` (29 passed) |
-| Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
-| Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
-| `make handoff HANDOFF_RUN=clean-69ef7ec`, after `make signoff` in clean-69ef7ec's clone | 11 views of each level with their manifests (`runs/release_1.1_handoff.txt`) |
-
-Every figure of the following table comes from run clean-9df9f8e, equal to clean-69ef7ec's: the
-partition's and the top's from their sign-off, the flat figures from flat timing and the own
-checks.
-
-| Target | Limit | `tad_part` | `tad_top` |
-|---|---|---|---|
-| Core clock, setup at SS | 889 ps | +6.9 ps | +9.8 ps (flat +6.9 ps, a partition path) |
-| Hold at SS / FF | >= 0 | +27.6 / +6.3 ps | +26.7 / +7.8 ps (flat the same) |
-| Utilization | 52% | 52.6% | n/a (80.2% of the core with the partitions) |
-| Die area | goal 7,550 / 48,000 um2 | 7,463.8 um2 | 46,299.6 um2 (245.322 x 188.730 um) |
-| Plain channels | <= 12 um | n/a | 11.61 um |
-| Static IR drop | < 3% (partition 1.0%, top 2.0%) | 0.45% | 1.32% VDD / 1.83% VSS; sum at most 2.28% |
-| Clock pin slew at TT | <= 60 ps | 19.5 ps | 55.1 ps |
-| Tap spread | <= 20 ps | n/a | 1.3 ps (flat) |
-| Skew through the hierarchy | <= 100 ps | n/a | 90.1 ps at SS (flat) |
-| Insertion through the hierarchy | <= 595 ps | n/a | 380.8 ps at SS (flat) |
-| Partition pins within budget (flat) | all | n/a | 2,832 of 2,832 at SS; least spare 23.9 ps |
-| Hold buffers | < 8% of cell area | 2.48% | 7.01% |
-| SLVT share | <= 32% | 2.9% | 5.1% |
-| DRC, router markers, LVS | clean | 0, 0, clean | 0, 0, clean |
-| Cells (synthesis) | 24,000 per partition, 14,000 top (estimates) | 21,935 | 27,339 |
-
-The partition of Release 1.1 is that of Release 1.0: its netlist and figures are the same. The
-top changed from Release 1.0 in its budget view, its scan-input budgets, its outputs' minimum
-budgets, the keep-out halo's M3 and M5 edges and its ECO targets (commits e12e31b to 69ef7ec,
-`runs/tad_top_rebuild.rst`, section 10).
-
-Known weaknesses: the flow's repair and ECO stages read the SDC before their parasitics, so their
-port delays stand against another reference register (the one nearest the mean clock arrival,
-chosen when the SDC is read) than sign-off's. Their port-path slacks are then off by a few ps:
-the top's ECO read hold at FF +2.7 ps on `scan_in_i[19]` where sign-off's worst is +7.8 ps, and the
-partition's route repair left its port hold at +6.3 ps against a 12 ps margin. Reading the SPEF
-first gave +9.0 ps at the partition and two hold swaps in place of 27 at the top, in experiments
-on clean-69ef7ec's databases that are not part of the flow (`runs/tad_top_rebuild.rst`, section
-11); the change needs a clean run of both levels. The final stages' reports already read the SDC
-after the SPEF (commit 9df9f8e) and give sign-off's worst slacks (the partition's hold at FF
-within 0.4 ps). The slew repair (`flow/common/slew.tcl`) sets a repeater on an L-shaped path on a
-placement row and skips constant (tie-cell) nets; its second pass at the top judges global routes, which read up to
-some 17% under extraction. The figures that rest on the SRAMs' and register files' typical-only
-models are estimates (Turin-TAD Integration Notes, section 10).
+`make signoff NUM_THREADS=8`, 2026-12-24, 12:24 to 16:47 UTC). Its run of record is
+clean-9df9f8e, a clean clone of commit 9df9f8e (final stages' reports only), `make signoff
+NUM_THREADS=8` (2026-12-24, 18:12 to 22:40 UTC) and `signoff run --release` at both levels:
+`SIGNOFF PASS` at both levels, setup +6.9 / +9.8 ps and hold at FF +6.3 / +7.8 ps at the
+partition / top, skew 90.1 ps through the hierarchy and least flat spare 23.9 ps. Its verdicts are
+in `runs/clean_9df9f8e.txt`, its flat timing and own checks in `runs/clean_69ef7ec_flat/`, its
+integration figures in `runs/release_1.1_integration.txt` and its hand-off views in
+`runs/release_1.1_handoff.txt`. Its RTL has the four faults that Release 1.2 repairs.
 
 ## Release 1.0
 
@@ -97,9 +133,8 @@ every target of the specification. Its verdicts are in `runs/clean_9a7cc83.txt`,
 and own checks in `runs/release_1.0_flat/`, its integration figures in
 `runs/release_1.0_integration.txt` and its hand-off views in `runs/release_1.0_handoff.txt`.
 
-The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit af872d9 with an empty
-HOME in 804 s (8 passed, 0 failed); from a fresh clone of 9df9f8e, beside run clean-9df9f8e, in
-755 s.
+The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit 5a26c87 with an empty
+HOME in 492 s (8 passed, 0 failed), beside run build-ed4f8dc's second `make signoff`.
 
 ## Building and testing
 

@@ -485,9 +485,11 @@ Commit c06406f repairs the RTL in four places (the reset synchronizers' output s
 asynchronously on ``rst_ni``; the register bridge's request flag clears asynchronously with the
 ring domain's reset; the pair units select the smallest scale from the scales that the order was
 computed from; the assertions judge nothing from a scan shift until reset has acted). The
-partition's synthesis netlist is byte for byte the one of commit c5850f8 (its RTL changed only
-inside simulation-only blocks), so no partition stage after synthesis ran again. The top was laid
-out again from synthesis.
+partition's synthesis netlist at c06406f is byte for byte the one of commit c5850f8 (its RTL
+changed only inside simulation-only blocks), so the partition's stages, which this build had run
+at c5850f8, did not run again; its final netlist and abstract equal Release 1.1's hand-off views
+byte for byte, and its sign-off figures equal Release 1.1's record. The top was laid out again
+from synthesis.
 
 Run build-ed4f8dc is this build: a build folder that began empty at 06:58 UTC on 2026-12-25, each
 stage run by ``make NUM_THREADS=8`` when the content of its inputs changed, the partition at

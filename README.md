@@ -38,7 +38,8 @@ simulation-only code of the partition:
 
 Each repair has a bench test that fails on the RTL of commit c5850f8 and passes now (testplan
 TP-59 to TP-62, in the `resets`, `windows` and `review` runs). The partition's synthesis netlist
-is byte for byte Release 1.1's, so its layout and figures are Release 1.1's. The top was laid out
+is byte for byte Release 1.1's, and so are its final netlist and abstract (hand-off manifests);
+its sign-off figures equal Release 1.1's. The top was laid out
 again from synthesis. Its route repair stopped on a router error (DRT-1231) on a net that no
 repair had touched; the stage now routes that net again from its global route
 (`runs/tad_top_rebuild.rst`, section 12). No ECO script or patch lies outside the flow: the route
@@ -63,6 +64,7 @@ checks in `runs/build_ed4f8dc_flat/`.
 | `signoff run --release`, `tad_top` | `SIGNOFF PASS` (30 passed) |
 | Flat timing (`make flat-timing`) | pass: no partition pin over its budget in either mode at SS or FF |
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
+| `make handoff HANDOFF_RUN=build-ed4f8dc`, after `make signoff` on the same build | 11 views of each level with their manifests (`runs/release_1.2_handoff.txt`) |
 
 Every figure of the following table comes from run build-ed4f8dc: the partition's and the top's
 from their sign-off, the flat figures from flat timing and the own checks.

@@ -890,9 +890,11 @@ class TopCase:
 
     def write_phases(self, folder, segment, base):
         top, outputs, _, _, _ = base
-        spans = top.event_spans()
         for phase in segment.phases:
             n_exp = phase.check_len if phase.check_len is not None else len(phase.stim) + phase.drain
+            # Events seen during this phase; another phase's events may lie on the same positions
+            # modulo 2^14
+            spans = top.event_spans(phase.start, phase.start + n_exp)
             exp = []
             counts_llr = [0, 0]
             counts_rsmp = [0, 0, 0, 0]
@@ -1084,7 +1086,81 @@ def top_dr01():
     channels[1].add_ta(2500, 300, length=40)
     beats = top_beats(channels, count, random.Random(201))
     case.traffic(beats, TRAFFIC_LOOP)
+    far_onsets(case, delays, acts[0][0])
     return case
+
+
+# A TA of BeatScript's rows: window sums far above the on threshold of dr01's detectors
+FAR_TA = 400
+FAR_LEN = 20
+
+
+def far_onsets(case, delays, tol):
+    """Onsets whose distance is a multiple of 1024 plus less than T, which only the high bits of
+    the distance tell apart, and an onset within T of the onset that a free entry held.
+
+    Phase 1: reader 0 holds a TA open for 1,300 cycles, and reader 1's short TA lies 1024
+    positions after its onset, while reader 0's entry is still in the queue. Reader 3 has a short
+    TA, which takes entry 0 of its empty queue. Phase 2, 2^14 positions later less the delay
+    difference of readers 2 and 3: both have a short TA seen in one cycle. Reader 2's onset lies
+    at the position that reader 3's entry 0 held in phase 1 (modulo 2^14), and reader 3's onset of
+    the same cycle, 16 positions away, takes entry 0 again. Every interval of both phases is
+    single: only valid entries of the other reader count, and only by the whole distance."""
+    if abs(delays[2] - delays[3]) <= tol or delays[0] != delays[1]:
+        raise RuntimeError("dr01: the far onsets need D0 = D1 and D2, D3 more than T apart")
+
+    count = 1500
+    scripts = [BeatScript(count) for _ in range(4)]
+    long_beat = 100
+    scripts[0].put(long_beat, FAR_TA, 1300)
+    scripts[1].put(long_beat + 1024, FAR_TA, FAR_LEN)
+    stale_beat = 300
+    scripts[3].put(stale_beat, FAR_TA, FAR_LEN)
+    first = case.traffic(top_beats(scripts, count, random.Random(202)), TRAFFIC_INSIDE)
+
+    # Identical rows give onsets in the same cycle after the same number of cycles, so the
+    # distance of two onsets is the distance of their beats plus their delays' difference
+    shift = tm.POS_MOD - (delays[2] - delays[3])
+    count = 300
+    both_beat = 100
+    scripts = [BeatScript(count) for _ in range(4)]
+    scripts[2].put(both_beat, FAR_TA, FAR_LEN)
+    scripts[3].put(both_beat, FAR_TA, FAR_LEN)
+    start = first.start + stale_beat + shift - both_beat
+    second = case.traffic(top_beats(scripts, count, random.Random(203)), TRAFFIC_INSIDE,
+                          start=start)
+    case.settle(300)
+    case.ring(log_reads(8))
+    case.check = lambda top: check_far_onsets(top, first, second, delays, tol)
+
+
+def check_far_onsets(top, first, second, delays, tol):
+    """The model sees the onsets where far_onsets() puts them, and every interval single."""
+    def onsets_in(phase):
+        found = {}
+        for r, n in top.onsets:
+            if phase.start <= n < phase.start + len(phase.stim) + 16:
+                found.setdefault(r, []).append(n)
+        return found
+
+    def position(r, n):
+        return tm.event_position(n, delays[r], 0)
+
+    ons1 = onsets_in(first)
+    ons2 = onsets_in(second)
+    if sorted(ons1) != [0, 1, 3] or any(len(v) != 1 for v in ons1.values()):
+        raise RuntimeError(f"dr01: phase {first.index} onsets {ons1}")
+    if sorted(ons2) != [2, 3] or any(len(v) != 1 for v in ons2.values()):
+        raise RuntimeError(f"dr01: phase {second.index} onsets {ons2}")
+    far = (position(1, ons1[1][0]) - position(0, ons1[0][0])) % tm.POS_MOD
+    if far != 1024:
+        raise RuntimeError(f"dr01: reader 1's onset lies {far} positions after reader 0's")
+    stale = (position(2, ons2[2][0]) - position(3, ons1[3][0])) % tm.POS_MOD
+    if stale != 0 or ons2[2] != ons2[3]:
+        raise RuntimeError(f"dr01: reader 2's onset lies {stale} from reader 3's entry")
+    records = [r for r in top.retired if r["cycle"] >= first.start]
+    if len(records) != 5 or any(r["erase"] for r in records):
+        raise RuntimeError(f"dr01: the far onsets' intervals are not five single ones: {records}")
 
 
 def top_dr02():

@@ -963,18 +963,23 @@ class Top:
         return TopOut([o.rsmp for o in outs], [o.rsmp_valid for o in outs], llr_out, llr_valid,
                       llr_pos, [o.bank_b for o in outs])
 
-    def event_spans(self):
-        """Position spans [p_on, p_off) of every detected event, per actuator."""
+    def event_spans(self, first=0, last=None):
+        """Position spans [p_on, p_off) of every detected event, per actuator, of the events seen
+        from cycle first to before cycle last. Positions repeat every POS_MOD cycles, so a span
+        is only meaningful for the cycles that saw the event."""
         spans = [[], []]
         for r in range(4):
             delay = effective_delay(self.regs.part[r])
             for kind, bit in ((0, 7), (1, 3)):
                 start = None
+                onset = None
                 for n, value in enumerate(self.evt_history[r]):
                     flag = value >> bit & 1
                     if flag and start is None:
                         start = event_position(n, delay, kind)
+                        onset = n
                     if not flag and start is not None:
-                        spans[r // 2].append((start, event_position(n, delay, kind)))
+                        if onset >= first and (last is None or onset < last):
+                            spans[r // 2].append((start, event_position(n, delay, kind)))
                         start = None
         return spans

@@ -1130,7 +1130,8 @@ def far_onsets(case, delays, tol):
     second = case.traffic(top_beats(scripts, count, random.Random(203)), TRAFFIC_INSIDE,
                           start=start)
     case.settle(300)
-    case.ring(log_reads(8))
+    # Ten intervals in all: the log's first ten entries hold every erase flag of the run
+    case.ring(log_reads(10))
     case.check = lambda top: check_far_onsets(top, first, second, delays, tol)
 
 

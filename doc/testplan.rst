@@ -37,7 +37,10 @@ tad_part_tb  ``settings``  every detector and filter field of ``cfg_i`` changed 
                            and trough
 tad_top_tb   ``workload``  four readers and both actuators at full rate, paired and single
                            events, throughput figure
-tad_top_tb   ``dr01``      single and paired TA events of 2,000 cycles, fast-recovery loop bound
+tad_top_tb   ``dr01``      single and paired TA events of 2,000 cycles, fast-recovery loop bound,
+                           onsets 1024 positions apart while the earlier interval is open, an
+                           onset at the position that a free entry of the other reader held
+                           2^14 cycles before, in the cycle in which that entry is taken again
 tad_top_tb   ``dr02``      delays 2, 128, 255 and 60, hold 4 and 300, random gaps and odd bursts
                            of samples and LLRs, valid delay of ``rsmp_valid_o``
 tad_top_tb   ``dr03``      TA and DO severities 0 to 7 on both actuators, every scale table
@@ -521,3 +524,33 @@ Interface Definition, and findings to the Turin-TAD Design Review.
        the four core edges before the reset). The run passes in sign-off's gate simulation of run
        build-ed4f8dc too, on the synthesis netlist and on the final netlist, whose chains it
        shifts, from three random starts and from all ones.
+   * - TP-63
+     - Pairing by the whole distance of two onsets and against valid entries only. Phase 1 of
+       ``dr01``: reader 0 holds a TA open for 1,300 cycles, and reader 1's TA onset lies exactly
+       1024 positions after reader 0's, so that the low ten bits of their distance are those of a
+       pair; reader 3 has a short TA in entry 0 of its empty queue. Phase 2, 2^14 - 16 cycles
+       later: readers 2 and 3 (delays 40 and 24) see a TA onset in one cycle. Reader 2's onset
+       lies at the position that reader 3's free entry 0 still holds, and reader 3's onset, 16
+       positions away, takes entry 0 again in that cycle. All five intervals are single: every
+       LLR against the model, and the log's first ten entries read back. The case generator
+       checks the distances and the single verdicts in the model.
+     - 3.4, Turin-TAD Top Level Specification, 5.2
+     - ``dr01``
+     - passed; ``dr01`` fails on copies of the RTL with one change in ``tad_pair``'s pair-live
+       term (``entry_live_q & valid & ~log_pop & high_zero``): the fault
+       ``entry_live_q & valid | ~log_pop & high_zero`` (phase 1: actuator 0's LLRs erased from N
+       14281, and the erase flags of log entries 6 and 7; phase 2 as below), ``high_zero`` left
+       out (phase 1), ``entry_live_q`` left out, and both ``entry_live_q`` and ``valid`` left out
+       (phase 2: actuator 1's LLRs erased from N 29930, and the erase flags of log entries 8 and
+       9). Leaving
+       out ``valid`` alone changes no output, since an entry that was valid and not popped in the
+       cycle before is valid.
+   * - TP-64
+     - An entry that leaves the queue in the cycle of the comparison drops out of it
+     - Turin-TAD Top Level Specification, 5.2
+     - none
+     - not tested at the ports: under the programming rule no entry leaves the queue before an
+       onset of the other reader within *T* has arrived, and outside it the reference model
+       leaves the cycle of an entry's retirement open by up to three cycles (its timing
+       variants), so no run can place an onset in that cycle. ``dr01`` passes on a copy of the RTL
+       with ``~log_pop`` left out of the pair-live term.

@@ -97,6 +97,8 @@ shift timing              shift mode with ``scan_en_i`` free, each level and fla
 IR sum                    top's drop at each copy's pins added to the partition's own
 clock check               insertion delay, skew and tap spread across both levels
 cell mix check            Vt mix and hold-buffer share
+RTL fault copies          the top bench on copies of the RTL with one hand-written fault each
+                          (``scripts/rtl_fault_bench.py``), for TP-63 and TP-64
 ========================  ==================================================================
 
 2. Testpoints
@@ -537,7 +539,7 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - 3.4, Turin-TAD Top Level Specification, 5.2
      - ``dr01``
      - passed; ``dr01`` fails on copies of the RTL with one change in ``tad_pair``'s pair-live
-       term (``entry_live_q & valid & ~log_pop & high_zero``): the fault
+       term (``scripts/rtl_fault_bench.py``, output in ``runs/pair_live_faults.txt``) (``entry_live_q & valid & ~log_pop & high_zero``): the fault
        ``entry_live_q & valid | ~log_pop & high_zero`` (phase 1: actuator 0's LLRs erased from N
        14281, and the erase flags of log entries 6 and 7; phase 2 as below), ``high_zero`` left
        out (phase 1), ``entry_live_q`` left out, and both ``entry_live_q`` and ``valid`` left out
@@ -552,5 +554,5 @@ Interface Definition, and findings to the Turin-TAD Design Review.
      - not tested at the ports: under the programming rule no entry leaves the queue before an
        onset of the other reader within *T* has arrived, and outside it the reference model
        leaves the cycle of an entry's retirement open by up to three cycles (its timing
-       variants), so no run can place an onset in that cycle. ``dr01`` passes on a copy of the RTL
-       with ``~log_pop`` left out of the pair-live term.
+       variants), so no run can place an onset in that cycle. Every run passes on a copy of the
+       RTL with ``~log_pop`` left out of the pair-live term (``runs/pair_live_faults.txt``).

@@ -21,7 +21,8 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 Release 1.2 meets every target of the specification and every check of the project at both
 levels and flat; `signoff/pending` is empty. What is not met or not run is listed under Release
 1.2's known weaknesses. The commit that holds this README is a landing after run build-ed4f8dc
-(documents and run records, no design or flow file after commit 5a26c87).
+(documents, run records, the top bench and its case generator; no design or flow file after
+commit 5a26c87).
 
 ## Release 1.2
 
@@ -45,6 +46,14 @@ repair had touched; the stage now routes that net again from its global route
 (`runs/tad_top_rebuild.rst`, section 12). No ECO script or patch lies outside the flow: the route
 repair and the timing ECO (`flow/tad_top/drt_eco.tcl`, `flow/tad_top/eco.tcl`) are stages that
 every build runs.
+
+The top bench gained two phases in its `dr01` run after the release (testplan TP-63): pairing
+is decided by the whole distance of two onsets, not by its low ten bits, and only against valid
+queue entries. The run fails on copies of the RTL with one of four faults in `tad_pair`'s
+pair-live term (`python3 scripts/rtl_fault_bench.py`, record in `runs/pair_live_faults.txt`).
+Two further variants of that term pass every top bench run: leaving out `valid` changes no
+output, and leaving out `~log_pop` is the untested case TP-64. No design or flow file changed for
+this.
 
 Run build-ed4f8dc is the build in which this release was made: a build folder that began empty on
 2026-12-25 at 06:58 UTC, each stage run by `make NUM_THREADS=8` when the content of its inputs
@@ -110,6 +119,11 @@ Known weaknesses:
   actuator 1 only `LOG_CTRL` decides the late-core-clock test, and no fast-recovery pulse is seen
   at the ports after that reset (TP-59); the request-flag test relies on the write being an
   odd-numbered access since the ring domain's reset, which the case generator checks (TP-60).
+- Bench: an entry that leaves an actuator's pair queue in the cycle of the comparison is not
+  tested at the ports (TP-64): under the programming rule no entry leaves before the other
+  reader's onset within *T* has arrived, and the reference model leaves the cycle of an entry's
+  retirement open by up to three cycles. A copy of the RTL without `~log_pop` in the pair-live
+  term passes every run (`runs/pair_live_faults.txt`).
 - Run build-ed4f8dc is not a clean clone's run; a clean clone of the release commit through
   `make signoff` (about 4.5 hours) has not been run for Release 1.2.
 
@@ -135,8 +149,8 @@ every target of the specification. Its verdicts are in `runs/clean_9a7cc83.txt`,
 and own checks in `runs/release_1.0_flat/`, its integration figures in
 `runs/release_1.0_integration.txt` and its hand-off views in `runs/release_1.0_handoff.txt`.
 
-The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit 5a26c87 with an empty
-HOME in 492 s (8 passed, 0 failed), beside run build-ed4f8dc's second `make signoff`.
+The test command (`.ci/run`, `make ci`) passed from a fresh clone of commit 657c7ec with an empty
+HOME in 390 s (8 passed, 0 failed), beside the first stages of a clean clone's `make signoff`.
 
 ## Building and testing
 
@@ -153,6 +167,7 @@ every level is signed off.
 | `make top-flush` | Scan flush through the top's 21 chains, the partitions' chains through the partition's netlist. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at each level, the flush tests and the project's own checks. It takes hours. |
 | `make handoff HANDOFF_RUN=NAME` | Hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) with a manifest, from the signed-off databases. |
+| `python3 scripts/rtl_fault_bench.py` | The top bench (`signoff run --only design,bench`) on copies of the committed tree, once fault-free and once per listed one-line RTL fault; fails when a fault's outcome differs from the one listed. |
 | `make check-budgets` | Partition port budgets against the top's distances in all four copies, and the minimum input budgets against the partition's hold arcs. |
 
 `build/` may be a link to a folder elsewhere; a fresh checkout builds into an empty one.

@@ -146,3 +146,5 @@ date,level,run,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,
 2026-12-25,tad_top,drt_eco-2,drt_eco,,,,,,,the route retried in the same session after the stop: started from no wires (15766 violations after iteration 0); stopped
 2026-12-25,tad_part,build-ed4f8dc,signoff,6.9,0.0,6.3,0,0,3282.4,partition netlist byte for byte Release 1.1's (RTL changed in simulation-only code); SIGNOFF PASS in make signoff and --release
 2026-12-25,tad_top,build-ed4f8dc,signoff,8.6,0.0,8.1,0,0,4973.5,Release 1.2: repaired RTL of c06406f; route repair routes net8868 again (ed4f8dc); 55 nets rerouted; ECO 87 setup and 17 hold swaps; recorded then make signoff PASS at both levels
+2026-12-26,tad_part,clean-657c7ec,signoff,6.9,0.0,6.3,0,0,3282.4,clean clone of 657c7ec (top bench of TP-63): make signoff and --release PASS; final netlist hashes as Release 1.2's
+2026-12-26,tad_top,clean-657c7ec,signoff,8.6,0.0,8.1,0,0,4973.5,clean clone of 657c7ec: make signoff (08:13 to 10:10 UTC) and --release PASS; figures and final netlist as run build-ed4f8dc's

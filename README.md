@@ -15,14 +15,13 @@ south-west copy's inner corner](doc/images/tad_top_layout.png)
 
 | Level | State |
 |---|---|
-| `tad_part` | `SIGNOFF PASS` in run build-ed4f8dc's `make signoff` and in its `--release` run; closed. |
-| `tad_top` | `SIGNOFF PASS` in run build-ed4f8dc's `make signoff` and in its `--release` run; closed. |
+| `tad_part` | `SIGNOFF PASS` in run clean-657c7ec's `make signoff` and `--release` run, as in run build-ed4f8dc's; closed. |
+| `tad_top` | `SIGNOFF PASS` in run clean-657c7ec's `make signoff` and `--release` run, as in run build-ed4f8dc's; closed. |
 
 Release 1.2 meets every target of the specification and every check of the project at both
 levels and flat; `signoff/pending` is empty. What is not met or not run is listed under Release
-1.2's known weaknesses. The commit that holds this README is a landing after run build-ed4f8dc
-(documents, run records, the top bench and its case generator; no design or flow file after
-commit 5a26c87).
+1.2's known weaknesses. The commit that holds this README is a landing after run clean-657c7ec
+(documents and run records after commit 657c7ec; no design or flow file after commit 5a26c87).
 
 ## Release 1.2
 
@@ -75,6 +74,15 @@ checks in `runs/build_ed4f8dc_flat/`.
 | Clock through the hierarchy, keep-out, channels, Vt mix and hold buffers, IR sum, port budgets | pass |
 | `make handoff HANDOFF_RUN=build-ed4f8dc`, after `make signoff` on the same build | 11 views of each level with their manifests (`runs/release_1.2_handoff.txt`) |
 
+Run clean-657c7ec is a clean clone of commit 657c7ec (Release 1.2's design and flow with the
+top bench of TP-63) through `make signoff NUM_THREADS=8` in a build folder that began empty
+(2026-12-26, 08:13 to 10:10 UTC), then `signoff run --release` at both levels. Both levels passed
+in both. Its sign-off figures equal the recorded ones at the precision that sign-off prints, and
+its top route repair, ECO and final-stage lines, flat timing excerpts, hierarchy clock figures and
+own checks' lines are those of run build-ed4f8dc. Both final netlists hash as Release 1.2's
+hand-off views; both GDS files differ from their views in their bytes (not compared further). Its
+verdict lines are in `runs/clean_657c7ec.txt`.
+
 Every figure of the following table comes from run build-ed4f8dc: the partition's and the top's
 from their sign-off, the flat figures from flat timing and the own checks.
 
@@ -123,9 +131,7 @@ Known weaknesses:
   tested at the ports (TP-64): under the programming rule no entry leaves before the other
   reader's onset within *T* has arrived, and the reference model leaves the cycle of an entry's
   retirement open by up to three cycles. A copy of the RTL without `~log_pop` in the pair-live
-  term passes every run (`runs/pair_live_faults.txt`).
-- Run build-ed4f8dc is not a clean clone's run; a clean clone of the release commit through
-  `make signoff` (about 4.5 hours) has not been run for Release 1.2.
+  term passes every top bench run (`runs/pair_live_faults.txt`).
 
 ## Release 1.1
 
